@@ -1,0 +1,250 @@
+Kawarau-MC interface
+====================
+
+Kawarau-MC takes one pixel position of four subframes per input beat and gives
+one corrected, demodulated pixel per output beat. Both sides are valid/ready
+streams on clk. A transfer happens at a rising edge of clk where valid and
+ready are both high. Everything here is what can be seen at the ports, and is
+enough to verify the block from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - description
+   * - clk
+     - in
+     - 1
+     - north
+     - clock, 1.0 GHz in func and mbist, 100 MHz in shift
+   * - rst_n
+     - in
+     - 1
+     - north
+     - synchronous reset, active low
+   * - in_valid
+     - in
+     - 1
+     - west
+     - input beat valid
+   * - in_ready
+     - out
+     - 1
+     - west
+     - input beat accepted at this edge if in_valid is high
+   * - in_data
+     - in
+     - 96
+     - west
+     - pixel: subframe s in bits 24s+23..24s as {B, A}, A in the low 12
+       bits; or a configuration packet
+   * - in_config
+     - in
+     - 1
+     - west
+     - the beat is a configuration packet
+   * - in_sof
+     - in
+     - 1
+     - west
+     - first pixel of a frame
+   * - out_valid
+     - out
+     - 1
+     - east
+     - output beat valid
+   * - out_ready
+     - in
+     - 1
+     - east
+     - output beat taken at this edge if out_valid is high
+   * - out_data
+     - out
+     - 64
+     - east
+     - demodulated pixel (below)
+   * - out_sof
+     - out
+     - 1
+     - east
+     - first pixel of a frame
+   * - scan_en
+     - in
+     - 1
+     - south
+     - scan shift enable, also the test enable of every clock gate
+   * - scan_mode
+     - in
+     - 1
+     - south
+     - scan test mode
+   * - scan_in
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 16
+     - south
+     - scan chain outputs (low until the chains are stitched)
+   * - mbist_start
+     - in
+     - 1
+     - south
+     - memory test request
+   * - mbist_done
+     - out
+     - 1
+     - south
+     - memory test finished
+   * - mbist_fail
+     - out
+     - 1
+     - south
+     - at least one macro failed
+   * - mbist_fail_id
+     - out
+     - 5
+     - south
+     - BIST index of the lowest-numbered failing macro
+
+Input beats
+-----------
+
+A beat with in_config low is a pixel. Taps are unsigned 12-bit values. A beat
+with in_config high is a configuration packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - valid values
+     - after rst_n
+   * - 9..0
+     - width W in pixels
+     - 80 to 640, a multiple of 40
+     - 640
+   * - 18..10
+     - height H in rows
+     - 32 to 480, a multiple of 16
+     - 480
+   * - 26..19
+     - motion_threshold in 1/16 pixel
+     - any
+     - 16
+   * - 95..27
+     - reserved
+     - ignored
+     -
+
+A packet with an invalid width or height is ignored as a whole. A valid
+packet takes effect at the start of the next frame, and of several packets
+before that start the last valid one counts. in_sof has no meaning on a
+configuration beat.
+
+Frames
+------
+
+- A frame starts at an accepted pixel with in_sof high while no frame is open.
+  After rst_n no frame is open.
+- A frame is open for W x H pixels of the configuration in force at its start.
+  in_sof on a pixel inside an open frame is ignored.
+- Pixels accepted while no frame is open, without in_sof, are dropped.
+- The output gives each frame as W x H beats in raster order with out_sof high
+  on the first beat. Output beats do not depend on the timing of in_valid and
+  out_ready, only on the accepted beats.
+
+Output beat
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15..0
+     - f1 phase, unsigned, 2^16 is one turn
+   * - 30..16
+     - f1 amplitude
+   * - 31
+     - f1 motion flag
+   * - 47..32
+     - f2 phase
+   * - 62..48
+     - f2 amplitude
+   * - 63
+     - f2 motion flag
+
+Once out_valid is high, out_valid, out_data and out_sof hold until the beat is
+taken. The block never withdraws a beat, except by rst_n.
+
+Reset
+-----
+
+rst_n is sampled at the rising edge of clk. One cycle low is the minimum. At
+every edge where rst_n is low, all control state is cleared: frame and row
+counters, ring pointers, pending configuration (back to the values above),
+pipeline valid bits, the MBIST state and results. Memory contents are not
+cleared and are never read before they are written in a frame.
+
+- in_ready and out_valid are low in the cycle after an edge with rst_n low.
+  The block accepts no beat while it is in reset.
+- After rst_n the block is outside a frame, so input is dropped until a pixel
+  with in_sof.
+- in_ready can be high from the first cycle after the first edge with rst_n
+  high. A beat offered in that cycle is taken at the next edge.
+
+Memory test
+-----------
+
+mbist_start is a level. A request is taken at the first edge where
+mbist_start is high, outside reset and with no memory test requested or run
+since reset. Once a request is taken:
+
+1. if a frame is open, the block goes on accepting its pixels (and
+   configuration packets) until the frame's last pixel has been accepted;
+2. in_ready then stays low until the next rst_n;
+3. the block waits until every accepted frame has left through the output and
+   no beat is pending;
+4. the test runs on all 22 macros, with out_valid low;
+5. mbist_done rises and, with mbist_fail and mbist_fail_id, holds until rst_n.
+
+After a memory test the macros hold test data, so rst_n must precede
+functional traffic.
+
+Shared resources
+----------------
+
+Requests that meet on one macro in one cycle are served in this order. The
+lower request waits, and every wait is bounded as given. Because every ring
+is guarded by its own counters, the order affects timing only, never the
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - order, highest first
+     - bound on the lowest wait
+   * - band macro
+     - flow engines (by their fixed slot), aligner write, tap warper read,
+       pyramid builder read
+     - the aligner waits at most 6 cycles for a macro
+   * - level macro
+     - engine 0 read, pyramid builder (level-1 write, level-1 read, level-2
+       write)
+     - the builder waits at most 36 cycles
+   * - grid-flow macro
+     - grid-flow staging write, engine start-flow read, warper read
+     - the warper waits at most 4 cycles
+   * - warped-tap macros
+     - warper write, demodulator read
+     - the demodulator waits at most 2 cycles

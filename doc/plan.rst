@@ -1,0 +1,492 @@
+Kawarau-MC specification
+========================
+
+Kawarau-MC is the motion-artifact corrector of the depth processor. Every pixel
+position arrives with four subframes: 0 and 90 degree captures at the two
+modulation frequencies f1 and f2, two 12-bit taps A and B each. Because the
+subframes are captured one after another, a moving scene puts them out of
+register. The block estimates how far three of them moved against the second
+one, resamples their taps to undo that motion, and demodulates phase and
+amplitude for both frequencies. It is one flat ASAP7 block at 1.0 GHz with 22
+SRAM macros, memory BIST and full scan.
+
+Subframe s0 is f1 at 0 degrees, s1 is f1 at 90 degrees, s2 is f2 at 0 degrees
+and s3 is f2 at 90 degrees. s1 is the reference. s0, s2 and s3 are the moving
+subframes, numbered k = 0, 1, 2 in that order wherever a unit handles only the
+moving ones. The amplitude a = A + B of a subframe (13 bits) does not depend on
+the phase of the capture, so the motion estimate runs on it.
+
+This document is the specification. Ports, packets and results are given in the
+interface specification (doc/interface.rst). Every rule that the reference model
+(model/kmc_model.py) implements is stated here, and the model and the RTL must
+agree bit for bit.
+
+Data flow
+---------
+
+.. code-block:: none
+
+   in_* --> aligner --> band (12 x 256x256) --+--> pyramid builder --> level (4 x 2048x39)
+                                              |                          |
+                                              +--> flow engines <--------+
+                                              |        |
+                                              |        v
+                                              |   grid-flow staging --> grid flow (3 x 256x128)
+                                              |                                |
+                                              +--> tap warper <----------------+
+                                                       |
+                                                       v
+                                         warped taps (3 x 256x256) --> demodulator --> out_*
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - rate
+   * - input aligner (kmc_aligner)
+     - accepts pixels and configuration packets, tracks frames, packs ten
+       pixels of each subframe into one band word
+     - one beat per cycle peak
+   * - pyramid builder (kmc_pyramid)
+     - level 1 from two band rows, level 2 from two level-1 rows
+     - one level-1 row per two input rows
+   * - flow engine (kmc_flow_engine, ENGINES copies)
+     - pyramidal Lucas-Kanade on a 4 x 4 grid, 5 x 5 window, three
+       iterations per level, inverse compositional
+     - see the budget below
+   * - grid-flow staging (kmc_gridflow_stage)
+     - collects finished grid points into seven-point words
+     - one word per seven points
+   * - tap warper (kmc_warper)
+     - per-pixel flow from the level-0 grid, bilinear resampling of the taps
+       of s0, s2 and s3, s1 passed through
+     - faster than 6/ENGINES cycles per pixel where the band allows
+   * - demodulator (kmc_demod)
+     - I and Q per frequency, CORDIC to phase and amplitude, motion flag
+     - one pixel per cycle peak
+   * - MBIST (kmc_mbist)
+     - four March C- controllers and 22 collars
+     - all macros at once
+
+ENGINES is set in kmc_pkg and may be 1 or 2. Three engines would leave the
+band with no moving group free for the aligner and the warper in most slots,
+so the value 3 is not supported (see the review record).
+
+Frames and configuration
+------------------------
+
+A frame is W x H pixels in raster order. W is a multiple of 40 from 80 to 640
+and H is a multiple of 16 from 32 to 480.
+
+- A frame starts at an accepted pixel beat with in_sof set while the aligner is
+  not inside a frame. After rst_n the aligner is outside a frame.
+- Inside a frame in_sof is ignored and the pixel belongs to the current frame.
+- After W x H pixels the frame is complete. Pixel beats that follow without
+  in_sof are accepted and dropped.
+- A configuration packet is accepted at any time in_ready is high. It takes
+  effect at the start of the next frame. Several packets before that start
+  leave the last valid one. A packet with an invalid field is ignored as a
+  whole.
+- Every unit loads the configuration of a frame at its own start of that
+  frame, so a new frame enters while the last rows of the previous one are
+  still being processed.
+
+The output carries every frame with exactly W x H pixels in raster order and
+out_sof on the first.
+
+Coordinates outside the frame are clamped into it, at every level and for
+every read (band, level, grid flow). P(x, y) below always means
+P(clamp(x, 0, Wl - 1), clamp(y, 0, Hl - 1)) for an image of width Wl and
+height Hl.
+
+Pyramid
+-------
+
+Level 0 of subframe s is the amplitude a_s(x, y) = A_s(x, y) + B_s(x, y), of
+size W x H. Level l has size (W >> l) x (H >> l) and is formed from level l-1
+by the rounded 2 x 2 mean:
+
+.. code-block:: none
+
+   Pl(x, y) = (P(2x, 2y) + P(2x+1, 2y) + P(2x, 2y+1) + P(2x+1, 2y+1) + 2) >> 2
+
+Levels 1 and 2 are 13-bit values, like level 0, and are formed for all four
+subframes.
+
+Motion estimate
+---------------
+
+Grid
+~~~~
+
+Level l has grid points (gx, gy) at level pixel (4gx, 4gy), for
+0 <= gx < Nl = ceil((W >> l) / 4) and 0 <= gy < Ml = (H >> l) / 4. A flow
+(u, v) is kept in 1/16 of a pixel of its own level. Each level clamps it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - u bound Ul
+     - v bound Vl
+     - in level-0 pixels
+   * - 0
+     - 256
+     - 32
+     - 16 across, 2 rows
+   * - 1
+     - 128
+     - 16
+     - 16 across, 2 rows
+   * - 2
+     - 64
+     - 8
+     - 16 across, 2 rows
+
+clampu(u) = min(max(u, -Ul), Ul) and clampv(v) likewise.
+
+Start flow
+~~~~~~~~~~
+
+Level 2 starts every point from (0, 0). A point (gx, gy) of level l < 2 starts
+from the coarser level's grid row one row above the co-located one:
+
+.. code-block:: none
+
+   cy = floor(gy / 2) - 1
+   cx = min(floor(gx / 2), N(l+1) - 1)
+   if cy < 0:  (u, v) = (0, 0)
+   else:       (u, v) = (clampu(2 * u'(cx, cy)), clampv(2 * v'(cx, cy)))
+
+where (u', v') is the final flow of level l+1 for the same moving subframe in
+the same frame. The offset of one coarse row lets the coarse row finish well
+before the finer row needs it, and the finer row waits for it if it has not,
+so the result never depends on input or output timing. The top coarse rows of
+a frame never take a flow from the previous frame.
+
+Reference window and Hessian
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a point at (X, Y) = (4gx, 4gy) of level l, with R = P of s1 at level l and
+i, j in -2..2:
+
+.. code-block:: none
+
+   T(i, j)  = R(X+i, Y+j)
+   Gx(i, j) = (R(X+i+1, Y+j) - R(X+i-1, Y+j)) >>> 4        10-bit signed
+   Gy(i, j) = (R(X+i, Y+j+1) - R(X+i, Y+j-1)) >>> 4        10-bit signed
+   Hxx = sum Gx*Gx,  Hxy = sum Gx*Gy,  Hyy = sum Gy*Gy     over the 25 points
+
+'>>>' is an arithmetic shift right (floor division by a power of two). The
+reference reads are the 7 x 7 pixels around the point.
+
+The Hessian is reduced to 11 bits and inverted once per point and level:
+
+.. code-block:: none
+
+   n   = max(0, bitlen(max(Hxx, Hyy)) - 11)         bitlen(0) = 0
+   hxx = Hxx >> n,  hyy = Hyy >> n,  hxy = Hxy >>> n
+   det = hxx*hyy - hxy*hxy
+   weak = det < 16
+   if not weak:
+       e = bitlen(det) - 12                          -7 <= e <= 10
+       m = det >> e  if e >= 0  else  det << -e      2048 <= m <= 4095
+       r = floor(2^24 / m)                           4097 <= r <= 8192
+
+Iteration
+~~~~~~~~~
+
+Each level runs exactly three iterations on every point and moving subframe.
+With I the level image of the moving subframe and the current flow (u, v):
+
+.. code-block:: none
+
+   fx = u & 15,  fy = v & 15,  du = u >>> 4,  dv = v >>> 4
+   for i, j in -2..2:
+       x0 = X + i + du,  y0 = Y + j + dv
+       h0 = (16-fx)*I(x0, y0)   + fx*I(x0+1, y0)
+       h1 = (16-fx)*I(x0, y0+1) + fx*I(x0+1, y0+1)
+       Wp(i, j) = ((16-fy)*h0 + fy*h1 + 128) >> 8          13 bits
+       E(i, j)  = Wp(i, j) - T(i, j)                       14-bit signed
+   bx = sum Gx*E,  by = sum Gy*E                           29-bit signed
+   if weak:
+       (u, v) unchanged
+   else:
+       bx' = sat18(bx >>> n),  by' = sat18(by >>> n)        18-bit signed
+       nx = hyy*bx' - hxy*by'
+       ny = hxx*by' - hxy*bx'
+       s  = 23 + e
+       ddx = sat11((nx*r + 2^(s-1)) >>> s)                  11-bit signed
+       ddy = sat11((ny*r + 2^(s-1)) >>> s)
+       u = clampu(u - ddx),  v = clampv(v - ddy)
+
+satN saturates to the N-bit signed range. The flow after the third iteration
+is the point's final flow. Its flag is set when the point is weak or when
+either component of the final flow equals its bound (|u| = Ul or |v| = Vl),
+that is, when the motion there is beyond what the block can correct.
+
+The six source rows of an iteration are Y-2+dv to Y+3+dv, and the six source
+columns X-2+du to X+3+du, so a level-0 point at grid row Y reads band rows
+Y-4 to Y+5 and columns up to 19 beyond X.
+
+Tap warper
+----------
+
+For an output pixel (x, y) and moving subframe k, the flow is interpolated
+from the four level-0 grid points around it with quarter weights:
+
+.. code-block:: none
+
+   gx = x >> 2, wx = x & 3, gy = y >> 2, wy = y & 3
+   g00 = (gx, gy), g10 = (gx+1, gy), g01 = (gx, gy+1), g11 = (gx+1, gy+1)
+         each index clamped to 0..N0-1 and 0..M0-1
+   S = (4-wx)*(4-wy)*f(g00) + wx*(4-wy)*f(g10) + (4-wx)*wy*f(g01) + wx*wy*f(g11)
+   fu = (Su + 8) >>> 4,  fv = (Sv + 8) >>> 4
+
+A grid point whose weight is zero is not read and not waited for. Each tap T of
+{A, B} of the moving subframe is then resampled at (x + fu/16, y + fv/16):
+
+.. code-block:: none
+
+   xs = 16x + fu,  ys = 16y + fv
+   x0 = xs >>> 4,  ax = xs & 15,  y0 = ys >>> 4,  ay = ys & 15
+   h0 = (16-ax)*T(x0, y0)   + ax*T(x0+1, y0)
+   h1 = (16-ax)*T(x0, y0+1) + ax*T(x0+1, y0+1)
+   T'(x, y) = ((16-ay)*h0 + ay*h1 + 128) >> 8              12 bits
+
+The taps of s1 are passed through unchanged. Source rows lie in y-2 to y+3.
+
+Motion flag. For frequency f1 the moving subframe is s0, for f2 they are s2
+and s3. The flag of a frequency is set at a pixel when, for any of its moving
+subframes, |fu| + |fv| > motion_threshold, or the flag of any of the four grid
+points of that subframe around the pixel is set. Only grid points with a
+non-zero weight count. motion_threshold is a configuration field in 1/16
+pixel.
+
+Demodulator
+-----------
+
+.. code-block:: none
+
+   I1 = A0' - B0',  Q1 = A1 - B1,  I2 = A2' - B2',  Q2 = A3' - B3'     13-bit signed
+
+Phase and amplitude of each frequency come from a 14-step CORDIC in vectoring
+mode. All values are integers, z is kept modulo 2^16, and every step uses the
+x and y of the step before:
+
+.. code-block:: none
+
+   if I < 0:  x = -8I, y = -8Q, z = 32768
+   else:      x =  8I, y =  8Q, z = 0
+   for i in 0..13:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+   phase     = z mod 2^16                                 16 bits, 2^16 is one turn
+   amplitude = (x * 4975 + 32768) >> 16                   15-bit field
+
+   ATAN = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+The factor 4975 / 2^16 removes the CORDIC gain (1.64676) and the factor of 8,
+so the amplitude is the length of (I, Q) within one count. |x| and |y| stay
+below 2^17 at every step.
+
+Memories
+--------
+
+All macros are single-port ASAP7 fakerams with registered read data, one
+access per cycle, and pins on their west edge (M4). Rings are addressed by
+running row counts that carry across frames and are cleared only by rst_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macros
+     - word layout
+     - address
+   * - band
+     - 12 x fakeram7_256x256, macro 3s+m holds subframe s
+     - pixel p = x mod 10 in bits 24p+23..24p as {B, A}, bits 255..240 zero
+     - input running row r in macro 3s + (r mod 3), address
+       ((r div 3) mod 4) * 64 + x div 10
+   * - level
+     - 4 x fakeram7_2048x39, macro s holds subframe s
+     - pixel p = x mod 3 in bits 13p+12..13p; unused lanes of a row's last
+       word are zero
+     - level-1 running row r1 at (r1 mod 12) * 128 + x div 3, level-2
+       running row r2 at 1536 + (r2 mod 8) * 64 + x div 3
+   * - grid flow
+     - 3 x fakeram_256x128, macro k holds moving subframe k
+     - point p = gx mod 7 in bits 18p+17..18p: u in 9..0 (signed), v in
+       16..10 (signed), flag in 17; bits 127..126 zero, unused points zero
+     - level-0 running grid row g0 at (g0 mod 4) * 23 + gx div 7, level 1 at
+       96 + (g1 mod 4) * 12 + gx div 7, level 2 at 144 + (g2 mod 4) * 6 +
+       gx div 7
+   * - warped taps
+     - 3 x fakeram7_256x256 used as one 768-bit memory, macro j holds bits
+       256j+255..256j
+     - pixel p = x mod 8 in bits 96p+95..96p, laid out like in_data
+     - output running row y at (y mod 2) * 80 + x div 8
+
+A producer never overwrites a ring entry that a consumer still needs. It
+stalls instead, and the stall reaches in_ready. A consumer never reads an
+entry before it is written in the current frame.
+
+Band and read streams
+~~~~~~~~~~~~~~~~~~~~~
+
+A window row of six source pixels spans at most two band words of one macro,
+and consecutive rows sit in the three different macros of a group. Each engine
+therefore has three read streams, one per macro of the group it reads in a
+slot. A stream selects among the four macros of its position (4:1 across
+groups) into one 240-bit capture register, and only the 10:1 alignment (four
+mux levels) and the border clamp follow before the lane registers. No register
+sits at the macro pins.
+
+The aligner writes one word to each group within ten pixel times. The pyramid
+builder reads each band row once. The tap warper reads both source rows of each
+moving subframe (six streams, one per subframe and row) and keeps the last two
+words of each stream, so smooth flow needs a new word about every ten pixels.
+
+Flow engine and schedule
+------------------------
+
+Level 0
+~~~~~~~
+
+A flow of level 0 is one moving subframe at one grid point. An engine keeps
+four flow contexts. They start and finish together, each running its flow's
+three iterations, so the engine works in batches of four flows over three
+rounds. A round is four slots of six cycles, one slot per context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot cycle
+     - band reads
+   * - 0 to 3
+     - the context's six source rows of its moving subframe, on the engine's
+       three streams (at most four accesses on each macro)
+   * - 4
+     - reference rows of s1 for engine 0
+   * - 5
+     - reference rows of s1 for engine 1 (free when ENGINES is 1)
+
+The iteration loop, from a context's first band read through the solve to its
+next first read, is one round of 24 cycles. With ENGINES = 2 engine 0 takes
+the even grid points of a row and engine 1 the odd ones. Engine e takes the
+moving subframes of each point in the order k = e, e+1, e+2 (mod 3), and
+context c of batch b runs the flow 4b + c of the engine's sequence. A batch
+never spans two grid rows. The engines share slot boundaries and stall
+together, so in every slot they read different groups, and no two engines
+ever address one macro in the same cycle.
+
+The reference window of a point (7 rows of 7 pixels of s1) is read in the
+engine's reference cycles while earlier points iterate. The Hessian and the
+reciprocal are formed before the point's first iteration starts.
+
+Levels 1 and 2
+~~~~~~~~~~~~~~
+
+Engine 0 does all level-1 and level-2 work. It reads the three moving
+subframes in parallel from their level macros (a six-pixel span is at most
+three 3-pixel words, so 18 cycles an iteration for all three flows) and the
+reference from the s1 level macro. It keeps two grid points in flight (six
+contexts), so one point's reads cover the other's solve, and a level
+iteration loop is at most 36 cycles. While engine 0 runs level work, the
+other engine waits.
+
+Engine 0 takes level work at batch boundaries, when a level-1 or level-2 row
+can run and no level-0 batch can start. A level-0 row that needs a coarse row
+that is not finished cannot start, so engine 0 then runs the coarse row.
+
+Band window
+~~~~~~~~~~~
+
+The band holds twelve rows and every consumer works left to right behind the
+aligner.
+
+- Level 0 at grid row Y needs rows Y-4 to Y+5.
+- The warper at output row y needs source rows y-2 to y+3 and the grid rows
+  above and below y.
+- Point (gx, Y) can start once row Y+5 is written past column 4gx+19, and
+  must be finished before the warper reaches row Y-3 near column 4gx. The
+  warper trails the aligner by ten rows less 17 columns, so a grid row has
+  about 3W - 44 pixel times.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+Per grid-row period (four input rows of W = 640 pixels, 15,360 / ENGINES
+cycles), in engine cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - ENGINES = 1
+     - ENGINES = 2
+   * - level 0: 160 points x 3 flows x 3 iterations x 6
+     - 8,640
+     - 8,640
+   * - levels 1 and 2 on engine 0: 50 points x 3 iterations x 18
+     - 2,700
+     - 2,700
+   * - engine 0 time outside the level-0 window
+     - 4,104
+     - 2,052
+   * - level work inside the window (both engines wait)
+     - 0
+     - 648
+   * - level-0 window, 6 x (3 x 640 - 44)
+     - 11,256
+     - 11,256
+   * - window load
+     - 77%
+     - 88%
+
+Reference reads need on average 4.8 cycles a point (three of the seven rows
+share a macro, and three of five grid columns straddle two words), and a batch
+brings at most two new points, so the twelve reference cycles of a batch
+suffice. At W = 80 the window is 1,176 engine cycles against 1,080 of level-0
+work (92%). A frame at two engines is 921,600 cycles of input, and the drain
+overlaps the next frame.
+
+Test
+----
+
+Four MBIST controllers, one per group, run March C- on their macros in
+parallel when mbist_start is served. The level group sets the time, 10 x 2048
+cycles. MBIST is served only from idle: a request during a frame lets the rest
+of that frame in, then holds in_ready low, waits until every output beat has
+been taken, and starts. The interface specification gives the result ports and
+the BIST index of each macro.
+
+Every flop is a scan flop (SDFH, no asynchronous reset, QN only, so chains
+invert). 16 chains are stitched by location after global placement, with
+lengths within 5% of each other. Clock gates are ICG cells behind the
+kmc_clock_gate wrapper, with their test enable on scan_en.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - held by case analysis
+   * - func
+     - 1.0 GHz
+     - scan_en = 0, scan_mode = 0, mbist_start = 0
+   * - shift
+     - 100 MHz
+     - scan_en = 1, scan_mode = 1
+   * - mbist
+     - 1.0 GHz
+     - scan_en = 0, scan_mode = 0
+
+Clocking and reset
+------------------
+
+There is one clock, clk, at 1.0 GHz in func and mbist and 100 MHz in shift,
+and no asynchronous domain. rst_n is synchronous and active low. Every
+register group with an enable sits behind a clock gate.
