@@ -85,9 +85,10 @@ and H is a multiple of 16 from 32 to 480.
 - After W x H pixels the frame is complete. Pixel beats that follow without
   in_sof are accepted and dropped.
 - A configuration packet is accepted at any time in_ready is high. It takes
-  effect at the start of the next frame. Several packets before that start
-  leave the last valid one. A packet with an invalid field is ignored as a
-  whole.
+  effect at the start of the next frame and stays in force until another
+  valid packet. Several packets before that start leave the last valid one.
+  A packet with an invalid field is ignored as a whole. A configuration beat
+  never opens a frame, whatever its in_sof.
 - Every unit loads the configuration of a frame at its own start of that
   frame, so a new frame enters while the last rows of the previous one are
   still being processed.
@@ -188,7 +189,7 @@ The Hessian is reduced to 11 bits and inverted once per point and level:
    n   = max(0, bitlen(max(Hxx, Hyy)) - 11)         bitlen(0) = 0
    hxx = Hxx >> n,  hyy = Hyy >> n,  hxy = Hxy >>> n
    det = hxx*hyy - hxy*hxy
-   weak = det < 16
+   weak = det < 16                                   det is signed and can be negative
    if not weak:
        e = bitlen(det) - 12                          -7 <= e <= 10
        m = det >> e  if e >= 0  else  det << -e      2048 <= m <= 4095
@@ -229,6 +230,19 @@ that is, when the motion there is beyond what the block can correct.
 The six source rows of an iteration are Y-2+dv to Y+3+dv, and the six source
 columns X-2+du to X+3+du, so a level-0 point at grid row Y reads band rows
 Y-4 to Y+5 and columns up to 19 beyond X.
+
+Notes on the rules
+~~~~~~~~~~~~~~~~~~
+
+- Each coordinate of every read is clamped on its own, including the +1
+  bilinear neighbour whose weight is zero and the two reads of a gradient,
+  so Gx is zero in the first and last columns.
+- A weak point keeps its start flow, which the warper then uses, and its flag
+  is set. The start flow takes the coarse flow only, not the coarse flag.
+- The rounding of ddx and ddy is half up for negative values too.
+- After the reduction hxy can be -2048, and det is formed signed.
+- Grid rows 0 and 1 of levels 0 and 1 always start from zero flow, because of
+  the one-row offset.
 
 Tap warper
 ----------
@@ -288,7 +302,9 @@ x and y of the step before:
    ATAN = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
 
 The factor 4975 / 2^16 removes the CORDIC gain (1.64676) and the factor of 8,
-so the amplitude is the length of (I, Q) within one count. |x| and |y| stay
+so the amplitude is the length of (I, Q) within two counts. The phase is
+within about ten counts once that length reaches 512. Note that (0, 0) gives
+a phase of 18181, not zero. |x| and |y| stay
 below 2^17 at every step.
 
 Memories

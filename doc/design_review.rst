@@ -1,0 +1,162 @@
+Kawarau-MC plan review
+======================
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. Each row below is a failing case that was
+shown, with its severity, the fix now in the specification and the test or
+run that covers it. Rows 16 to 21 come from our own reading of the
+specification while the model and RTL were written, and from a second
+reading of the plan. Bench runs are named by their plusargs (see design.json).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - A six-pixel window span starting at column 5 to 9 of a word needs two
+       words in each of its six rows. On two read streams a context takes 6
+       cycles and the loop passes 24.
+     - serious
+     - Three read streams per engine, one per macro of the group, so every
+       context reads in four cycles.
+     - RTL assertion on the level-0 loop (at most 24 cycles), exercised by
+       test=workload and test=clamps, whose flows sweep all ten word
+       offsets
+   * - 2
+     - A capture register after a group select holds one word a cycle, while
+       capture at every macro leaves eight mux levels.
+     - serious
+     - One 240-bit capture register per stream behind a 4:1 group select,
+       then only the 10:1 alignment.
+     - placed timing of the read stage (runs/), macro-slack script
+   * - 3
+     - The coarse flow a finer row started from depended on when engine 0
+       finished, so the output depended on in_valid timing.
+     - serious
+     - Fixed offset of one coarse grid row, and the finer row waits for it.
+     - test=stalls (two seeds): random in_valid and out_ready give the
+       model's output
+   * - 4
+     - At the top of a frame no coarse row exists, and the grid-flow word
+       read holds stale data.
+     - serious
+     - Zero start flow where the coarse row would lie above the frame; no
+       grid-flow word is read before it is written in the frame.
+     - test=frames, test=reset and test=mbist_traffic compare the first rows
+       of a frame after other frames, a reset and a memory test
+   * - 5
+     - A band ring restarted at every frame overwrote rows still needed by
+       the warper, and draining instead cost 3.06 cycles a pixel.
+     - serious
+     - Running row counts across frames, cleared only by rst_n; each unit
+       loads the configuration at its own frame start.
+     - test=frames (80 x 464 then 120 x 448 then 80 x 32); test=workload
+       measures the rate across a frame boundary
+   * - 6
+     - Level-1 and level-2 iterations had no solve time budgeted.
+     - serious
+     - Engine 0 keeps two grid points in flight at levels 1 and 2.
+     - test=workload rate at ENGINES = 2; ENGINES = 1 not yet run
+   * - 7
+     - Two lockstep engines could read one band group at a context change.
+     - serious
+     - Each engine reads one group in a slot, subframe orders rotated one
+       step apart, common stalls.
+     - RTL assertion in the band arbiter (no two engines on one macro) and
+       the aligner wait bound, in every run
+   * - 8
+     - The floorplan sketch did not fit the core.
+     - serious
+     - Level macros side by side at the west, band rows from about x = 100
+       to 330 um, grid flow in the north-east corner.
+     - first floorplan and placement, held by the CI floorplan script
+   * - 9
+     - The cell estimate left out channel and capture registers, so sizing
+       could pick one engine.
+     - serious
+     - No registers at macro pins; ENGINES set from the first synthesis
+       count by unit.
+     - first synthesis, cell count by unit in runs/
+   * - 10
+     - The platform's fakeram models OR the write data into the word, so
+       March C- fails on every macro.
+     - minor
+     - Own plain-write models; the platform models are never compiled.
+     - test=mbist, and the MBIST unit bench, which fails with an OR-write
+       model
+   * - 11
+     - Shift mode left the functional ports without delays.
+     - minor
+     - Every port has a delay in every mode.
+     - signoff early run in all three modes (CI)
+   * - 12
+     - Entering MBIST could withdraw a pending output beat.
+     - minor
+     - MBIST starts only from idle; out_valid is forced low only after the
+       drain.
+     - test=mbist_traffic
+   * - 13
+     - Without a frame marker a mid-frame reset misaligned every later
+       frame.
+     - minor
+     - in_sof and out_sof; after rst_n pixels are dropped until in_sof.
+     - test=reset
+   * - 14
+     - At 40 pixels wide the level-0 work did not fit its window.
+     - minor
+     - The smallest width is 80.
+     - test=smallest
+   * - 15
+     - A grid point needs 18 bits and the grid-flow macro has no write mask.
+     - minor
+     - Seven points a word, written whole from a staging register.
+     - every run compares full frames with the model
+   * - 16
+     - The level-0 loop (four read cycles, capture, alignment, two
+       interpolation stages, error, products, accumulation, a three-stage
+       solve and the next address) takes about 23 cycles, against a
+       20-cycle round of four 5-cycle slots.
+     - serious
+     - Six-cycle slots, a 24-cycle round that equals the loop bound.
+     - RTL loop assertion; test=workload rate
+   * - 17
+     - A batch of four flows brings up to two new points, each needing up to
+       six reference read cycles, while alternating fifth cycles give each
+       engine six a batch, so reference reads stall the engines.
+     - serious
+     - The sixth slot cycle gives each engine its own reference cycle,
+       twelve a batch.
+     - test=workload rate
+   * - 18
+     - A request for a memory test during a frame held in_ready low at once,
+       so the frame never completed and the test never started.
+     - serious
+     - The open frame is accepted to its end before in_ready is held low.
+     - test=mbist_traffic
+   * - 19
+     - With three engines no moving band group is free in most slots, and
+       reference reads need about 768 cycles a grid row against 750.
+     - serious
+     - ENGINES is limited to 1 or 2.
+     - kmc_pkg accepts only 1 and 2; sizing record in runs/
+   * - 20
+     - One read stream cannot feed the warper at 3 cycles a pixel where
+       neighbouring grid points have flows of opposite sign, since nearly
+       all six band words are new at every pixel.
+     - serious
+     - Six warper streams (one per moving subframe and bilinear row), each
+       keeping its last two words. This covers smooth flow. The worst
+       clamped flow is still short of band cycles and stalls the input.
+     - test=clamps measures the rate over that region; listed as open
+   * - 21
+     - At small widths the level work of engine 0 can fall inside the
+       level-0 window (W = 80: 92% load with six-cycle slots).
+     - minor
+     - None beyond the engine-0 priority for level-0 batches; small frames
+       may run slower than 3 cycles a pixel.
+     - test=smallest records the rate
