@@ -218,7 +218,9 @@ since reset. Once a request is taken:
 5. mbist_done rises and, with mbist_fail and mbist_fail_id, holds until rst_n.
 
 After a memory test the macros hold test data, so rst_n must precede
-functional traffic.
+functional traffic. The test itself, its cycle count (10 x 2048 + 5 =
+20,485 cycles), the BIST index of every macro and the collar behaviour are
+given in the memory BIST specification (doc/mbist.rst).
 
 Shared resources
 ----------------
