@@ -55,8 +55,9 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
      - serious
      - Running row counts across frames, cleared only by rst_n; each unit
        loads the configuration at its own frame start.
-     - test=frames (80 x 464 then 120 x 448 then 80 x 32); test=workload
-       measures the rate across a frame boundary
+     - test=frames (80 x 208 then 120 x 176 then 80 x 32, which leave the
+       same ring remainders as 464 and 448 in a fifth of the time);
+       test=workload measures the rate across a frame boundary
    * - 6
      - Level-1 and level-2 iterations had no solve time budgeted.
      - serious

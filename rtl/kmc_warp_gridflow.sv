@@ -1,0 +1,214 @@
+// Level-0 grid flow of one moving subframe, blended over its two grid rows one grid column at a time.
+module kmc_warp_gridflow (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // OUTPUT ROW
+  input  logic                flush,          // new output row, start from grid column 0
+  input  logic [1:0]          active,         // grid rows that have weight in this output row
+  input  logic [1:0]          wy,             // weight of the lower row
+  input  logic [1:0]          first_slot,     // upper grid row mod 4
+  input  logic [7:0]          points,         // grid columns N0
+  input  logic [1:0][4:0]     ready_words,    // words of each grid row written so far
+  input  logic                advance,        // the next pixel moves one grid column right
+
+  // COLUMNS gx AND gx + 1: {flag, v, u} with u and v four times the flow
+  output logic [21:0]         column_left,
+  output logic [21:0]         column_right,
+  output logic                left_valid,
+  output logic                right_valid,
+
+  // MACRO PORT
+  output logic                req,
+  output logic [7:0]          req_addr,
+  input  logic                grant,
+  input  logic [127:0]        rdata
+);
+
+  // NEXT COLUMN
+  logic       column_clock;
+  logic [7:0] next_point_q;
+  logic [2:0] next_offset_q;
+  logic [4:0] next_word_q;
+  logic       more;
+  logic [1:0] present;
+  logic       load;
+
+  assign more = next_point_q != points;
+  assign load = present[0] & (present[1] | ~active[1]) & more & ~(left_valid & right_valid) & ~advance;
+
+  kmc_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (load | flush | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clock (column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    if (!rst_n || flush) begin
+      next_point_q <= '0;
+      next_offset_q <= '0;
+      next_word_q <= '0;
+    end else begin
+      next_point_q <= next_point_q + 8'd1;
+      next_offset_q <= (next_offset_q == 3'd6) ? 3'd0 : next_offset_q + 3'd1;
+      next_word_q <= (next_offset_q == 3'd6) ? next_word_q + 5'd1 : next_word_q;
+    end
+  end
+
+  logic [6:0] offset_hot;
+
+  always_comb begin
+    offset_hot = '0;
+    offset_hot[next_offset_q] = 1'b1;
+  end
+
+  // READ CHOICE
+  logic [1:0]       want;
+  logic [1:0][6:0]  row_base;
+  logic             request_q;
+  logic             request_row_q;
+  logic             flight_q;
+  logic             flight_row_q;
+  logic             choice;
+  logic             taken;
+
+  assign choice = ~want[0];
+  assign taken = request_q & grant & ~flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q <= 1'b0;
+      flight_q <= 1'b0;
+    end else begin
+      request_q <= (|want) & ~flush & ~(request_q & grant);
+      flight_q <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_row_q <= choice;
+    req_addr <= {1'b0, row_base[choice]} + {3'd0, next_word_q};
+    flight_row_q <= request_row_q;
+  end
+
+  assign req = request_q;
+
+  // GRID ROWS
+  logic [1:0][17:0] point;
+
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic [1:0] slot;
+
+    assign slot = first_slot + 2'(row);
+
+    always_comb begin
+      case (slot)
+        2'd0:    row_base[row] = 7'd0;
+        2'd1:    row_base[row] = 7'd23;
+        2'd2:    row_base[row] = 7'd46;
+        default: row_base[row] = 7'd69;
+      endcase
+    end
+
+    // A fetched word always holds the next column, because columns are
+    // taken in order and a word is only fetched for the next column.
+    logic         capture;
+    logic         word_clock;
+    logic         word_valid_q;
+    logic [4:0]   word_index_q;
+    logic [125:0] word_q;
+
+    assign capture = flight_q & (flight_row_q == 1'(row));
+
+    kmc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (capture),
+      .test_enable (scan_en),
+      .gated_clock (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word_index_q <= next_word_q;
+      word_q <= rdata[125:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_valid_q <= 1'b0;
+      end else begin
+        word_valid_q <= ~flush & (word_valid_q | capture);
+      end
+    end
+
+    assign present[row] = word_valid_q & (word_index_q == next_word_q);
+    assign want[row] = active[row] & more & ~present[row] & ~capture
+                     & (next_word_q < ready_words[row]);
+
+    always_comb begin
+      point[row] = '0;
+      for (int lane = 0; lane < 7; lane++) begin
+        point[row] = point[row] | ({18{offset_hot[lane]}} & word_q[18 * lane +: 18]);
+      end
+    end
+  end
+
+  // COLUMN BLEND
+  // The lower row counts with weight wy, so at wy = 0 it is neither read nor
+  // waited for.
+  logic [21:0] column;
+  logic [2:0]  upper_weight;
+
+  assign upper_weight = 3'd4 - {1'b0, wy};
+  assign column[11:0] = 12'($signed({1'b0, upper_weight}) * $signed(point[0][9:0])
+                          + $signed({1'b0, wy}) * $signed(point[1][9:0]));
+  assign column[20:12] = 9'($signed({1'b0, upper_weight}) * $signed(point[0][16:10])
+                           + $signed({1'b0, wy}) * $signed(point[1][16:10]));
+  assign column[21] = point[0][17] | (active[1] & point[1][17]);
+
+  // COLUMN PAIR
+  logic left_clock;
+  logic right_clock;
+  logic load_left;
+  logic load_right;
+
+  assign load_left = load & ~left_valid;
+  assign load_right = load & left_valid;
+
+  kmc_clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (advance | load_left),
+    .test_enable (scan_en),
+    .gated_clock (left_clock)
+  );
+
+  kmc_clock_gate u_right_gate (
+    .clk         (clk),
+    .enable      (load_right),
+    .test_enable (scan_en),
+    .gated_clock (right_clock)
+  );
+
+  always_ff @(posedge left_clock) begin
+    column_left <= advance ? column_right : column;
+  end
+
+  always_ff @(posedge right_clock) begin
+    column_right <= column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      left_valid <= 1'b0;
+      right_valid <= 1'b0;
+    end else if (advance) begin
+      left_valid <= right_valid;
+      right_valid <= 1'b0;
+    end else begin
+      left_valid <= left_valid | load_left;
+      right_valid <= right_valid | load_right;
+    end
+  end
+
+endmodule
