@@ -201,6 +201,9 @@ cleared and are never read before they are written in a frame.
   with in_sof.
 - in_ready can be high from the first cycle after the first edge with rst_n
   high. A beat offered in that cycle is taken at the next edge.
+- While in_ready is low every beat waits, configuration packets included.
+  Besides reset and the memory test, in_ready is low while the band ring is
+  full and while four frames are in flight.
 
 Memory test
 -----------
@@ -216,6 +219,8 @@ since reset. Once a request is taken:
    no beat is pending;
 4. the test runs on all 22 macros, with out_valid low;
 5. mbist_done rises and, with mbist_fail and mbist_fail_id, holds until rst_n.
+   mbist_fail and mbist_fail_id are low until mbist_done rises, and
+   mbist_fail_id is zero while mbist_fail is low.
 
 After a memory test the macros hold test data, so rst_n must precede
 functional traffic. The test itself, its cycle count (10 x 2048 + 5 =

@@ -61,10 +61,11 @@ Data flow
    * - tap warper (kmc_warper)
      - per-pixel flow from the level-0 grid, bilinear resampling of the taps
        of s0, s2 and s3, s1 passed through
-     - faster than 6/ENGINES cycles per pixel where the band allows
+     - two cycles per pixel peak, where the band and the grid flow allow
    * - demodulator (kmc_demod)
-     - I and Q per frequency, CORDIC to phase and amplitude, motion flag
-     - one pixel per cycle peak
+     - I and Q per frequency, one CORDIC shared by f1 and f2 to phase and
+       amplitude, motion flag
+     - one pixel every two cycles peak
    * - MBIST (kmc_mbist)
      - four March C- controllers and 22 collars
      - all macros at once
@@ -342,8 +343,11 @@ running row counts that carry across frames and are cleared only by rst_n.
    * - warped taps
      - 3 x fakeram7_256x256 used as one 768-bit memory, macro j holds bits
        256j+255..256j
-     - pixel p = x mod 8 in bits 96p+95..96p, laid out like in_data
-     - output running row y at (y mod 2) * 80 + x div 8
+     - pixel p = x mod 8 in bits 96p+95..96p, laid out like in_data; the
+       motion flags of the same eight pixels in a word of their own, bits
+       2p+1..2p as {f2, f1}
+     - output running row y at (y mod 2) * 80 + x div 8 in all three
+       macros; its flag word at 160 + x div 8 in macro y mod 2
 
 A producer never overwrites a ring entry that a consumer still needs. It
 stalls instead, and the stall reaches in_ready. A consumer never reads an
@@ -364,6 +368,8 @@ The aligner writes one word to each group within ten pixel times. The pyramid
 builder reads each band row once. The tap warper reads both source rows of each
 moving subframe (six streams, one per subframe and row) and keeps the last two
 words of each stream, so smooth flow needs a new word about every ten pixels.
+A seventh stream of the same kind brings the s1 taps of row y, and shares the
+port of the s0 lower-row stream, which goes first.
 
 Flow engine and schedule
 ------------------------
