@@ -1,7 +1,7 @@
 // Shared sizes and types of Kawarau-MC.
 package kmc_pkg;
 
-  localparam int ENGINES = 2;   // 1 or 2
+  localparam int ENGINES = 1;   // 1 or 2
 
   // RUNNING COUNTS
   typedef logic [15:0] row_t;

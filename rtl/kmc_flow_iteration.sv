@@ -1,0 +1,178 @@
+// Window-row datapath of one flow iteration: bilinear warp, error and gradient products.
+module kmc_flow_iteration (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // WINDOW ROW, ONE CYCLE BEFORE THE TEMPLATE
+  input  logic                     row_valid,
+  input  logic                     row_first,
+  input  logic                     row_last,
+  input  logic [1:0]               row_sum,        // accumulator of the flow
+  input  logic [3:0]               row_tag,
+  input  logic [5:0][12:0]         row_top,        // I(x0 + p, y0)
+  input  logic [5:0][12:0]         row_bottom,     // I(x0 + p, y0 + 1)
+  input  logic [3:0]               fraction_x,
+  input  logic [3:0]               fraction_y,
+
+  // TEMPLATE AND GRADIENTS OF THE ROW
+  input  kmc_flow_pkg::window_row_t window_row,
+
+  // SUMS
+  output logic                     sum_valid,
+  output logic [1:0]               sum_index,
+  output logic [3:0]               sum_tag,
+  output logic signed [28:0]       sum_x,
+  output logic signed [28:0]       sum_y,
+  output logic                     busy
+);
+
+  import kmc_flow_pkg::*;
+
+  // CONTROL
+  logic       h_valid_q;
+  logic       e_valid_q;
+  logic       p_valid_q;
+  logic       h_first_q;
+  logic       e_first_q;
+  logic       p_first_q;
+  logic       h_last_q;
+  logic       e_last_q;
+  logic       p_last_q;
+  logic [1:0] h_sum_q;
+  logic [1:0] e_sum_q;
+  logic [1:0] p_sum_q;
+  logic [3:0] h_tag_q;
+  logic [3:0] e_tag_q;
+  logic [3:0] p_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_valid_q <= 1'b0;
+      e_valid_q <= 1'b0;
+      p_valid_q <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      h_valid_q <= row_valid;
+      e_valid_q <= h_valid_q;
+      p_valid_q <= e_valid_q;
+      sum_valid <= p_valid_q & p_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h_first_q <= row_first;
+    e_first_q <= h_first_q;
+    p_first_q <= e_first_q;
+    h_last_q <= row_last;
+    e_last_q <= h_last_q;
+    p_last_q <= e_last_q;
+    h_sum_q <= row_sum;
+    e_sum_q <= h_sum_q;
+    p_sum_q <= e_sum_q;
+    sum_index <= p_sum_q;
+    h_tag_q <= row_tag;
+    e_tag_q <= h_tag_q;
+    p_tag_q <= e_tag_q;
+    sum_tag <= p_tag_q;
+  end
+
+  assign busy = h_valid_q | e_valid_q | p_valid_q;
+
+  // HORIZONTAL
+  // (16 - f) a + f b is formed as 16 a + f (b - a), one 14 x 4 product a lane.
+  logic [4:0][16:0] h_top_q;
+  logic [4:0][16:0] h_bottom_q;
+  logic [3:0]       h_fraction_y_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      logic signed [13:0] step_top;
+      logic signed [13:0] step_bottom;
+      step_top = $signed({1'b0, row_top[p + 1]}) - $signed({1'b0, row_top[p]});
+      step_bottom = $signed({1'b0, row_bottom[p + 1]}) - $signed({1'b0, row_bottom[p]});
+      h_top_q[p] <= 17'({row_top[p], 4'd0}) + 17'(step_top * $signed({1'b0, fraction_x}));
+      h_bottom_q[p] <= 17'({row_bottom[p], 4'd0}) + 17'(step_bottom * $signed({1'b0, fraction_x}));
+    end
+    h_fraction_y_q <= fraction_y;
+  end
+
+  // VERTICAL AND ERROR
+  // The template is folded into the rounded sum, so Wp - T comes out of one
+  // adder tree: floor((S + 128) / 256) - T = floor((S + 128 - 256 T) / 256).
+  logic [4:0][13:0] error_q;
+  logic [4:0][9:0]  e_gradient_x_q;
+  logic [4:0][9:0]  e_gradient_y_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      logic signed [17:0] step;
+      logic signed [23:0] vertical;
+      step = $signed({1'b0, h_bottom_q[p]}) - $signed({1'b0, h_top_q[p]});
+      vertical = $signed({3'b000, h_top_q[p], 4'd0})
+               + 24'(step * $signed({1'b0, h_fraction_y_q}))
+               + 24'sd128
+               - $signed({3'b000, window_row.template_px[p], 8'd0});
+      error_q[p] <= vertical[21:8];
+    end
+    e_gradient_x_q <= window_row.gradient_x;
+    e_gradient_y_q <= window_row.gradient_y;
+  end
+
+  // PRODUCTS
+  logic [4:0][22:0] product_x_q;
+  logic [4:0][22:0] product_y_q;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 5; p++) begin
+      product_x_q[p] <= $signed(e_gradient_x_q[p]) * $signed(error_q[p]);
+      product_y_q[p] <= $signed(e_gradient_y_q[p]) * $signed(error_q[p]);
+    end
+  end
+
+  // ACCUMULATE
+  logic [2:0][28:0]        acc_x_q;
+  logic [2:0][28:0]        acc_y_q;
+  logic signed [28:0]      row_x;
+  logic signed [28:0]      row_y;
+  logic signed [28:0]      base_x;
+  logic signed [28:0]      base_y;
+
+  always_comb begin
+    row_x = '0;
+    row_y = '0;
+    for (int p = 0; p < 5; p++) begin
+      row_x = row_x + 29'($signed(product_x_q[p]));
+      row_y = row_y + 29'($signed(product_y_q[p]));
+    end
+  end
+
+  assign base_x = p_first_q ? 29'sd0 : $signed(acc_x_q[p_sum_q]);
+  assign base_y = p_first_q ? 29'sd0 : $signed(acc_y_q[p_sum_q]);
+
+  for (genvar index = 0; index < 3; index++) begin : g_acc
+    logic acc_clock;
+
+    kmc_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (p_valid_q & (p_sum_q == index)),
+      .test_enable (scan_en),
+      .gated_clock (acc_clock)
+    );
+
+    logic [28:0] x_q;
+    logic [28:0] y_q;
+
+    always_ff @(posedge acc_clock) begin
+      x_q <= base_x + row_x;
+      y_q <= base_y + row_y;
+    end
+
+    assign acc_x_q[index] = x_q;
+    assign acc_y_q[index] = y_q;
+  end
+
+  assign sum_x = acc_x_q[sum_index];
+  assign sum_y = acc_y_q[sum_index];
+
+endmodule

@@ -1,0 +1,548 @@
+// Engine schedule: level-0 batches in lockstep, level work on engine 0, ring needs and frame order.
+module kmc_flow_schedule
+  import kmc_pkg::*;
+  import kmc_flow_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // FRAMES
+  input  frame_t [3:0]              frame_table,
+  input  row_t                      frames_started,
+  output row_t                      frames_known,
+
+  // PROGRESS OF OTHER UNITS
+  input  row_t                      band_wr_row,
+  input  logic [5:0]                band_wr_words,
+  input  row_t                      l1_done_rows,
+  input  row_t                      l2_done_rows,
+  input  row_t                      wrp_g0_need,
+
+  // RING NEEDS
+  output row_t                      eng_band_need,
+  output row_t                      eng_l1_need,
+  output row_t                      eng_l2_need,
+
+  // ENGINES
+  input  logic [ENGINES-1:0][3:0]   ready_q,
+  input  logic [ENGINES-1:0]        engine_idle,
+  output logic [2:0]                slot_cycle,
+  output logic                      batch_go,
+  output batch_t                    batch,
+  output logic [3:0]                retire_q,
+  output logic                      prefetch_hold,
+  output point_position_t           resume_point,
+
+  // LEVEL-0 START FLOWS
+  output logic                      start_valid,       // candidate batch known and its coarse row done
+  output logic                      start_read,        // the coarse row exists in this frame
+  output logic [7:0]                start_base,        // grid-flow address of the coarse row
+  output logic [7:0]                start_p_first,
+  output logic [1:0]                start_phase,
+  output logic [7:0]                start_points,
+  input  logic                      start_ready,
+
+  // STAGING
+  output logic                      row_open,          // batch_go opens a level-0 row
+  output logic [7:0]                row_points,
+  output logic [4:0]                row_words,
+
+  // LEVEL WORK
+  output logic                      level_go,
+  output level_row_t                level_row,
+  output logic [7:0]                level_write_base,
+  output logic [4:0]                level_words,
+  input  logic                      level_done,
+  input  logic                      level_flushed
+);
+
+  // FRAMES KNOWN
+  // A descriptor is valid from the cycle after frames_started counts it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_known <= '0;
+    end else begin
+      frames_known <= frames_started;
+    end
+  end
+
+  // SLOT CYCLE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_cycle <= '0;
+    end else begin
+      slot_cycle <= (slot_cycle == 3'd5) ? 3'd0 : slot_cycle + 3'd1;
+    end
+  end
+
+  // LEVEL-0 CANDIDATE
+  // The next batch to start, walked batch by batch, row by row and frame by frame.
+  logic         c_known_q;
+  row_t         c_frame_q;
+  frame_sizes_t c_sizes_q;
+  logic [9:0]   c_width_q;
+  logic [8:0]   c_height_q;
+  logic [6:0]   c_gy_q;
+  logic [7:0]   c_p_q;
+  logic [1:0]   c_phase_q;
+  logic [3:0]   c_q_row_q;
+  row_t         c_base_row_q;
+  logic [3:0]   c_base_slot_q;
+  logic [3:0]   c_slot_y_q;
+  row_t         c_base_g0_q;
+  row_t         c_base_g1_q;
+  logic [7:0]   c_points;
+  logic [7:0]   c_p_next;
+  logic         c_row_end;
+  logic         c_frame_end;
+  frame_t       c_entry;
+
+  assign c_entry = frame_table[c_frame_q[1:0]];
+  assign c_points = c_sizes_q.points0 / 8'(ENGINES);
+  assign c_p_next = c_p_q + 8'd1 + 8'(c_phase_q == 2'd2);
+  assign c_row_end = c_p_next >= c_points;
+  assign c_frame_end = c_gy_q + 7'd1 == c_sizes_q.rows0;
+
+  logic advance;   // batch_go next cycle
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_known_q <= 1'b0;
+      c_frame_q <= '0;
+      c_gy_q <= '0;
+      c_p_q <= '0;
+      c_phase_q <= '0;
+      c_q_row_q <= '0;
+      c_base_row_q <= '0;
+      c_base_slot_q <= '0;
+      c_slot_y_q <= '0;
+      c_base_g0_q <= '0;
+      c_base_g1_q <= '0;
+    end else if (!c_known_q) begin
+      c_known_q <= $signed(c_frame_q - frames_known) < 0;
+    end else if (advance) begin
+      if (!c_row_end) begin
+        c_p_q <= c_p_next;
+        c_phase_q <= (c_phase_q == 2'd2) ? 2'd0 : c_phase_q + 2'd1;
+      end else begin
+        c_p_q <= '0;
+        c_phase_q <= '0;
+        c_q_row_q <= c_q_row_q + 4'(c_points);
+        if (c_frame_end) begin
+          c_known_q <= 1'b0;
+          c_frame_q <= c_frame_q + 16'd1;
+          c_gy_q <= '0;
+          c_base_row_q <= c_base_row_q + 16'(c_height_q);
+          c_base_slot_q <= slot_add(c_base_slot_q, 6'(mod12(c_height_q)));
+          c_slot_y_q <= slot_add(c_base_slot_q, 6'(mod12(c_height_q)));
+          c_base_g0_q <= c_base_g0_q + 16'(c_sizes_q.rows0);
+          c_base_g1_q <= c_base_g1_q + 16'(c_sizes_q.rows1);
+        end else begin
+          c_gy_q <= c_gy_q + 7'd1;
+          c_slot_y_q <= slot_add(c_slot_y_q, 6'sd4);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!c_known_q) begin
+      c_width_q <= c_entry.width;
+      c_height_q <= c_entry.height;
+      c_sizes_q <= frame_sizes(c_entry.width, c_entry.height);
+    end
+  end
+
+  // Candidate row values.
+  logic [6:0] c_coarse;         // cy = gy / 2 - 1 when gy >= 2
+  logic       c_coarse_exists;
+  row_t       c_coarse_row;     // running level-1 grid row
+  row_t       c_g0_row;
+  row_t       c_band_row;       // last source row, clamped
+  logic [9:0] c_band_column;    // last source column, clamped
+  logic [9:0] c_last_x;
+  logic [7:0] c_last_p;
+
+  assign c_coarse_exists = c_gy_q >= 7'd2;
+  assign c_coarse = 7'((c_gy_q >> 1) - 7'd1);
+  assign c_coarse_row = c_base_g1_q + 16'(c_coarse);
+  assign c_g0_row = c_base_g0_q + 16'(c_gy_q);
+  assign c_band_row = c_base_row_q + 16'(c_frame_end ? {c_gy_q, 2'b11} : {c_gy_q, 2'b00} + 9'd5);
+  assign c_last_p = (c_p_q + 8'd1 < c_points) ? c_p_q + 8'd1 : c_p_q;
+  assign c_last_x = 10'({c_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
+  assign c_band_column = (c_last_x >= c_width_q) ? c_width_q - 10'd1 : c_last_x;
+
+  // LEVEL-1 AND LEVEL-2 POINTERS
+  // Each runs its own frame; the last grid row of a level feeds no finer row
+  // and is skipped.
+  row_t g1_done;               // running level-1 grid rows finished
+  row_t g2_done;
+
+  logic         l1_known_q;
+  row_t         l1_frame_q;
+  frame_sizes_t l1_sizes_q;
+  logic [9:0]   l1_width_q;
+  logic [8:0]   l1_height_q;
+  logic [5:0]   l1_gy_q;
+  row_t         l1_base_q;       // running level-1 image row of the frame
+  logic [3:0]   l1_base_slot_q;
+  logic [3:0]   l1_slot_y_q;
+  row_t         l1_base_g1_q;
+  row_t         l1_base_g2_q;
+  frame_t       l1_entry;
+  logic         l1_advance;
+
+  assign l1_entry = frame_table[l1_frame_q[1:0]];
+  assign g1_done = l1_base_g1_q + 16'(l1_gy_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_known_q <= 1'b0;
+      l1_frame_q <= '0;
+      l1_gy_q <= '0;
+      l1_base_q <= '0;
+      l1_base_slot_q <= '0;
+      l1_slot_y_q <= '0;
+      l1_base_g1_q <= '0;
+      l1_base_g2_q <= '0;
+    end else if (!l1_known_q) begin
+      l1_known_q <= $signed(l1_frame_q - frames_known) < 0;
+    end else if (l1_advance) begin
+      if (l1_gy_q + 6'd2 == l1_sizes_q.rows1) begin
+        l1_known_q <= 1'b0;
+        l1_frame_q <= l1_frame_q + 16'd1;
+        l1_gy_q <= '0;
+        l1_base_q <= l1_base_q + 16'(l1_height_q[8:1]);
+        l1_base_slot_q <= slot_add(l1_base_slot_q, 6'(mod12({1'b0, l1_height_q[8:1]})));
+        l1_slot_y_q <= slot_add(l1_base_slot_q, 6'(mod12({1'b0, l1_height_q[8:1]})));
+        l1_base_g1_q <= l1_base_g1_q + 16'(l1_sizes_q.rows1);
+        l1_base_g2_q <= l1_base_g2_q + 16'(l1_sizes_q.rows2);
+      end else begin
+        l1_gy_q <= l1_gy_q + 6'd1;
+        l1_slot_y_q <= slot_add(l1_slot_y_q, 6'sd4);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!l1_known_q) begin
+      l1_width_q <= l1_entry.width;
+      l1_height_q <= l1_entry.height;
+      l1_sizes_q <= frame_sizes(l1_entry.width, l1_entry.height);
+    end
+  end
+
+  logic         l2_known_q;
+  row_t         l2_frame_q;
+  frame_sizes_t l2_sizes_q;
+  logic [9:0]   l2_width_q;
+  logic [8:0]   l2_height_q;
+  logic [4:0]   l2_gy_q;
+  row_t         l2_base_q;
+  row_t         l2_base_g2_q;
+  frame_t       l2_entry;
+  logic         l2_advance;
+
+  assign l2_entry = frame_table[l2_frame_q[1:0]];
+  assign g2_done = l2_base_g2_q + 16'(l2_gy_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_known_q <= 1'b0;
+      l2_frame_q <= '0;
+      l2_gy_q <= '0;
+      l2_base_q <= '0;
+      l2_base_g2_q <= '0;
+    end else if (!l2_known_q) begin
+      l2_known_q <= $signed(l2_frame_q - frames_known) < 0;
+    end else if (l2_advance) begin
+      if (l2_gy_q + 5'd2 == l2_sizes_q.rows2) begin
+        l2_known_q <= 1'b0;
+        l2_frame_q <= l2_frame_q + 16'd1;
+        l2_gy_q <= '0;
+        l2_base_q <= l2_base_q + 16'(l2_height_q[8:2]);
+        l2_base_g2_q <= l2_base_g2_q + 16'(l2_sizes_q.rows2);
+      end else begin
+        l2_gy_q <= l2_gy_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!l2_known_q) begin
+      l2_width_q <= l2_entry.width;
+      l2_height_q <= l2_entry.height;
+      l2_sizes_q <= frame_sizes(l2_entry.width, l2_entry.height);
+    end
+  end
+
+  // CONSUMERS OF THE COARSE GRID ROWS
+  row_t need_g1;     // lowest level-1 grid row level 0 will still read
+  row_t need_g2;     // lowest level-2 grid row level 1 will still read
+
+  assign need_g1 = c_base_g1_q + 16'(c_coarse_exists ? c_coarse : 7'd0);
+  assign need_g2 = l1_base_g2_q + 16'((l1_gy_q >= 6'd2) ? (l1_gy_q >> 1) - 6'd1 : 6'd0);
+
+  // LEVEL-0 BATCH READY
+  logic band_ok;
+  logic g0_ring_ok;
+  logic coarse_ok;
+  logic engines_ok;
+  logic batch_ok;
+
+  assign band_ok = ($signed(c_band_row - band_wr_row) < 0)
+                 | ((c_band_row == band_wr_row) & (band_wr_words > div10(c_band_column)));
+  assign g0_ring_ok = $signed(c_g0_row - wrp_g0_need) < 16'sd4;
+  assign coarse_ok = ~c_coarse_exists | ($signed(g1_done - c_coarse_row) > 0);
+
+  always_comb begin
+    engines_ok = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (4'(ready_q[e] - c_q_row_q - 4'(c_p_q)) <= 4'((c_p_q + 8'd1 < c_points) ? 1 : 0)) begin
+        engines_ok = 1'b0;
+      end
+    end
+  end
+
+  assign batch_ok = c_known_q & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
+
+  assign start_valid = c_known_q & coarse_ok;
+  assign start_read = c_coarse_exists;
+  assign start_base = 8'd96 + {2'b00, c_coarse_row[1:0], 3'b000} + {3'b000, c_coarse_row[1:0], 2'b00};
+  assign start_p_first = c_p_q;
+  assign start_phase = c_phase_q;
+  assign start_points = c_points;
+
+  // LEVEL ROWS READY
+  logic       l1_ok;
+  logic       l2_ok;
+  row_t       l1_g1_row;
+  row_t       l2_g2_row;
+  row_t       l1_image_row;
+  row_t       l2_image_row;
+  logic [6:0] l1_coarse;
+  row_t       l1_coarse_row;
+  logic [8:0] l1_last_row;
+  logic [8:0] l2_last_row;
+  logic [8:0] l1_last_column;
+  logic [8:0] l2_last_column;
+
+  assign l1_g1_row = l1_base_g1_q + 16'(l1_gy_q);
+  assign l2_g2_row = l2_base_g2_q + 16'(l2_gy_q);
+  assign l1_last_row = {1'b0, l1_height_q[8:1]} - 9'd1;
+  assign l2_last_row = {2'b00, l2_height_q[8:2]} - 9'd1;
+  assign l1_last_column = l1_width_q[9:1] - 9'd1;
+  assign l2_last_column = {1'b0, l2_width_q[9:2]} - 9'd1;
+  assign l1_image_row = l1_base_q + 16'(({l1_gy_q, 2'b00} + 9'd4 > l1_last_row) ? l1_last_row
+                                                                                : {l1_gy_q, 2'b00} + 9'd4);
+  assign l2_image_row = l2_base_q + 16'(({l2_gy_q, 2'b00} + 9'd3 > l2_last_row) ? l2_last_row
+                                                                                : {l2_gy_q, 2'b00} + 9'd3);
+  assign l1_coarse = 7'((l1_gy_q >> 1) - 6'd1);
+  assign l1_coarse_row = l1_base_g2_q + 16'(l1_coarse);
+
+  assign l1_ok = l1_known_q
+               & ($signed(l1_image_row - l1_done_rows) < 0)
+               & ((l1_gy_q < 6'd2) | ($signed(g2_done - l1_coarse_row) > 0))
+               & ($signed(l1_g1_row - need_g1) < 16'sd4);
+  assign l2_ok = l2_known_q
+               & ($signed(l2_image_row - l2_done_rows) < 0)
+               & ($signed(l2_g2_row - need_g2) < 16'sd4);
+
+  // MODES
+  typedef enum logic [1:0] {
+    RUN,
+    DRAIN,
+    LEVEL,
+    FLUSH
+  } mode_t;
+
+  mode_t      mode_q;
+  logic [3:0] slots_left_q;
+  logic       decide;
+  logic       level2_q;
+
+  assign decide = (mode_q == RUN) & (slot_cycle == 3'd0) & (slots_left_q == 4'd0);
+  assign advance = decide & batch_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_q <= RUN;
+      slots_left_q <= '0;
+      level2_q <= 1'b0;
+      batch_go <= 1'b0;
+      level_go <= 1'b0;
+    end else begin
+      batch_go <= advance;
+      level_go <= 1'b0;
+      if (advance) begin
+        slots_left_q <= 4'd11;
+      end else if (slot_cycle == 3'd0 && slots_left_q != 4'd0) begin
+        slots_left_q <= slots_left_q - 4'd1;
+      end
+      case (mode_q)
+        RUN: begin
+          if (decide && !batch_ok && (l1_ok || l2_ok)) begin
+            mode_q <= DRAIN;
+            level2_q <= l2_ok;
+          end
+        end
+        DRAIN: begin
+          if (&engine_idle) begin
+            mode_q <= LEVEL;
+            level_go <= 1'b1;
+          end
+        end
+        LEVEL: begin
+          if (level_done) begin
+            mode_q <= FLUSH;
+          end
+        end
+        default: begin
+          if (level_flushed) begin
+            mode_q <= RUN;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign l1_advance = (mode_q == FLUSH) & level_flushed & ~level2_q;
+  assign l2_advance = (mode_q == FLUSH) & level_flushed & level2_q;
+  assign prefetch_hold = mode_q != RUN;
+
+  // BATCH AND LEVEL DESCRIPTORS
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      batch.top <= c_gy_q == 7'd0;
+      batch.bottom <= c_frame_end;
+      batch.slot_y <= c_slot_y_q;
+      batch.words <= c_sizes_q.band_words;
+      batch.p_first <= c_p_q;
+      batch.phase <= c_phase_q;
+      batch.points <= c_points;
+      batch.q_first <= c_q_row_q + 4'(c_p_q);
+      row_open <= c_p_q == 8'd0;
+      row_points <= c_sizes_q.points0;
+      row_words <= 5'(div7(c_sizes_q.points0 + 8'd6));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resume_point.frame <= c_frame_q;
+    resume_point.base_row <= c_base_row_q;
+    resume_point.base_slot <= c_base_slot_q;
+    resume_point.gy <= c_gy_q;
+    resume_point.p <= c_p_q;
+    resume_point.q <= c_q_row_q + 4'(c_p_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode_q == DRAIN) begin
+      if (level2_q) begin
+        level_row.level2 <= 1'b1;
+        level_row.top <= l2_gy_q == 5'd0;
+        level_row.slot_y <= {1'b0, 3'(l2_base_q[2:0] + {l2_gy_q[0], 2'b00})};
+        level_row.points <= 7'(l2_sizes_q.points2);
+        level_row.last.word <= 7'((18'(l2_last_column) * 18'd171) >> 9);
+        level_row.last.pixel <= 2'(l2_last_column - 9'((18'(l2_last_column) * 18'd171) >> 9) * 9'd3);
+        level_row.start_read <= 1'b0;
+        level_row.start_base <= '0;
+        level_write_base <= 8'd144 + {3'b000, l2_g2_row[1:0], 2'b00} + {4'b0000, l2_g2_row[1:0], 1'b0};
+        level_words <= 5'(div7({2'b00, l2_sizes_q.points2} + 8'd6));
+      end else begin
+        level_row.level2 <= 1'b0;
+        level_row.top <= l1_gy_q == 6'd0;
+        level_row.slot_y <= l1_slot_y_q;
+        level_row.points <= l1_sizes_q.points1;
+        level_row.last.word <= 7'((18'(l1_last_column) * 18'd171) >> 9);
+        level_row.last.pixel <= 2'(l1_last_column - 9'((18'(l1_last_column) * 18'd171) >> 9) * 9'd3);
+        level_row.start_read <= l1_gy_q >= 6'd2;
+        level_row.start_base <= 8'd144 + {3'b000, l1_coarse_row[1:0], 2'b00} + {4'b0000, l1_coarse_row[1:0], 1'b0};
+        level_write_base <= 8'd96 + {2'b00, l1_g1_row[1:0], 3'b000} + {3'b000, l1_g1_row[1:0], 2'b00};
+        level_words <= 5'(div7({1'b0, l1_sizes_q.points1} + 8'd6));
+      end
+    end
+  end
+
+  // RETIRE
+  // A point's buffer is free once the last context using it has passed its
+  // final S1, which copies the parameters into the solve pipeline. The first
+  // point of a batch is free 67 + 6 (2 - phase) cycles after the go, the
+  // rest 85 cycles after it. Two batches can be open at a time.
+  logic [1:0]      retire_valid_q;
+  logic [1:0][6:0] retire_timer_q;
+  logic [1:0][6:0] retire_early_q;
+  logic [1:0][3:0] retire_first_q;
+  logic [1:0][3:0] retire_next_q;
+  logic            retire_slot_q;
+  logic [3:0]      next_q_first;
+
+  assign next_q_first = c_row_end ? c_q_row_q + 4'(c_points) : c_q_row_q + 4'(c_p_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid_q <= '0;
+      retire_slot_q <= 1'b0;
+      retire_q <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (retire_valid_q[e]) begin
+          retire_timer_q[e] <= retire_timer_q[e] + 7'd1;
+          if (retire_timer_q[e] == retire_early_q[e]) begin
+            retire_q <= retire_first_q[e];
+          end
+          if (retire_timer_q[e] == 7'd85) begin
+            retire_valid_q[e] <= 1'b0;
+            retire_q <= retire_next_q[e];
+          end
+        end
+      end
+      if (advance) begin
+        retire_valid_q[retire_slot_q] <= 1'b1;
+        retire_timer_q[retire_slot_q] <= 7'd0;
+        retire_early_q[retire_slot_q] <= 7'd79 - 7'({c_phase_q, 2'b00}) - 7'({c_phase_q, 1'b0});
+        retire_first_q[retire_slot_q] <= c_q_row_q + 4'(c_p_q) + 4'd1;
+        retire_next_q[retire_slot_q] <= next_q_first;
+        retire_slot_q <= ~retire_slot_q;
+      end
+    end
+  end
+
+  // NEEDS
+  // Source rows of a running batch stay needed until its last read, 76 cycles after its go.
+  logic [6:0] read_hold_q;
+  row_t       batch_need_q;
+  row_t       candidate_need;
+
+  assign candidate_need = c_base_row_q + 16'((c_gy_q == 7'd0) ? 9'd0 : {c_gy_q, 2'b00} - 9'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_hold_q <= '0;
+    end else if (advance) begin
+      read_hold_q <= 7'd76;
+    end else if (read_hold_q != 7'd0) begin
+      read_hold_q <= read_hold_q - 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      batch_need_q <= candidate_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_band_need <= '0;
+      eng_l1_need <= '0;
+      eng_l2_need <= '0;
+    end else begin
+      eng_band_need <= (read_hold_q != 7'd0) ? batch_need_q : candidate_need;
+      eng_l1_need <= l1_base_q + 16'((l1_gy_q == 6'd0) ? 9'd0 : {1'b0, l1_gy_q, 2'b00} - 9'd3);
+      eng_l2_need <= l2_base_q + 16'((l2_gy_q == 5'd0) ? 9'd0 : {2'b00, l2_gy_q, 2'b00} - 9'd3);
+    end
+  end
+
+endmodule

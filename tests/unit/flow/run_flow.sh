@@ -1,0 +1,41 @@
+#!/bin/sh
+# Builds and runs the flow unit benches into build/unit_flow/.
+# Usage: run_flow.sh [BENCH...]; FLOW_ENGINES=1 builds with one engine, FLOW_FRAMES,
+# FLOW_SEED and FLOW_PLUSARGS change the cluster run, FLOW_CORRUPT=1 spoils the expected data.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/unit_flow"
+mkdir -p "$out"
+cd "$root"
+
+cell_model="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+if [ ! -f "$cell_model" ]; then
+  echo "FAIL: clock gate model $cell_model not found"
+  exit 1
+fi
+
+python3 tests/unit/flow/gen_vectors.py "$out/vectors" "${FLOW_VECTORS:-400}" "${FLOW_SEED:-1}"
+python3 tests/unit/flow/gen_cluster.py "$out/cluster" "${FLOW_SEED:-1}" ${FLOW_FRAMES:-80x32 120x48 80x32}
+
+engines=${FLOW_ENGINES:-2}
+package="$out/kmc_pkg_$engines.sv"
+sed "s/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $engines;/" rtl/kmc_pkg.sv > "$package"
+
+benches=${*:-tb_flow_iteration tb_flow_solve tb_flow_hessian tb_flow_cluster}
+status=0
+for bench in $benches; do
+  build="$out/${bench}_$engines"
+  rm -rf "$build"
+  verilator --binary --timing --assert -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    $FLOW_VFLAGS --top-module "$bench" -Mdir "$build" -o "$bench" \
+    "$package" rtl/kmc_flow_pkg.sv $(sed -n 's@^// rtl: @@p' "tests/unit/flow/$bench.sv") \
+    rtl/kmc_clock_gate.sv "$cell_model" "tests/unit/flow/$bench.sv" \
+    > "$build.build.log" 2>&1 || { echo "$bench: build failed, see $build.build.log"; status=1; continue; }
+  timeout 600 "$build/$bench" +vectors="$out/vectors" +vectors_cluster="$out/cluster" $FLOW_PLUSARGS \
+    > "$build.log" 2>&1 || true
+  grep -v '^- ' "$build.log" | tail -n 2
+  if [ "$(grep -v '^- ' "$build.log" | tail -n 1)" != "UNIT PASS" ]; then
+    status=1
+  fi
+done
+exit $status
