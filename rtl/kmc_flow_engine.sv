@@ -1,4 +1,4 @@
-// Flow engine: four level-0 flow contexts over three band streams, reference prefetch and the iteration datapath.
+// Flow engine with four level-0 contexts, three band streams and the iteration datapath.
 module kmc_flow_engine
   import kmc_pkg::*;
   import kmc_flow_pkg::*;
@@ -94,7 +94,7 @@ module kmc_flow_engine
   end
 
   // SLOT WALK
-  // AG0 of slot s runs in cycle 2 of slot s - 1: twelve slots a batch.
+  // Offsets of slot s run in cycle 2 of slot s - 1: twelve slots a batch.
   logic [3:0] walk_q;
   logic       walk_step;
   logic [1:0] walk_context;
@@ -121,9 +121,8 @@ module kmc_flow_engine
   logic        solve_flag;
 
   // TOKENS
-  // A context's token lives from its AG0 to its solve result, 24 cycles later,
-  // which is exactly where the next AG0 of that context overwrites it.
-  logic [3:0]      token_valid_q;
+  // A context's token lives from its offset step to its solve result, 24
+  // cycles later, which is exactly where its next offset step overwrites it.
   logic [3:0][1:0] token_round_q;
   logic [3:0][1:0] token_buffer_q;
   logic [3:0][7:0] token_gx_q;
@@ -140,25 +139,16 @@ module kmc_flow_engine
 
     kmc_clock_gate u_token_gate (
       .clk         (clk),
-      .enable      (walk_step & (walk_context == c) | ~rst_n),
+      .enable      (walk_step & (walk_context == c)),
       .test_enable (scan_en),
       .gated_clock (token_clock)
     );
 
-    logic       valid_q;
     logic [1:0] round_q;
     logic [1:0] buffer_q;
     logic [7:0] gx_q;
     logic [1:0] k_q;
     flow_t      flow_q;
-
-    always_ff @(posedge token_clock) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= context_valid_q[c];
-      end
-    end
 
     always_ff @(posedge token_clock) begin
       round_q <= walk_round;
@@ -168,7 +158,6 @@ module kmc_flow_engine
       flow_q <= walk_flow;
     end
 
-    assign token_valid_q[c] = valid_q;
     assign token_round_q[c] = round_q;
     assign token_buffer_q[c] = buffer_q;
     assign token_gx_q[c] = gx_q;
@@ -176,38 +165,38 @@ module kmc_flow_engine
     assign token_k_q[c] = k_q;
   end
 
-  // AG0: FLOW TO ROW AND COLUMN OFFSETS
-  logic                  ag0_valid_q;
-  logic [1:0]            ag0_context_q;
-  logic [1:0]            ag0_k_q;
-  logic [3:0]            ag0_fx_q;
-  logic [3:0]            ag0_fy_q;
-  logic signed [3:0]     ag0_low_q;         // first distinct row, relative to Y
-  logic [2:0]            ag0_rows_q;        // distinct rows
-  logic [5:0][2:0]       ag0_distinct_q;    // distinct row of each logical row
-  logic signed [5:0]     ag0_column_q;      // first column, relative to X
-  logic [5:0]            ag0_word_q;
-  logic [3:0]            ag0_pixel_q;
-  logic [1:0]            ag0_buffer_q;
+  // FLOW TO ROW AND COLUMN OFFSETS
+  logic                  offset_valid_q;
+  logic [1:0]            offset_context_q;
+  logic [1:0]            offset_k_q;
+  logic [3:0]            offset_fx_q;
+  logic [3:0]            offset_fy_q;
+  logic signed [3:0]     offset_low_q;         // first distinct row, relative to Y
+  logic [2:0]            offset_rows_q;        // distinct rows
+  logic [5:0][2:0]       offset_distinct_q;    // distinct row of each logical row
+  logic signed [5:0]     offset_column_q;      // first column, relative to X
+  logic [5:0]            offset_word_q;
+  logic [3:0]            offset_pixel_q;
+  logic [1:0]            offset_buffer_q;
 
-  logic ag0_clock;
+  logic offset_clock;
 
   kmc_clock_gate u_ag0_gate (
     .clk         (clk),
     .enable      ((slot_cycle == 3'd2) | ~rst_n),
     .test_enable (scan_en),
-    .gated_clock (ag0_clock)
+    .gated_clock (offset_clock)
   );
 
-  always_ff @(posedge ag0_clock) begin
+  always_ff @(posedge offset_clock) begin
     if (!rst_n) begin
-      ag0_valid_q <= 1'b0;
+      offset_valid_q <= 1'b0;
     end else begin
-      ag0_valid_q <= walk_valid;
+      offset_valid_q <= walk_valid;
     end
   end
 
-  always_ff @(posedge ag0_clock) begin
+  always_ff @(posedge offset_clock) begin
     logic signed [5:0] du;
     logic signed [2:0] dv;
     logic signed [3:0] low;
@@ -222,88 +211,88 @@ module kmc_flow_engine
     if (batch_q.bottom && high > 4'sd3) begin
       high = 4'sd3;
     end
-    ag0_context_q <= walk_context;
-    ag0_k_q <= context_k_q[walk_context];
-    ag0_buffer_q <= context_buffer_q[walk_context];
-    ag0_fx_q <= walk_flow.u[3:0];
-    ag0_fy_q <= walk_flow.v[3:0];
-    ag0_low_q <= low;
-    ag0_rows_q <= 3'(high - low + 4'sd1);
+    offset_context_q <= walk_context;
+    offset_k_q <= context_k_q[walk_context];
+    offset_buffer_q <= context_buffer_q[walk_context];
+    offset_fx_q <= walk_flow.u[3:0];
+    offset_fy_q <= walk_flow.v[3:0];
+    offset_low_q <= low;
+    offset_rows_q <= 3'(high - low + 4'sd1);
     for (int j = 0; j < 6; j++) begin
       logic signed [3:0] row;
       row = 4'(dv) - 4'sd2 + 4'(j);
       row = (row < low) ? low : (row > high) ? high : row;
-      ag0_distinct_q[j] <= 3'(row - low);
+      offset_distinct_q[j] <= 3'(row - low);
     end
-    ag0_column_q <= 6'(du) - 6'sd2;
-    ag0_word_q <= context_word_q[walk_context];
-    ag0_pixel_q <= context_pixel_q[walk_context];
+    offset_column_q <= 6'(du) - 6'sd2;
+    offset_word_q <= context_word_q[walk_context];
+    offset_pixel_q <= context_pixel_q[walk_context];
   end
 
-  // AG1: RING SLOTS, WORDS AND LANES
-  logic                  ag1_valid_q;
-  logic [1:0]            ag1_context_q;
-  logic [1:0]            ag1_group_q;
-  logic [1:0]            ag1_buffer_q;
-  logic [3:0]            ag1_fx_q;
-  logic [3:0]            ag1_fy_q;
-  logic [2:0][1:0]       ag1_row_valid_q;   // stream, rowslot
-  logic [2:0][1:0][1:0]  ag1_quarter_q;
-  logic [5:0]            ag1_first_word_q;
-  logic                  ag1_two_words_q;
-  logic [5:0]            ag1_lane_word_q;
-  logic [5:0][3:0]       ag1_lane_pixel_q;
-  logic [5:0][2:0]       ag1_row_map_q;     // logical row to {stream, rowslot}
+  // RING SLOTS, WORDS AND LANES
+  logic                  address_valid_q;
+  logic [1:0]            address_context_q;
+  logic [1:0]            address_group_q;
+  logic [1:0]            address_buffer_q;
+  logic [3:0]            address_fx_q;
+  logic [3:0]            address_fy_q;
+  logic [2:0][1:0]       address_row_valid_q;   // stream, rowslot
+  logic [2:0][1:0][1:0]  address_quarter_q;
+  logic [5:0]            address_first_word_q;
+  logic                  address_two_words_q;
+  logic [5:0]            address_lane_word_q;
+  logic [5:0][3:0]       address_lane_pixel_q;
+  logic [5:0][2:0]       address_row_map_q;     // logical row to {stream, rowslot}
 
-  logic ag1_clock;
+  logic address_clock;
 
   kmc_clock_gate u_ag1_gate (
     .clk         (clk),
     .enable      ((slot_cycle == 3'd3) | ~rst_n),
     .test_enable (scan_en),
-    .gated_clock (ag1_clock)
+    .gated_clock (address_clock)
   );
 
-  always_ff @(posedge ag1_clock) begin
+  always_ff @(posedge address_clock) begin
     if (!rst_n) begin
-      ag1_valid_q <= 1'b0;
+      address_valid_q <= 1'b0;
     end else begin
-      ag1_valid_q <= ag0_valid_q;
+      address_valid_q <= offset_valid_q;
     end
   end
 
-  always_ff @(posedge ag1_clock) begin
+  always_ff @(posedge address_clock) begin
     logic [3:0]       slot_low;
     band_column_t     first;
     band_column_t     column;
-    slot_low = slot_add(batch_q.slot_y, 6'(ag0_low_q));
-    ag1_context_q <= ag0_context_q;
-    ag1_group_q <= (ag0_k_q == 2'd0) ? 2'd0 : ag0_k_q + 2'd1;
-    ag1_buffer_q <= ag0_buffer_q;
-    ag1_fx_q <= ag0_fx_q;
-    ag1_fy_q <= ag0_fy_q;
+    slot_low = slot_add(batch_q.slot_y, 6'(offset_low_q));
+    address_context_q <= offset_context_q;
+    address_group_q <= (offset_k_q == 2'd0) ? 2'd0 : offset_k_q + 2'd1;
+    address_buffer_q <= offset_buffer_q;
+    address_fx_q <= offset_fx_q;
+    address_fy_q <= offset_fy_q;
     for (int m = 0; m < 3; m++) begin
       logic [1:0] lead;
       lead = 2'((4'(m) + 4'd3 - 4'(slot_macro(slot_low))) % 4'd3);
       for (int b = 0; b < 2; b++) begin
         logic [2:0] distinct;
         distinct = 3'(lead) + 3'(3 * b);
-        ag1_row_valid_q[m][b] <= distinct < ag0_rows_q;
-        ag1_quarter_q[m][b] <= slot_quarter(slot_add(slot_low, 6'(distinct)));
+        address_row_valid_q[m][b] <= distinct < offset_rows_q;
+        address_quarter_q[m][b] <= slot_quarter(slot_add(slot_low, 6'(distinct)));
       end
     end
-    first = band_column(ag0_word_q, ag0_pixel_q, ag0_column_q, batch_q.words);
-    ag1_first_word_q <= first.word;
+    first = band_column(offset_word_q, offset_pixel_q, offset_column_q, batch_q.words);
+    address_first_word_q <= first.word;
     for (int p = 0; p < 6; p++) begin
-      column = band_column(ag0_word_q, ag0_pixel_q, ag0_column_q + 6'(p), batch_q.words);
-      ag1_lane_word_q[p] <= column.word != first.word;
-      ag1_lane_pixel_q[p] <= column.pixel;
+      column = band_column(offset_word_q, offset_pixel_q, offset_column_q + 6'(p), batch_q.words);
+      address_lane_word_q[p] <= column.word != first.word;
+      address_lane_pixel_q[p] <= column.pixel;
       if (p == 5) begin
-        ag1_two_words_q <= column.word != first.word;
+        address_two_words_q <= column.word != first.word;
       end
     end
     for (int j = 0; j < 6; j++) begin
-      ag1_row_map_q[j] <= {slot_macro(slot_add(slot_low, 6'(ag0_distinct_q[j]))), ag0_distinct_q[j] >= 3'd3};
+      address_row_map_q[j] <= {slot_macro(slot_add(slot_low, 6'(offset_distinct_q[j]))), offset_distinct_q[j] >= 3'd3};
     end
   end
 
@@ -332,8 +321,8 @@ module kmc_flow_engine
       band_valid <= '0;
     end else begin
       for (int m = 0; m < 3; m++) begin
-        band_valid[m] <= plan_load ? ag1_valid_q & ag1_row_valid_q[m][plan_access[1]]
-                                     & (~plan_access[0] | ag1_two_words_q)
+        band_valid[m] <= plan_load ? address_valid_q & address_row_valid_q[m][plan_access[1]]
+                                     & (~plan_access[0] | address_two_words_q)
                        : reference_valid[m];
       end
     end
@@ -342,12 +331,12 @@ module kmc_flow_engine
   always_ff @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
       if (plan_load) begin
-        band_group[m] <= ag1_group_q;
-        band_addr[m] <= {ag1_quarter_q[m][plan_access[1]], ag1_first_word_q + 6'(plan_access[0])};
+        band_group[m] <= address_group_q;
+        band_addr[m] <= {address_quarter_q[m][plan_access[1]], address_first_word_q + 6'(plan_access[0])};
         access_reference_q[m] <= 1'b0;
         access_row_q[m] <= {2'b00, plan_access[1]};
         access_word_q[m] <= plan_access[0];
-        access_last_q[m] <= plan_access[0] == ag1_two_words_q;
+        access_last_q[m] <= plan_access[0] == address_two_words_q;
       end else begin
         band_group[m] <= 2'd1;
         band_addr[m] <= reference_addr[m];
@@ -372,8 +361,8 @@ module kmc_flow_engine
   );
 
   always_ff @(posedge map_clock) begin
-    lane_word_q <= ag1_lane_word_q;
-    lane_pixel_q <= ag1_lane_pixel_q;
+    lane_word_q <= address_lane_word_q;
+    lane_pixel_q <= address_lane_pixel_q;
   end
 
   // STREAMS
@@ -414,55 +403,55 @@ module kmc_flow_engine
   end
 
   // STAGE A: WINDOW ROWS FROM THE LANES
-  logic                  dp_clock;
-  logic                  dp_valid_q;
-  logic [1:0]            dp_context_q;
-  logic [1:0]            dp_buffer_q;
-  logic [3:0]            dp_fx_q;
-  logic [3:0]            dp_fy_q;
-  logic [5:0][2:0]       dp_row_map_q;
-  logic [2:0]            dp_row_q;          // window row of the next stage-A cycle, 5 when done
+  logic                  window_clock;
+  logic                  window_valid_q;
+  logic [1:0]            window_context_q;
+  logic [1:0]            window_buffer_q;
+  logic [3:0]            window_fx_q;
+  logic [3:0]            window_fy_q;
+  logic [5:0][2:0]       window_row_map_q;
+  logic [2:0]            window_row_q;          // window row of the next stage-A cycle, 5 when done
 
   kmc_clock_gate u_dp_gate (
     .clk         (clk),
     .enable      (slot_cycle == 3'd3),
     .test_enable (scan_en),
-    .gated_clock (dp_clock)
+    .gated_clock (window_clock)
   );
 
-  always_ff @(posedge dp_clock) begin
-    dp_context_q <= ag1_context_q;
-    dp_buffer_q <= ag1_buffer_q;
-    dp_fx_q <= ag1_fx_q;
-    dp_fy_q <= ag1_fy_q;
-    dp_row_map_q <= ag1_row_map_q;
+  always_ff @(posedge window_clock) begin
+    window_context_q <= address_context_q;
+    window_buffer_q <= address_buffer_q;
+    window_fx_q <= address_fx_q;
+    window_fy_q <= address_fy_q;
+    window_row_map_q <= address_row_map_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dp_valid_q <= 1'b0;
-      dp_row_q <= 3'd5;
+      window_valid_q <= 1'b0;
+      window_row_q <= 3'd5;
     end else if (slot_cycle == 3'd3) begin
-      dp_valid_q <= ag1_valid_q;
-      dp_row_q <= 3'd0;
-    end else if (dp_row_q != 3'd5) begin
-      dp_row_q <= dp_row_q + 3'd1;
+      window_valid_q <= address_valid_q;
+      window_row_q <= 3'd0;
+    end else if (window_row_q != 3'd5) begin
+      window_row_q <= window_row_q + 3'd1;
     end
   end
 
-  logic             a_valid;
-  logic [5:0][12:0] a_top;
-  logic [5:0][12:0] a_bottom;
+  logic             window_valid;
+  logic [5:0][12:0] window_top;
+  logic [5:0][12:0] window_bottom;
 
-  assign a_valid = dp_valid_q & (dp_row_q != 3'd5);
+  assign window_valid = window_valid_q & (window_row_q != 3'd5);
 
   always_comb begin
     logic [2:0] top_map;
     logic [2:0] bottom_map;
-    top_map = dp_row_map_q[dp_row_q];
-    bottom_map = dp_row_map_q[dp_row_q + 3'd1];
-    a_top = lanes[top_map[2:1]][top_map[0]];
-    a_bottom = lanes[bottom_map[2:1]][bottom_map[0]];
+    top_map = window_row_map_q[window_row_q];
+    bottom_map = window_row_map_q[window_row_q + 3'd1];
+    window_top = lanes[top_map[2:1]][top_map[0]];
+    window_bottom = lanes[bottom_map[2:1]][bottom_map[0]];
   end
 
   // DATAPATH INPUT
@@ -479,49 +468,49 @@ module kmc_flow_engine
   logic             h_rotate_q;
   logic [1:0]       h_buffer_q;
 
-  logic             level_a_valid;
-  logic             level_a_first;
-  logic             level_a_last;
-  logic [1:0]       level_a_sum;
-  logic [3:0]       level_a_tag;
-  logic [5:0][12:0] level_a_top;
-  logic [5:0][12:0] level_a_bottom;
-  logic [3:0]       level_a_fx;
-  logic [3:0]       level_a_fy;
-  logic [1:0]       level_a_buffer;
-  logic             level_a_rotate;    // the row is the last use of this buffer row
+  logic             level_window_valid;
+  logic             level_window_first;
+  logic             level_window_last;
+  logic [1:0]       level_window_sum;
+  logic [3:0]       level_window_tag;
+  logic [5:0][12:0] level_window_top;
+  logic [5:0][12:0] level_window_bottom;
+  logic [3:0]       level_window_fx;
+  logic [3:0]       level_window_fy;
+  logic [1:0]       level_window_buffer;
+  logic             level_window_rotate;    // the row is the last use of this buffer row
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid_q <= 1'b0;
       h_rotate_q <= 1'b0;
     end else begin
-      row_valid_q <= level_active ? level_a_valid : a_valid;
+      row_valid_q <= level_active ? level_window_valid : window_valid;
       h_rotate_q <= row_valid_q & (level_active ? row_tag_q[3] : 1'b1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (level_active) begin
-      row_first_q <= level_a_first;
-      row_last_q <= level_a_last;
-      row_sum_q <= level_a_sum;
-      row_tag_q <= {level_a_rotate, level_a_tag[2:0]};
-      row_top_q <= level_a_top;
-      row_bottom_q <= level_a_bottom;
-      row_fx_q <= level_a_fx;
-      row_fy_q <= level_a_fy;
-      row_buffer_q <= level_a_buffer;
+      row_first_q <= level_window_first;
+      row_last_q <= level_window_last;
+      row_sum_q <= level_window_sum;
+      row_tag_q <= {level_window_rotate, level_window_tag[2:0]};
+      row_top_q <= level_window_top;
+      row_bottom_q <= level_window_bottom;
+      row_fx_q <= level_window_fx;
+      row_fy_q <= level_window_fy;
+      row_buffer_q <= level_window_buffer;
     end else begin
-      row_first_q <= dp_row_q == 3'd0;
-      row_last_q <= dp_row_q == 3'd4;
+      row_first_q <= window_row_q == 3'd0;
+      row_last_q <= window_row_q == 3'd4;
       row_sum_q <= 2'd0;
-      row_tag_q <= {2'b00, dp_context_q};
-      row_top_q <= a_top;
-      row_bottom_q <= a_bottom;
-      row_fx_q <= dp_fx_q;
-      row_fy_q <= dp_fy_q;
-      row_buffer_q <= dp_buffer_q;
+      row_tag_q <= {2'b00, window_context_q};
+      row_top_q <= window_top;
+      row_bottom_q <= window_bottom;
+      row_fx_q <= window_fx_q;
+      row_fy_q <= window_fy_q;
+      row_buffer_q <= window_buffer_q;
     end
     h_buffer_q <= row_buffer_q;
   end
@@ -796,7 +785,7 @@ module kmc_flow_engine
     end
   end
 
-  assign idle = (walk_q == 4'd12) & ~ag0_valid_q & ~ag1_valid_q & (dp_row_q == 3'd5) & ~row_valid_q
+  assign idle = (walk_q == 4'd12) & ~offset_valid_q & ~address_valid_q & (window_row_q == 3'd5) & ~row_valid_q
               & ~iteration_busy & ~sum_valid & ~solve_busy & ~solve_valid & ~reference_busy;
 
   // LEVEL WORK
@@ -818,17 +807,17 @@ module kmc_flow_engine
       .request          (level_request),
       .request_ready    (reference_request_ready),
       .params_write     (buffer_params_write),
-      .a_valid          (level_a_valid),
-      .a_first          (level_a_first),
-      .a_last           (level_a_last),
-      .a_sum            (level_a_sum),
-      .a_tag            (level_a_tag),
-      .a_top            (level_a_top),
-      .a_bottom         (level_a_bottom),
-      .a_fx             (level_a_fx),
-      .a_fy             (level_a_fy),
-      .a_buffer         (level_a_buffer),
-      .a_rotate         (level_a_rotate),
+      .window_valid     (level_window_valid),
+      .window_first     (level_window_first),
+      .window_last      (level_window_last),
+      .window_sum       (level_window_sum),
+      .window_tag       (level_window_tag),
+      .window_top       (level_window_top),
+      .window_bottom    (level_window_bottom),
+      .window_fx        (level_window_fx),
+      .window_fy        (level_window_fy),
+      .window_buffer    (level_window_buffer),
+      .window_rotate    (level_window_rotate),
       .launch_tag       (sum_tag[2:0]),
       .launch_flow      (level_launch_flow),
       .launch_buffer    (level_launch_buffer),
@@ -851,17 +840,17 @@ module kmc_flow_engine
     assign lvl_rd_addr = '0;
     assign level_request_valid = 1'b0;
     assign level_request = '0;
-    assign level_a_valid = 1'b0;
-    assign level_a_first = 1'b0;
-    assign level_a_last = 1'b0;
-    assign level_a_sum = '0;
-    assign level_a_tag = '0;
-    assign level_a_top = '0;
-    assign level_a_bottom = '0;
-    assign level_a_fx = '0;
-    assign level_a_fy = '0;
-    assign level_a_buffer = '0;
-    assign level_a_rotate = 1'b0;
+    assign level_window_valid = 1'b0;
+    assign level_window_first = 1'b0;
+    assign level_window_last = 1'b0;
+    assign level_window_sum = '0;
+    assign level_window_tag = '0;
+    assign level_window_top = '0;
+    assign level_window_bottom = '0;
+    assign level_window_fx = '0;
+    assign level_window_fy = '0;
+    assign level_window_buffer = '0;
+    assign level_window_rotate = 1'b0;
     assign level_launch_flow = '0;
     assign level_launch_buffer = '0;
     assign level_launch_level = '0;
@@ -872,7 +861,7 @@ module kmc_flow_engine
   end
 
   // CHECKS
-  // The solve result of a context is back exactly when its next AG0 needs it.
+  // The solve result of a context is back exactly when its next offset step needs it.
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(walk_valid & (walk_round != 2'd0))
                    || (solve_valid & (solve_tag[1:0] == walk_context)))
@@ -884,7 +873,7 @@ module kmc_flow_engine
     logic [5:0] since_q;
     logic       running_q;
 
-    assign first_read = (slot_cycle == 3'd0) & ag1_valid_q & (ag1_context_q == c);
+    assign first_read = (slot_cycle == 3'd0) & address_valid_q & (address_context_q == c);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -45,7 +45,6 @@ module kmc_flow_hessian (
   end
 
   // SUMS
-  logic               row_sum_clock;
   logic [22:0]        hxx_sum_q;
   logic [22:0]        hyy_sum_q;
   logic signed [23:0] hxy_sum_q;

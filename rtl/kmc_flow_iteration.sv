@@ -1,4 +1,4 @@
-// Window-row datapath of one flow iteration: bilinear warp, error and gradient products.
+// Window-row datapath of one flow iteration.
 module kmc_flow_iteration (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -1,4 +1,4 @@
-// Level-1 and level-2 work of engine 0: two grid points in flight, three flows read in parallel.
+// Level-1 and level-2 work of engine 0, two grid points in flight.
 module kmc_flow_level
   import kmc_flow_pkg::*;
 (
@@ -26,17 +26,17 @@ module kmc_flow_level
   input  logic                     params_write,
 
   // DATAPATH ROWS (STAGE A)
-  output logic                     a_valid,
-  output logic                     a_first,
-  output logic                     a_last,
-  output logic [1:0]               a_sum,
-  output logic [3:0]               a_tag,
-  output logic [5:0][12:0]         a_top,
-  output logic [5:0][12:0]         a_bottom,
-  output logic [3:0]               a_fx,
-  output logic [3:0]               a_fy,
-  output logic [1:0]               a_buffer,
-  output logic                     a_rotate,
+  output logic                     window_valid,
+  output logic                     window_first,
+  output logic                     window_last,
+  output logic [1:0]               window_sum,
+  output logic [3:0]               window_tag,
+  output logic [5:0][12:0]         window_top,
+  output logic [5:0][12:0]         window_bottom,
+  output logic [3:0]               window_fx,
+  output logic [3:0]               window_fy,
+  output logic [1:0]               window_buffer,
+  output logic                     window_rotate,
 
   // SOLVE
   input  logic [2:0]               launch_tag,
@@ -201,7 +201,7 @@ module kmc_flow_level
 
   // PAIRS AND PHASES
   // A pair runs six phases of 18 cycles (A, B, A, B, A, B). Flow k of a phase
-  // starts its AG0 k cycles after the phase.
+  // starts its offset step k cycles after the phase.
   logic [6:0]  pair_q;
   logic        running_q;
   logic [2:0]  phase_q;
@@ -244,7 +244,7 @@ module kmc_flow_level
     end
   end
 
-  // AG0 TRIGGER
+  // OFFSET TRIGGER
   logic        trigger;
   logic [1:0]  trigger_k;
   logic        trigger_b;
@@ -325,55 +325,53 @@ module kmc_flow_level
   assign final_flow.flow = solve_flow;
   assign final_flow.flag = solve_flag;
 
-  // AG0
-  logic               ag0_clock;
-  logic               ag0_valid_q;
-  logic               ag0_b_q;
-  logic [1:0]         ag0_k_q;
-  logic [3:0]         ag0_fx_q;
-  logic [3:0]         ag0_fy_q;
-  logic [5:0][3:0]    ag0_slot_q;
-  level_column_t [5:0] ag0_column_q;
+  // OFFSETS
+  logic               offset_clock;
+  logic               offset_valid_q;
+  logic               offset_b_q;
+  logic [3:0]         offset_fx_q;
+  logic [3:0]         offset_fy_q;
+  logic [5:0][3:0]    offset_slot_q;
+  level_column_t [5:0] offset_column_q;
 
   kmc_clock_gate u_ag0_gate (
     .clk         (clk),
     .enable      (trigger | ~rst_n),
     .test_enable (scan_en),
-    .gated_clock (ag0_clock)
+    .gated_clock (offset_clock)
   );
 
-  always_ff @(posedge ag0_clock) begin
+  always_ff @(posedge offset_clock) begin
     if (!rst_n) begin
-      ag0_valid_q <= 1'b0;
+      offset_valid_q <= 1'b0;
     end else begin
-      ag0_valid_q <= trigger_valid;
+      offset_valid_q <= trigger_valid;
     end
   end
 
-  always_ff @(posedge ag0_clock) begin
+  always_ff @(posedge offset_clock) begin
     logic signed [5:0] du;
     logic signed [2:0] dv;
     du = trigger_flow.u[9:4];
     dv = trigger_flow.v[6:4];
-    ag0_b_q <= trigger_b;
-    ag0_k_q <= trigger_k;
-    ag0_fx_q <= trigger_flow.u[3:0];
-    ag0_fy_q <= trigger_flow.v[3:0];
+    offset_b_q <= trigger_b;
+    offset_fx_q <= trigger_flow.u[3:0];
+    offset_fy_q <= trigger_flow.v[3:0];
     for (int j = 0; j < 6; j++) begin
       logic signed [3:0] offset;
       offset = 4'(dv) - 4'sd2 + 4'(j);
       if (row_q.top && offset < 4'sd0) begin
         offset = 4'sd0;
       end
-      ag0_slot_q[j] <= row_q.level2 ? {1'b0, 3'(row_q.slot_y[2:0] + 3'(offset))}
-                                    : slot_add(row_q.slot_y, 6'(offset));
+      offset_slot_q[j] <= row_q.level2 ? {1'b0, 3'(row_q.slot_y[2:0] + 3'(offset))}
+                                       : slot_add(row_q.slot_y, 6'(offset));
     end
     for (int p = 0; p < 6; p++) begin
-      ag0_column_q[p] <= level_column(trigger_x.word, trigger_x.pixel, 5'(du) - 5'sd2 + 5'(p), row_q.last);
+      offset_column_q[p] <= level_column(trigger_x.word, trigger_x.pixel, 5'(du) - 5'sd2 + 5'(p), row_q.last);
     end
   end
 
-  // AG1
+  // ADDRESSES
   typedef struct packed {
     logic            valid;
     logic            b;
@@ -386,38 +384,26 @@ module kmc_flow_level
     logic [5:0][1:0] lane_pixel;
   } plan_t;
 
-  plan_t      ag1_q;
-  logic [1:0] ag1_k_q;
-  logic       ag1_step_q;
+  plan_t      address_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ag1_step_q <= 1'b0;
-    end else begin
-      ag1_step_q <= trigger;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ag1_q.valid <= ag0_valid_q;
-    ag1_q.b <= ag0_b_q;
-    ag1_q.fx <= ag0_fx_q;
-    ag1_q.fy <= ag0_fy_q;
-    ag1_q.slot <= ag0_slot_q;
-    ag1_q.first_word <= ag0_column_q[0].word;
-    ag1_q.last_word <= 2'(ag0_column_q[5].word - ag0_column_q[0].word);
+    address_q.valid <= offset_valid_q;
+    address_q.b <= offset_b_q;
+    address_q.fx <= offset_fx_q;
+    address_q.fy <= offset_fy_q;
+    address_q.slot <= offset_slot_q;
+    address_q.first_word <= offset_column_q[0].word;
+    address_q.last_word <= 2'(offset_column_q[5].word - offset_column_q[0].word);
     for (int p = 0; p < 6; p++) begin
-      ag1_q.lane_word[p] <= 2'(ag0_column_q[p].word - ag0_column_q[0].word);
-      ag1_q.lane_pixel[p] <= ag0_column_q[p].pixel;
+      address_q.lane_word[p] <= 2'(offset_column_q[p].word - offset_column_q[0].word);
+      address_q.lane_pixel[p] <= offset_column_q[p].pixel;
     end
-    ag1_k_q <= ag0_k_q;
   end
 
   // PER-FLOW SEQUENCES
-  // Each flow k runs its phase from its AG0 (cycle 0): plan at 2, reads from 4
+  // Each flow k runs its phase from its offset step (cycle 0): plan at 2, reads from 4
   // to 21, lane map at 5, datapath context at 11 and window rows at 12 + 3j.
   logic [2:0][12:0] start_delay_q;
-  logic [2:0]       plan_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,9 +415,9 @@ module kmc_flow_level
     end
   end
 
-  logic [2:0]            a_row_valid;
-  logic [2:0][2:0]       a_row_index;
-  plan_t [2:0]           dp_plan;
+  logic [2:0]            window_row_valid;
+  logic [2:0][2:0]       window_row_index;
+  plan_t [2:0]           window_plan;
   logic [2:0][2:0][5:0][12:0] lanes;
   logic [2:0]            read_valid;
   logic [2:0][10:0]      read_addr;
@@ -449,7 +435,7 @@ module kmc_flow_level
     );
 
     always_ff @(posedge plan_clock) begin
-      plan_q <= ag1_q;
+      plan_q <= address_q;
     end
 
     // reads
@@ -560,21 +546,21 @@ module kmc_flow_level
     end
 
     // datapath context
-    logic  dp_clock;
-    plan_t dp_q;
+    logic  window_clock;
+    plan_t window_q;
 
     kmc_clock_gate u_dp_gate (
       .clk         (clk),
       .enable      (start_delay_q[k][10]),
       .test_enable (scan_en),
-      .gated_clock (dp_clock)
+      .gated_clock (window_clock)
     );
 
-    always_ff @(posedge dp_clock) begin
-      dp_q <= plan_q;
+    always_ff @(posedge window_clock) begin
+      window_q <= plan_q;
     end
 
-    assign dp_plan[k] = dp_q;
+    assign window_plan[k] = window_q;
 
     // window rows every third cycle from cycle 12
     logic [3:0] row_count_q;
@@ -593,9 +579,9 @@ module kmc_flow_level
       end
     end
 
-    assign a_row_valid[k] = rows_q & dp_q.valid & ((row_count_q == 4'd0) | (row_count_q == 4'd3)
+    assign window_row_valid[k] = rows_q & window_q.valid & ((row_count_q == 4'd0) | (row_count_q == 4'd3)
                           | (row_count_q == 4'd6) | (row_count_q == 4'd9) | (row_count_q == 4'd12));
-    assign a_row_index[k] = 3'(row_count_q / 4'd3);
+    assign window_row_index[k] = 3'(row_count_q / 4'd3);
   end
 
   // STAGE A
@@ -604,21 +590,21 @@ module kmc_flow_level
     logic [2:0] row;
     logic [1:0] top;
     logic [1:0] bottom;
-    k = a_row_valid[1] ? 2'd1 : a_row_valid[2] ? 2'd2 : 2'd0;
-    row = a_row_index[k];
+    k = window_row_valid[1] ? 2'd1 : window_row_valid[2] ? 2'd2 : 2'd0;
+    row = window_row_index[k];
     top = (row >= 3'd3) ? 2'(row - 3'd3) : row[1:0];
     bottom = (top == 2'd2) ? 2'd0 : top + 2'd1;
-    a_valid = |a_row_valid;
-    a_first = row == 3'd0;
-    a_last = row == 3'd4;
-    a_sum = k;
-    a_tag = {1'b0, dp_plan[k].b, k};
-    a_top = lanes[k][top];
-    a_bottom = lanes[k][bottom];
-    a_fx = dp_plan[k].fx;
-    a_fy = dp_plan[k].fy;
-    a_buffer = {token_gx_q[dp_plan[k].b][k][1], dp_plan[k].b};
-    a_rotate = k == 2'd2;
+    window_valid = |window_row_valid;
+    window_first = row == 3'd0;
+    window_last = row == 3'd4;
+    window_sum = k;
+    window_tag = {1'b0, window_plan[k].b, k};
+    window_top = lanes[k][top];
+    window_bottom = lanes[k][bottom];
+    window_fx = window_plan[k].fx;
+    window_fy = window_plan[k].fy;
+    window_buffer = {token_gx_q[window_plan[k].b][k][1], window_plan[k].b};
+    window_rotate = k == 2'd2;
   end
 
   // LEVEL MACRO PORTS

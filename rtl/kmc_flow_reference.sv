@@ -1,4 +1,4 @@
-// Reference window reads, template and gradient rows, and the Hessian of one grid point at a time.
+// Reference windows read, turned into template and gradient rows, and reduced to the Hessian.
 module kmc_flow_reference #(
   parameter bit LEVELS = 1'b1                // the unit also reads level windows (engine 0)
 ) (

@@ -1,4 +1,4 @@
-// Engine schedule: level-0 batches in lockstep, level work on engine 0, ring needs and frame order.
+// Schedule of level-0 batches, level work and ring needs.
 module kmc_flow_schedule
   import kmc_pkg::*;
   import kmc_flow_pkg::*;
@@ -78,100 +78,100 @@ module kmc_flow_schedule
 
   // LEVEL-0 CANDIDATE
   // The next batch to start, walked batch by batch, row by row and frame by frame.
-  logic         c_known_q;
-  row_t         c_frame_q;
-  frame_sizes_t c_sizes_q;
-  logic [9:0]   c_width_q;
-  logic [8:0]   c_height_q;
-  logic [6:0]   c_gy_q;
-  logic [7:0]   c_p_q;
-  logic [1:0]   c_phase_q;
-  logic [3:0]   c_q_row_q;
-  row_t         c_base_row_q;
-  logic [3:0]   c_base_slot_q;
-  logic [3:0]   c_slot_y_q;
-  row_t         c_base_g0_q;
-  row_t         c_base_g1_q;
-  logic [7:0]   c_points;
-  logic [7:0]   c_p_next;
-  logic         c_row_end;
-  logic         c_frame_end;
-  frame_t       c_entry;
+  logic         next_known_q;
+  row_t         next_frame_q;
+  frame_sizes_t next_sizes_q;
+  logic [9:0]   next_width_q;
+  logic [8:0]   next_height_q;
+  logic [6:0]   next_gy_q;
+  logic [7:0]   next_p_q;
+  logic [1:0]   next_phase_q;
+  logic [3:0]   next_q_row_q;
+  row_t         next_base_row_q;
+  logic [3:0]   next_base_slot_q;
+  logic [3:0]   next_slot_y_q;
+  row_t         next_base_g0_q;
+  row_t         next_base_g1_q;
+  logic [7:0]   next_points;
+  logic [7:0]   next_p_after;
+  logic         next_row_end;
+  logic         next_frame_end;
+  frame_t       next_entry;
 
-  assign c_entry = frame_table[c_frame_q[1:0]];
-  assign c_points = c_sizes_q.points0 / 8'(ENGINES);
-  assign c_p_next = c_p_q + 8'd1 + 8'(c_phase_q == 2'd2);
-  assign c_row_end = c_p_next >= c_points;
-  assign c_frame_end = c_gy_q + 7'd1 == c_sizes_q.rows0;
+  assign next_entry = frame_table[next_frame_q[1:0]];
+  assign next_points = next_sizes_q.points0 / 8'(ENGINES);
+  assign next_p_after = next_p_q + 8'd1 + 8'(next_phase_q == 2'd2);
+  assign next_row_end = next_p_after >= next_points;
+  assign next_frame_end = next_gy_q + 7'd1 == next_sizes_q.rows0;
 
   logic advance;   // batch_go next cycle
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      c_known_q <= 1'b0;
-      c_frame_q <= '0;
-      c_gy_q <= '0;
-      c_p_q <= '0;
-      c_phase_q <= '0;
-      c_q_row_q <= '0;
-      c_base_row_q <= '0;
-      c_base_slot_q <= '0;
-      c_slot_y_q <= '0;
-      c_base_g0_q <= '0;
-      c_base_g1_q <= '0;
-    end else if (!c_known_q) begin
-      c_known_q <= $signed(c_frame_q - frames_known) < 0;
+      next_known_q <= 1'b0;
+      next_frame_q <= '0;
+      next_gy_q <= '0;
+      next_p_q <= '0;
+      next_phase_q <= '0;
+      next_q_row_q <= '0;
+      next_base_row_q <= '0;
+      next_base_slot_q <= '0;
+      next_slot_y_q <= '0;
+      next_base_g0_q <= '0;
+      next_base_g1_q <= '0;
+    end else if (!next_known_q) begin
+      next_known_q <= $signed(next_frame_q - frames_known) < 0;
     end else if (advance) begin
-      if (!c_row_end) begin
-        c_p_q <= c_p_next;
-        c_phase_q <= (c_phase_q == 2'd2) ? 2'd0 : c_phase_q + 2'd1;
+      if (!next_row_end) begin
+        next_p_q <= next_p_after;
+        next_phase_q <= (next_phase_q == 2'd2) ? 2'd0 : next_phase_q + 2'd1;
       end else begin
-        c_p_q <= '0;
-        c_phase_q <= '0;
-        c_q_row_q <= c_q_row_q + 4'(c_points);
-        if (c_frame_end) begin
-          c_known_q <= 1'b0;
-          c_frame_q <= c_frame_q + 16'd1;
-          c_gy_q <= '0;
-          c_base_row_q <= c_base_row_q + 16'(c_height_q);
-          c_base_slot_q <= slot_add(c_base_slot_q, 6'(mod12(c_height_q)));
-          c_slot_y_q <= slot_add(c_base_slot_q, 6'(mod12(c_height_q)));
-          c_base_g0_q <= c_base_g0_q + 16'(c_sizes_q.rows0);
-          c_base_g1_q <= c_base_g1_q + 16'(c_sizes_q.rows1);
+        next_p_q <= '0;
+        next_phase_q <= '0;
+        next_q_row_q <= next_q_row_q + 4'(next_points);
+        if (next_frame_end) begin
+          next_known_q <= 1'b0;
+          next_frame_q <= next_frame_q + 16'd1;
+          next_gy_q <= '0;
+          next_base_row_q <= next_base_row_q + 16'(next_height_q);
+          next_base_slot_q <= slot_add(next_base_slot_q, 6'(mod12(next_height_q)));
+          next_slot_y_q <= slot_add(next_base_slot_q, 6'(mod12(next_height_q)));
+          next_base_g0_q <= next_base_g0_q + 16'(next_sizes_q.rows0);
+          next_base_g1_q <= next_base_g1_q + 16'(next_sizes_q.rows1);
         end else begin
-          c_gy_q <= c_gy_q + 7'd1;
-          c_slot_y_q <= slot_add(c_slot_y_q, 6'sd4);
+          next_gy_q <= next_gy_q + 7'd1;
+          next_slot_y_q <= slot_add(next_slot_y_q, 6'sd4);
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!c_known_q) begin
-      c_width_q <= c_entry.width;
-      c_height_q <= c_entry.height;
-      c_sizes_q <= frame_sizes(c_entry.width, c_entry.height);
+    if (!next_known_q) begin
+      next_width_q <= next_entry.width;
+      next_height_q <= next_entry.height;
+      next_sizes_q <= frame_sizes(next_entry.width, next_entry.height);
     end
   end
 
   // Candidate row values.
-  logic [6:0] c_coarse;         // cy = gy / 2 - 1 when gy >= 2
-  logic       c_coarse_exists;
-  row_t       c_coarse_row;     // running level-1 grid row
-  row_t       c_g0_row;
-  row_t       c_band_row;       // last source row, clamped
-  logic [9:0] c_band_column;    // last source column, clamped
-  logic [9:0] c_last_x;
-  logic [7:0] c_last_p;
+  logic [6:0] next_coarse;         // cy = gy / 2 - 1 when gy >= 2
+  logic       next_coarse_exists;
+  row_t       next_coarse_row;     // running level-1 grid row
+  row_t       next_g0_row;
+  row_t       next_band_row;       // last source row, clamped
+  logic [9:0] next_band_column;    // last source column, clamped
+  logic [9:0] next_last_x;
+  logic [7:0] next_last_p;
 
-  assign c_coarse_exists = c_gy_q >= 7'd2;
-  assign c_coarse = 7'((c_gy_q >> 1) - 7'd1);
-  assign c_coarse_row = c_base_g1_q + 16'(c_coarse);
-  assign c_g0_row = c_base_g0_q + 16'(c_gy_q);
-  assign c_band_row = c_base_row_q + 16'(c_frame_end ? {c_gy_q, 2'b11} : {c_gy_q, 2'b00} + 9'd5);
-  assign c_last_p = (c_p_q + 8'd1 < c_points) ? c_p_q + 8'd1 : c_p_q;
-  assign c_last_x = 10'({c_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
-  assign c_band_column = (c_last_x >= c_width_q) ? c_width_q - 10'd1 : c_last_x;
+  assign next_coarse_exists = next_gy_q >= 7'd2;
+  assign next_coarse = 7'((next_gy_q >> 1) - 7'd1);
+  assign next_coarse_row = next_base_g1_q + 16'(next_coarse);
+  assign next_g0_row = next_base_g0_q + 16'(next_gy_q);
+  assign next_band_row = next_base_row_q + 16'(next_frame_end ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5);
+  assign next_last_p = (next_p_q + 8'd1 < next_points) ? next_p_q + 8'd1 : next_p_q;
+  assign next_last_x = 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
+  assign next_band_column = (next_last_x >= next_width_q) ? next_width_q - 10'd1 : next_last_x;
 
   // LEVEL-1 AND LEVEL-2 POINTERS
   // Each runs its own frame; the last grid row of a level feeds no finer row
@@ -281,7 +281,7 @@ module kmc_flow_schedule
   row_t need_g1;     // lowest level-1 grid row level 0 will still read
   row_t need_g2;     // lowest level-2 grid row level 1 will still read
 
-  assign need_g1 = c_base_g1_q + 16'(c_coarse_exists ? c_coarse : 7'd0);
+  assign need_g1 = next_base_g1_q + 16'(next_coarse_exists ? next_coarse : 7'd0);
   assign need_g2 = l1_base_g2_q + 16'((l1_gy_q >= 6'd2) ? (l1_gy_q >> 1) - 6'd1 : 6'd0);
 
   // LEVEL-0 BATCH READY
@@ -291,28 +291,28 @@ module kmc_flow_schedule
   logic engines_ok;
   logic batch_ok;
 
-  assign band_ok = ($signed(c_band_row - band_wr_row) < 0)
-                 | ((c_band_row == band_wr_row) & (band_wr_words > div10(c_band_column)));
-  assign g0_ring_ok = $signed(c_g0_row - wrp_g0_need) < 16'sd4;
-  assign coarse_ok = ~c_coarse_exists | ($signed(g1_done - c_coarse_row) > 0);
+  assign band_ok = ($signed(next_band_row - band_wr_row) < 0)
+                 | ((next_band_row == band_wr_row) & (band_wr_words > div10(next_band_column)));
+  assign g0_ring_ok = $signed(next_g0_row - wrp_g0_need) < 16'sd4;
+  assign coarse_ok = ~next_coarse_exists | ($signed(g1_done - next_coarse_row) > 0);
 
   always_comb begin
     engines_ok = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
-      if (4'(ready_q[e] - c_q_row_q - 4'(c_p_q)) <= 4'((c_p_q + 8'd1 < c_points) ? 1 : 0)) begin
+      if (4'(ready_q[e] - next_q_row_q - 4'(next_p_q)) <= 4'((next_p_q + 8'd1 < next_points) ? 1 : 0)) begin
         engines_ok = 1'b0;
       end
     end
   end
 
-  assign batch_ok = c_known_q & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
+  assign batch_ok = next_known_q & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
 
-  assign start_valid = c_known_q & coarse_ok;
-  assign start_read = c_coarse_exists;
-  assign start_base = 8'd96 + {2'b00, c_coarse_row[1:0], 3'b000} + {3'b000, c_coarse_row[1:0], 2'b00};
-  assign start_p_first = c_p_q;
-  assign start_phase = c_phase_q;
-  assign start_points = c_points;
+  assign start_valid = next_known_q & coarse_ok;
+  assign start_read = next_coarse_exists;
+  assign start_base = 8'd96 + {2'b00, next_coarse_row[1:0], 3'b000} + {3'b000, next_coarse_row[1:0], 2'b00};
+  assign start_p_first = next_p_q;
+  assign start_phase = next_phase_q;
+  assign start_points = next_points;
 
   // LEVEL ROWS READY
   logic       l1_ok;
@@ -414,27 +414,27 @@ module kmc_flow_schedule
   // BATCH AND LEVEL DESCRIPTORS
   always_ff @(posedge clk) begin
     if (advance) begin
-      batch.top <= c_gy_q == 7'd0;
-      batch.bottom <= c_frame_end;
-      batch.slot_y <= c_slot_y_q;
-      batch.words <= c_sizes_q.band_words;
-      batch.p_first <= c_p_q;
-      batch.phase <= c_phase_q;
-      batch.points <= c_points;
-      batch.q_first <= c_q_row_q + 4'(c_p_q);
-      row_open <= c_p_q == 8'd0;
-      row_points <= c_sizes_q.points0;
-      row_words <= 5'(div7(c_sizes_q.points0 + 8'd6));
+      batch.top <= next_gy_q == 7'd0;
+      batch.bottom <= next_frame_end;
+      batch.slot_y <= next_slot_y_q;
+      batch.words <= next_sizes_q.band_words;
+      batch.p_first <= next_p_q;
+      batch.phase <= next_phase_q;
+      batch.points <= next_points;
+      batch.q_first <= next_q_row_q + 4'(next_p_q);
+      row_open <= next_p_q == 8'd0;
+      row_points <= next_sizes_q.points0;
+      row_words <= 5'(div7(next_sizes_q.points0 + 8'd6));
     end
   end
 
   always_ff @(posedge clk) begin
-    resume_point.frame <= c_frame_q;
-    resume_point.base_row <= c_base_row_q;
-    resume_point.base_slot <= c_base_slot_q;
-    resume_point.gy <= c_gy_q;
-    resume_point.p <= c_p_q;
-    resume_point.q <= c_q_row_q + 4'(c_p_q);
+    resume_point.frame <= next_frame_q;
+    resume_point.base_row <= next_base_row_q;
+    resume_point.base_slot <= next_base_slot_q;
+    resume_point.gy <= next_gy_q;
+    resume_point.p <= next_p_q;
+    resume_point.q <= next_q_row_q + 4'(next_p_q);
   end
 
   always_ff @(posedge clk) begin
@@ -476,9 +476,9 @@ module kmc_flow_schedule
   logic [1:0][3:0] retire_first_q;
   logic [1:0][3:0] retire_next_q;
   logic            retire_slot_q;
-  logic [3:0]      next_q_first;
+  logic [3:0]      successor_q_first;
 
-  assign next_q_first = c_row_end ? c_q_row_q + 4'(c_points) : c_q_row_q + 4'(c_p_next);
+  assign successor_q_first = next_row_end ? next_q_row_q + 4'(next_points) : next_q_row_q + 4'(next_p_after);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -501,9 +501,9 @@ module kmc_flow_schedule
       if (advance) begin
         retire_valid_q[retire_slot_q] <= 1'b1;
         retire_timer_q[retire_slot_q] <= 7'd0;
-        retire_early_q[retire_slot_q] <= 7'd79 - 7'({c_phase_q, 2'b00}) - 7'({c_phase_q, 1'b0});
-        retire_first_q[retire_slot_q] <= c_q_row_q + 4'(c_p_q) + 4'd1;
-        retire_next_q[retire_slot_q] <= next_q_first;
+        retire_early_q[retire_slot_q] <= 7'd79 - 7'({next_phase_q, 2'b00}) - 7'({next_phase_q, 1'b0});
+        retire_first_q[retire_slot_q] <= next_q_row_q + 4'(next_p_q) + 4'd1;
+        retire_next_q[retire_slot_q] <= successor_q_first;
         retire_slot_q <= ~retire_slot_q;
       end
     end
@@ -515,7 +515,7 @@ module kmc_flow_schedule
   row_t       batch_need_q;
   row_t       candidate_need;
 
-  assign candidate_need = c_base_row_q + 16'((c_gy_q == 7'd0) ? 9'd0 : {c_gy_q, 2'b00} - 9'd4);
+  assign candidate_need = next_base_row_q + 16'((next_gy_q == 7'd0) ? 9'd0 : {next_gy_q, 2'b00} - 9'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,4 +1,4 @@
-// One band read stream of an engine: group select, capture register and lane registers.
+// Band read stream of an engine with its capture register and lanes.
 module kmc_flow_stream (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -1,4 +1,4 @@
-// Grid-flow staging: final flows gathered into seven-point words and written whole.
+// Grid-flow staging that gathers final flows into seven-point words.
 module kmc_gridflow_stage
   import kmc_pkg::*;
   import kmc_flow_pkg::*;
@@ -110,21 +110,27 @@ module kmc_gridflow_stage
     assign level_hit = take.level != 2'd0;
 
     // level-0 words, two banks by word parity
+    // The last word of a row can fill before the one ahead of it, so a full
+    // bank waits until it is the next word of the row, which keeps the
+    // progress count contiguous.
     logic [1:0][6:0][17:0] bank_q;
     logic [1:0][6:0]       mask_q;
+    logic [1:0][4:0]       bank_word_q;
+    logic [1:0]            full;
     logic [7:0]            points;
     logic [4:0]            last_word;
-    logic [6:0]            expected;
     logic [6:0]            mask_next;
     logic [6:0][17:0]      bank_next;
     logic                  bank;
+    logic                  take_level0;
+    logic [1:0]            drain;
+    logic                  drain_bank;
     logic                  complete;
 
     assign points = size_points_q[row_q[k][1:0]];
     assign last_word = size_words_q[row_q[k][1:0]] - 5'd1;
     assign bank = word[0];
-    assign expected = (5'(word) == last_word) ? 7'((8'd1 << (points - 8'({word, 3'b000} - {2'b00, word}))) - 8'd1)
-                                              : 7'h7f;
+    assign take_level0 = hit & ~level_hit;
 
     always_comb begin
       bank_next = bank_q[bank];
@@ -133,16 +139,28 @@ module kmc_gridflow_stage
       mask_next[point] = 1'b1;
     end
 
-    assign complete = hit & ~level_hit & (mask_next == expected);
+    for (genvar b = 0; b < 2; b++) begin : g_drain
+      assign full[b] = mask_q[b] == ((bank_word_q[b] == last_word)
+                       ? 7'((8'd1 << (points - 8'({bank_word_q[b], 3'b000} - {3'b000, bank_word_q[b]}))) - 8'd1)
+                       : 7'h7f);
+      assign drain[b] = full[b] & (bank_word_q[b] == words_q[k]);
+    end
+
+    assign drain_bank = drain[1];
+    assign complete = |drain;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
       logic             bank_clock;
       logic [6:0][17:0] data_q;
       logic [6:0]       valid_q;
+      logic [4:0]       word_q;
+      logic             fill;
+
+      assign fill = take_level0 & (bank == b);
 
       kmc_clock_gate u_bank_gate (
         .clk         (clk),
-        .enable      ((hit & ~level_hit & (bank == b)) | ~rst_n),
+        .enable      (fill | drain[b] | ~rst_n),
         .test_enable (scan_en),
         .gated_clock (bank_clock)
       );
@@ -151,16 +169,18 @@ module kmc_gridflow_stage
         if (!rst_n) begin
           valid_q <= '0;
         end else begin
-          valid_q <= complete ? 7'd0 : mask_next;
+          valid_q <= fill ? mask_next : 7'd0;
         end
       end
 
       always_ff @(posedge bank_clock) begin
         data_q <= bank_next;
+        word_q <= 5'(word);
       end
 
       assign bank_q[b] = data_q;
       assign mask_q[b] = valid_q;
+      assign bank_word_q[b] = word_q;
     end
 
     // level words, one bank, points arrive in order
@@ -199,7 +219,7 @@ module kmc_gridflow_stage
 
     always_comb begin
       for (int p = 0; p < 7; p++) begin
-        bank_word[p] = mask_next[p] ? bank_next[p] : 18'd0;
+        bank_word[p] = mask_q[drain_bank][p] ? bank_q[drain_bank][p] : 18'd0;
         level_word[p] = (3'(p) <= point) ? level_next[p] : 18'd0;
       end
     end
@@ -220,7 +240,7 @@ module kmc_gridflow_stage
     end
 
     always_ff @(posedge clk) begin
-      write_addr_q <= (level_complete ? level_base_q : row_base) + 8'(word);
+      write_addr_q <= level_complete ? level_base_q + 8'(word) : row_base + 8'(bank_word_q[drain_bank]);
       write_data_q <= {2'b00, level_complete ? level_word : bank_word};
     end
 
@@ -300,11 +320,11 @@ module kmc_gridflow_stage
   end
 
   // CHECKS
-  // A subframe's words must complete in order, one row at a time.
+  // A final never lands in a bank whose word is still waiting for its turn.
   for (genvar k = 0; k < 3; k++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !g_macro[k].complete || (5'(g_macro[k].word) == words_q[k]))
-      else $error("grid-flow word %0d of subframe %0d completed out of order", g_macro[k].word, k);
+                     !(g_macro[k].take_level0 & g_macro[k].full[g_macro[k].bank]))
+      else $error("grid-flow final of subframe %0d hit a bank that still waits to be written", k);
   end
 
 endmodule

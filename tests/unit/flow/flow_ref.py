@@ -1,7 +1,3 @@
-"""Arithmetic of the flow engine, written from the Motion estimate section of the specification."""
-
-import random
-
 U_BOUND = (256, 128, 64)
 V_BOUND = (32, 16, 8)
 

@@ -1,5 +1,3 @@
-"""Writes frames and expected grid flows for the flow-cluster bench."""
-
 import math
 import os
 import random

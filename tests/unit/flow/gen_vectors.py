@@ -1,5 +1,3 @@
-"""Writes the vectors of the flow unit benches."""
-
 import os
 import random
 import sys

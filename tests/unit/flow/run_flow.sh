@@ -1,7 +1,4 @@
 #!/bin/sh
-# Builds and runs the flow unit benches into build/unit_flow/.
-# Usage: run_flow.sh [BENCH...]; FLOW_ENGINES=1 builds with one engine, FLOW_FRAMES,
-# FLOW_SEED and FLOW_PLUSARGS change the cluster run, FLOW_CORRUPT=1 spoils the expected data.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out="$root/build/unit_flow"
