@@ -231,24 +231,25 @@ Shared resources
 ----------------
 
 Requests that meet on one macro in one cycle are served in this order. The
-lower request waits, and every wait is bounded as given. Because every ring
-is guarded by its own counters, the order affects timing only, never the
-output.
+lower request waits. Because every ring is guarded by its own counters, the
+order affects timing only, never the output. Where a bound is given, an
+assertion in the RTL checks it in every bench run.
 
 .. list-table::
    :header-rows: 1
 
    * - resource
      - order, highest first
-     - bound on the lowest wait
+     - bound
    * - band macro
-     - flow engines (by their fixed slot), aligner write, tap warper read,
-       pyramid builder read
-     - the aligner waits at most 6 cycles for a macro
+     - flow engines (by their fixed slot), aligner write, tap warper read
+       (lowest stream first), pyramid builder read
+     - the aligner waits at most 6 cycles; no two engines address one
+       macro in a cycle
    * - level macro
      - engine 0 read, pyramid builder (level-1 write, level-1 read, level-2
        write)
-     - the builder waits at most 36 cycles
+     - none; the builder waits while engine 0 runs a level batch
    * - grid-flow macro
      - grid-flow staging write, engine start-flow read, warper read
      - the warper waits at most 4 cycles
