@@ -66,7 +66,7 @@
    "+test=workload",
    "+test=frames",
    "+test=stalls +seed=1 +case=frames",
-   "+test=stalls +seed=2 +case=workload",
+   "+test=stalls +seed=2 +case=clamps",
    "+test=clamps",
    "+test=smallest",
    "+test=reset +seed=3",

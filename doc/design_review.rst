@@ -39,8 +39,8 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
        finished, so the output depended on in_valid timing.
      - serious
      - Fixed offset of one coarse grid row, and the finer row waits for it.
-     - test=stalls (two seeds): random in_valid and out_ready give the
-       model's output
+     - test=stalls (two seeds, frames and clamps cases): random in_valid
+       and out_ready give the model's output
    * - 4
      - At the top of a frame no coarse row exists, and the grid-flow word
        read holds stale data.
@@ -55,8 +55,8 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
      - serious
      - Running row counts across frames, cleared only by rst_n; each unit
        loads the configuration at its own frame start.
-     - test=frames (80 x 208 then 120 x 176 then 80 x 32, which leave the
-       same ring remainders as 464 and 448 in a fifth of the time);
+     - test=frames (80 x 112 then 120 x 80 then 80 x 32, which leave the
+       same remainders on the 12-row and 8-row rings as 464 and 448);
        test=workload measures the rate across a frame boundary
    * - 6
      - Level-1 and level-2 iterations had no solve time budgeted.

@@ -133,16 +133,16 @@ def case_workload(seed):
 
 def case_frames(seed):
     stream = Stream(seed)
-    stream.packet(80, 208, 30)
+    stream.packet(80, 112, 30)
     tall = Scene(seed * 100 + 1, "vx 1.0 +- 0.6 and vy +- 0.4 varying down the frame", tall_motion)
-    stream.frame(tall.capture(80, 208), f"scene {tall.seed}: {tall.description}",
-                 packets=[(8000, 640, 480, 200, 0), (10000, 120, 176, 40, 0)], ignored_sof=(777,))
+    stream.frame(tall.capture(80, 112), f"scene {tall.seed}: {tall.description}",
+                 packets=[(6000, 640, 480, 200, 0), (7000, 120, 80, 40, 0)], ignored_sof=(777,))
     stream.loose_pixels(7)
-    stream.packet(100, 176, 0, sof=1)
+    stream.packet(100, 80, 0, sof=1)
 
     wide = Scene(seed * 100 + 2, "vx -1.5 +- 0.8 across, vy 0.5 +- 0.3 down", leftward_motion)
-    stream.frame(wide.capture(120, 176), f"scene {wide.seed}: {wide.description}",
-                 packets=[(12000, 80, 32, 28, 0x5A5A5A5A)])
+    stream.frame(wide.capture(120, 80), f"scene {wide.seed}: {wide.description}",
+                 packets=[(6000, 80, 32, 28, 0x5A5A5A5A)])
 
     zoom = Scene(seed * 100 + 3, "zoom about the centre, 0.05 px across and 0.08 rows down per pixel",
                  zoom_motion)

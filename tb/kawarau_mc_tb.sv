@@ -551,7 +551,8 @@ module kawarau_mc_tb;
   endtask
 
   task automatic test_stalls();
-    if (only_case != "" && only_case != "frames" && only_case != "workload") begin
+    if (only_case != "" && only_case != "frames" && only_case != "workload" &&
+        only_case != "clamps") begin
       fatal({"test stalls has no case '", only_case, "'"});
     end
     if (only_case == "" || only_case == "frames") begin
@@ -561,6 +562,10 @@ module kawarau_mc_tb;
     if (only_case == "" || only_case == "workload") begin
       reset_block(1);
       run_case("workload", RANDOM, RANDOM);
+    end
+    if (only_case == "clamps") begin
+      reset_block(1);
+      run_case("clamps", RANDOM, RANDOM);
     end
   endtask
 
