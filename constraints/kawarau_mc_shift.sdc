@@ -1,0 +1,54 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Every scan flop takes its scan input and every clock gate is forced open while the chains shift.
+set_case_analysis 1 [get_ports scan_en]
+# Scan mode is on for the whole test.
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The fakeram views are typical only, so they take twice the derate.
+set fakerams [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $fakerams
+set_timing_derate -late 1.10 -cell_delay $fakerams
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# WEST: PIXEL INPUT
+set west_in [get_ports {in_valid in_data[*] in_config in_sof}]
+set_input_delay {*}$outside -max 5000 $west_in
+set_input_delay {*}$outside -min 0 $west_in
+set_output_delay {*}$outside -max 5000 [get_ports in_ready]
+set_output_delay {*}$outside -min 0 [get_ports in_ready]
+
+# EAST: DEPTH OUTPUT
+set east_out [get_ports {out_valid out_data[*] out_sof}]
+set_output_delay {*}$outside -max 5000 $east_out
+set_output_delay {*}$outside -min 0 $east_out
+set_input_delay {*}$outside -max 5000 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]
+
+# NORTH: RESET
+set_input_delay {*}$outside -max 5000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# SOUTH: SCAN AND MEMORY TEST
+set south_in [get_ports {scan_en scan_mode scan_in[*] mbist_start}]
+set_input_delay {*}$outside -max 5000 $south_in
+set_input_delay {*}$outside -min 0 $south_in
+set south_out [get_ports {scan_out[*] mbist_done mbist_fail mbist_fail_id[*]}]
+set_output_delay {*}$outside -max 5000 $south_out
+set_output_delay {*}$outside -min 0 $south_out

@@ -1,0 +1,41 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kawarau_mc/base
+FLOW_REPORTS = $(FLOW_WORK)/reports
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME)
+PLACED_ODB ?= $(FLOW_RESULTS)/3_3_place_gp_legal.odb
+
+.PHONY: synth floorplan place ci-place floorplan-check cells-by-unit floorplan-image
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# CI PLACEMENT
+ci-place: floorplan
+	$(ORFS) 3_3_place_gp
+	KMC_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb KMC_LEGAL_ODB=$(FLOW_RESULTS)/3_3_place_gp_legal.odb $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+floorplan-check:
+	KMC_ODB=$(PLACED_ODB) openroad -no_init -threads 8 -exit scripts/check_floorplan.tcl
+
+floorplan-image:
+	KMC_ODB=$(PLACED_ODB) KMC_IMAGE=$(FLOW_REPORTS)/floorplan.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 8 -exit flow/floorplan_image.tcl
+
+# CELLS BY UNIT
+# A second synthesis keeps every module, so that cells can be counted under each instance
+# of the top.
+cells-by-unit:
+	$(ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	@mkdir -p $(FLOW_REPORTS)
+	KMC_NETLIST=$(FLOW_WORK)/results/asap7/kawarau_mc/hier/1_2_yosys.v \
+	  KMC_REPORT=$(FLOW_REPORTS)/cells_by_unit.txt \
+	  $(ORFS) FLOW_VARIANT=hier run RUN_SCRIPT=$(CURDIR)/flow/cells_by_unit.tcl RUN_LOG_NAME_STEM=cells_by_unit

@@ -1,0 +1,37 @@
+include = "signoff/kawarau_mc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/kawarau_mc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/kawarau_mc/base/6_final.odb"
+gds = "build/flow/results/asap7/kawarau_mc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kawarau_mc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kawarau_mc_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/kawarau_mc_mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains to scan_in and scan_out"
