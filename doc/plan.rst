@@ -506,6 +506,258 @@ kmc_clock_gate wrapper, with their test enable on scan_en.
      - 1.0 GHz
      - scan_en = 0, scan_mode = 0
 
+Floorplan
+---------
+
+The floorplan was drawn for two engines. At one engine the same scripts size
+a smaller outline (452.466 x 348.030 um from 174,091 cells, keep-out at
+(169.350, 197.614) to (194.350, 222.614) um) and keep every macro's place
+relative to the core, because the data flow between the macro groups does not
+change: the single engine stands in the middle tier between the band rows,
+beside the keep-out, as engine 0 did.
+
+Kawarau-MC is placed by ORFS on ASAP7 with the team's own hooks in flow/. Every size
+below is derived from the synthesized netlist and the macro views, and every object
+is found by query, so the same scripts serve any cell count. The figures marked
+"first full run" come from the run recorded at the end of these notes.
+
+Outline
+~~~~~~~
+
+The core is sized in flow/outline.tcl, before the floorplan is initialized, from the
+area of the synthesized netlist (standard cells plus the 22 macros):
+
+* core area = (cell area + macro area) / 0.52
+* core height = sqrt(core area / 1.3), rounded to whole rows (0.27 um)
+* core width = 1.3 x core height, rounded to whole sites (0.054 um)
+* die = core plus 1.08 um (four rows) on each side, for the pins
+
+The macros take 59,656 um2 (fifteen 256x256 at 2,793, four 2048x39 at 3,387, three
+256x128 at 1,404). The cell and macro areas are stored in the database as properties
+(kmc_synth_cell_area, kmc_synth_macro_area), so that the floorplan check can compare
+the outline with the area it was sized from. The scan swap comes after this step, so
+scan flops, buffers and taps are not part of the 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cell area (um2)
+     - core (um)
+     - starting utilization
+   * - plan estimate (about 50,000 cells)
+     - 6,500
+     - about 410 x 315
+     - 52%
+   * - flow stand-in (44,000 cells)
+     - 5,265
+     - 404.028 x 310.770
+     - 52.01%
+   * - first full synthesis of rtl/ (292,632 cells)
+     - 36,447
+     - 489.996 x 376.920
+     - 52.04%
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+flow/macro_place.tcl places the macros by group and index, read from their instance
+names (g_band[i], g_level[s], g_gridflow[k], g_wtap[j], each
+u_collar.g_sram.u_sram.u_macro). Every macro stands in R0 (pins west) or MY (pins
+east), so that its pin edge faces a channel, and is locked. place_macro puts the M4
+pins on their tracks, which can round a macro up by a few nm, so a macro at the north
+edge is stepped down by one track.
+
+* Band rows. The review put them from about x = 100 to 330 um. Pair m holds macro m of
+  every subframe group: band[m] (s0, MY) faces band[3+m] (s1, R0) in the south row,
+  flush with the south edge, and band[6+m] (s2, MY) faces band[9+m] (s3, R0) in the
+  north row, flush with the north edge. Stream m of each engine selects among these
+  four macros, so its select sits in the middle tier directly between the two
+  pairs. Pair m starts at x = 100 + 76.45 m um.
+* Level macros. Two facing pairs (level[0] MY with level[1] R0, level[2] MY with
+  level[3] R0) stand flush with the west edge, centred in height, beside the pyramid
+  builder and engine 0. They end at x = 95.3 um, clear of the band rows.
+* Grid flow. The north-east corner, back to back with the north band row (2 um gap):
+  gridflow[0] MY faces gridflow[1] R0 across a channel, and gridflow[2] MY faces the
+  east strip, where the grid-flow staging sits.
+* Warped taps. The middle tier at the east edge, centred in height: wtap[0] MY faces
+  wtap[1] R0, and wtap[2] MY faces a 20 um strip at the east edge that holds the
+  demodulator and the output register next to the out_ pins.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+The fakeram views have their pins on the left edge on M4, obstructions on M1 to M4
+only, and nothing above. The 256x256 has 523 pins over 84 um (one every 0.144 um,
+three M4 tracks), the 2048x39 92 over 166.6 um and the 256x128 267 over 84 um. Because
+each pin sits on its own M4 track, every net leaves the edge on its own stub and turns
+onto M5 inside the channel.
+
+Routing is not what sets the width. A band pair carries 2 x 491 used nets (240 read
+bits, 240 write bits, address, enable, write enable, clock). Across the pair's 76.45
+um, M5 (20.8 tracks/um, less the straps) and M7 (15.6 tracks/um, less its thin straps)
+run over the macros as well as in the channel, about 2,500 vertical tracks for 982
+nets at the channel mouth, so the mouth is at about 40% before M3 in the channel is
+counted. The width is set by the cells that must stand in the channel: the two
+collars, and the hold buffers on every macro input (fakeram inputs need about 50 ps
+of hold at every corner, about five buffers an input).
+
+* Band (256x256): a collar is about 620 cells (60 um2). 251 inputs x 5 BUFx2 at 0.087
+  um2 is 110 um2. Two macros need 2 x 170 = 340 um2, at 65% row use 525 um2, over 84 um
+  of channel 6.2 um of rows. With the 2 um row halo on both macro edges the channel is
+  10.2 um, which is exactly what the band span (100 to 330 um, six macros of 33.25
+  um) leaves for three channels.
+* Level (2048x39): 51 inputs x 5 buffers and a 145-cell collar are about 35 um2 a
+  macro. That alone would give under 1 um of rows, too thin for the large buffers
+  that repair puts on long wires (a 4.5 um channel left 0.5 um of rows, and two
+  BUFx16f could not be legalized). The channel is 7 um, which leaves 3 um of rows.
+* Grid flow (256x128): 138 inputs x 5 buffers and a 333-cell collar are about 95 um2 a
+  macro, 300 um2 a channel at 65%, 3.6 um of rows over 84 um, so 7.6 um with the halos.
+
+Keep-out
+~~~~~~~~
+
+The 25 x 25 um keep-out is centred 40% across and 60% up the die. Its coordinates
+follow the die and are computed in flow/macro_place.tcl, printed to the log
+("Keep-out:") and recomputed independently by scripts/check_floorplan.tcl. On the
+first full run's 492.156 x 379.080 um die it is (184.362, 214.948) to (209.362,
+239.948) um, in the middle tier between the band rows. On the stand-in's 406.188 x
+312.930 um die it was (149.975, 175.258) to (174.975, 200.258) um.
+
+* A hard placement blockage covers the keep-out and its 2 um halo.
+* Routing obstructions cover the keep-out itself on M1, M2, M3 and M4. Signals may
+  cross it on M5 to M7.
+* flow/tapcell.tcl splits every row that crosses the blockage, so that no cell, tap
+  or M1/M2 rail lands on it. tapcell cuts the rows only around macros, not around
+  placement blockages, so this split is done in the hook.
+
+Pins
+~~~~
+
+flow/kawarau_mc.pins is the pin order, one port bit a line with its edge, in order
+along the edge (south to north on the west and east edges, west to east on the
+south and north edges). flow/pins.tcl places them with place_pin (FOOTPRINT_TCL), so
+ORFS skips its own pin placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - where
+   * - west
+     - in_data[0..95], in_config, in_sof, in_valid, in_ready
+     - M4
+     - above the level macros, beside the aligner, spread over the edge
+   * - east
+     - out_data[0..63], out_sof, out_valid, out_ready
+     - M4
+     - centred on the middle tier, 0.96 um apart, next to the demodulator
+   * - south
+     - mbist_start, mbist_done, mbist_fail, mbist_fail_id[0..4], scan_en,
+       scan_mode, scan_in[k] and scan_out[k] in pairs
+     - M5
+     - west of the south band row, below the level macros and BIST controllers
+   * - north
+     - clk, rst_n
+     - M5
+     - over the middle channel of the north band row, the nearest opening to the
+       centre
+
+Power grid
+~~~~~~~~~~
+
+* M1 and M2 rails follow the rows (0.018 um), so they end where the rows are cut.
+* M5 straps (0.12 um, 5.4 um pitch) run over the whole core, macros included. A macro
+  grid on every fakeram drops V4 onto its M4 supply pins where M5 crosses them.
+* M6 straps (0.288 um, 5.4 um pitch) cross M5.
+* M7 carries thin straps (0.544 um, 21.6 um pitch) under the M9 straps only. pdngen
+  would not stack M6 straight up to M8 (PDN-0179, "Unable to repair all channels" on
+  M6), and the straps take about 5% of the M7 tracks.
+* M8 and M9 form the mesh (1.6 um, 21.6 um pitch), with the block's supply pins on M9.
+* Cut pitches: M6 to M7 at 0.078 um and M8 to M9 at 0.114 um, as the sign-off notes
+  give for V6 spacing and for the GDS. Not yet checked against the DRC deck.
+
+Constraints
+~~~~~~~~~~~
+
+One file a mode, in constraints/, arranged by clock and then by edge. Times are in ps
+and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - case analysis
+     - inputs (max)
+     - outputs (max)
+   * - func
+     - 1000 ps
+     - scan_en = 0, scan_mode = 0, mbist_start = 0
+     - 400
+     - 500
+   * - mbist
+     - 1000 ps
+     - scan_en = 0, scan_mode = 0
+     - 400, mbist_start 500
+     - 500
+   * - shift
+     - 10000 ps
+     - scan_en = 1, scan_mode = 1
+     - 5000
+     - 5000
+
+Common to all modes: setup uncertainty 30 ps and hold 8 ps, derates of 5% early and
+late on cells and nets and 10% on the three fakeram masters (typical views only),
+BUFx2_ASAP7_75t_R on every input including clk, 10 fF on every output. Every -min
+delay is 0. Delays are given against [at_mean_arrival clk] from /opt/signoff/sdc.tcl,
+which is "-clock clk" before the tree and adds the reference pin after it.
+
+constraints/kawarau_mc_flow.sdc is the func file without case analysis, so that
+repair sees the shift paths (QN to SI) too. scan_en and scan_mode get a multicycle of
+10 (hold 9), since they change only at the shift rate. Without it, the scan_en tree
+to every SE pin was the worst path at 1 GHz (-193 ps at global placement on the
+stand-in), which no sign-off mode times.
+
+Flow by stage
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what the project adds
+   * - synthesis
+     - CORNER = WC, LVT then RVT and SLVT, empty adder map, -noabc, ABC at 1000 ps,
+       DFFHQx4 and all SDF* and ICG* as dont_use (set with override, since the
+       platform overwrites the list), slang front end
+   * - floorplan
+     - outline from the synthesized area (outline.tcl), pins from the pin order
+       (pins.tcl), scan swap (scan_swap.tcl)
+   * - macro placement
+     - macros by query, keep-out blockages (macro_place.tcl)
+   * - taps
+     - rows split at the keep-out, then tapcell at 25 um (tapcell.tcl)
+   * - power grid
+     - pdn.tcl as above
+   * - global placement
+     - ORFS timing- and routability-driven at density 0.60, then global_connect
+   * - resize, detailed placement
+     - ORFS repair_design and detailed_placement, each followed by global_connect
+
+The scan swap rebuilds every DFFHQN flop as SDFH of the same drive and threshold under
+its own name, with SE on scan_en and SI on its own QN until the chains are stitched
+after global placement. It stops with an error on any flop without a scan twin.
+Clock gates come from the RTL (kmc_clock_gate).
+
+Every stage writes its own database (ORFS results/asap7/kawarau_mc/base/2_* and
+3_*). make ci-place stops after global placement, runs flow/ci_checks.tcl (the flow
+SDC read again with every object query watched, check_setup, macro placement, supply
+pins) and writes a legalized copy, 3_3_place_gp_legal.odb, on which
+check_power_grid, scripts/check_floorplan.tcl and the early sign-off run are made.
+
 Clocking and reset
 ------------------
 
