@@ -11,18 +11,19 @@ BIST and scan.
 ![placed floorplan](runs/placed.png)
 
 The block is **not signed off**. It is at the trial-netlist stage: the RTL and
-its testbench pass, and the flow reaches global placement.
+its testbench pass, and the flow reaches global placement. The figures below
+come from commits 284e812 (bench) and c8d4af6 (flow), whose RTL is the same.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,691 (ENGINES = 1) | bench, commit c8d4af6, build/signoff/ci1 |
-| memory test length | at most 30,000 cycles | 20,487 from request, 20,485 inside the BIST | bench, same run |
-| cells | about 50,000 (locked plan 100,000, bar 150,000) | 174,091 at ENGINES = 1, 292,654 at ENGINES = 2 | flow synthesis, runs/first_synthesis.rst |
-| SLVT share | at most 28% | 10.8% of cells after synthesis | flow synthesis at ENGINES = 1 |
-| placed setup slack at SS | no worse than -50 ps | see runs/runs.rst | flow through placement |
-| bench and mutants | all runs pass, 85% and 70% caught | 10 of 10 runs, 28 of 30 and 16 of 20 caught | build/signoff/ci1 |
+| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,691 (ENGINES = 1) | bench workload run, commit 284e812 |
+| memory test length | at most 30,000 cycles | 20,487 from request, 20,485 inside the BIST | bench mbist run, commit 284e812 |
+| cells | about 50,000 (locked plan 100,000, bar 150,000) | 174,091 at ENGINES = 1, 292,654 at ENGINES = 2 | flow synthesis of c8d4af6 and earlier, runs/first_synthesis.rst |
+| SLVT share | at most 28% | 10.8% of cells after synthesis (own count, no script yet) | flow synthesis of c8d4af6 |
+| placed setup slack at SS | no worse than -50 ps | -529 ps after global placement | c8d4af6, runs/placement_e1.rst |
+| bench and mutants | all runs pass, 85% and 70% caught | 10 of 10 runs in 38.9 s, 28 of 30 and 16 of 20 caught | signoff --only design,bench,mutants on 284e812 |
 | routing, DRC, LVS, IR drop, hold | signoff | not run yet | |
 
 ## What is closed and what is open
@@ -39,9 +40,10 @@ Closed at this commit:
 Open:
 - The block is about 3.5 times the 50,000-cell target, and over the locked
   size bar. ENGINES is set to 1 because of it (runs/first_synthesis.rst).
-- Placed timing at 1.0 GHz is not yet within 5% of the period
-  (runs/runs.rst).
-- Six mutants survived the first mutant run; better tests are being added.
+- Six mutants survive. Five reach no different output and one needs 512
+  frames after reset (runs/mutants.rst).
+- Placement timing is 529 ps short: the pyramid, engine and warper stages
+  with long compare-and-add chains must be split in the RTL.
 - The warper rate under the worst clamped flow (review row 20) is short of
   band cycles and stalls the input.
 - Scan stitching, the clock tree, routing, the hand-off views and `make
@@ -60,6 +62,9 @@ Python 3.11 with NumPy.
     make synth          # ORFS synthesis into build/flow
     make ci-place       # through global placement, with the CI checks
     make floorplan-check
+
+CI takes about 80 minutes, most of it in synthesis and global placement of
+174,000 cells, against an aim of 20.
 
 `make ci` runs the model checks, the unit benches, `signoff run --only
 lock,design,bench,mutants`, the flow through global placement (which fails on
