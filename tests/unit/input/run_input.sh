@@ -16,13 +16,23 @@ cd "$root"
 # KMC_RTL points the build at another copy of the RTL, for example a mutated one.
 rtl="${KMC_RTL:-rtl}"
 
+# TWO-ENGINE PACKAGE
+# The band arbiter is built for two engines here whatever kmc_pkg sets, because only
+# then can the clash run show the two-engine assertion fire. One engine is a subset.
+mkdir -p "$out/pkg"
+sed 's/localparam int ENGINES = [0-9];/localparam int ENGINES = 2;/' "$rtl/kmc_pkg.sv" >"$out/pkg/kmc_pkg.sv"
+if ! grep -q 'localparam int ENGINES = 2;' "$out/pkg/kmc_pkg.sv"; then
+  echo "FAIL: could not set ENGINES = 2 in a copy of $rtl/kmc_pkg.sv"
+  exit 1
+fi
+
 # BUILD
 verilator --binary --timing --timescale 1ns/1ps -j 2 --assert \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --Mdir "$out/obj" --top-module kmc_input_tb -o kmc_input_tb \
   "$cell_model" \
   sim/fakeram7_256x256.sv sim/fakeram7_2048x39.sv \
-  "$rtl/kmc_pkg.sv" "$rtl/kmc_clock_gate.sv" "$rtl/kmc_sram_256x256.sv" "$rtl/kmc_sram_2048x39.sv" \
+  "$out/pkg/kmc_pkg.sv" "$rtl/kmc_clock_gate.sv" "$rtl/kmc_sram_256x256.sv" "$rtl/kmc_sram_2048x39.sv" \
   "$rtl/kmc_control.sv" "$rtl/kmc_aligner.sv" "$rtl/kmc_band_arbiter.sv" "$rtl/kmc_pyramid.sv" \
   tests/unit/input/kmc_input_tb.sv >"$out/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$out/obj/kmc_input_tb" ]; then
