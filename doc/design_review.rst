@@ -62,7 +62,8 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
      - Level-1 and level-2 iterations had no solve time budgeted.
      - serious
      - Engine 0 keeps two grid points in flight at levels 1 and 2.
-     - test=workload rate at ENGINES = 2; ENGINES = 1 not yet run
+     - test=workload rate (5,691 cycles per 1,000 pixels at ENGINES = 1;
+       4,022 at ENGINES = 2 before the engine count was set)
    * - 7
      - Two lockstep engines could read one band group at a context change.
      - serious
@@ -153,7 +154,9 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
      - Six warper streams (one per moving subframe and bilinear row), each
        keeping its last two words. This covers smooth flow. The worst
        clamped flow is still short of band cycles and stalls the input.
-     - test=clamps measures the rate over that region; listed as open
+     - test=clamps and the second stall run drive that region and match the
+       model. The warper unit bench measures 5.6 cycles a pixel on random
+       per-point flow against 2.2 on smooth flow. Listed as open
    * - 21
      - At small widths the level work of engine 0 can fall inside the
        level-0 window (W = 80: 92% load with six-cycle slots).
