@@ -70,8 +70,8 @@ module kmc_flow_cluster
   logic [7:0]               start_points;
   logic                     start_ready;
   logic                     row_open;
-  logic [7:0]               row_points;
-  logic [4:0]               row_words;
+  logic [4:0]               row_last_word;
+  logic [6:0]               row_tail_mask;
   logic                     level_go;
   level_row_t               level_row;
   logic [7:0]               level_write_base;
@@ -110,8 +110,8 @@ module kmc_flow_cluster
     .start_points     (start_points),
     .start_ready      (start_ready),
     .row_open         (row_open),
-    .row_points       (row_points),
-    .row_words        (row_words),
+    .row_last_word    (row_last_word),
+    .row_tail_mask    (row_tail_mask),
     .level_go         (level_go),
     .level_row        (level_row),
     .level_write_base (level_write_base),
@@ -219,8 +219,8 @@ module kmc_flow_cluster
     .final_flow       (final_flow),
     .batch_go         (batch_go),
     .row_open         (row_open),
-    .row_points       (row_points),
-    .row_words        (row_words),
+    .row_last_word    (row_last_word),
+    .row_tail_mask    (row_tail_mask),
     .g0_wr_row        (g0_wr_row),
     .g0_wr_words      (g0_wr_words),
     .level_go         (level_go),

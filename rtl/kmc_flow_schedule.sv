@@ -45,8 +45,8 @@ module kmc_flow_schedule
 
   // STAGING
   output logic                      row_open,          // batch_go opens a level-0 row
-  output logic [7:0]                row_points,
-  output logic [4:0]                row_words,
+  output logic [4:0]                row_last_word,
+  output logic [6:0]                row_tail_mask,     // points of the last word
 
   // LEVEL WORK
   output logic                      level_go,
@@ -76,6 +76,24 @@ module kmc_flow_schedule
     end
   end
 
+  // RUNNING COMPARE
+  // Sign of a - b on running counts, with a parallel-prefix borrow instead of a ripple.
+  function automatic logic behind(input row_t a, input row_t b);
+    logic [15:0] carry_generate;
+    logic [15:0] carry_propagate;
+    carry_generate = a & ~b;
+    carry_propagate = a | ~b;
+    carry_generate[15] = 1'b0;
+    carry_propagate[15] = 1'b1;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        carry_generate[i] = carry_generate[i + span] | (carry_propagate[i + span] & carry_generate[i]);
+        carry_propagate[i] = carry_propagate[i + span] & carry_propagate[i];
+      end
+    end
+    behind = a[15] ^ ~b[15] ^ (carry_generate[0] | carry_propagate[0]);
+  endfunction
+
   // LEVEL-0 CANDIDATE
   // The next batch to start, walked batch by batch, row by row and frame by frame.
   logic         next_known_q;
@@ -94,15 +112,70 @@ module kmc_flow_schedule
   row_t         next_base_g1_q;
   logic [7:0]   next_points;
   logic [7:0]   next_p_after;
-  logic         next_row_end;
-  logic         next_frame_end;
   frame_t       next_entry;
+  logic [6:0]   next_coarse;         // cy = gy / 2 - 1 when gy >= 2
+  logic         next_coarse_exists;
+  logic [9:0]   next_last_x;
+  logic [7:0]   next_last_p;
 
   assign next_entry = frame_table[next_frame_q[1:0]];
   assign next_points = next_sizes_q.points0 / 8'(ENGINES);
   assign next_p_after = next_p_q + 8'd1 + 8'(next_phase_q == 2'd2);
-  assign next_row_end = next_p_after >= next_points;
-  assign next_frame_end = next_gy_q + 7'd1 == next_sizes_q.rows0;
+  assign next_coarse_exists = next_gy_q >= 7'd2;
+  assign next_coarse = 7'((next_gy_q >> 1) - 7'd1);
+  assign next_last_p = (next_p_q + 8'd1 < next_points) ? next_p_q + 8'd1 : next_p_q;
+  assign next_last_x = 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
+
+  // Candidate values, registered one or two cycles behind the candidate.
+  // The candidate moves only on an advance, and the next decision comes
+  // twelve slots later. A frame that becomes known settles for two cycles
+  // before its first batch can go.
+  logic       cand_row_end_q;
+  logic       cand_frame_end_q;
+  logic [3:0] cand_q_first_q;       // running point index of p_first
+  logic       cand_more_q;          // a second point of the row follows p_first
+  logic [9:0] cand_band_column_q;   // last source column, clamped
+  row_t       cand_band_row_q;      // last source row, clamped
+  logic [5:0] cand_band_word_q;
+  row_t       cand_g0_ring_q;       // level-0 grid row less the ring depth
+  row_t       cand_coarse_row_q;    // running level-1 grid row
+  row_t       cand_g1_limit_q;      // level-1 grid rows below this one are free
+  row_t       cand_need_q;          // first source row of the candidate
+  logic [4:0] cand_row_words_q;
+  logic [6:0] cand_tail_mask_q;
+  logic [3:0] cand_height_slot_q;
+  logic [3:0] cand_frame_slot_q;    // band ring slot of the next frame
+  logic [3:0] cand_successor_q;     // running point index after the batch
+  logic [1:0] cand_settled_q;
+
+  always_ff @(posedge clk) begin
+    cand_row_end_q <= next_p_after >= next_points;
+    cand_frame_end_q <= next_gy_q + 7'd1 == next_sizes_q.rows0;
+    cand_q_first_q <= next_q_row_q + 4'(next_p_q);
+    cand_more_q <= next_p_q + 8'd1 < next_points;
+    cand_band_column_q <= (next_last_x >= next_width_q) ? next_width_q - 10'd1 : next_last_x;
+    cand_g0_ring_q <= next_base_g0_q + 16'(next_gy_q) - 16'd4;
+    cand_coarse_row_q <= next_base_g1_q + 16'(next_coarse);
+    cand_g1_limit_q <= next_base_g1_q + 16'(next_coarse_exists ? next_coarse : 7'd0) + 16'd4;
+    cand_need_q <= next_base_row_q + 16'((next_gy_q == 7'd0) ? 9'd0 : {next_gy_q, 2'b00} - 9'd4);
+    cand_row_words_q <= 5'(div7(next_sizes_q.points0 + 8'd6));
+    cand_height_slot_q <= mod12(next_height_q);
+
+    cand_band_row_q <= next_base_row_q + 16'(cand_frame_end_q ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5);
+    cand_band_word_q <= div10(cand_band_column_q);
+    cand_tail_mask_q <= 7'((8'd1 << (next_sizes_q.points0 - 8'({cand_row_words_q - 5'd1, 3'b000}
+                                                               - {3'b000, cand_row_words_q - 5'd1}))) - 8'd1);
+    cand_frame_slot_q <= slot_add(next_base_slot_q, 6'(cand_height_slot_q));
+    cand_successor_q <= cand_row_end_q ? next_q_row_q + 4'(next_points) : next_q_row_q + 4'(next_p_after);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !next_known_q) begin
+      cand_settled_q <= '0;
+    end else begin
+      cand_settled_q <= {cand_settled_q[0], 1'b1};
+    end
+  end
 
   logic advance;   // batch_go next cycle
 
@@ -120,22 +193,22 @@ module kmc_flow_schedule
       next_base_g0_q <= '0;
       next_base_g1_q <= '0;
     end else if (!next_known_q) begin
-      next_known_q <= $signed(next_frame_q - frames_known) < 0;
+      next_known_q <= behind(next_frame_q, frames_known);
     end else if (advance) begin
-      if (!next_row_end) begin
+      if (!cand_row_end_q) begin
         next_p_q <= next_p_after;
         next_phase_q <= (next_phase_q == 2'd2) ? 2'd0 : next_phase_q + 2'd1;
       end else begin
         next_p_q <= '0;
         next_phase_q <= '0;
         next_q_row_q <= next_q_row_q + 4'(next_points);
-        if (next_frame_end) begin
+        if (cand_frame_end_q) begin
           next_known_q <= 1'b0;
           next_frame_q <= next_frame_q + 16'd1;
           next_gy_q <= '0;
           next_base_row_q <= next_base_row_q + 16'(next_height_q);
-          next_base_slot_q <= slot_add(next_base_slot_q, 6'(mod12(next_height_q)));
-          next_slot_y_q <= slot_add(next_base_slot_q, 6'(mod12(next_height_q)));
+          next_base_slot_q <= cand_frame_slot_q;
+          next_slot_y_q <= cand_frame_slot_q;
           next_base_g0_q <= next_base_g0_q + 16'(next_sizes_q.rows0);
           next_base_g1_q <= next_base_g1_q + 16'(next_sizes_q.rows1);
         end else begin
@@ -154,30 +227,14 @@ module kmc_flow_schedule
     end
   end
 
-  // Candidate row values.
-  logic [6:0] next_coarse;         // cy = gy / 2 - 1 when gy >= 2
-  logic       next_coarse_exists;
-  row_t       next_coarse_row;     // running level-1 grid row
-  row_t       next_g0_row;
-  row_t       next_band_row;       // last source row, clamped
-  logic [9:0] next_band_column;    // last source column, clamped
-  logic [9:0] next_last_x;
-  logic [7:0] next_last_p;
-
-  assign next_coarse_exists = next_gy_q >= 7'd2;
-  assign next_coarse = 7'((next_gy_q >> 1) - 7'd1);
-  assign next_coarse_row = next_base_g1_q + 16'(next_coarse);
-  assign next_g0_row = next_base_g0_q + 16'(next_gy_q);
-  assign next_band_row = next_base_row_q + 16'(next_frame_end ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5);
-  assign next_last_p = (next_p_q + 8'd1 < next_points) ? next_p_q + 8'd1 : next_p_q;
-  assign next_last_x = 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
-  assign next_band_column = (next_last_x >= next_width_q) ? next_width_q - 10'd1 : next_last_x;
-
   // LEVEL-1 AND LEVEL-2 POINTERS
   // Each runs its own frame; the last grid row of a level feeds no finer row
-  // and is skipped.
-  row_t g1_done;               // running level-1 grid rows finished
-  row_t g2_done;
+  // and is skipped. The compared rows are kept as registers that step with
+  // the pointer, because a decision can follow an advance in the next cycle.
+  // A frame starts at image row 4 (level 1) or 3 (level 2), which holds for
+  // every valid height.
+  row_t         g1_done_q;         // running level-1 grid rows finished
+  row_t         g2_done_q;
 
   logic         l1_known_q;
   row_t         l1_frame_q;
@@ -185,16 +242,38 @@ module kmc_flow_schedule
   logic [9:0]   l1_width_q;
   logic [8:0]   l1_height_q;
   logic [5:0]   l1_gy_q;
-  row_t         l1_base_q;       // running level-1 image row of the frame
+  row_t         l1_base_q;         // running level-1 image row of the frame
   logic [3:0]   l1_base_slot_q;
   logic [3:0]   l1_slot_y_q;
-  row_t         l1_base_g1_q;
   row_t         l1_base_g2_q;
+  row_t         l1_image_row_q;    // last image row the grid row reads
+  row_t         l1_coarse_row_q;   // level-2 grid row above, from gy = 2
   frame_t       l1_entry;
   logic         l1_advance;
+  logic         l1_frame_end;
+  logic [8:0]   l1_last_row;
+  logic [8:0]   l1_last_column;
 
   assign l1_entry = frame_table[l1_frame_q[1:0]];
-  assign g1_done = l1_base_g1_q + 16'(l1_gy_q);
+  assign l1_frame_end = l1_gy_q + 6'd2 == l1_sizes_q.rows1;
+  assign l1_last_row = {1'b0, l1_height_q[8:1]} - 9'd1;
+  assign l1_last_column = l1_width_q[9:1] - 9'd1;
+
+  // level-1 values for the next grid row and the next frame
+  logic          l1_clamp_next_q;
+  row_t          l1_bottom_q;
+  row_t          l1_next_base_q;
+  level_column_t l1_last_q;
+  logic [4:0]    l1_words_q;
+
+  always_ff @(posedge clk) begin
+    l1_clamp_next_q <= {l1_gy_q, 2'b00} + 9'd8 > l1_last_row;
+    l1_bottom_q <= l1_base_q + 16'(l1_last_row);
+    l1_next_base_q <= l1_base_q + 16'(l1_height_q[8:1]);
+    l1_last_q.word <= 7'((18'(l1_last_column) * 18'd171) >> 9);
+    l1_last_q.pixel <= 2'(l1_last_column - 9'((18'(l1_last_column) * 18'd171) >> 9) * 9'd3);
+    l1_words_q <= 5'(div7({1'b0, l1_sizes_q.points1} + 8'd6));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,24 +283,34 @@ module kmc_flow_schedule
       l1_base_q <= '0;
       l1_base_slot_q <= '0;
       l1_slot_y_q <= '0;
-      l1_base_g1_q <= '0;
+      g1_done_q <= '0;
       l1_base_g2_q <= '0;
+      l1_image_row_q <= 16'd4;
     end else if (!l1_known_q) begin
-      l1_known_q <= $signed(l1_frame_q - frames_known) < 0;
+      l1_known_q <= behind(l1_frame_q, frames_known);
     end else if (l1_advance) begin
-      if (l1_gy_q + 6'd2 == l1_sizes_q.rows1) begin
+      if (l1_frame_end) begin
         l1_known_q <= 1'b0;
         l1_frame_q <= l1_frame_q + 16'd1;
         l1_gy_q <= '0;
-        l1_base_q <= l1_base_q + 16'(l1_height_q[8:1]);
+        l1_base_q <= l1_next_base_q;
         l1_base_slot_q <= slot_add(l1_base_slot_q, 6'(mod12({1'b0, l1_height_q[8:1]})));
         l1_slot_y_q <= slot_add(l1_base_slot_q, 6'(mod12({1'b0, l1_height_q[8:1]})));
-        l1_base_g1_q <= l1_base_g1_q + 16'(l1_sizes_q.rows1);
+        g1_done_q <= g1_done_q + 16'd2;
         l1_base_g2_q <= l1_base_g2_q + 16'(l1_sizes_q.rows2);
+        l1_image_row_q <= l1_next_base_q + 16'd4;
       end else begin
         l1_gy_q <= l1_gy_q + 6'd1;
         l1_slot_y_q <= slot_add(l1_slot_y_q, 6'sd4);
+        g1_done_q <= g1_done_q + 16'd1;
+        l1_image_row_q <= l1_clamp_next_q ? l1_bottom_q : l1_image_row_q + 16'd4;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l1_advance) begin
+      l1_coarse_row_q <= (l1_gy_q == 6'd1) ? l1_base_g2_q : l1_coarse_row_q + 16'(l1_gy_q[0]);
     end
   end
 
@@ -240,12 +329,31 @@ module kmc_flow_schedule
   logic [8:0]   l2_height_q;
   logic [4:0]   l2_gy_q;
   row_t         l2_base_q;
-  row_t         l2_base_g2_q;
+  row_t         l2_image_row_q;
   frame_t       l2_entry;
   logic         l2_advance;
+  logic [8:0]   l2_last_row;
+  logic [8:0]   l2_last_column;
 
   assign l2_entry = frame_table[l2_frame_q[1:0]];
-  assign g2_done = l2_base_g2_q + 16'(l2_gy_q);
+  assign l2_last_row = {2'b00, l2_height_q[8:2]} - 9'd1;
+  assign l2_last_column = {1'b0, l2_width_q[9:2]} - 9'd1;
+
+  // level-2 values for the next grid row and the next frame
+  logic          l2_clamp_next_q;
+  row_t          l2_bottom_q;
+  row_t          l2_next_base_q;
+  level_column_t l2_last_q;
+  logic [4:0]    l2_words_q;
+
+  always_ff @(posedge clk) begin
+    l2_clamp_next_q <= {2'b00, l2_gy_q, 2'b00} + 9'd7 > l2_last_row;
+    l2_bottom_q <= l2_base_q + 16'(l2_last_row);
+    l2_next_base_q <= l2_base_q + 16'(l2_height_q[8:2]);
+    l2_last_q.word <= 7'((18'(l2_last_column) * 18'd171) >> 9);
+    l2_last_q.pixel <= 2'(l2_last_column - 9'((18'(l2_last_column) * 18'd171) >> 9) * 9'd3);
+    l2_words_q <= 5'(div7({2'b00, l2_sizes_q.points2} + 8'd6));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,18 +361,22 @@ module kmc_flow_schedule
       l2_frame_q <= '0;
       l2_gy_q <= '0;
       l2_base_q <= '0;
-      l2_base_g2_q <= '0;
+      g2_done_q <= '0;
+      l2_image_row_q <= 16'd3;
     end else if (!l2_known_q) begin
-      l2_known_q <= $signed(l2_frame_q - frames_known) < 0;
+      l2_known_q <= behind(l2_frame_q, frames_known);
     end else if (l2_advance) begin
       if (l2_gy_q + 5'd2 == l2_sizes_q.rows2) begin
         l2_known_q <= 1'b0;
         l2_frame_q <= l2_frame_q + 16'd1;
         l2_gy_q <= '0;
-        l2_base_q <= l2_base_q + 16'(l2_height_q[8:2]);
-        l2_base_g2_q <= l2_base_g2_q + 16'(l2_sizes_q.rows2);
+        l2_base_q <= l2_next_base_q;
+        g2_done_q <= g2_done_q + 16'd2;
+        l2_image_row_q <= l2_next_base_q + 16'd3;
       end else begin
         l2_gy_q <= l2_gy_q + 5'd1;
+        g2_done_q <= g2_done_q + 16'd1;
+        l2_image_row_q <= l2_clamp_next_q ? l2_bottom_q : l2_image_row_q + 16'd4;
       end
     end
   end
@@ -278,11 +390,9 @@ module kmc_flow_schedule
   end
 
   // CONSUMERS OF THE COARSE GRID ROWS
-  row_t need_g1;     // lowest level-1 grid row level 0 will still read
   row_t need_g2;     // lowest level-2 grid row level 1 will still read
 
-  assign need_g1 = next_base_g1_q + 16'(next_coarse_exists ? next_coarse : 7'd0);
-  assign need_g2 = l1_base_g2_q + 16'((l1_gy_q >= 6'd2) ? (l1_gy_q >> 1) - 6'd1 : 6'd0);
+  assign need_g2 = (l1_gy_q >= 6'd2) ? l1_coarse_row_q : l1_base_g2_q;
 
   // LEVEL-0 BATCH READY
   logic band_ok;
@@ -291,25 +401,25 @@ module kmc_flow_schedule
   logic engines_ok;
   logic batch_ok;
 
-  assign band_ok = ($signed(next_band_row - band_wr_row) < 0)
-                 | ((next_band_row == band_wr_row) & (band_wr_words > div10(next_band_column)));
-  assign g0_ring_ok = $signed(next_g0_row - wrp_g0_need) < 16'sd4;
-  assign coarse_ok = ~next_coarse_exists | ($signed(g1_done - next_coarse_row) > 0);
+  assign band_ok = behind(cand_band_row_q, band_wr_row)
+                 | ((cand_band_row_q == band_wr_row) & (band_wr_words > cand_band_word_q));
+  assign g0_ring_ok = behind(cand_g0_ring_q, wrp_g0_need);
+  assign coarse_ok = ~next_coarse_exists | behind(cand_coarse_row_q, g1_done_q);
 
   always_comb begin
     engines_ok = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
-      if (4'(ready_q[e] - next_q_row_q - 4'(next_p_q)) <= 4'((next_p_q + 8'd1 < next_points) ? 1 : 0)) begin
+      if (4'(ready_q[e] - cand_q_first_q) <= 4'(cand_more_q)) begin
         engines_ok = 1'b0;
       end
     end
   end
 
-  assign batch_ok = next_known_q & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
+  assign batch_ok = next_known_q & cand_settled_q[1] & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
 
   assign start_valid = next_known_q & coarse_ok;
   assign start_read = next_coarse_exists;
-  assign start_base = 8'd96 + {2'b00, next_coarse_row[1:0], 3'b000} + {3'b000, next_coarse_row[1:0], 2'b00};
+  assign start_base = 8'd96 + {2'b00, cand_coarse_row_q[1:0], 3'b000} + {3'b000, cand_coarse_row_q[1:0], 2'b00};
   assign start_p_first = next_p_q;
   assign start_phase = next_phase_q;
   assign start_points = next_points;
@@ -317,37 +427,16 @@ module kmc_flow_schedule
   // LEVEL ROWS READY
   logic       l1_ok;
   logic       l2_ok;
-  row_t       l1_g1_row;
-  row_t       l2_g2_row;
-  row_t       l1_image_row;
-  row_t       l2_image_row;
-  logic [6:0] l1_coarse;
-  row_t       l1_coarse_row;
-  logic [8:0] l1_last_row;
-  logic [8:0] l2_last_row;
-  logic [8:0] l1_last_column;
-  logic [8:0] l2_last_column;
-
-  assign l1_g1_row = l1_base_g1_q + 16'(l1_gy_q);
-  assign l2_g2_row = l2_base_g2_q + 16'(l2_gy_q);
-  assign l1_last_row = {1'b0, l1_height_q[8:1]} - 9'd1;
-  assign l2_last_row = {2'b00, l2_height_q[8:2]} - 9'd1;
-  assign l1_last_column = l1_width_q[9:1] - 9'd1;
-  assign l2_last_column = {1'b0, l2_width_q[9:2]} - 9'd1;
-  assign l1_image_row = l1_base_q + 16'(({l1_gy_q, 2'b00} + 9'd4 > l1_last_row) ? l1_last_row
-                                                                                : {l1_gy_q, 2'b00} + 9'd4);
-  assign l2_image_row = l2_base_q + 16'(({l2_gy_q, 2'b00} + 9'd3 > l2_last_row) ? l2_last_row
-                                                                                : {l2_gy_q, 2'b00} + 9'd3);
-  assign l1_coarse = 7'((l1_gy_q >> 1) - 6'd1);
-  assign l1_coarse_row = l1_base_g2_q + 16'(l1_coarse);
+  logic [1:0] l1_coarse_low;   // coarse row mod 4, also before gy = 2
 
   assign l1_ok = l1_known_q
-               & ($signed(l1_image_row - l1_done_rows) < 0)
-               & ((l1_gy_q < 6'd2) | ($signed(g2_done - l1_coarse_row) > 0))
-               & ($signed(l1_g1_row - need_g1) < 16'sd4);
+               & behind(l1_image_row_q, l1_done_rows)
+               & ((l1_gy_q < 6'd2) | behind(l1_coarse_row_q, g2_done_q))
+               & behind(g1_done_q, cand_g1_limit_q);
   assign l2_ok = l2_known_q
-               & ($signed(l2_image_row - l2_done_rows) < 0)
-               & ($signed(l2_g2_row - need_g2) < 16'sd4);
+               & behind(l2_image_row_q, l2_done_rows)
+               & behind(g2_done_q, need_g2 + 16'd4);
+  assign l1_coarse_low = (l1_gy_q < 6'd2) ? l1_base_g2_q[1:0] + 2'd3 : l1_coarse_row_q[1:0];
 
   // MODES
   typedef enum logic [1:0] {
@@ -415,16 +504,16 @@ module kmc_flow_schedule
   always_ff @(posedge clk) begin
     if (advance) begin
       batch.top <= next_gy_q == 7'd0;
-      batch.bottom <= next_frame_end;
+      batch.bottom <= cand_frame_end_q;
       batch.slot_y <= next_slot_y_q;
       batch.words <= next_sizes_q.band_words;
       batch.p_first <= next_p_q;
       batch.phase <= next_phase_q;
       batch.points <= next_points;
-      batch.q_first <= next_q_row_q + 4'(next_p_q);
+      batch.q_first <= cand_q_first_q;
       row_open <= next_p_q == 8'd0;
-      row_points <= next_sizes_q.points0;
-      row_words <= 5'(div7(next_sizes_q.points0 + 8'd6));
+      row_last_word <= cand_row_words_q - 5'd1;
+      row_tail_mask <= cand_tail_mask_q;
     end
   end
 
@@ -444,23 +533,21 @@ module kmc_flow_schedule
         level_row.top <= l2_gy_q == 5'd0;
         level_row.slot_y <= {1'b0, 3'(l2_base_q[2:0] + {l2_gy_q[0], 2'b00})};
         level_row.points <= 7'(l2_sizes_q.points2);
-        level_row.last.word <= 7'((18'(l2_last_column) * 18'd171) >> 9);
-        level_row.last.pixel <= 2'(l2_last_column - 9'((18'(l2_last_column) * 18'd171) >> 9) * 9'd3);
+        level_row.last <= l2_last_q;
         level_row.start_read <= 1'b0;
         level_row.start_base <= '0;
-        level_write_base <= 8'd144 + {3'b000, l2_g2_row[1:0], 2'b00} + {4'b0000, l2_g2_row[1:0], 1'b0};
-        level_words <= 5'(div7({2'b00, l2_sizes_q.points2} + 8'd6));
+        level_write_base <= 8'd144 + {3'b000, g2_done_q[1:0], 2'b00} + {4'b0000, g2_done_q[1:0], 1'b0};
+        level_words <= l2_words_q;
       end else begin
         level_row.level2 <= 1'b0;
         level_row.top <= l1_gy_q == 6'd0;
         level_row.slot_y <= l1_slot_y_q;
         level_row.points <= l1_sizes_q.points1;
-        level_row.last.word <= 7'((18'(l1_last_column) * 18'd171) >> 9);
-        level_row.last.pixel <= 2'(l1_last_column - 9'((18'(l1_last_column) * 18'd171) >> 9) * 9'd3);
+        level_row.last <= l1_last_q;
         level_row.start_read <= l1_gy_q >= 6'd2;
-        level_row.start_base <= 8'd144 + {3'b000, l1_coarse_row[1:0], 2'b00} + {4'b0000, l1_coarse_row[1:0], 1'b0};
-        level_write_base <= 8'd96 + {2'b00, l1_g1_row[1:0], 3'b000} + {3'b000, l1_g1_row[1:0], 2'b00};
-        level_words <= 5'(div7({1'b0, l1_sizes_q.points1} + 8'd6));
+        level_row.start_base <= 8'd144 + {3'b000, l1_coarse_low, 2'b00} + {4'b0000, l1_coarse_low, 1'b0};
+        level_write_base <= 8'd96 + {2'b00, g1_done_q[1:0], 3'b000} + {3'b000, g1_done_q[1:0], 2'b00};
+        level_words <= l1_words_q;
       end
     end
   end
@@ -476,9 +563,6 @@ module kmc_flow_schedule
   logic [1:0][3:0] retire_first_q;
   logic [1:0][3:0] retire_next_q;
   logic            retire_slot_q;
-  logic [3:0]      successor_q_first;
-
-  assign successor_q_first = next_row_end ? next_q_row_q + 4'(next_points) : next_q_row_q + 4'(next_p_after);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -502,8 +586,8 @@ module kmc_flow_schedule
         retire_valid_q[retire_slot_q] <= 1'b1;
         retire_timer_q[retire_slot_q] <= 7'd0;
         retire_early_q[retire_slot_q] <= 7'd79 - 7'({next_phase_q, 2'b00}) - 7'({next_phase_q, 1'b0});
-        retire_first_q[retire_slot_q] <= next_q_row_q + 4'(next_p_q) + 4'd1;
-        retire_next_q[retire_slot_q] <= successor_q_first;
+        retire_first_q[retire_slot_q] <= cand_q_first_q + 4'd1;
+        retire_next_q[retire_slot_q] <= cand_successor_q;
         retire_slot_q <= ~retire_slot_q;
       end
     end
@@ -513,9 +597,6 @@ module kmc_flow_schedule
   // Source rows of a running batch stay needed until its last read, 76 cycles after its go.
   logic [6:0] read_hold_q;
   row_t       batch_need_q;
-  row_t       candidate_need;
-
-  assign candidate_need = next_base_row_q + 16'((next_gy_q == 7'd0) ? 9'd0 : {next_gy_q, 2'b00} - 9'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -529,7 +610,7 @@ module kmc_flow_schedule
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      batch_need_q <= candidate_need;
+      batch_need_q <= cand_need_q;
     end
   end
 
@@ -539,10 +620,41 @@ module kmc_flow_schedule
       eng_l1_need <= '0;
       eng_l2_need <= '0;
     end else begin
-      eng_band_need <= (read_hold_q != 7'd0) ? batch_need_q : candidate_need;
+      eng_band_need <= (read_hold_q != 7'd0) ? batch_need_q : cand_need_q;
       eng_l1_need <= l1_base_q + 16'((l1_gy_q == 6'd0) ? 9'd0 : {1'b0, l1_gy_q, 2'b00} - 9'd3);
       eng_l2_need <= l2_base_q + 16'((l2_gy_q == 5'd0) ? 9'd0 : {2'b00, l2_gy_q, 2'b00} - 9'd3);
     end
   end
+
+  // CHECKS
+  // The registered rows agree with the pointers whenever a decision reads them.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   decide & next_known_q & cand_settled_q[1]
+                   |-> (cand_band_row_q == next_base_row_q + 16'((next_gy_q + 7'd1 == next_sizes_q.rows0)
+                                                                 ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5))
+                       & (cand_band_word_q == div10((next_last_x >= next_width_q) ? next_width_q - 10'd1 : next_last_x))
+                       & (cand_g0_ring_q == next_base_g0_q + 16'(next_gy_q) - 16'd4)
+                       & (cand_coarse_row_q == next_base_g1_q + 16'(next_coarse)))
+    else $error("registered level-0 candidate rows are stale at a decision");
+
+  // A frame that has just become known has none of its band rows written, so
+  // the two settling cycles never hold back a batch.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   decide & next_known_q & ~cand_settled_q[1]
+                   |-> $signed(next_base_row_q + 16'd4 - band_wr_row) >= 0)
+    else $error("a level-0 batch was held back while its frame settled");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   l1_known_q
+                   |-> (l1_image_row_q == l1_base_q + 16'(({l1_gy_q, 2'b00} + 9'd4 > l1_last_row)
+                                                          ? l1_last_row : {l1_gy_q, 2'b00} + 9'd4))
+                       & ((l1_gy_q < 6'd2) | (l1_coarse_row_q == l1_base_g2_q + 16'((l1_gy_q >> 1) - 6'd1))))
+    else $error("registered level-1 rows disagree with the pointer");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   l2_known_q
+                   |-> l2_image_row_q == l2_base_q + 16'(({l2_gy_q, 2'b00} + 9'd3 > l2_last_row)
+                                                          ? l2_last_row : {l2_gy_q, 2'b00} + 9'd3))
+    else $error("registered level-2 rows disagree with the pointer");
 
 endmodule

@@ -25,37 +25,68 @@ module kmc_flow_start
   input  logic [2:0][127:0]             gf_rdata
 );
 
+  // WORD AND POINT OF A GRID COLUMN
+  // x = 64a + 8b + c = 7(9a + b) + (a + b + c), so only a five-bit residue is divided.
+  function automatic logic [8:0] split7(input logic [7:0] value);
+    logic [4:0] residue;
+    logic [5:0] word;
+    residue = 5'(value[7:6]) + 5'(value[5:3]) + 5'(value[2:0]);
+    word = 6'(value[7:6]) * 6'd9 + 6'(value[5:3]);
+    if (residue >= 5'd14) begin
+      split7 = {word + 6'd2, 3'(residue - 5'd14)};
+    end else if (residue >= 5'd7) begin
+      split7 = {word + 6'd1, 3'(residue - 5'd7)};
+    end else begin
+      split7 = {word, residue[2:0]};
+    end
+  endfunction
+
   // CONTEXTS OF THE CANDIDATE
   // cx = gx div 2 covers at most two neighbours, so every subframe needs one
-  // or two words of the coarse row.
-  logic [ENGINES-1:0][3:0]      context_valid;
-  logic [ENGINES-1:0][3:0][1:0] context_k;
-  logic [ENGINES-1:0][3:0][6:0] context_cx;
+  // or two words of the coarse row. The candidate holds from the cycle after
+  // batch_go, and its first read data come three cycles later, so the
+  // contexts are registered.
   logic [6:0]                   cx_low;
   logic [5:0]                   word_low;
   logic [5:0]                   word_high;
+  logic [5:0]                   word_low_q;
+  logic [5:0]                   word_high_q;
+  logic [ENGINES-1:0][3:0]      context_valid_q;
+  logic [ENGINES-1:0][3:0][2:0] context_macro_q;   // one-hot k
+  logic [ENGINES-1:0][3:0][6:0] context_point_q;   // one-hot point of the word
+  logic [ENGINES-1:0][3:0]      context_low_q;     // cx is in the low word
+  logic [ENGINES-1:0][3:0]      context_high_q;
 
-  always_comb begin
+  assign cx_low = 7'((p_first * ENGINES) >> 1);
+  assign word_low = 6'(split7({1'b0, cx_low}) >> 3);
+  assign word_high = 6'(split7({1'b0, cx_low} + 8'd1) >> 3);
+
+  always_ff @(posedge clk) begin
+    word_low_q <= word_low;
+    word_high_q <= word_high;
     for (int e = 0; e < ENGINES; e++) begin
       for (int c = 0; c < 4; c++) begin
         logic [2:0] position;
         logic [2:0] order;
         logic [7:0] p;
         logic [7:0] gx;
+        logic [1:0] k;
+        logic [5:0] word;
+        logic [2:0] point;
         position = 3'(phase) + 3'(c);
         p = p_first + 8'(position >= 3'd3);
         gx = 8'(p * ENGINES + e);
         order = 3'(e) + ((position >= 3'd3) ? position - 3'd3 : position);
-        context_valid[e][c] = p < points;
-        context_k[e][c] = (order >= 3'd3) ? 2'(order - 3'd3) : order[1:0];
-        context_cx[e][c] = gx[7:1];
+        k = (order >= 3'd3) ? 2'(order - 3'd3) : order[1:0];
+        {word, point} = split7({1'b0, gx[7:1]});
+        context_valid_q[e][c] <= p < points;
+        context_macro_q[e][c] <= 3'b001 << k;
+        context_point_q[e][c] <= 7'b0000001 << point;
+        context_low_q[e][c] <= word == word_low;
+        context_high_q[e][c] <= word == word_high;
       end
     end
   end
-
-  assign cx_low = 7'((p_first * ENGINES) >> 1);
-  assign word_low = div7({1'b0, cx_low});
-  assign word_high = div7({1'b0, cx_low} + 8'd1);
 
   // READS
   // Both words of every subframe are read in turn; data come the cycle after a grant.
@@ -70,6 +101,7 @@ module kmc_flow_start
   logic [2:0] pending_q;
   logic [2:0] arrive_q;
   logic       arrive_high_q;
+  logic [7:0] read_addr_q;
   logic       fetch;
 
   assign fetch = start_valid & start_read;
@@ -99,7 +131,7 @@ module kmc_flow_start
           LOW: begin
             pending_q <= pending_q & ~read_grant;
             if ((pending_q & ~read_grant) == 3'd0) begin
-              if (word_high != word_low) begin
+              if (word_high_q != word_low_q) begin
                 state_q <= HIGH;
                 pending_q <= 3'b111;
               end else begin
@@ -120,31 +152,47 @@ module kmc_flow_start
     end
   end
 
+  // The address is set when a word's reads begin, so it leaves a flop.
+  always_ff @(posedge clk) begin
+    if (state_q == WAIT) begin
+      read_addr_q <= start_base + 8'(word_low_q);
+    end else if (state_q == LOW && (pending_q & ~read_grant) == 3'd0) begin
+      read_addr_q <= start_base + 8'(word_high_q);
+    end
+  end
+
   // The last word arrives one cycle after its grant, so ready waits for it.
   assign start_ready = (state_q == DONE) & (arrive_q == 3'd0);
 
   for (genvar k = 0; k < 3; k++) begin : g_read
     assign read_req[k] = pending_q[k];
-    assign read_addr[k] = start_base + 8'((state_q == HIGH) ? word_high : word_low);
+    assign read_addr[k] = read_addr_q;
   end
 
   // FLOWS
   // A context takes its point from the word that holds cx, twice the coarse flow.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     for (genvar c = 0; c < 4; c++) begin : g_context
-      logic       flow_clock;
-      logic [5:0] word;
-      logic [2:0] point;
-      logic       load;
-      logic       clear;
+      logic        flow_clock;
+      logic        load;
+      logic        clear;
+      logic [125:0] word_bits;
       logic [17:0] bits;
-      flow_t      flow_q;
+      flow_t       flow_q;
 
-      assign word = div7({1'b0, context_cx[e][c]});
-      assign point = 3'(context_cx[e][c] - 7'(word) * 7'd7);
-      assign bits = gf_rdata[context_k[e][c]][18 * point +: 18];
-      assign load = arrive_q[context_k[e][c]] & context_valid[e][c]
-                  & (word == (arrive_high_q ? word_high : word_low));
+      always_comb begin
+        word_bits = '0;
+        for (int k = 0; k < 3; k++) begin
+          word_bits = word_bits | (context_macro_q[e][c][k] ? gf_rdata[k][125:0] : 126'd0);
+        end
+        bits = '0;
+        for (int p = 0; p < 7; p++) begin
+          bits = bits | (context_point_q[e][c][p] ? word_bits[18 * p +: 18] : 18'd0);
+        end
+      end
+
+      assign load = |(arrive_q & context_macro_q[e][c]) & context_valid_q[e][c]
+                  & (arrive_high_q ? context_high_q[e][c] : context_low_q[e][c]);
       assign clear = (state_q == WAIT) & start_valid & ~start_read;
 
       kmc_clock_gate u_flow_gate (

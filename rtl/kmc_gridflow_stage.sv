@@ -14,8 +14,8 @@ module kmc_gridflow_stage
   // LEVEL-0 ROWS
   input  logic                        batch_go,
   input  logic                        row_open,
-  input  logic [7:0]                  row_points,
-  input  logic [4:0]                  row_words,
+  input  logic [4:0]                  row_last_word,
+  input  logic [6:0]                  row_tail_mask,     // points of the last word
   output row_t                        g0_wr_row,
   output logic [4:0]                  g0_wr_words,
 
@@ -32,9 +32,61 @@ module kmc_gridflow_stage
   output logic [2:0][127:0]           write_data
 );
 
+  // WORD AND POINT OF A GRID COLUMN
+  // x = 64a + 8b + c = 7(9a + b) + (a + b + c), so only a five-bit residue is divided.
+  function automatic logic [8:0] split7(input logic [7:0] value);
+    logic [4:0] residue;
+    logic [5:0] word;
+    residue = 5'(value[7:6]) + 5'(value[5:3]) + 5'(value[2:0]);
+    word = 6'(value[7:6]) * 6'd9 + 6'(value[5:3]);
+    if (residue >= 5'd14) begin
+      split7 = {word + 6'd2, 3'(residue - 5'd14)};
+    end else if (residue >= 5'd7) begin
+      split7 = {word + 6'd1, 3'(residue - 5'd7)};
+    end else begin
+      split7 = {word, residue[2:0]};
+    end
+  endfunction
+
+  // RUNNING COMPARE
+  // Sign of a - b on running counts, with a parallel-prefix borrow instead of a ripple.
+  function automatic logic behind(input row_t a, input row_t b);
+    logic [15:0] carry_generate;
+    logic [15:0] carry_propagate;
+    carry_generate = a & ~b;
+    carry_propagate = a | ~b;
+    carry_generate[15] = 1'b0;
+    carry_propagate[15] = 1'b1;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        carry_generate[i] = carry_generate[i + span] | (carry_propagate[i + span] & carry_generate[i]);
+        carry_propagate[i] = carry_propagate[i + span] & carry_propagate[i];
+      end
+    end
+    behind = a[15] ^ ~b[15] ^ (carry_generate[0] | carry_propagate[0]);
+  endfunction
+
+  // FINAL FLOW CAPTURE
+  // Finals from the engines are registered before any decoding, so the
+  // staging runs one cycle behind them.
+  logic [ENGINES-1:0]        final_valid_q;
+  final_flow_t [ENGINES-1:0] final_flow_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      final_valid_q <= '0;
+    end else begin
+      final_valid_q <= final_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    final_flow_q <= final_flow;
+  end
+
   // ROW SIZES BY RUNNING ROW MOD 4
-  logic [3:0][7:0] size_points_q;
-  logic [3:0][4:0] size_words_q;
+  logic [3:0][4:0] size_last_q;
+  logic [3:0][6:0] size_tail_q;
   logic [1:0]      open_row_q;     // running row mod 4 of the next row to open
   logic            size_clock;
 
@@ -46,8 +98,8 @@ module kmc_gridflow_stage
   );
 
   always_ff @(posedge size_clock) begin
-    size_points_q[open_row_q] <= row_points;
-    size_words_q[open_row_q] <= row_words;
+    size_last_q[open_row_q] <= row_last_word;
+    size_tail_q[open_row_q] <= row_tail_mask;
   end
 
   always_ff @(posedge clk) begin
@@ -90,11 +142,11 @@ module kmc_gridflow_stage
 
     always_comb begin
       hit = 1'b0;
-      take = final_flow[0];
+      take = final_flow_q[0];
       for (int e = 0; e < ENGINES; e++) begin
-        if (final_valid[e] && final_flow[e].k == k) begin
+        if (final_valid_q[e] && final_flow_q[e].k == k) begin
           hit = 1'b1;
-          take = final_flow[e];
+          take = final_flow_q[e];
         end
       end
     end
@@ -104,8 +156,7 @@ module kmc_gridflow_stage
     logic [17:0] bits;
     logic        level_hit;
 
-    assign word = div7(take.gx);
-    assign point = 3'(take.gx - 8'(word) * 8'd7);
+    assign {word, point} = split7(take.gx);
     assign bits = {take.flag, take.flow.v, take.flow.u};
     assign level_hit = take.level != 2'd0;
 
@@ -117,8 +168,8 @@ module kmc_gridflow_stage
     logic [1:0][6:0]       mask_q;
     logic [1:0][4:0]       bank_word_q;
     logic [1:0]            full;
-    logic [7:0]            points;
     logic [4:0]            last_word;
+    logic [6:0]            tail_mask;
     logic [6:0]            mask_next;
     logic [6:0][17:0]      bank_next;
     logic                  bank;
@@ -127,8 +178,8 @@ module kmc_gridflow_stage
     logic                  drain_bank;
     logic                  complete;
 
-    assign points = size_points_q[row_q[k][1:0]];
-    assign last_word = size_words_q[row_q[k][1:0]] - 5'd1;
+    assign last_word = size_last_q[row_q[k][1:0]];
+    assign tail_mask = size_tail_q[row_q[k][1:0]];
     assign bank = word[0];
     assign take_level0 = hit & ~level_hit;
 
@@ -140,13 +191,14 @@ module kmc_gridflow_stage
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_drain
-      assign full[b] = mask_q[b] == ((bank_word_q[b] == last_word)
-                       ? 7'((8'd1 << (points - 8'({bank_word_q[b], 3'b000} - {3'b000, bank_word_q[b]}))) - 8'd1)
-                       : 7'h7f);
+      // Every full pattern has point 0, which keeps an empty bank from matching
+      // the size registers before their first row.
+      assign full[b] = mask_q[b][0] & (mask_q[b] == ((bank_word_q[b] == last_word) ? tail_mask : 7'h7f));
       assign drain[b] = full[b] & (bank_word_q[b] == words_q[k]);
     end
 
-    assign drain_bank = drain[1];
+    // A draining bank holds the next word of the row, so its parity names it.
+    assign drain_bank = words_q[k][0];
     assign complete = |drain;
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -240,7 +292,7 @@ module kmc_gridflow_stage
     end
 
     always_ff @(posedge clk) begin
-      write_addr_q <= level_complete ? level_base_q + 8'(word) : row_base + 8'(bank_word_q[drain_bank]);
+      write_addr_q <= level_complete ? level_base_q + 8'(word) : row_base + 8'(words_q[k]);
       write_data_q <= {2'b00, level_complete ? level_word : bank_word};
     end
 
@@ -295,21 +347,42 @@ module kmc_gridflow_stage
 
   // LEVEL-0 PROGRESS
   // Rows are reported complete only when all three macros have them.
-  always_ff @(posedge clk) begin
-    row_t       low_row;
-    logic [4:0] low_words;
-    low_row = row_q[0];
-    for (int k = 1; k < 3; k++) begin
-      if ($signed(row_q[k] - low_row) < 0) begin
-        low_row = row_q[k];
-      end
-    end
-    low_words = 5'd31;
+  logic [2:0] at_low;       // macro is on the lowest row
+  logic [2:0] low_pick;     // fewest words among those
+  row_t       low_row;
+  logic [4:0] low_words;
+
+  always_comb begin
+    logic       second_behind;
+    logic       third_behind;
+    logic [1:0] low_macro;
+    second_behind = behind(row_q[1], row_q[0]);
+    third_behind = second_behind ? behind(row_q[2], row_q[1]) : behind(row_q[2], row_q[0]);
+    low_macro = third_behind ? 2'd2 : second_behind ? 2'd1 : 2'd0;
+    at_low[0] = (low_macro == 2'd0) | ((low_macro == 2'd1) & (row_q[0] == row_q[1]))
+              | ((low_macro == 2'd2) & (row_q[0] == row_q[2]));
+    at_low[1] = (low_macro == 2'd1) | ((low_macro == 2'd0) & (row_q[1] == row_q[0]))
+              | ((low_macro == 2'd2) & (row_q[1] == row_q[2]));
+    at_low[2] = (low_macro == 2'd2) | ((low_macro == 2'd0) & (row_q[2] == row_q[0]))
+              | ((low_macro == 2'd1) & (row_q[2] == row_q[1]));
+    low_row = row_q[low_macro];
     for (int k = 0; k < 3; k++) begin
-      if (row_q[k] == low_row && words_q[k] < low_words) begin
-        low_words = words_q[k];
+      low_pick[k] = at_low[k];
+      for (int j = 0; j < 3; j++) begin
+        if (j < k) begin
+          low_pick[k] = low_pick[k] & (~at_low[j] | (words_q[k] < words_q[j]));
+        end else if (j > k) begin
+          low_pick[k] = low_pick[k] & (~at_low[j] | (words_q[k] <= words_q[j]));
+        end
       end
     end
+    low_words = '0;
+    for (int k = 0; k < 3; k++) begin
+      low_words = low_words | (low_pick[k] ? words_q[k] : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       g0_wr_row <= '0;
       g0_wr_words <= '0;
