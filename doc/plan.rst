@@ -437,6 +437,33 @@ aligner.
   warper trails the aligner by ten rows less 17 columns, so a grid row has
   about 3W - 44 pixel times.
 
+Schedule registers
+~~~~~~~~~~~~~~~~~~
+
+The schedule decides at slot boundaries, and a level-0 batch can go at most
+once in twelve slots. We therefore register everything a decision compares
+from the candidate batch, one to four cycles behind it: the last source row
+and band word the batch reads, its grid row against the warper's ring, the
+coarse row it starts from, and the candidate that follows it. Only progress
+from other units (band rows written, warper need, level rows done, point
+buffers, start flows) is compared live, and running counts are compared by
+the sign of their difference. When a new frame becomes known, level 0 waits
+five cycles while its sizes and these values load. Its band rows cannot be
+written that early, and an assertion checks this.
+
+A level row can be taken in the cycle after its pointer advances, so the
+level-1 and level-2 pointers keep the rows they compare (last image row read,
+coarse row, grid rows done) as registers that step with the pointer. Frame
+sizes are formed a cycle after the descriptor is registered. A level row of
+a new frame loads its sizes two cycles after the descriptor at the earliest,
+when they are in place.
+
+The start-flow unit sets the grid-flow read address in a register as each
+word's reads begin, and registers each context's macro and point selects
+while the candidate holds. The grid-flow staging registers the engines'
+finals before decoding them, so a grid-flow write follows the final that
+completes its word by two cycles, and g0_wr_row and level_flushed by three.
+
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 

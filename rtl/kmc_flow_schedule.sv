@@ -76,7 +76,7 @@ module kmc_flow_schedule
     end
   end
 
-  // RUNNING COMPARE
+  // RUNNING COUNTS
   // Sign of a - b on running counts, with a parallel-prefix borrow instead of a ripple.
   function automatic logic behind(input row_t a, input row_t b);
     logic [15:0] carry_generate;
@@ -92,6 +92,40 @@ module kmc_flow_schedule
       end
     end
     behind = a[15] ^ ~b[15] ^ (carry_generate[0] | carry_propagate[0]);
+  endfunction
+
+  // Running count plus a small offset, the upper six bits by carry select.
+  function automatic row_t offset_add(input row_t base, input logic [9:0] offset);
+    logic [10:0] low;
+    low = {1'b0, base[9:0]} + {1'b0, offset};
+    offset_add = {low[10] ? base[15:10] + 6'd1 : base[15:10], low[9:0]};
+  endfunction
+
+  // Word and point of a grid column, x div 7 and x mod 7.
+  // x = 64a + 8b + c = 7(9a + b) + (a + b + c), so only a five-bit residue is divided.
+  function automatic logic [8:0] split7(input logic [7:0] value);
+    logic [4:0] residue;
+    logic [5:0] word;
+    residue = 5'(value[7:6]) + 5'(value[5:3]) + 5'(value[2:0]);
+    word = 6'(value[7:6]) * 6'd9 + 6'(value[5:3]);
+    if (residue >= 5'd14) begin
+      split7 = {word + 6'd2, 3'(residue - 5'd14)};
+    end else if (residue >= 5'd7) begin
+      split7 = {word + 6'd1, 3'(residue - 5'd7)};
+    end else begin
+      split7 = {word, residue[2:0]};
+    end
+  endfunction
+
+  // Last column of a level row in 3-pixel words. The word is exact for
+  // every 9-bit column, and the pixel comes from the base-4 digit sum.
+  function automatic level_column_t last_column(input logic [8:0] column);
+    logic [4:0] digits;
+    logic [2:0] pair;
+    digits = 5'(column[1:0]) + 5'(column[3:2]) + 5'(column[5:4]) + 5'(column[7:6]) + 5'(column[8]);
+    pair = 3'(digits[1:0]) + 3'(digits[3:2]);
+    last_column.word = 7'((18'(column) * 18'd171) >> 9);
+    last_column.pixel = (pair >= 3'd6) ? 2'(pair - 3'd6) : (pair >= 3'd3) ? 2'(pair - 3'd3) : pair[1:0];
   endfunction
 
   // LEVEL-0 CANDIDATE
@@ -115,7 +149,6 @@ module kmc_flow_schedule
   frame_t       next_entry;
   logic [6:0]   next_coarse;         // cy = gy / 2 - 1 when gy >= 2
   logic         next_coarse_exists;
-  logic [9:0]   next_last_x;
   logic [7:0]   next_last_p;
 
   assign next_entry = frame_table[next_frame_q[1:0]];
@@ -124,56 +157,80 @@ module kmc_flow_schedule
   assign next_coarse_exists = next_gy_q >= 7'd2;
   assign next_coarse = 7'((next_gy_q >> 1) - 7'd1);
   assign next_last_p = (next_p_q + 8'd1 < next_points) ? next_p_q + 8'd1 : next_p_q;
-  assign next_last_x = 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
 
-  // Candidate values, registered one or two cycles behind the candidate.
+  // Candidate values, registered one to four cycles behind the candidate.
   // The candidate moves only on an advance, and the next decision comes
-  // twelve slots later. A frame that becomes known settles for two cycles
-  // before its first batch can go.
-  logic       cand_row_end_q;
-  logic       cand_frame_end_q;
-  logic [3:0] cand_q_first_q;       // running point index of p_first
-  logic       cand_more_q;          // a second point of the row follows p_first
-  logic [9:0] cand_band_column_q;   // last source column, clamped
-  row_t       cand_band_row_q;      // last source row, clamped
-  logic [5:0] cand_band_word_q;
-  row_t       cand_g0_ring_q;       // level-0 grid row less the ring depth
-  row_t       cand_coarse_row_q;    // running level-1 grid row
-  row_t       cand_g1_limit_q;      // level-1 grid rows below this one are free
-  row_t       cand_need_q;          // first source row of the candidate
-  logic [4:0] cand_row_words_q;
-  logic [6:0] cand_tail_mask_q;
-  logic [3:0] cand_height_slot_q;
-  logic [3:0] cand_frame_slot_q;    // band ring slot of the next frame
-  logic [3:0] cand_successor_q;     // running point index after the batch
-  logic [1:0] cand_settled_q;
+  // twelve slots later. A frame that becomes known settles for SETTLE cycles
+  // before its first batch can go, while its sizes and these values load.
+  localparam int SETTLE = 5;
+
+  logic             cand_row_end_q;
+  logic             cand_frame_end_q;
+  logic [3:0]       cand_q_first_q;       // running point index of p_first
+  logic             cand_more_q;          // a second point of the row follows p_first
+  logic [9:0]       cand_last_x_q;        // last source column
+  logic [9:0]       cand_band_column_q;   // the same, clamped
+  logic [5:0]       cand_column_base_q;   // (column div 2) div 5 in two parts
+  logic [4:0]       cand_column_rest_q;
+  logic [5:0]       cand_band_word_q;
+  row_t             cand_band_row_q;      // last source row, clamped
+  row_t             cand_g0_row_q;
+  row_t             cand_g0_ring_q;       // level-0 grid row less the ring depth
+  row_t             cand_coarse_row_q;    // running level-1 grid row
+  row_t             cand_g1_limit_q;      // level-1 grid rows below this one are free
+  row_t             cand_need_q;          // first source row of the candidate
+  logic [4:0]       cand_row_words_q;
+  logic [6:0]       cand_tail_mask_q;
+  logic [3:0]       cand_height_slot_q;
+  logic [3:0]       cand_frame_slot_q;    // band ring slot of the next frame
+  logic [3:0]       cand_successor_q;     // running point index after the batch
+  row_t             cand_next_base_row_q;
+  row_t             cand_next_base_g0_q;
+  row_t             cand_next_base_g1_q;
+  logic [SETTLE-1:0] cand_settled_q;
 
   always_ff @(posedge clk) begin
     cand_row_end_q <= next_p_after >= next_points;
     cand_frame_end_q <= next_gy_q + 7'd1 == next_sizes_q.rows0;
     cand_q_first_q <= next_q_row_q + 4'(next_p_q);
     cand_more_q <= next_p_q + 8'd1 < next_points;
-    cand_band_column_q <= (next_last_x >= next_width_q) ? next_width_q - 10'd1 : next_last_x;
-    cand_g0_ring_q <= next_base_g0_q + 16'(next_gy_q) - 16'd4;
-    cand_coarse_row_q <= next_base_g1_q + 16'(next_coarse);
-    cand_g1_limit_q <= next_base_g1_q + 16'(next_coarse_exists ? next_coarse : 7'd0) + 16'd4;
-    cand_need_q <= next_base_row_q + 16'((next_gy_q == 7'd0) ? 9'd0 : {next_gy_q, 2'b00} - 9'd4);
-    cand_row_words_q <= 5'(div7(next_sizes_q.points0 + 8'd6));
+    cand_last_x_q <= 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
+    cand_g0_row_q <= offset_add(next_base_g0_q, 10'(next_gy_q));
+    cand_coarse_row_q <= offset_add(next_base_g1_q, 10'(next_coarse));
+    cand_g1_limit_q <= offset_add(next_base_g1_q, 10'(next_coarse_exists ? next_coarse : 7'd0) + 10'd4);
+    cand_need_q <= offset_add(next_base_row_q, (next_gy_q == 7'd0) ? 10'd0 : {1'b0, next_gy_q, 2'b00} - 10'd4);
+    cand_row_words_q <= 5'(split7(next_sizes_q.points0 + 8'd6) >> 3);
     cand_height_slot_q <= mod12(next_height_q);
+    cand_next_base_row_q <= offset_add(next_base_row_q, 10'(next_height_q));
+    cand_next_base_g0_q <= offset_add(next_base_g0_q, 10'(next_sizes_q.rows0));
+    cand_next_base_g1_q <= offset_add(next_base_g1_q, 10'(next_sizes_q.rows1));
 
-    cand_band_row_q <= next_base_row_q + 16'(cand_frame_end_q ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5);
-    cand_band_word_q <= div10(cand_band_column_q);
+    cand_band_column_q <= (cand_last_x_q >= next_width_q) ? next_width_q - 10'd1 : cand_last_x_q;
+    cand_band_row_q <= offset_add(next_base_row_q, cand_frame_end_q ? {1'b0, next_gy_q, 2'b11}
+                                                                    : {1'b0, next_gy_q, 2'b00} + 10'd5);
+    cand_g0_ring_q <= cand_g0_row_q - 16'd4;
     cand_tail_mask_q <= 7'((8'd1 << (next_sizes_q.points0 - 8'({cand_row_words_q - 5'd1, 3'b000}
                                                                - {3'b000, cand_row_words_q - 5'd1}))) - 8'd1);
     cand_frame_slot_q <= slot_add(next_base_slot_q, 6'(cand_height_slot_q));
     cand_successor_q <= cand_row_end_q ? next_q_row_q + 4'(next_points) : next_q_row_q + 4'(next_p_after);
+
+    // column div 10 = (column div 2) div 5, with 256 = 5 * 51 + 1 and 16 = 5 * 3 + 1
+    cand_column_base_q <= 6'((cand_band_column_q[9] ? 7'd51 : 7'd0) + 7'(cand_band_column_q[8:5]) * 7'd3);
+    cand_column_rest_q <= 5'(cand_band_column_q[9]) + 5'(cand_band_column_q[8:5]) + 5'(cand_band_column_q[4:1]);
+
+    cand_band_word_q <= cand_column_base_q + ((cand_column_rest_q >= 5'd30) ? 6'd6
+                                             : (cand_column_rest_q >= 5'd25) ? 6'd5
+                                             : (cand_column_rest_q >= 5'd20) ? 6'd4
+                                             : (cand_column_rest_q >= 5'd15) ? 6'd3
+                                             : (cand_column_rest_q >= 5'd10) ? 6'd2
+                                             : (cand_column_rest_q >= 5'd5) ? 6'd1 : 6'd0);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !next_known_q) begin
       cand_settled_q <= '0;
     end else begin
-      cand_settled_q <= {cand_settled_q[0], 1'b1};
+      cand_settled_q <= {cand_settled_q[SETTLE-2:0], 1'b1};
     end
   end
 
@@ -206,11 +263,11 @@ module kmc_flow_schedule
           next_known_q <= 1'b0;
           next_frame_q <= next_frame_q + 16'd1;
           next_gy_q <= '0;
-          next_base_row_q <= next_base_row_q + 16'(next_height_q);
+          next_base_row_q <= cand_next_base_row_q;
           next_base_slot_q <= cand_frame_slot_q;
           next_slot_y_q <= cand_frame_slot_q;
-          next_base_g0_q <= next_base_g0_q + 16'(next_sizes_q.rows0);
-          next_base_g1_q <= next_base_g1_q + 16'(next_sizes_q.rows1);
+          next_base_g0_q <= cand_next_base_g0_q;
+          next_base_g1_q <= cand_next_base_g1_q;
         end else begin
           next_gy_q <= next_gy_q + 7'd1;
           next_slot_y_q <= slot_add(next_slot_y_q, 6'sd4);
@@ -219,12 +276,16 @@ module kmc_flow_schedule
     end
   end
 
+  // The descriptor is registered as it is read, and the sizes follow a cycle later.
   always_ff @(posedge clk) begin
     if (!next_known_q) begin
       next_width_q <= next_entry.width;
       next_height_q <= next_entry.height;
-      next_sizes_q <= frame_sizes(next_entry.width, next_entry.height);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    next_sizes_q <= frame_sizes(next_width_q, next_height_q);
   end
 
   // LEVEL-1 AND LEVEL-2 POINTERS
@@ -232,9 +293,11 @@ module kmc_flow_schedule
   // and is skipped. The compared rows are kept as registers that step with
   // the pointer, because a decision can follow an advance in the next cycle.
   // A frame starts at image row 4 (level 1) or 3 (level 2), which holds for
-  // every valid height.
+  // every valid height. A level row of a new frame is at the earliest loaded
+  // two cycles after its descriptor, when its sizes are in place.
   row_t         g1_done_q;         // running level-1 grid rows finished
   row_t         g2_done_q;
+  row_t         g2_ring_q;         // g2_done_q less the ring depth
 
   logic         l1_known_q;
   row_t         l1_frame_q;
@@ -250,29 +313,30 @@ module kmc_flow_schedule
   row_t         l1_coarse_row_q;   // level-2 grid row above, from gy = 2
   frame_t       l1_entry;
   logic         l1_advance;
-  logic         l1_frame_end;
   logic [8:0]   l1_last_row;
-  logic [8:0]   l1_last_column;
 
   assign l1_entry = frame_table[l1_frame_q[1:0]];
-  assign l1_frame_end = l1_gy_q + 6'd2 == l1_sizes_q.rows1;
   assign l1_last_row = {1'b0, l1_height_q[8:1]} - 9'd1;
-  assign l1_last_column = l1_width_q[9:1] - 9'd1;
 
   // level-1 values for the next grid row and the next frame
+  logic          l1_frame_end_q;
   logic          l1_clamp_next_q;
   row_t          l1_bottom_q;
   row_t          l1_next_base_q;
+  row_t          l1_next_base_g2_q;
+  logic [3:0]    l1_height_slot_q;
+  logic [3:0]    l1_frame_slot_q;
   level_column_t l1_last_q;
-  logic [4:0]    l1_words_q;
 
   always_ff @(posedge clk) begin
+    l1_frame_end_q <= l1_gy_q + 6'd2 == l1_sizes_q.rows1;
     l1_clamp_next_q <= {l1_gy_q, 2'b00} + 9'd8 > l1_last_row;
-    l1_bottom_q <= l1_base_q + 16'(l1_last_row);
-    l1_next_base_q <= l1_base_q + 16'(l1_height_q[8:1]);
-    l1_last_q.word <= 7'((18'(l1_last_column) * 18'd171) >> 9);
-    l1_last_q.pixel <= 2'(l1_last_column - 9'((18'(l1_last_column) * 18'd171) >> 9) * 9'd3);
-    l1_words_q <= 5'(div7({1'b0, l1_sizes_q.points1} + 8'd6));
+    l1_bottom_q <= offset_add(l1_base_q, 10'(l1_last_row));
+    l1_next_base_q <= offset_add(l1_base_q, 10'(l1_height_q[8:1]));
+    l1_next_base_g2_q <= offset_add(l1_base_g2_q, 10'(l1_sizes_q.rows2));
+    l1_height_slot_q <= mod12({1'b0, l1_height_q[8:1]});
+    l1_frame_slot_q <= slot_add(l1_base_slot_q, 6'(l1_height_slot_q));
+    l1_last_q <= last_column(l1_width_q[9:1] - 9'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -289,20 +353,19 @@ module kmc_flow_schedule
     end else if (!l1_known_q) begin
       l1_known_q <= behind(l1_frame_q, frames_known);
     end else if (l1_advance) begin
-      if (l1_frame_end) begin
+      g1_done_q <= {g1_done_q[15:1] + 15'(l1_frame_end_q | g1_done_q[0]), g1_done_q[0] ^ ~l1_frame_end_q};
+      if (l1_frame_end_q) begin
         l1_known_q <= 1'b0;
         l1_frame_q <= l1_frame_q + 16'd1;
         l1_gy_q <= '0;
         l1_base_q <= l1_next_base_q;
-        l1_base_slot_q <= slot_add(l1_base_slot_q, 6'(mod12({1'b0, l1_height_q[8:1]})));
-        l1_slot_y_q <= slot_add(l1_base_slot_q, 6'(mod12({1'b0, l1_height_q[8:1]})));
-        g1_done_q <= g1_done_q + 16'd2;
-        l1_base_g2_q <= l1_base_g2_q + 16'(l1_sizes_q.rows2);
+        l1_base_slot_q <= l1_frame_slot_q;
+        l1_slot_y_q <= l1_frame_slot_q;
+        l1_base_g2_q <= l1_next_base_g2_q;
         l1_image_row_q <= l1_next_base_q + 16'd4;
       end else begin
         l1_gy_q <= l1_gy_q + 6'd1;
         l1_slot_y_q <= slot_add(l1_slot_y_q, 6'sd4);
-        g1_done_q <= g1_done_q + 16'd1;
         l1_image_row_q <= l1_clamp_next_q ? l1_bottom_q : l1_image_row_q + 16'd4;
       end
     end
@@ -318,8 +381,11 @@ module kmc_flow_schedule
     if (!l1_known_q) begin
       l1_width_q <= l1_entry.width;
       l1_height_q <= l1_entry.height;
-      l1_sizes_q <= frame_sizes(l1_entry.width, l1_entry.height);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    l1_sizes_q <= frame_sizes(l1_width_q, l1_height_q);
   end
 
   logic         l2_known_q;
@@ -333,26 +399,23 @@ module kmc_flow_schedule
   frame_t       l2_entry;
   logic         l2_advance;
   logic [8:0]   l2_last_row;
-  logic [8:0]   l2_last_column;
 
   assign l2_entry = frame_table[l2_frame_q[1:0]];
   assign l2_last_row = {2'b00, l2_height_q[8:2]} - 9'd1;
-  assign l2_last_column = {1'b0, l2_width_q[9:2]} - 9'd1;
 
   // level-2 values for the next grid row and the next frame
+  logic          l2_frame_end_q;
   logic          l2_clamp_next_q;
   row_t          l2_bottom_q;
   row_t          l2_next_base_q;
   level_column_t l2_last_q;
-  logic [4:0]    l2_words_q;
 
   always_ff @(posedge clk) begin
+    l2_frame_end_q <= l2_gy_q + 5'd2 == l2_sizes_q.rows2;
     l2_clamp_next_q <= {2'b00, l2_gy_q, 2'b00} + 9'd7 > l2_last_row;
-    l2_bottom_q <= l2_base_q + 16'(l2_last_row);
-    l2_next_base_q <= l2_base_q + 16'(l2_height_q[8:2]);
-    l2_last_q.word <= 7'((18'(l2_last_column) * 18'd171) >> 9);
-    l2_last_q.pixel <= 2'(l2_last_column - 9'((18'(l2_last_column) * 18'd171) >> 9) * 9'd3);
-    l2_words_q <= 5'(div7({2'b00, l2_sizes_q.points2} + 8'd6));
+    l2_bottom_q <= offset_add(l2_base_q, 10'(l2_last_row));
+    l2_next_base_q <= offset_add(l2_base_q, 10'(l2_height_q[8:2]));
+    l2_last_q <= last_column({1'b0, l2_width_q[9:2]} - 9'd1);
   end
 
   always_ff @(posedge clk) begin
@@ -362,20 +425,21 @@ module kmc_flow_schedule
       l2_gy_q <= '0;
       l2_base_q <= '0;
       g2_done_q <= '0;
+      g2_ring_q <= -16'sd4;
       l2_image_row_q <= 16'd3;
     end else if (!l2_known_q) begin
       l2_known_q <= behind(l2_frame_q, frames_known);
     end else if (l2_advance) begin
-      if (l2_gy_q + 5'd2 == l2_sizes_q.rows2) begin
+      g2_done_q <= {g2_done_q[15:1] + 15'(l2_frame_end_q | g2_done_q[0]), g2_done_q[0] ^ ~l2_frame_end_q};
+      g2_ring_q <= {g2_ring_q[15:1] + 15'(l2_frame_end_q | g2_ring_q[0]), g2_ring_q[0] ^ ~l2_frame_end_q};
+      if (l2_frame_end_q) begin
         l2_known_q <= 1'b0;
         l2_frame_q <= l2_frame_q + 16'd1;
         l2_gy_q <= '0;
         l2_base_q <= l2_next_base_q;
-        g2_done_q <= g2_done_q + 16'd2;
         l2_image_row_q <= l2_next_base_q + 16'd3;
       end else begin
         l2_gy_q <= l2_gy_q + 5'd1;
-        g2_done_q <= g2_done_q + 16'd1;
         l2_image_row_q <= l2_clamp_next_q ? l2_bottom_q : l2_image_row_q + 16'd4;
       end
     end
@@ -385,8 +449,11 @@ module kmc_flow_schedule
     if (!l2_known_q) begin
       l2_width_q <= l2_entry.width;
       l2_height_q <= l2_entry.height;
-      l2_sizes_q <= frame_sizes(l2_entry.width, l2_entry.height);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_sizes_q <= frame_sizes(l2_width_q, l2_height_q);
   end
 
   // CONSUMERS OF THE COARSE GRID ROWS
@@ -415,7 +482,7 @@ module kmc_flow_schedule
     end
   end
 
-  assign batch_ok = next_known_q & cand_settled_q[1] & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
+  assign batch_ok = next_known_q & cand_settled_q[SETTLE-1] & band_ok & g0_ring_ok & coarse_ok & start_ready & engines_ok;
 
   assign start_valid = next_known_q & coarse_ok;
   assign start_read = next_coarse_exists;
@@ -435,7 +502,7 @@ module kmc_flow_schedule
                & behind(g1_done_q, cand_g1_limit_q);
   assign l2_ok = l2_known_q
                & behind(l2_image_row_q, l2_done_rows)
-               & behind(g2_done_q, need_g2 + 16'd4);
+               & behind(g2_ring_q, need_g2);
   assign l1_coarse_low = (l1_gy_q < 6'd2) ? l1_base_g2_q[1:0] + 2'd3 : l1_coarse_row_q[1:0];
 
   // MODES
@@ -537,7 +604,7 @@ module kmc_flow_schedule
         level_row.start_read <= 1'b0;
         level_row.start_base <= '0;
         level_write_base <= 8'd144 + {3'b000, g2_done_q[1:0], 2'b00} + {4'b0000, g2_done_q[1:0], 1'b0};
-        level_words <= l2_words_q;
+        level_words <= 5'(split7({2'b00, l2_sizes_q.points2} + 8'd6) >> 3);
       end else begin
         level_row.level2 <= 1'b0;
         level_row.top <= l1_gy_q == 6'd0;
@@ -547,7 +614,7 @@ module kmc_flow_schedule
         level_row.start_read <= l1_gy_q >= 6'd2;
         level_row.start_base <= 8'd144 + {3'b000, l1_coarse_low, 2'b00} + {4'b0000, l1_coarse_low, 1'b0};
         level_write_base <= 8'd96 + {2'b00, g1_done_q[1:0], 3'b000} + {3'b000, g1_done_q[1:0], 2'b00};
-        level_words <= l1_words_q;
+        level_words <= 5'(split7({1'b0, l1_sizes_q.points1} + 8'd6) >> 3);
       end
     end
   end
@@ -629,18 +696,43 @@ module kmc_flow_schedule
   // CHECKS
   // The registered rows agree with the pointers whenever a decision reads them.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   decide & next_known_q & cand_settled_q[1]
+                   decide & next_known_q & cand_settled_q[SETTLE-1]
                    |-> (cand_band_row_q == next_base_row_q + 16'((next_gy_q + 7'd1 == next_sizes_q.rows0)
                                                                  ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5))
-                       & (cand_band_word_q == div10((next_last_x >= next_width_q) ? next_width_q - 10'd1 : next_last_x))
+                       & (cand_band_word_q == div10((cand_last_x_q >= next_width_q) ? next_width_q - 10'd1 : cand_last_x_q))
+                       & (cand_last_x_q == 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19))
                        & (cand_g0_ring_q == next_base_g0_q + 16'(next_gy_q) - 16'd4)
+                       & (cand_need_q == next_base_row_q + 16'((next_gy_q == 7'd0) ? 9'd0 : {next_gy_q, 2'b00} - 9'd4))
+                       & (cand_row_words_q == 5'(div7(next_sizes_q.points0 + 8'd6)))
+                       & (cand_next_base_row_q == next_base_row_q + 16'(next_height_q))
+                       & (cand_next_base_g0_q == next_base_g0_q + 16'(next_sizes_q.rows0))
+                       & (cand_next_base_g1_q == next_base_g1_q + 16'(next_sizes_q.rows1))
+                       & (cand_frame_slot_q == slot_add(next_base_slot_q, 6'(mod12(next_height_q))))
+                       & (cand_g1_limit_q == next_base_g1_q + 16'(next_coarse_exists ? next_coarse : 7'd0) + 16'd4)
                        & (cand_coarse_row_q == next_base_g1_q + 16'(next_coarse)))
     else $error("registered level-0 candidate rows are stale at a decision");
 
-  // A frame that has just become known has none of its band rows written, so
-  // the two settling cycles never hold back a batch.
+  // A level row reads sizes that have settled.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   decide & next_known_q & ~cand_settled_q[1]
+                   (mode_q == DRAIN) & ~level2_q
+                   |-> (l1_sizes_q == frame_sizes(l1_width_q, l1_height_q))
+                       & (l1_last_q.word == 7'((18'(l1_width_q[9:1] - 9'd1) * 18'd171) >> 9))
+                       & (l1_last_q.pixel == 2'((l1_width_q[9:1] - 9'd1)
+                                                - 9'((18'(l1_width_q[9:1] - 9'd1) * 18'd171) >> 9) * 9'd3)))
+    else $error("level-1 row loaded before its sizes settled");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (mode_q == DRAIN) & level2_q
+                   |-> (l2_sizes_q == frame_sizes(l2_width_q, l2_height_q))
+                       & (l2_last_q.word == 7'((18'({1'b0, l2_width_q[9:2]} - 9'd1) * 18'd171) >> 9))
+                       & (l2_last_q.pixel == 2'(({1'b0, l2_width_q[9:2]} - 9'd1)
+                                                - 9'((18'({1'b0, l2_width_q[9:2]} - 9'd1) * 18'd171) >> 9) * 9'd3)))
+    else $error("level-2 row loaded before its sizes settled");
+
+  // A frame that has just become known has none of its band rows written, so
+  // the settling cycles never hold back a batch.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   decide & next_known_q & ~cand_settled_q[SETTLE-1]
                    |-> $signed(next_base_row_q + 16'd4 - band_wr_row) >= 0)
     else $error("a level-0 batch was held back while its frame settled");
 
