@@ -76,7 +76,7 @@ module kmc_flow_schedule
     end
   end
 
-  // RUNNING COUNTS
+  // ARITHMETIC
   // Sign of a - b on running counts, with a parallel-prefix borrow instead of a ripple.
   function automatic logic behind(input row_t a, input row_t b);
     logic [15:0] carry_generate;
@@ -120,9 +120,9 @@ module kmc_flow_schedule
   // Last column of a level row in 3-pixel words. The word is exact for
   // every 9-bit column, and the pixel comes from the base-4 digit sum.
   function automatic level_column_t last_column(input logic [8:0] column);
-    logic [4:0] digits;
+    logic [3:0] digits;
     logic [2:0] pair;
-    digits = 5'(column[1:0]) + 5'(column[3:2]) + 5'(column[5:4]) + 5'(column[7:6]) + 5'(column[8]);
+    digits = 4'(column[1:0]) + 4'(column[3:2]) + 4'(column[5:4]) + 4'(column[7:6]) + 4'(column[8]);
     pair = 3'(digits[1:0]) + 3'(digits[3:2]);
     last_column.word = 7'((18'(column) * 18'd171) >> 9);
     last_column.pixel = (pair >= 3'd6) ? 2'(pair - 3'd6) : (pair >= 3'd3) ? 2'(pair - 3'd3) : pair[1:0];
