@@ -448,15 +448,18 @@ coarse row it starts from, and the candidate that follows it. Only progress
 from other units (band rows written, warper need, level rows done, point
 buffers, start flows) is compared live, and running counts are compared by
 the sign of their difference. When a new frame becomes known, level 0 waits
-five cycles while its sizes and these values load. Its band rows cannot be
-written that early, and an assertion checks this.
+five cycles while its sizes and these values load. No batch is lost by the
+wait: after the last batch of a frame the next decision is twelve slots away,
+and a frame that had to be waited for has no band rows written yet. An
+assertion checks this.
 
 A level row can be taken in the cycle after its pointer advances, so the
 level-1 and level-2 pointers keep the rows they compare (last image row read,
-coarse row, grid rows done) as registers that step with the pointer. Frame
-sizes are formed a cycle after the descriptor is registered. A level row of
-a new frame loads its sizes two cycles after the descriptor at the earliest,
-when they are in place.
+coarse row, grid rows done) as registers that step with the pointer. Every
+pointer registers the frame descriptor as it reads it and forms the frame's
+sizes a cycle later. A level row of a new frame is loaded two cycles after
+its descriptor at the earliest, when the sizes are in place, and an assertion
+checks this as well.
 
 The start-flow unit sets the grid-flow read address in a register as each
 word's reads begin, and registers each context's macro and point selects

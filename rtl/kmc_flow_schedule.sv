@@ -729,8 +729,8 @@ module kmc_flow_schedule
                                                 - 9'((18'({1'b0, l2_width_q[9:2]} - 9'd1) * 18'd171) >> 9) * 9'd3)))
     else $error("level-2 row loaded before its sizes settled");
 
-  // A frame that has just become known has none of its band rows written, so
-  // the settling cycles never hold back a batch.
+  // A decision falls in the settling cycles only for a frame that was waited
+  // for, which has no band rows written yet, so settling never holds back a batch.
   assert property (@(posedge clk) disable iff (!rst_n)
                    decide & next_known_q & ~cand_settled_q[SETTLE-1]
                    |-> $signed(next_base_row_q + 16'd4 - band_wr_row) >= 0)
