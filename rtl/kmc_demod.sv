@@ -52,7 +52,12 @@ module kmc_demod
   logic       row_end;
   logic       frame_end;
 
-  assign start = ~running_q & ($signed(frames_started - frame_q) > 16'sd0);
+  // A frame starts two cycles after the one before it ends at the earliest,
+  // so that pending_q has seen the new frame_q.
+  logic finished_q;            // frame_end one cycle ago
+  logic pending_q;             // a started frame waits
+
+  assign start = ~running_q & ~finished_q & pending_q;
   assign written = ($signed(row_q - write_row) < 16'sd0)
                  | ((row_q == write_row) & (word_q < write_words));
   // Pixel reads are at least two cycles apart, one CORDIC beat per frequency.
@@ -71,8 +76,12 @@ module kmc_demod
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      finished_q <= 1'b0;
+      pending_q <= 1'b0;
     end else begin
       running_q <= start | (running_q & ~frame_end);
+      finished_q <= frame_end;
+      pending_q <= frames_started != frame_q;
     end
   end
 
@@ -184,13 +193,13 @@ module kmc_demod
   assign spaced = ~(sent_valid_q & ~sent_flag_q);
 
   // CAPTURE
-  // I and Q are formed from the macro output on the way into the capture
-  // register, which then feeds the CORDIC with f1 and f2 on two advancing
-  // cycles. The read rules guarantee that a read finds this register free.
+  // The ring holds A - B of each subframe in the low 13 bits of its 24-bit
+  // field, so the capture register takes I and Q straight from the macro
+  // output through the lane select. It then feeds the CORDIC with f1 and f2
+  // on two advancing cycles. The read rules guarantee that a read finds this
+  // register free.
   logic [767:0]     tap_word;
   logic [95:0]      pixel;
-  logic [3:0][11:0] tap_a;
-  logic [3:0][11:0] tap_b;
 
   assign tap_word = wtap_rdata;
 
@@ -199,11 +208,6 @@ module kmc_demod
     for (int lane = 0; lane < 8; lane++) begin
       pixel = pixel | ({96{back_lane_q == 3'(lane)}} & tap_word[96 * lane +: 96]);
     end
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_subframe
-    assign tap_a[s] = pixel[24 * s +: 12];
-    assign tap_b[s] = pixel[24 * s + 12 +: 12];
   end
 
   logic             arrive;
@@ -245,10 +249,10 @@ module kmc_demod
   );
 
   always_ff @(posedge capture_clock) begin
-    capture_i_q[0] <= {1'b0, tap_a[0]} - {1'b0, tap_b[0]};
-    capture_q_q[0] <= {1'b0, tap_a[1]} - {1'b0, tap_b[1]};
-    capture_i_q[1] <= {1'b0, tap_a[2]} - {1'b0, tap_b[2]};
-    capture_q_q[1] <= {1'b0, tap_a[3]} - {1'b0, tap_b[3]};
+    capture_i_q[0] <= pixel[12:0];
+    capture_q_q[0] <= pixel[36:24];
+    capture_i_q[1] <= pixel[60:48];
+    capture_q_q[1] <= pixel[84:72];
     capture_flags_q <= flags_q[2 * back_lane_q +: 2];
     capture_sof_q <= back_sof_q;
     capture_last_q <= back_last_q;

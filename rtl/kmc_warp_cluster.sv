@@ -52,6 +52,19 @@ module kmc_warp_cluster
   output logic                  out_empty
 );
 
+  // FRAMES STARTED
+  // The count comes from the aligner across the block, so it is registered
+  // here. Each frame then starts one cycle later.
+  row_t frames_started_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_started_q <= '0;
+    end else begin
+      frames_started_q <= frames_started;
+    end
+  end
+
   // WARPER
   row_t        read_row;
   logic [6:0]  read_words;
@@ -66,7 +79,7 @@ module kmc_warp_cluster
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .frame_table    (frame_table),
-    .frames_started (frames_started),
+    .frames_started (frames_started_q),
     .wrp_band_req   (wrp_band_req),
     .wrp_band_macro (wrp_band_macro),
     .wrp_band_addr  (wrp_band_addr),
@@ -136,7 +149,7 @@ module kmc_warp_cluster
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .frame_table    (frame_table),
-    .frames_started (frames_started),
+    .frames_started (frames_started_q),
     .write_row      (write_row),
     .write_words    (write_words),
     .read_row       (read_row),

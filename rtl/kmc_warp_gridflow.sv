@@ -29,7 +29,7 @@ module kmc_warp_gridflow (
   // NEXT COLUMN
   logic       column_clock;
   logic [7:0] next_point_q;
-  logic [2:0] next_offset_q;
+  logic [6:0] offset_hot_q;    // next column within its word, one-hot
   logic [4:0] next_word_q;
   logic       more;
   logic [1:0] present;
@@ -48,20 +48,13 @@ module kmc_warp_gridflow (
   always_ff @(posedge column_clock) begin
     if (!rst_n || flush) begin
       next_point_q <= '0;
-      next_offset_q <= '0;
+      offset_hot_q <= 7'd1;
       next_word_q <= '0;
     end else begin
       next_point_q <= next_point_q + 8'd1;
-      next_offset_q <= (next_offset_q == 3'd6) ? 3'd0 : next_offset_q + 3'd1;
-      next_word_q <= (next_offset_q == 3'd6) ? next_word_q + 5'd1 : next_word_q;
+      offset_hot_q <= {offset_hot_q[5:0], offset_hot_q[6]};
+      next_word_q <= offset_hot_q[6] ? next_word_q + 5'd1 : next_word_q;
     end
-  end
-
-  logic [6:0] offset_hot;
-
-  always_comb begin
-    offset_hot = '0;
-    offset_hot[next_offset_q] = 1'b1;
   end
 
   // READ CHOICE
@@ -149,22 +142,25 @@ module kmc_warp_gridflow (
     always_comb begin
       point[row] = '0;
       for (int lane = 0; lane < 7; lane++) begin
-        point[row] = point[row] | ({18{offset_hot[lane]}} & word_q[18 * lane +: 18]);
+        point[row] = point[row] | ({18{offset_hot_q[lane]}} & word_q[18 * lane +: 18]);
       end
     end
   end
 
   // COLUMN BLEND
   // The lower row counts with weight wy, so at wy = 0 it is neither read nor
-  // waited for.
+  // waited for. (4 - wy) P + wy Q is formed as 2 S1 + S0 + P, where Si is Q
+  // if bit i of wy is set and P otherwise.
   logic [21:0] column;
-  logic [2:0]  upper_weight;
+  logic [17:0] high;
+  logic [17:0] low;
 
-  assign upper_weight = 3'd4 - {1'b0, wy};
-  assign column[11:0] = 12'($signed({1'b0, upper_weight}) * $signed(point[0][9:0])
-                          + $signed({1'b0, wy}) * $signed(point[1][9:0]));
-  assign column[20:12] = 9'($signed({1'b0, upper_weight}) * $signed(point[0][16:10])
-                           + $signed({1'b0, wy}) * $signed(point[1][16:10]));
+  assign high = wy[1] ? point[1] : point[0];
+  assign low = wy[0] ? point[1] : point[0];
+  assign column[11:0] = 12'($signed({high[9:0], 1'b0}) + $signed(low[9:0])
+                          + $signed(point[0][9:0]));
+  assign column[20:12] = 9'($signed({high[16:10], 1'b0}) + $signed(low[16:10])
+                           + $signed(point[0][16:10]));
   assign column[21] = point[0][17] | (active[1] & point[1][17]);
 
   // COLUMN PAIR

@@ -81,12 +81,14 @@ module kmc_warper
   endfunction
 
   // PROGRESS INPUTS
-  // Progress comes from far units, so it is registered once. Old progress
-  // only delays a read.
+  // Progress comes from other units, so it is registered once. Old progress
+  // only delays a read or a write.
   row_t       band_row_q;
   logic [6:0] band_words_q;
   row_t       grid_row_q;
   logic [4:0] grid_words_q;
+  row_t       read_row_q;
+  logic [6:0] read_words_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,50 +96,60 @@ module kmc_warper
       band_words_q <= '0;
       grid_row_q <= '0;
       grid_words_q <= '0;
+      read_row_q <= '0;
+      read_words_q <= '0;
     end else begin
       band_row_q <= band_wr_row;
       band_words_q <= band_wr_words;
       grid_row_q <= g0_wr_row;
       grid_words_q <= g0_wr_words;
+      read_row_q <= read_row;
+      read_words_q <= read_words;
     end
   end
 
   // FRAME AND ROW STATE
+  // A row ends one cycle after its last pixel leaves the band stage, and a
+  // frame starts two cycles after the one before it ends at the earliest,
+  // so that pending_q has seen the new frame_q.
   logic       start;
-  logic       row_done;
+  logic       row_done_q;
   logic       frame_done;
   logic       flush;
-  logic       row_step;
 
   logic       running_q;
+  logic       finished_q;      // frame_done one cycle ago
+  logic       pending_q;       // a started frame waits
+  logic       last_row_q;      // y is the last row of the frame
   row_t       frame_q;
   logic [9:0] width_q;
   logic [8:0] height_q;
   logic [7:0] threshold_q;
-  logic [5:0] band_last_q;     // W/10 - 1
   logic [8:0] y_q;
   row_t       run_y_q;         // running row of y
+  row_t       run_y_one_q;     // run_y - 1 once y > 0
+  row_t       run_y_two_q;     // run_y - 2 once y > 1
   logic [3:0] ring_q;          // run_y mod 12
   logic [6:0] gy_q;
   row_t       run_g_q;         // running level-0 grid row of gy
   logic [1:0] wy_q;            // weight of the lower grid row
 
   frame_t     entry;
-  logic [6:0] entry_fifths;    // W/8 = 5 (W/40)
-  logic [3:0] entry_units;     // W/40
 
   assign entry = frame_table[frame_q[1:0]];
-  assign entry_fifths = entry.width[9:3];
-  assign entry_units = 4'((15'(entry_fifths) * 15'd205) >> 10);
-  assign start = ~running_q & ($signed(frames_started - frame_q) > 16'sd0);
-  assign frame_done = row_done & (y_q == height_q - 9'd1);
-  assign flush = start | row_done;
+  assign frame_done = row_done_q & last_row_q;
+  assign start = ~running_q & ~finished_q & pending_q;
+  assign flush = start | row_done_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      finished_q <= 1'b0;
+      pending_q <= 1'b0;
     end else begin
       running_q <= start | (running_q & ~frame_done);
+      finished_q <= frame_done;
+      pending_q <= frames_started != frame_q;
     end
   end
 
@@ -154,16 +166,27 @@ module kmc_warper
     width_q <= entry.width;
     height_q <= entry.height;
     threshold_q <= entry.threshold;
-    band_last_q <= {entry_units, 2'b00} - 6'd1;
+  end
+
+  // W/10 - 1 from W/8 = 5 (W/40), over three cycles. Pixels reach the
+  // geometry much later than that after a start.
+  logic [8:0]  fifths_triple_q;   // 3 W/8
+  logic [12:0] fifths_scaled_q;   // 51 W/8
+  logic [3:0]  units_q;           // W/40
+  logic [5:0]  band_last_q;       // W/10 - 1
+
+  always_ff @(posedge clk) begin
+    fifths_triple_q <= {2'b00, width_q[9:3]} + {1'b0, width_q[9:3], 1'b0};
+    fifths_scaled_q <= {fifths_triple_q, 4'd0} + {4'd0, fifths_triple_q};
+    units_q <= 4'(({fifths_scaled_q, 2'b00} + {8'd0, width_q[9:3]}) >> 10);
+    band_last_q <= {units_q, 2'b00} - 6'd1;
   end
 
   logic row_clock;
 
-  assign row_step = row_done | start;
-
   kmc_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (row_step | ~rst_n),
+    .enable      (flush | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (row_clock)
   );
@@ -179,6 +202,8 @@ module kmc_warper
       frame_q <= '0;
       y_q <= '0;
       run_y_q <= '0;
+      run_y_one_q <= '0;
+      run_y_two_q <= '0;
       ring_q <= '0;
       gy_q <= '0;
       run_g_q <= '0;
@@ -192,6 +217,8 @@ module kmc_warper
       frame_q <= frame_done ? frame_q + 16'd1 : frame_q;
       y_q <= y_q + 9'd1;
       run_y_q <= run_y_q + 16'd1;
+      run_y_one_q <= run_y_q;
+      run_y_two_q <= run_y_one_q;
       ring_q <= (ring_q == 4'd11) ? 4'd0 : ring_q + 4'd1;
       gy_q <= gy_next;
       run_g_q <= (y_q[1:0] == 2'd3) ? run_g_q + 16'd1 : run_g_q;
@@ -204,36 +231,74 @@ module kmc_warper
   assign wy = wy_q;
   assign lower_row = wy_q != 2'd0;
 
+  // ROW CONSTANTS
+  // Taken from y and ring_q one cycle after a row change, long before the
+  // row's first pixel reaches the geometry.
+  logic             near_top_q;       // y < 4
+  logic             near_bottom_q;    // H - 1 - y < 4
+  logic [2:0]       rest_y_q;         // H - 1 - y
+  logic [1:0]       low_y_q;
+  logic [7:0][3:0]  ring_table_q;     // ring position of y + d - 4
+
+  always_ff @(posedge clk) begin
+    logic [8:0] rest;
+
+    rest = height_q - 9'd1 - y_q;
+    last_row_q <= rest == 9'd0;
+    near_top_q <= y_q[8:2] == 7'd0;
+    near_bottom_q <= rest[8:2] == 7'd0;
+    rest_y_q <= rest[2:0];
+    low_y_q <= y_q[1:0];
+    for (int d = 0; d < 8; d++) begin
+      ring_table_q[d] <= ring_add(ring_q, 3'(d - 4));
+    end
+  end
+
   // RING DISTANCES
-  // The distances come from registers and lag a row change by one cycle, so
-  // nothing is read in the cycle after a change.
+  // The distances lag a row change by three cycles at most, so the stream
+  // and grid reads stay off for two cycles after it, and the eighth pixel of
+  // a row, the first to look at write_distance_q, comes later still.
+  row_t              band_gap_q;
+  row_t              grid_gap_q;
+  row_t              run_back_q;         // run_y - 2
+  row_t              write_gap_q;
   logic signed [4:0] band_distance_q;    // run_y - band_wr_row, saturated
   logic signed [4:0] grid_distance_q;    // run_g - g0_wr_row, saturated
   logic signed [4:0] write_distance_q;   // run_y - 2 - read_row, saturated
   logic              settle_q;
+  logic              settle_late_q;
+  logic              settling;
 
   always_ff @(posedge clk) begin
-    band_distance_q <= saturate(run_y_q - band_row_q);
-    grid_distance_q <= saturate(run_g_q - grid_row_q);
-    write_distance_q <= saturate(run_y_q - 16'd2 - read_row);
+    band_gap_q <= run_y_q - band_row_q;
+    grid_gap_q <= run_g_q - grid_row_q;
+    run_back_q <= run_y_q - 16'd2;
+    write_gap_q <= run_back_q - read_row_q;
+    band_distance_q <= saturate(band_gap_q);
+    grid_distance_q <= saturate(grid_gap_q);
+    write_distance_q <= saturate(write_gap_q);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_q <= 1'b1;
+      settle_late_q <= 1'b1;
     end else begin
       settle_q <= flush;
+      settle_late_q <= settle_q;
     end
   end
+
+  assign settling = settle_q | settle_late_q;
 
   // RELEASE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wrp_band_need <= '0;
-    end else if (running_q & (y_q < 9'd2)) begin
-      wrp_band_need <= run_y_q - {7'd0, y_q};
-    end else if (running_q) begin
-      wrp_band_need <= run_y_q - 16'd2;
+    end else if (running_q & (y_q == 9'd1)) begin
+      wrp_band_need <= run_y_one_q;
+    end else if (running_q & (y_q != 9'd0)) begin
+      wrp_band_need <= run_y_two_q;
     end else begin
       wrp_band_need <= run_y_q;
     end
@@ -314,6 +379,7 @@ module kmc_warper
   logic       advance;
   logic       g_clock;
   logic [9:0] g_x_q;
+  logic [9:0] g_rest_q;        // W - 1 - x
   logic [5:0] g_word_q;
   logic [3:0] g_lane_q;
   logic [1:0] g_wx_q;
@@ -329,6 +395,7 @@ module kmc_warper
 
   always_ff @(posedge g_clock) begin
     g_x_q <= x_q;
+    g_rest_q <= width_q - 10'd1 - x_q;
     g_word_q <= column_word_q;
     g_lane_q <= column_lane_q;
     g_wx_q <= (x_q[9:2] == width_q[9:2] - 8'd1) ? 2'd0 : x_q[1:0];
@@ -344,7 +411,7 @@ module kmc_warper
     logic signed [5:0] distance;
 
     assign distance = 6'(grid_distance_q) + 6'(row);
-    assign grid_ready_words[row] = settle_q ? 5'd0
+    assign grid_ready_words[row] = settling ? 5'd0
                                  : (distance < 0) ? 5'd31
                                  : (distance == 0) ? grid_words_q
                                  : 5'd0;
@@ -378,16 +445,16 @@ module kmc_warper
   // FLOW INTERPOLATION
   // Each grid column already holds the blend of its two grid rows, so the
   // pixel takes the horizontal blend of two columns, 16 times its flow.
+  // (4 - wx) L + wx R is formed as 2 P1 + P0 + L, where Pi is R if bit i of
+  // wx is set and L otherwise, to avoid a multiplier.
   logic              x1_clock;
   logic [9:0]        x1_x_q;
+  logic [9:0]        x1_rest_q;
   logic [5:0]        x1_word_q;
   logic [3:0]        x1_lane_q;
   logic [2:0][14:0]  x1_sum_u_q;
   logic [2:0][11:0]  x1_sum_v_q;
   logic [2:0]        x1_flag_q;
-  logic [2:0]        column_weight;
-
-  assign column_weight = 3'd4 - {1'b0, g_wx_q};
 
   kmc_clock_gate u_x1_gate (
     .clk         (clk),
@@ -398,13 +465,23 @@ module kmc_warper
 
   always_ff @(posedge x1_clock) begin
     x1_x_q <= g_x_q;
+    x1_rest_q <= g_rest_q;
     x1_word_q <= g_word_q;
     x1_lane_q <= g_lane_q;
     for (int k = 0; k < 3; k++) begin
-      x1_sum_u_q[k] <= 15'($signed({1'b0, column_weight}) * $signed(column_left[k][11:0])
-                         + $signed({1'b0, g_wx_q}) * $signed(column_right[k][11:0]));
-      x1_sum_v_q[k] <= 12'($signed({1'b0, column_weight}) * $signed(column_left[k][20:12])
-                         + $signed({1'b0, g_wx_q}) * $signed(column_right[k][20:12]));
+      logic [11:0] u_high;
+      logic [11:0] u_low;
+      logic [8:0]  v_high;
+      logic [8:0]  v_low;
+
+      u_high = g_wx_q[1] ? column_right[k][11:0] : column_left[k][11:0];
+      u_low = g_wx_q[0] ? column_right[k][11:0] : column_left[k][11:0];
+      v_high = g_wx_q[1] ? column_right[k][20:12] : column_left[k][20:12];
+      v_low = g_wx_q[0] ? column_right[k][20:12] : column_left[k][20:12];
+      x1_sum_u_q[k] <= 15'($signed({u_high, 1'b0}) + $signed(u_low)
+                           + $signed(column_left[k][11:0]));
+      x1_sum_v_q[k] <= 12'($signed({v_high, 1'b0}) + $signed(v_low)
+                           + $signed(column_left[k][20:12]));
       x1_flag_q[k] <= column_left[k][21] | ((g_wx_q != 2'd0) & column_right[k][21]);
     end
   end
@@ -412,6 +489,7 @@ module kmc_warper
   // ROUNDED PIXEL FLOW
   logic             x2_clock;
   logic [9:0]       x2_x_q;
+  logic [9:0]       x2_rest_q;
   logic [5:0]       x2_word_q;
   logic [3:0]       x2_lane_q;
   logic [2:0][9:0]  x2_fu_q;
@@ -427,6 +505,7 @@ module kmc_warper
 
   always_ff @(posedge x2_clock) begin
     x2_x_q <= x1_x_q;
+    x2_rest_q <= x1_rest_q;
     x2_word_q <= x1_word_q;
     x2_lane_q <= x1_lane_q;
     x2_flag_q <= x1_flag_q;
@@ -437,6 +516,9 @@ module kmc_warper
   end
 
   // SOURCE GEOMETRY
+  // The border tests compare the whole-pixel flow with the room left to each
+  // border, which is below 32 pixels across and 4 rows down whenever a clamp
+  // is possible.
   logic [2:0][5:0]  geo_word;
   logic [2:0][3:0]  geo_lane;
   logic [2:0]       geo_pair;
@@ -452,22 +534,22 @@ module kmc_warper
   for (genvar k = 0; k < 3; k++) begin : g_geometry
     logic signed [5:0]  du;
     logic signed [2:0]  dv;
-    logic signed [11:0] x0;
     logic signed [6:0]  offset;
+    logic signed [6:0]  left_room;
     logic signed [2:0]  carry;
     logic [3:0]         lane;
     logic               left;
     logic               right;
-    logic signed [10:0] y0;
     logic               top;
     logic               bottom;
     logic signed [2:0]  row;
+    logic signed [2:0]  row_below;
 
     assign du = $signed(x2_fu_q[k][9:4]);
     assign dv = $signed(x2_fv_q[k][6:4]);
-    assign x0 = $signed({2'b00, x2_x_q}) + 12'(du);
-    assign left = x0 < 0;
-    assign right = x0 >= $signed({2'b00, width_q}) - 12'sd1;
+    assign left_room = $signed({2'b00, x2_x_q[4:0]}) + 7'(du);
+    assign left = (x2_x_q[9:5] == 5'd0) & (left_room < 0);
+    assign right = (x2_rest_q[9:5] == 5'd0) & (7'(du) >= $signed({2'b00, x2_rest_q[4:0]}));
     assign offset = $signed({3'b000, x2_lane_q}) + 7'(du);
 
     always_comb begin
@@ -494,18 +576,18 @@ module kmc_warper
     assign geo_pair[k] = ~left & ~right & (lane == 4'd9);
     assign geo_ax[k] = (left | right) ? 4'd0 : x2_fu_q[k][3:0];
 
-    assign y0 = $signed({2'b00, y_q}) + 11'(dv);
-    assign top = y0 < 0;
-    assign bottom = y0 >= $signed({2'b00, height_q}) - 11'sd1;
-    assign row = top ? -3'($signed({1'b0, y_q[1:0]}))
-               : bottom ? 3'(height_q - 9'd1 - y_q)
+    assign top = near_top_q & ($signed({2'b00, low_y_q}) + 4'(dv) < 4'sd0);
+    assign bottom = near_bottom_q & (dv >= $signed({1'b0, rest_y_q}));
+    assign row = top ? -3'($signed({1'b0, low_y_q}))
+               : bottom ? rest_y_q
                : dv;
+    assign row_below = row + 3'sd1;
 
     assign geo_row[k] = row;
     assign geo_single[k] = top | bottom;
     assign geo_ay[k] = (top | bottom) ? 4'd0 : x2_fv_q[k][3:0];
-    assign geo_upper[k] = ring_add(ring_q, row);
-    assign geo_lower[k] = ring_add(ring_q, row + 3'sd1);
+    assign geo_upper[k] = ring_table_q[{~row[2], row[1:0]}];
+    assign geo_lower[k] = ring_table_q[{~row_below[2], row_below[1:0]}];
     assign geo_abs_u[k] = x2_fu_q[k][9] ? 9'(-$signed(x2_fu_q[k])) : x2_fu_q[k][8:0];
     assign geo_abs_v[k] = x2_fv_q[k][6] ? 6'(-$signed(x2_fv_q[k])) : x2_fv_q[k][5:0];
   end
@@ -540,7 +622,7 @@ module kmc_warper
     b_x_q <= x2_x_q;
     b_word_q <= x2_word_q;
     b_lane_q <= x2_lane_q;
-    b_row_end_q <= x2_x_q == width_q - 10'd1;
+    b_row_end_q <= x2_rest_q == 10'd0;
     b_src_word_q <= geo_word;
     b_src_lane_q <= geo_lane;
     b_pair_q <= geo_pair;
@@ -628,7 +710,7 @@ module kmc_warper
       .need_slot   (split[3:2]),
       .need_source (split[1:0]),
       .last_word   (band_last_q),
-      .ready_words (settle_q ? 7'd0 : ready_words(band_distance_q, row, band_words_q)),
+      .ready_words (settling ? 7'd0 : ready_words(band_distance_q, row, band_words_q)),
       .hit         (stream_hit[q]),
       .pixel_left  (stream_left[q]),
       .pixel_right (stream_right[q]),
@@ -667,7 +749,7 @@ module kmc_warper
   logic [2:0] motion;
 
   assign write_ok = (write_distance_q < 0)
-                  | ((write_distance_q == 0) & ({1'b0, b_x_q[9:3]} < {1'b0, read_words}));
+                  | ((write_distance_q == 0) & ({1'b0, b_x_q[9:3]} < {1'b0, read_words_q}));
   assign band_ready = (&stream_hit) & ((b_x_q[2:0] != 3'd7) | write_ok);
 
   for (genvar k = 0; k < 3; k++) begin : g_motion
@@ -675,7 +757,11 @@ module kmc_warper
   end
 
   // TAP STAGE
+  // The source taps hold {B, A}. A is resampled in the first cycle of a
+  // pixel, then B is shifted down into its place for the second.
   logic              h_clock;
+  logic              h_tap_clock;
+  logic              shift_h;
   logic [2:0][3:0]   h_ax_q;
   logic [2:0][3:0]   h_ay_q;
   logic [2:0][23:0]  h_upper_left_q;
@@ -687,6 +773,8 @@ module kmc_warper
   logic [2:0]        h_index_q;
   logic              h_row_end_q;
 
+  assign shift_h = valid_h_q & ~phase_h_q;
+
   kmc_clock_gate u_h_gate (
     .clk         (clk),
     .enable      (move_b),
@@ -694,193 +782,256 @@ module kmc_warper
     .gated_clock (h_clock)
   );
 
-  always_ff @(posedge h_clock) begin
+  kmc_clock_gate u_h_tap_gate (
+    .clk         (clk),
+    .enable      (move_b | shift_h),
+    .test_enable (scan_en),
+    .gated_clock (h_tap_clock)
+  );
+
+  always_ff @(posedge h_tap_clock) begin
     for (int k = 0; k < 3; k++) begin
-      h_ax_q[k] <= b_ax_q[k];
-      h_ay_q[k] <= b_ay_q[k];
-      h_upper_left_q[k] <= stream_left[2 * k];
-      h_upper_right_q[k] <= stream_right[2 * k];
-      h_lower_left_q[k] <= stream_left[2 * k + 1];
-      h_lower_right_q[k] <= stream_right[2 * k + 1];
+      h_upper_left_q[k] <= {stream_left[2 * k][23:12],
+                            shift_h ? h_upper_left_q[k][23:12] : stream_left[2 * k][11:0]};
+      h_upper_right_q[k] <= {stream_right[2 * k][23:12],
+                             shift_h ? h_upper_right_q[k][23:12] : stream_right[2 * k][11:0]};
+      h_lower_left_q[k] <= {stream_left[2 * k + 1][23:12],
+                            shift_h ? h_lower_left_q[k][23:12] : stream_left[2 * k + 1][11:0]};
+      h_lower_right_q[k] <= {stream_right[2 * k + 1][23:12],
+                             shift_h ? h_lower_right_q[k][23:12] : stream_right[2 * k + 1][11:0]};
     end
+  end
+
+  always_ff @(posedge h_clock) begin
+    h_ax_q <= b_ax_q;
+    h_ay_q <= b_ay_q;
     h_reference_q <= stream_left[6];
     h_flags_q <= {b_flag_q[1] | b_flag_q[2] | motion[1] | motion[2], b_flag_q[0] | motion[0]};
     h_index_q <= b_x_q[2:0];
     h_row_end_q <= b_row_end_q;
   end
 
-  // Tap A is resampled in the first cycle of a pixel and tap B in the second.
-  // Both blends are written as base plus weight times difference, with each
-  // difference taken one stage ahead of its product.
-  logic                     s_clock;
-  logic                     valid_s_q;
-  logic                     phase_s_q;
-  logic [2:0][11:0]         s_upper_left_q;
-  logic [2:0][12:0]         s_upper_step_q;
-  logic [2:0][11:0]         s_lower_left_q;
-  logic [2:0][12:0]         s_lower_step_q;
-  logic [2:0][3:0]          s_ax_q;
-  logic [2:0][3:0]          s_ay_q;
-  logic [23:0]              s_reference_q;
-  logic [1:0]               s_flags_q;
-  logic [2:0]               s_index_q;
-  logic                     s_row_end_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_s_q <= 1'b0;
-      phase_s_q <= 1'b0;
-    end else begin
-      valid_s_q <= valid_h_q;
-      phase_s_q <= phase_h_q;
-    end
-  end
-
-  kmc_clock_gate u_s_gate (
-    .clk         (clk),
-    .enable      (valid_h_q),
-    .test_enable (scan_en),
-    .gated_clock (s_clock)
-  );
-
-  always_ff @(posedge s_clock) begin
-    for (int k = 0; k < 3; k++) begin
-      logic [11:0] upper_left;
-      logic [11:0] upper_right;
-      logic [11:0] lower_left;
-      logic [11:0] lower_right;
-
-      upper_left = phase_h_q ? h_upper_left_q[k][23:12] : h_upper_left_q[k][11:0];
-      upper_right = phase_h_q ? h_upper_right_q[k][23:12] : h_upper_right_q[k][11:0];
-      lower_left = phase_h_q ? h_lower_left_q[k][23:12] : h_lower_left_q[k][11:0];
-      lower_right = phase_h_q ? h_lower_right_q[k][23:12] : h_lower_right_q[k][11:0];
-      s_upper_left_q[k] <= upper_left;
-      s_upper_step_q[k] <= {1'b0, upper_right} - {1'b0, upper_left};
-      s_lower_left_q[k] <= lower_left;
-      s_lower_step_q[k] <= {1'b0, lower_right} - {1'b0, lower_left};
-    end
-    s_ax_q <= h_ax_q;
-    s_ay_q <= h_ay_q;
-    s_reference_q <= h_reference_q;
-    s_flags_q <= h_flags_q;
-    s_index_q <= h_index_q;
-    s_row_end_q <= h_row_end_q;
-  end
-
-  logic                     t_clock;
-  logic                     valid_t_q;
-  logic                     phase_t_q;
-  logic [2:0][15:0]         t_upper_q;
-  logic [2:0][15:0]         t_lower_q;
-  logic [2:0][3:0]          t_ay_q;
-  logic [23:0]              t_reference_q;
-  logic [1:0]               t_flags_q;
-  logic [2:0]               t_index_q;
-  logic                     t_row_end_q;
+  // RESAMPLING
+  // A blend (16 - a) L + a R is formed as 8 P3 + 4 P2 + 2 P1 + P0 + L, where
+  // Pi is R if bit i of a is set and L otherwise. Each blend takes two
+  // stages, the horizontal ones in t and u, the vertical one in v and w, and
+  // the last stage subtracts B from A. Every stage moves on every cycle.
+  logic              valid_t_q;
+  logic              valid_u_q;
+  logic              valid_v_q;
+  logic              valid_w_q;
+  logic              phase_t_q;
+  logic              phase_u_q;
+  logic              phase_v_q;
+  logic              phase_w_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_t_q <= 1'b0;
+      valid_u_q <= 1'b0;
+      valid_v_q <= 1'b0;
+      valid_w_q <= 1'b0;
       phase_t_q <= 1'b0;
+      phase_u_q <= 1'b0;
+      phase_v_q <= 1'b0;
+      phase_w_q <= 1'b0;
     end else begin
-      valid_t_q <= valid_s_q;
-      phase_t_q <= phase_s_q;
+      valid_t_q <= valid_h_q;
+      valid_u_q <= valid_t_q;
+      valid_v_q <= valid_u_q;
+      valid_w_q <= valid_v_q;
+      phase_t_q <= phase_h_q;
+      phase_u_q <= phase_t_q;
+      phase_v_q <= phase_u_q;
+      phase_w_q <= phase_v_q;
     end
   end
 
+  // HORIZONTAL PARTS
+  logic                     t_clock;
+  logic [2:0][1:0][13:0]    t_high_q;     // 2 P3 + P2 of the upper and lower row
+  logic [2:0][1:0][13:0]    t_low_q;      // 2 P1 + P0 + L
+  logic [2:0][3:0]          t_ay_q;
+  logic [12:0]              t_reference_q;   // A1 - B1
+  logic [1:0]               t_flags_q;
+  logic [2:0]               t_index_q;
+  logic                     t_row_end_q;
+
   kmc_clock_gate u_t_gate (
     .clk         (clk),
-    .enable      (valid_s_q),
+    .enable      (valid_h_q),
     .test_enable (scan_en),
     .gated_clock (t_clock)
   );
 
   always_ff @(posedge t_clock) begin
     for (int k = 0; k < 3; k++) begin
-      t_upper_q[k] <= 16'($signed({1'b0, s_upper_left_q[k], 4'd0})
-                        + $signed(s_upper_step_q[k]) * $signed({1'b0, s_ax_q[k]}));
-      t_lower_q[k] <= 16'($signed({1'b0, s_lower_left_q[k], 4'd0})
-                        + $signed(s_lower_step_q[k]) * $signed({1'b0, s_ax_q[k]}));
+      for (int row = 0; row < 2; row++) begin
+        logic [11:0] left;
+        logic [11:0] right;
+        logic [3:0][11:0] pick;
+
+        left = (row == 0) ? h_upper_left_q[k][11:0] : h_lower_left_q[k][11:0];
+        right = (row == 0) ? h_upper_right_q[k][11:0] : h_lower_right_q[k][11:0];
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          pick[bit_index] = h_ax_q[k][bit_index] ? right : left;
+        end
+        t_high_q[k][row] <= {1'b0, pick[3], 1'b0} + {2'b00, pick[2]};
+        t_low_q[k][row] <= {1'b0, pick[1], 1'b0} + {2'b00, pick[0]} + {2'b00, left};
+      end
     end
-    t_ay_q <= s_ay_q;
-    t_reference_q <= s_reference_q;
-    t_flags_q <= s_flags_q;
-    t_index_q <= s_index_q;
-    t_row_end_q <= s_row_end_q;
+    t_ay_q <= h_ay_q;
+    t_reference_q <= {1'b0, h_reference_q[11:0]} - {1'b0, h_reference_q[23:12]};
+    t_flags_q <= h_flags_q;
+    t_index_q <= h_index_q;
+    t_row_end_q <= h_row_end_q;
   end
 
+  logic                     u_clock;
+  logic [2:0][1:0][15:0]    u_blend_q;    // (16 - ax) L + ax R
+  logic [2:0][3:0]          u_ay_q;
+  logic [12:0]              u_reference_q;
+  logic [1:0]               u_flags_q;
+  logic [2:0]               u_index_q;
+  logic                     u_row_end_q;
+
+  kmc_clock_gate u_u_gate (
+    .clk         (clk),
+    .enable      (valid_t_q),
+    .test_enable (scan_en),
+    .gated_clock (u_clock)
+  );
+
+  always_ff @(posedge u_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int row = 0; row < 2; row++) begin
+        u_blend_q[k][row] <= {t_high_q[k][row], 2'b00} + {2'b00, t_low_q[k][row]};
+      end
+    end
+    u_ay_q <= t_ay_q;
+    u_reference_q <= t_reference_q;
+    u_flags_q <= t_flags_q;
+    u_index_q <= t_index_q;
+    u_row_end_q <= t_row_end_q;
+  end
+
+  // VERTICAL PARTS
   logic                     v_clock;
-  logic                     valid_v_q;
-  logic                     phase_v_q;
-  logic [2:0][15:0]         v_upper_q;
-  logic [2:0][16:0]         v_step_q;
-  logic [2:0][3:0]          v_ay_q;
-  logic [23:0]              v_reference_q;
+  logic [2:0][17:0]         v_high_q;     // 2 P3 + P2
+  logic [2:0][18:0]         v_low_q;      // 2 P1 + P0 + upper + 128
+  logic [12:0]              v_reference_q;
   logic [1:0]               v_flags_q;
   logic [2:0]               v_index_q;
   logic                     v_row_end_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_v_q <= 1'b0;
-      phase_v_q <= 1'b0;
-    end else begin
-      valid_v_q <= valid_t_q;
-      phase_v_q <= phase_t_q;
-    end
-  end
-
   kmc_clock_gate u_v_gate (
     .clk         (clk),
-    .enable      (valid_t_q),
+    .enable      (valid_u_q),
     .test_enable (scan_en),
     .gated_clock (v_clock)
   );
 
   always_ff @(posedge v_clock) begin
     for (int k = 0; k < 3; k++) begin
-      v_upper_q[k] <= t_upper_q[k];
-      v_step_q[k] <= {1'b0, t_lower_q[k]} - {1'b0, t_upper_q[k]};
-      v_ay_q[k] <= t_ay_q[k];
+      logic [15:0] upper;
+      logic [15:0] lower;
+      logic [3:0][15:0] pick;
+
+      upper = u_blend_q[k][0];
+      lower = u_blend_q[k][1];
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        pick[bit_index] = u_ay_q[k][bit_index] ? lower : upper;
+      end
+      v_high_q[k] <= {1'b0, pick[3], 1'b0} + {2'b00, pick[2]};
+      v_low_q[k] <= {2'b00, pick[1], 1'b0} + {3'b000, pick[0]} + {3'b000, upper} + 19'd128;
     end
-    v_reference_q <= t_reference_q;
-    v_flags_q <= t_flags_q;
-    v_index_q <= t_index_q;
-    v_row_end_q <= t_row_end_q;
+    v_reference_q <= u_reference_q;
+    v_flags_q <= u_flags_q;
+    v_index_q <= u_index_q;
+    v_row_end_q <= u_row_end_q;
   end
 
-  logic [2:0][11:0] tap;
+  logic                     w_clock;
+  logic [2:0][11:0]         w_tap_q;
+  logic [12:0]              w_reference_q;
+  logic [1:0]               w_flags_q;
+  logic [2:0]               w_index_q;
+  logic                     w_row_end_q;
 
-  for (genvar k = 0; k < 3; k++) begin : g_tap
-    logic [21:0] sum;
+  kmc_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (valid_v_q),
+    .test_enable (scan_en),
+    .gated_clock (w_clock)
+  );
 
-    assign sum = 22'($signed({1'b0, v_upper_q[k], 4'd0})
-                     + $signed(v_step_q[k]) * $signed({1'b0, v_ay_q[k]})
-                     + 22'sd128);
-    assign tap[k] = sum[19:8];
+  always_ff @(posedge w_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      logic [19:0] sum;
+
+      sum = {v_high_q[k], 2'b00} + {1'b0, v_low_q[k]};
+      w_tap_q[k] <= sum[19:8];
+    end
+    w_reference_q <= v_reference_q;
+    w_flags_q <= v_flags_q;
+    w_index_q <= v_index_q;
+    w_row_end_q <= v_row_end_q;
   end
 
+  // WARPED PIXEL
+  // Only the differences A - B reach the warped-tap ring, each in the low
+  // 13 bits of its subframe's 24-bit field.
   logic             a_clock;
   logic [2:0][11:0] tap_a_q;
 
   kmc_clock_gate u_a_gate (
     .clk         (clk),
-    .enable      (valid_v_q & ~phase_v_q),
+    .enable      (valid_w_q & ~phase_w_q),
     .test_enable (scan_en),
     .gated_clock (a_clock)
   );
 
   always_ff @(posedge a_clock) begin
-    tap_a_q <= tap;
+    tap_a_q <= w_tap_q;
   end
 
-  // WARPED PIXEL
-  assign lane_valid = valid_v_q & phase_v_q;
-  assign lane_index = v_index_q;
-  assign lane_pixel = {tap[2], tap_a_q[2], tap[1], tap_a_q[1], v_reference_q, tap[0], tap_a_q[0]};
-  assign lane_flags = v_flags_q;
-  assign lane_row_end = v_row_end_q;
+  logic             lane_clock;
+  logic             lane_valid_q;
 
-  assign row_done = move_b & b_row_end_q;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid_q <= 1'b0;
+    end else begin
+      lane_valid_q <= valid_w_q & phase_w_q;
+    end
+  end
+
+  kmc_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (valid_w_q & phase_w_q),
+    .test_enable (scan_en),
+    .gated_clock (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock) begin
+    lane_pixel[23:0] <= {11'd0, {1'b0, tap_a_q[0]} - {1'b0, w_tap_q[0]}};
+    lane_pixel[47:24] <= {11'd0, w_reference_q};
+    lane_pixel[71:48] <= {11'd0, {1'b0, tap_a_q[1]} - {1'b0, w_tap_q[1]}};
+    lane_pixel[95:72] <= {11'd0, {1'b0, tap_a_q[2]} - {1'b0, w_tap_q[2]}};
+    lane_index <= w_index_q;
+    lane_flags <= w_flags_q;
+    lane_row_end <= w_row_end_q;
+  end
+
+  assign lane_valid = lane_valid_q;
+
+  // ROW END
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_done_q <= 1'b0;
+    end else begin
+      row_done_q <= move_b & b_row_end_q;
+    end
+  end
 
 endmodule
