@@ -46,7 +46,6 @@ module kmc_demod
   logic [2:0] lane_q;
   logic       flagged_q;     // flag word of this word has been read
 
-  logic       written;
   logic       taken;
   logic       word_end;
   logic       row_end;
@@ -58,20 +57,51 @@ module kmc_demod
   logic pending_q;             // a started frame waits
 
   assign start = ~running_q & ~finished_q & pending_q;
-  assign written = ($signed(row_q - write_row) < 16'sd0)
-                 | ((row_q == write_row) & (word_q < write_words));
+
+  // WRITE PROGRESS
+  // The buffer's progress is registered, and written_q is formed from it and
+  // the position of the cycle before. Reads therefore pause for one cycle
+  // after word_q moves, and a frame or row end is seen in last_word_q and
+  // last_row_q, which settle long before the next one.
+  row_t       write_row_q;
+  logic [6:0] write_words_q;
+  logic       written_q;
+  logic       moved_q;           // word_q changed at the last edge
+  logic       last_word_q;
+  logic       last_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_row_q <= '0;
+      write_words_q <= '0;
+      written_q <= 1'b0;
+      moved_q <= 1'b0;
+    end else begin
+      write_row_q <= write_row;
+      write_words_q <= write_words;
+      written_q <= ($signed(row_q - write_row_q) < 16'sd0)
+                 | ((row_q == write_row_q) & (word_q < write_words_q));
+      moved_q <= word_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_word_q <= word_q == words_q - 7'd1;
+    last_row_q <= y_q == height_q - 9'd1;
+  end
+
   // Pixel reads are at least two cycles apart, one CORDIC beat per frequency.
   logic spaced;
 
-  assign read_req = running_q & written & (~flagged_q | (issue_ok & spaced));
+  assign read_req = running_q & written_q & ~moved_q & (~flagged_q | (issue_ok & spaced));
   assign read_flag = ~flagged_q;
   assign read_macro = row_q[0];
   assign read_addr = ~flagged_q ? 8'd160 + {1'b0, word_q}
                    : (row_q[0] ? 8'd80 : 8'd0) + {1'b0, word_q};
   assign taken = read_req & read_grant;
   assign word_end = taken & flagged_q & (lane_q == 3'd7);
-  assign row_end = word_end & (word_q == words_q - 7'd1);
-  assign frame_end = row_end & (y_q == height_q - 9'd1);
+  assign row_end = word_end & last_word_q;
+  assign frame_end = row_end & last_row_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

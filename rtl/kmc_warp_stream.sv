@@ -30,19 +30,20 @@ module kmc_warp_stream (
   // ENTRIES
   logic [1:0]          valid_q;
   logic [1:0][8:0]     tag_q;
+  logic [1:0][8:0]     tag_before_q;   // tag with the word less one
   logic [1:0][239:0]   data_q;
 
+  // An entry holds the right pixel's word when its word less one is the
+  // left pixel's, so no increment sits before the compare.
   logic [8:0] tag_first;
-  logic [8:0] tag_second;
   logic [1:0] match_first;
   logic [1:0] match_second;
 
   assign tag_first = {need_row, need_word};
-  assign tag_second = {need_row, need_word + 6'd1};
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_match
     assign match_first[entry] = valid_q[entry] & (tag_q[entry] == tag_first);
-    assign match_second[entry] = valid_q[entry] & (tag_q[entry] == tag_second);
+    assign match_second[entry] = valid_q[entry] & (tag_before_q[entry] == tag_first);
   end
 
   assign hit = ~need | ((|match_first) & (~need_pair | (|match_second)));
@@ -81,6 +82,7 @@ module kmc_warp_stream (
   logic       request_q;
   logic       flight_q;
   logic [8:0] flight_tag_q;
+  logic [8:0] flight_before_q;
   logic       flight_entry_q;
 
   logic       present_first;
@@ -91,7 +93,7 @@ module kmc_warp_stream (
   logic       victim;
 
   assign present_first = (|match_first) | (flight_q & (flight_tag_q == tag_first));
-  assign present_second = (|match_second) | (flight_q & (flight_tag_q == tag_second));
+  assign present_second = (|match_second) | (flight_q & (flight_before_q == tag_first));
   assign want_word = present_first ? need_word + 6'd1 : need_word;
   assign want = need
               & (~present_first | (~present_second & (need_pair | (need_word != last_word))))
@@ -128,6 +130,7 @@ module kmc_warp_stream (
     req_source <= need_source;
     req_addr <= {need_slot, want_word};
     flight_tag_q <= request_tag_q;
+    flight_before_q <= {request_tag_q[8:6], request_tag_q[5:0] - 6'd1};
     flight_entry_q <= request_entry_q;
     flight_source_q <= req_source;
   end
@@ -155,14 +158,17 @@ module kmc_warp_stream (
     );
 
     logic [8:0]   tag_entry_q;
+    logic [8:0]   before_entry_q;
     logic [239:0] data_entry_q;
 
     always_ff @(posedge entry_clock) begin
       tag_entry_q <= flight_tag_q;
+      before_entry_q <= flight_before_q;
       data_entry_q <= capture;
     end
 
     assign tag_q[entry] = tag_entry_q;
+    assign tag_before_q[entry] = before_entry_q;
     assign data_q[entry] = data_entry_q;
 
     always_ff @(posedge clk) begin
