@@ -272,6 +272,14 @@ A grid point whose weight is zero is not read and not waited for. Each tap T of
 
 The taps of s1 are passed through unchanged. Source rows lie in y-2 to y+3.
 
+Each blend (16-a)*L + a*R is formed without a multiplier as 8*P3 + 4*P2 +
+2*P1 + P0 + L, where Pi is R if bit i of a is set and L otherwise, and it takes
+two pipeline stages: two partial sums, then their total. Tap A of a pixel is
+resampled one cycle ahead of tap B, and a last stage forms A' - B', which is
+what the warped-tap ring holds. The demodulator therefore takes I and Q from
+the ring without arithmetic. The quarter-weight flow blends are formed the
+same way as 2*P1 + P0 + L.
+
 Motion flag. For frequency f1 the moving subframe is s0, for f2 they are s2
 and s3. The flag of a frequency is set at a pixel when, for any of its moving
 subframes, |fu| + |fv| > motion_threshold, or the flag of any of the four grid
@@ -343,9 +351,10 @@ running row counts that carry across frames and are cleared only by rst_n.
    * - warped taps
      - 3 x fakeram7_256x256 used as one 768-bit memory, macro j holds bits
        256j+255..256j
-     - pixel p = x mod 8 in bits 96p+95..96p, laid out like in_data; the
-       motion flags of the same eight pixels in a word of their own, bits
-       2p+1..2p as {f2, f1}
+     - pixel p = x mod 8 in bits 96p+95..96p, one 24-bit field per
+       subframe as in in_data, holding A - B of that subframe (13 bits,
+       signed) in its low bits with the rest zero; the motion flags of the
+       same eight pixels in a word of their own, bits 2p+1..2p as {f2, f1}
      - output running row y at (y mod 2) * 80 + x div 8 in all three
        macros; its flag word at 160 + x div 8 in macro y mod 2
 

@@ -111,12 +111,23 @@ module kmc_output_stage
   assign out_sof = head_sof_q;
 
   // FRAMES OUT
+  // The count moves one cycle after the last beat is taken, which keeps
+  // out_ready off the clock gate.
   logic frame_clock;
+  logic frame_taken_q;
   row_t frames_out_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_taken_q <= 1'b0;
+    end else begin
+      frame_taken_q <= pop & head_last_q;
+    end
+  end
 
   kmc_clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      ((pop & head_last_q) | ~rst_n),
+    .enable      (frame_taken_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (frame_clock)
   );
