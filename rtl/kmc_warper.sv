@@ -80,6 +80,43 @@ module kmc_warper
     return 5'(difference);
   endfunction
 
+  // Sum of a, b and a carry in four 8-bit carry-select segments, so that no
+  // carry ripples through more than eight bits. Each upper segment is summed
+  // with carry in 0 and 1, the latter as {a, 1} + {b, 1} to keep the two
+  // adders apart.
+  function automatic logic [31:0] quick_add(input logic [31:0] a, input logic [31:0] b,
+                                            input logic carry);
+    logic [3:0][8:0] part;
+
+    part[0] = 9'(({1'b0, a[7:0], carry} + {1'b0, b[7:0], carry}) >> 1);
+    for (int s = 1; s < 4; s++) begin
+      logic [8:0] carry_0;
+      logic [8:0] carry_1;
+
+      carry_0 = {1'b0, a[8 * s +: 8]} + {1'b0, b[8 * s +: 8]};
+      carry_1 = 9'(({1'b0, a[8 * s +: 8], 1'b1} + {1'b0, b[8 * s +: 8], 1'b1}) >> 1);
+      part[s] = part[s - 1][8] ? carry_1 : carry_0;
+    end
+    return {part[3][7:0], part[2][7:0], part[1][7:0], part[0][7:0]};
+  endfunction
+
+  // Three operands to two, the carries already shifted up.
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+    logic [31:0] carries;
+
+    carries = (a & b) | (a & c) | (b & c);
+    return {carries[30:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [31:0] quick_add3(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+    logic [63:0] pair;
+
+    pair = carry_save(a, b, c);
+    return quick_add(pair[31:0], pair[63:32], 1'b0);
+  endfunction
+
   // PROGRESS INPUTS
   // Progress comes from other units, so it is registered once. Old progress
   // only delays a read or a write.
@@ -214,14 +251,14 @@ module kmc_warper
       wy_q <= '0;
     end else begin
       wy_q <= (gy_next == height_q[8:2] - 7'd1) ? 2'd0 : y_q[1:0] + 2'd1;
-      frame_q <= frame_done ? frame_q + 16'd1 : frame_q;
+      frame_q <= 16'(quick_add({16'd0, frame_q}, 32'd0, frame_done));
       y_q <= y_q + 9'd1;
-      run_y_q <= run_y_q + 16'd1;
+      run_y_q <= 16'(quick_add({16'd0, run_y_q}, 32'd0, 1'b1));
       run_y_one_q <= run_y_q;
       run_y_two_q <= run_y_one_q;
       ring_q <= (ring_q == 4'd11) ? 4'd0 : ring_q + 4'd1;
       gy_q <= gy_next;
-      run_g_q <= (y_q[1:0] == 2'd3) ? run_g_q + 16'd1 : run_g_q;
+      run_g_q <= 16'(quick_add({16'd0, run_g_q}, 32'd0, y_q[1:0] == 2'd3));
     end
   end
 
@@ -270,10 +307,10 @@ module kmc_warper
   logic              settling;
 
   always_ff @(posedge clk) begin
-    band_gap_q <= run_y_q - band_row_q;
-    grid_gap_q <= run_g_q - grid_row_q;
-    run_back_q <= run_y_q - 16'd2;
-    write_gap_q <= run_back_q - read_row_q;
+    band_gap_q <= 16'(quick_add({16'd0, run_y_q}, {16'd0, ~band_row_q}, 1'b1));
+    grid_gap_q <= 16'(quick_add({16'd0, run_g_q}, {16'd0, ~grid_row_q}, 1'b1));
+    run_back_q <= 16'(quick_add({16'd0, run_y_q}, 32'hfffe, 1'b0));
+    write_gap_q <= 16'(quick_add({16'd0, run_back_q}, {16'd0, ~read_row_q}, 1'b1));
     band_distance_q <= saturate(band_gap_q);
     grid_distance_q <= saturate(grid_gap_q);
     write_distance_q <= saturate(write_gap_q);
@@ -478,10 +515,10 @@ module kmc_warper
       u_low = g_wx_q[0] ? column_right[k][11:0] : column_left[k][11:0];
       v_high = g_wx_q[1] ? column_right[k][20:12] : column_left[k][20:12];
       v_low = g_wx_q[0] ? column_right[k][20:12] : column_left[k][20:12];
-      x1_sum_u_q[k] <= 15'($signed({u_high, 1'b0}) + $signed(u_low)
-                           + $signed(column_left[k][11:0]));
-      x1_sum_v_q[k] <= 12'($signed({v_high, 1'b0}) + $signed(v_low)
-                           + $signed(column_left[k][20:12]));
+      x1_sum_u_q[k] <= 15'(quick_add3(32'($signed({u_high, 1'b0})), 32'($signed(u_low)),
+                                      32'($signed(column_left[k][11:0]))));
+      x1_sum_v_q[k] <= 12'(quick_add3(32'($signed({v_high, 1'b0})), 32'($signed(v_low)),
+                                      32'($signed(column_left[k][20:12]))));
       x1_flag_q[k] <= column_left[k][21] | ((g_wx_q != 2'd0) & column_right[k][21]);
     end
   end
@@ -876,12 +913,12 @@ module kmc_warper
         for (int bit_index = 0; bit_index < 4; bit_index++) begin
           pick[bit_index] = h_ax_q[k][bit_index] ? right : left;
         end
-        t_high_q[k][row] <= {1'b0, pick[3], 1'b0} + {2'b00, pick[2]};
-        t_low_q[k][row] <= {1'b0, pick[1], 1'b0} + {2'b00, pick[0]} + {2'b00, left};
+        t_high_q[k][row] <= 14'(quick_add({19'd0, pick[3], 1'b0}, {20'd0, pick[2]}, 1'b0));
+        t_low_q[k][row] <= 14'(quick_add3({19'd0, pick[1], 1'b0}, {20'd0, pick[0]}, {20'd0, left}));
       end
     end
     t_ay_q <= h_ay_q;
-    t_reference_q <= {1'b0, h_reference_q[11:0]} - {1'b0, h_reference_q[23:12]};
+    t_reference_q <= 13'(quick_add({20'd0, h_reference_q[11:0]}, ~{20'd0, h_reference_q[23:12]}, 1'b1));
     t_flags_q <= h_flags_q;
     t_index_q <= h_index_q;
     t_row_end_q <= h_row_end_q;
@@ -905,7 +942,7 @@ module kmc_warper
   always_ff @(posedge u_clock) begin
     for (int k = 0; k < 3; k++) begin
       for (int row = 0; row < 2; row++) begin
-        u_blend_q[k][row] <= {t_high_q[k][row], 2'b00} + {2'b00, t_low_q[k][row]};
+        u_blend_q[k][row] <= 16'(quick_add({16'd0, t_high_q[k][row], 2'b00}, {18'd0, t_low_q[k][row]}, 1'b0));
       end
     end
     u_ay_q <= t_ay_q;
@@ -917,8 +954,8 @@ module kmc_warper
 
   // VERTICAL PARTS
   logic                     v_clock;
-  logic [2:0][17:0]         v_high_q;     // 2 P3 + P2
-  logic [2:0][18:0]         v_low_q;      // 2 P1 + P0 + upper + 128
+  logic [2:0][17:0]         v_high_q;     // 2 P3 + P2 + 32
+  logic [2:0][18:0]         v_low_q;      // 2 P1 + P0 + upper
   logic [12:0]              v_reference_q;
   logic [1:0]               v_flags_q;
   logic [2:0]               v_index_q;
@@ -942,8 +979,8 @@ module kmc_warper
       for (int bit_index = 0; bit_index < 4; bit_index++) begin
         pick[bit_index] = u_ay_q[k][bit_index] ? lower : upper;
       end
-      v_high_q[k] <= {1'b0, pick[3], 1'b0} + {2'b00, pick[2]};
-      v_low_q[k] <= {2'b00, pick[1], 1'b0} + {3'b000, pick[0]} + {3'b000, upper} + 19'd128;
+      v_high_q[k] <= 18'(quick_add3({15'd0, pick[3], 1'b0}, {16'd0, pick[2]}, 32'd32));
+      v_low_q[k] <= 19'(quick_add3({15'd0, pick[1], 1'b0}, {16'd0, pick[0]}, {16'd0, upper}));
     end
     v_reference_q <= u_reference_q;
     v_flags_q <= u_flags_q;
@@ -969,7 +1006,7 @@ module kmc_warper
     for (int k = 0; k < 3; k++) begin
       logic [19:0] sum;
 
-      sum = {v_high_q[k], 2'b00} + {1'b0, v_low_q[k]};
+      sum = 20'(quick_add({12'd0, v_high_q[k], 2'b00}, {13'd0, v_low_q[k]}, 1'b0));
       w_tap_q[k] <= sum[19:8];
     end
     w_reference_q <= v_reference_q;
@@ -1014,10 +1051,10 @@ module kmc_warper
   );
 
   always_ff @(posedge lane_clock) begin
-    lane_pixel[23:0] <= {11'd0, {1'b0, tap_a_q[0]} - {1'b0, w_tap_q[0]}};
+    lane_pixel[23:0] <= 24'(quick_add({20'd0, tap_a_q[0]}, ~{20'd0, w_tap_q[0]}, 1'b1) & 32'h1fff);
     lane_pixel[47:24] <= {11'd0, w_reference_q};
-    lane_pixel[71:48] <= {11'd0, {1'b0, tap_a_q[1]} - {1'b0, w_tap_q[1]}};
-    lane_pixel[95:72] <= {11'd0, {1'b0, tap_a_q[2]} - {1'b0, w_tap_q[2]}};
+    lane_pixel[71:48] <= 24'(quick_add({20'd0, tap_a_q[1]}, ~{20'd0, w_tap_q[1]}, 1'b1) & 32'h1fff);
+    lane_pixel[95:72] <= 24'(quick_add({20'd0, tap_a_q[2]}, ~{20'd0, w_tap_q[2]}, 1'b1) & 32'h1fff);
     lane_index <= w_index_q;
     lane_flags <= w_flags_q;
     lane_row_end <= w_row_end_q;
