@@ -26,6 +26,43 @@ module kmc_warp_gridflow (
   input  logic [127:0]        rdata
 );
 
+  // Sum of a, b and a carry in four 8-bit carry-select segments, so that no
+  // carry ripples through more than eight bits. Each upper segment is summed
+  // with carry in 0 and 1, the latter as {a, 1} + {b, 1} to keep the two
+  // adders apart.
+  function automatic logic [31:0] quick_add(input logic [31:0] a, input logic [31:0] b,
+                                            input logic carry);
+    logic [3:0][8:0] part;
+
+    part[0] = 9'(({1'b0, a[7:0], carry} + {1'b0, b[7:0], carry}) >> 1);
+    for (int s = 1; s < 4; s++) begin
+      logic [8:0] carry_0;
+      logic [8:0] carry_1;
+
+      carry_0 = {1'b0, a[8 * s +: 8]} + {1'b0, b[8 * s +: 8]};
+      carry_1 = 9'(({1'b0, a[8 * s +: 8], 1'b1} + {1'b0, b[8 * s +: 8], 1'b1}) >> 1);
+      part[s] = part[s - 1][8] ? carry_1 : carry_0;
+    end
+    return {part[3][7:0], part[2][7:0], part[1][7:0], part[0][7:0]};
+  endfunction
+
+  // Three operands to two, the carries already shifted up.
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+    logic [31:0] carries;
+
+    carries = (a & b) | (a & c) | (b & c);
+    return {carries[30:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [31:0] quick_add3(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+    logic [63:0] pair;
+
+    pair = carry_save(a, b, c);
+    return quick_add(pair[31:0], pair[63:32], 1'b0);
+  endfunction
+
   // NEXT COLUMN
   logic       column_clock;
   logic [7:0] next_point_q;
@@ -60,6 +97,7 @@ module kmc_warp_gridflow (
   // READ CHOICE
   logic [1:0]       want;
   logic [1:0][6:0]  row_base;
+  logic [1:0][7:0]  row_address;
   logic             request_q;
   logic             request_row_q;
   logic             flight_q;
@@ -82,7 +120,7 @@ module kmc_warp_gridflow (
 
   always_ff @(posedge clk) begin
     request_row_q <= choice;
-    req_addr <= {1'b0, row_base[choice]} + {3'd0, next_word_q};
+    req_addr <= choice ? row_address[1] : row_address[0];
     flight_row_q <= request_row_q;
   end
 
@@ -104,6 +142,8 @@ module kmc_warp_gridflow (
         default: row_base[row] = 7'd69;
       endcase
     end
+
+    assign row_address[row] = {1'b0, row_base[row]} + {3'd0, next_word_q};
 
     // A fetched word always holds the next column, because columns are
     // taken in order and a word is only fetched for the next column.
@@ -157,10 +197,10 @@ module kmc_warp_gridflow (
 
   assign high = wy[1] ? point[1] : point[0];
   assign low = wy[0] ? point[1] : point[0];
-  assign column[11:0] = 12'($signed({high[9:0], 1'b0}) + $signed(low[9:0])
-                          + $signed(point[0][9:0]));
-  assign column[20:12] = 9'($signed({high[16:10], 1'b0}) + $signed(low[16:10])
-                           + $signed(point[0][16:10]));
+  assign column[11:0] = 12'(quick_add3(32'($signed({high[9:0], 1'b0})), 32'($signed(low[9:0])),
+                                      32'($signed(point[0][9:0]))));
+  assign column[20:12] = 9'(quick_add3(32'($signed({high[16:10], 1'b0})), 32'($signed(low[16:10])),
+                                       32'($signed(point[0][16:10]))));
   assign column[21] = point[0][17] | (active[1] & point[1][17]);
 
   // COLUMN PAIR

@@ -299,7 +299,8 @@ module kmc_warper
   row_t              grid_gap_q;
   row_t              run_back_q;         // run_y - 2
   row_t              write_gap_q;
-  logic signed [4:0] band_distance_q;    // run_y - band_wr_row, saturated
+  logic [7:0]        band_below_q;       // run_y + r - band_wr_row < 0 for r = i - 4
+  logic [7:0]        band_level_q;       // run_y + r - band_wr_row = 0
   logic signed [4:0] grid_distance_q;    // run_g - g0_wr_row, saturated
   logic signed [4:0] write_distance_q;   // run_y - 2 - read_row, saturated
   logic              settle_q;
@@ -311,7 +312,10 @@ module kmc_warper
     grid_gap_q <= 16'(quick_add({16'd0, run_g_q}, {16'd0, ~grid_row_q}, 1'b1));
     run_back_q <= 16'(quick_add({16'd0, run_y_q}, 32'hfffe, 1'b0));
     write_gap_q <= 16'(quick_add({16'd0, run_back_q}, {16'd0, ~read_row_q}, 1'b1));
-    band_distance_q <= saturate(band_gap_q);
+    for (int i = 0; i < 8; i++) begin
+      band_below_q[i] <= $signed(band_gap_q) < 16'(4 - i);
+      band_level_q[i] <= band_gap_q == 16'(4 - i);
+    end
     grid_distance_q <= saturate(grid_gap_q);
     write_distance_q <= saturate(write_gap_q);
   end
@@ -562,6 +566,7 @@ module kmc_warper
   logic [2:0][3:0]  geo_ax;
   logic [2:0][3:0]  geo_ay;
   logic [2:0][2:0]  geo_row;        // upper source row against y
+  logic [2:0][2:0]  geo_row_below;
   logic [2:0]       geo_single;     // both source rows are one row
   logic [2:0][3:0]  geo_upper;      // ring positions of the two rows
   logic [2:0][3:0]  geo_lower;
@@ -621,6 +626,7 @@ module kmc_warper
     assign row_below = row + 3'sd1;
 
     assign geo_row[k] = row;
+    assign geo_row_below[k] = row_below;
     assign geo_single[k] = top | bottom;
     assign geo_ay[k] = (top | bottom) ? 4'd0 : x2_fv_q[k][3:0];
     assign geo_upper[k] = ring_table_q[{~row[2], row[1:0]}];
@@ -641,6 +647,7 @@ module kmc_warper
   logic [2:0][3:0]  b_ax_q;
   logic [2:0][3:0]  b_ay_q;
   logic [2:0][2:0]  b_row_q;
+  logic [2:0][2:0]  b_row_below_q;
   logic [2:0]       b_single_q;
   logic [2:0][3:0]  b_upper_q;
   logic [2:0][3:0]  b_lower_q;
@@ -666,6 +673,7 @@ module kmc_warper
     b_ax_q <= geo_ax;
     b_ay_q <= geo_ay;
     b_row_q <= geo_row;
+    b_row_below_q <= geo_row_below;
     b_single_q <= geo_single;
     b_upper_q <= geo_upper;
     b_lower_q <= geo_lower;
@@ -684,18 +692,6 @@ module kmc_warper
   logic [6:0][7:0]        stream_addr;
   logic [6:0]             stream_grant;
 
-  function automatic logic [6:0] ready_words(input logic signed [4:0] distance,
-                                             input logic signed [2:0] row,
-                                             input logic [6:0] words);
-    logic signed [5:0] sum;
-    sum = 6'(distance) + 6'(row);
-    if (sum < 0) begin
-      return 7'd64;
-    end else if (sum == 0) begin
-      return words;
-    end
-    return 7'd0;
-  endfunction
 
   for (genvar q = 0; q < 7; q++) begin : g_stream
     localparam int K = q / 2;
@@ -725,7 +721,7 @@ module kmc_warper
       assign position = b_upper_q[K];
     end else begin : g_lower
       assign need = valid_b_q & ~b_single_q[K];
-      assign row = b_row_q[K] + 3'd1;
+      assign row = b_row_below_q[K];
       assign word = b_src_word_q[K];
       assign lane = b_src_lane_q[K];
       assign pair = b_pair_q[K];
@@ -733,6 +729,16 @@ module kmc_warper
     end
 
     assign split = ring_split(position);
+
+    // Words of the source row written so far, 64 once it is complete.
+    logic [2:0] index;
+    logic [6:0] ready;
+
+    assign index = {~row[2], row[1:0]};
+    assign ready = settling ? 7'd0
+                 : band_below_q[index] ? 7'd64
+                 : band_level_q[index] ? band_words_q
+                 : 7'd0;
 
     kmc_warp_stream u_stream (
       .clk         (clk),
@@ -747,7 +753,7 @@ module kmc_warper
       .need_slot   (split[3:2]),
       .need_source (split[1:0]),
       .last_word   (band_last_q),
-      .ready_words (settling ? 7'd0 : ready_words(band_distance_q, row, band_words_q)),
+      .ready_words (ready),
       .hit         (stream_hit[q]),
       .pixel_left  (stream_left[q]),
       .pixel_right (stream_right[q]),
