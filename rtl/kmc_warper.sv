@@ -613,7 +613,14 @@ module kmc_warper
       end
     end
 
-    assign geo_word[k] = left ? 6'd0 : right ? band_last_q : x2_word_q + 6'(carry);
+    // The five candidate words are summed beside the lane arithmetic.
+    logic [4:0][5:0] word_near;
+
+    for (genvar c = 0; c < 5; c++) begin : g_near
+      assign word_near[c] = x2_word_q + 6'(c - 2);
+    end
+
+    assign geo_word[k] = left ? 6'd0 : right ? band_last_q : word_near[3'(carry + 3'sd2)];
     assign geo_lane[k] = left ? 4'd0 : right ? 4'd9 : lane;
     assign geo_pair[k] = ~left & ~right & (lane == 4'd9);
     assign geo_ax[k] = (left | right) ? 4'd0 : x2_fu_q[k][3:0];
@@ -796,7 +803,10 @@ module kmc_warper
   assign band_ready = (&stream_hit) & ((b_x_q[2:0] != 3'd7) | write_ok);
 
   for (genvar k = 0; k < 3; k++) begin : g_motion
-    assign motion[k] = ({1'b0, b_abs_u_q[k]} + {4'd0, b_abs_v_q[k]}) > {2'd0, threshold_q};
+    logic [31:0] margin;      // |u| + |v| - threshold - 1
+
+    assign margin = quick_add3({23'd0, b_abs_u_q[k]}, {26'd0, b_abs_v_q[k]}, ~{24'd0, threshold_q});
+    assign motion[k] = ~margin[31];
   end
 
   // TAP STAGE
