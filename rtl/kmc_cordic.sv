@@ -26,43 +26,6 @@ module kmc_cordic (
     16'd163, 16'd326, 16'd651, 16'd1297, 16'd2555, 16'd4836, 16'd8192
   };
 
-  // Sum of a, b and a carry in four 8-bit carry-select segments, so that no
-  // carry ripples through more than eight bits. Each upper segment is summed
-  // with carry in 0 and 1, the latter as {a, 1} + {b, 1} to keep the two
-  // adders apart.
-  function automatic logic [31:0] quick_add(input logic [31:0] a, input logic [31:0] b,
-                                            input logic carry);
-    logic [3:0][8:0] part;
-
-    part[0] = 9'(({1'b0, a[7:0], carry} + {1'b0, b[7:0], carry}) >> 1);
-    for (int s = 1; s < 4; s++) begin
-      logic [8:0] carry_0;
-      logic [8:0] carry_1;
-
-      carry_0 = {1'b0, a[8 * s +: 8]} + {1'b0, b[8 * s +: 8]};
-      carry_1 = 9'(({1'b0, a[8 * s +: 8], 1'b1} + {1'b0, b[8 * s +: 8], 1'b1}) >> 1);
-      part[s] = part[s - 1][8] ? carry_1 : carry_0;
-    end
-    return {part[3][7:0], part[2][7:0], part[1][7:0], part[0][7:0]};
-  endfunction
-
-  // Three operands to two, the carries already shifted up.
-  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b,
-                                             input logic [31:0] c);
-    logic [31:0] carries;
-
-    carries = (a & b) | (a & c) | (b & c);
-    return {carries[30:0], 1'b0, a ^ b ^ c};
-  endfunction
-
-  function automatic logic [31:0] quick_add3(input logic [31:0] a, input logic [31:0] b,
-                                             input logic [31:0] c);
-    logic [63:0] pair;
-
-    pair = carry_save(a, b, c);
-    return quick_add(pair[31:0], pair[63:32], 1'b0);
-  endfunction
-
   // STAGE OUTPUTS
   // Stage 0 holds the start vector, stage s the vector after step s - 1.
   logic [STEPS:0]             valid;
@@ -147,9 +110,8 @@ module kmc_cordic (
 
     always_ff @(posedge step_clock) begin
       tag_q <= tag[step];
-      x_q <= 17'(quick_add(32'(x_now), down ? ~32'(y_shift) : 32'(y_shift), down));
-      z_q <= 16'(quick_add({16'd0, z[step]}, down ? ~{16'd0, ATAN[step]} : {16'd0, ATAN[step]},
-                           down));
+      x_q <= 17'(down ? x_now - y_shift : x_now + y_shift);
+      z_q <= down ? z[step] - ATAN[step] : z[step] + ATAN[step];
     end
 
     assign valid[step + 1] = valid_q;
@@ -165,7 +127,7 @@ module kmc_cordic (
       assign x_shift = x_now >>> step;
 
       always_ff @(posedge step_clock) begin
-        y_q <= 18'(quick_add(32'(y_now), down ? 32'(x_shift) : ~32'(x_shift), ~down));
+        y_q <= 18'(down ? y_now + x_shift : y_now - x_shift);
       end
 
       assign y[step + 1] = y_q;
@@ -198,18 +160,15 @@ module kmc_cordic (
 
   always_ff @(posedge gain_clock) begin
     gain_tag_q <= tag[STEPS];
-    gain_high_q <= {19'(quick_add({13'd0, x[STEPS], 2'd0}, {15'd0, x[STEPS]}, 1'b0)), 10'd0};
-    gain_low_q <= 25'(quick_add3({8'd0, x[STEPS], 7'd0}, {11'd0, x[STEPS], 4'd0}, {15'd0, x[STEPS]}));
+    gain_high_q <= {x[STEPS], 12'd0} + {2'd0, x[STEPS], 10'd0};
+    gain_low_q <= {1'b0, x[STEPS], 7'd0} + {4'd0, x[STEPS], 4'd0} + {8'd0, x[STEPS]};
     gain_phase_q <= z[STEPS];
   end
 
   logic [29:0] product;
   logic        final_clock;
 
-  logic [63:0] product_pair;
-
-  assign product_pair = carry_save({2'd0, gain_high_q}, ~{7'd0, gain_low_q}, 32'd32768);
-  assign product = 30'(quick_add(product_pair[31:0], product_pair[63:32], 1'b1));
+  assign product = gain_high_q - {5'd0, gain_low_q} + 30'd32768;
 
   kmc_clock_gate u_final_gate (
     .clk         (clk),

@@ -34,26 +34,6 @@ module kmc_demod
   output logic                busy
 );
 
-  // Sum of a, b and a carry in four 8-bit carry-select segments, so that no
-  // carry ripples through more than eight bits. Each upper segment is summed
-  // with carry in 0 and 1, the latter as {a, 1} + {b, 1} to keep the two
-  // adders apart.
-  function automatic logic [31:0] quick_add(input logic [31:0] a, input logic [31:0] b,
-                                            input logic carry);
-    logic [3:0][8:0] part;
-
-    part[0] = 9'(({1'b0, a[7:0], carry} + {1'b0, b[7:0], carry}) >> 1);
-    for (int s = 1; s < 4; s++) begin
-      logic [8:0] carry_0;
-      logic [8:0] carry_1;
-
-      carry_0 = {1'b0, a[8 * s +: 8]} + {1'b0, b[8 * s +: 8]};
-      carry_1 = 9'(({1'b0, a[8 * s +: 8], 1'b1} + {1'b0, b[8 * s +: 8], 1'b1}) >> 1);
-      part[s] = part[s - 1][8] ? carry_1 : carry_0;
-    end
-    return {part[3][7:0], part[2][7:0], part[1][7:0], part[0][7:0]};
-  endfunction
-
   // FRAME AND POSITION
   logic       start;
   logic       running_q;
@@ -178,8 +158,8 @@ module kmc_demod
       flagged_q <= lane_q != 3'd7;
       word_q <= row_end ? 7'd0 : word_end ? word_q + 7'd1 : word_q;
       y_q <= row_end ? y_q + 9'd1 : y_q;
-      row_q <= 16'(quick_add({16'd0, row_q}, 32'd0, row_end));
-      frame_q <= 16'(quick_add({16'd0, frame_q}, 32'd0, frame_end));
+      row_q <= row_end ? row_q + 16'd1 : row_q;
+      frame_q <= frame_end ? frame_q + 16'd1 : frame_q;
     end
   end
 

@@ -251,14 +251,14 @@ module kmc_warper
       wy_q <= '0;
     end else begin
       wy_q <= (gy_next == height_q[8:2] - 7'd1) ? 2'd0 : y_q[1:0] + 2'd1;
-      frame_q <= 16'(quick_add({16'd0, frame_q}, 32'd0, frame_done));
+      frame_q <= frame_done ? frame_q + 16'd1 : frame_q;
       y_q <= y_q + 9'd1;
-      run_y_q <= 16'(quick_add({16'd0, run_y_q}, 32'd0, 1'b1));
+      run_y_q <= run_y_q + 16'd1;
       run_y_one_q <= run_y_q;
       run_y_two_q <= run_y_one_q;
       ring_q <= (ring_q == 4'd11) ? 4'd0 : ring_q + 4'd1;
       gy_q <= gy_next;
-      run_g_q <= 16'(quick_add({16'd0, run_g_q}, 32'd0, y_q[1:0] == 2'd3));
+      run_g_q <= (y_q[1:0] == 2'd3) ? run_g_q + 16'd1 : run_g_q;
     end
   end
 
@@ -308,10 +308,10 @@ module kmc_warper
   logic              settling;
 
   always_ff @(posedge clk) begin
-    band_gap_q <= 16'(quick_add({16'd0, run_y_q}, {16'd0, ~band_row_q}, 1'b1));
-    grid_gap_q <= 16'(quick_add({16'd0, run_g_q}, {16'd0, ~grid_row_q}, 1'b1));
-    run_back_q <= 16'(quick_add({16'd0, run_y_q}, 32'hfffe, 1'b0));
-    write_gap_q <= 16'(quick_add({16'd0, run_back_q}, {16'd0, ~read_row_q}, 1'b1));
+    band_gap_q <= run_y_q - band_row_q;
+    grid_gap_q <= run_g_q - grid_row_q;
+    run_back_q <= run_y_q - 16'd2;
+    write_gap_q <= run_back_q - read_row_q;
     for (int i = 0; i < 8; i++) begin
       band_below_q[i] <= $signed(band_gap_q) < 16'(4 - i);
       band_level_q[i] <= band_gap_q == 16'(4 - i);
