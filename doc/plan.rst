@@ -316,6 +316,14 @@ within about ten counts once that length reaches 512. Note that (0, 0) gives
 a phase of 18181, not zero. |x| and |y| stay
 below 2^17 at every step.
 
+The demodulator reads a word's flag word and then its eight pixels, at most
+one pixel every two cycles. Its test that a word is written uses the warped-tap
+buffer's progress from the cycle before and its own position from the cycle
+before, so it pauses for one cycle after each word. The warper and the
+demodulator take frames_started through a register in the cluster, and each
+starts a frame two cycles after finishing the one before at the earliest.
+frames_out moves one cycle after the last beat of a frame is taken.
+
 Memories
 --------
 
