@@ -21,6 +21,7 @@ module kmc_warp_stream (
 
   // MACRO PORT
   output logic                req,
+  output logic                req_next,      // req at the next edge
   output logic [1:0]          req_source,
   output logic [7:0]          req_addr,
   input  logic                grant,
@@ -119,7 +120,7 @@ module kmc_warp_stream (
       request_q <= 1'b0;
       flight_q <= 1'b0;
     end else begin
-      request_q <= want & ~flush & ~(request_q & grant);
+      request_q <= req_next;
       flight_q <= taken;
     end
   end
@@ -136,6 +137,7 @@ module kmc_warp_stream (
   end
 
   assign req = request_q;
+  assign req_next = want & ~flush & ~(request_q & grant);
 
   // CAPTURE
   logic [239:0] capture;

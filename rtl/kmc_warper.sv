@@ -695,6 +695,7 @@ module kmc_warper
   logic [6:0][23:0]       stream_left;
   logic [6:0][23:0]       stream_right;
   logic [6:0]             stream_req;
+  logic [6:0]             stream_req_next;
   logic [6:0][1:0]        stream_source;
   logic [6:0][7:0]        stream_addr;
   logic [6:0]             stream_grant;
@@ -765,6 +766,7 @@ module kmc_warper
       .pixel_left  (stream_left[q]),
       .pixel_right (stream_right[q]),
       .req         (stream_req[q]),
+      .req_next    (stream_req_next[q]),
       .req_source  (stream_source[q]),
       .req_addr    (stream_addr[q]),
       .grant       (stream_grant[q]),
@@ -775,12 +777,28 @@ module kmc_warper
   end
 
   // PORTS
+  // The port that stream 1 shares with the reference stream gets its own
+  // request register, so that the arbiter reads a flop.
+  logic shared_req_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shared_req_q <= 1'b0;
+    end else begin
+      shared_req_q <= stream_req_next[1] | stream_req_next[6];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    shared_req_q == (stream_req[1] | stream_req[6]))
+    else $error("shared band request differs from its two streams");
+
   for (genvar q = 0; q < 6; q++) begin : g_port
     localparam int K = q / 2;
     localparam int GROUP = (K == 0) ? 0 : K + 1;
 
     if (q == 1) begin : g_shared
-      assign wrp_band_req[q] = stream_req[q] | stream_req[6];
+      assign wrp_band_req[q] = shared_req_q;
       assign wrp_band_macro[q] = stream_req[q] ? {2'd0, stream_source[q]}
                                                : 4'd3 + {2'd0, stream_source[6]};
       assign wrp_band_addr[q] = stream_req[q] ? stream_addr[q] : stream_addr[6];
