@@ -205,7 +205,7 @@ module kmc_warper
     threshold_q <= entry.threshold;
   end
 
-  // W/10 - 1 from W/8 = 5 (W/40), over three cycles. Pixels reach the
+  // W/10 - 1 from W/8 = 5 (W/40), over four cycles. Pixels reach the
   // geometry much later than that after a start.
   logic [8:0]  fifths_triple_q;   // 3 W/8
   logic [12:0] fifths_scaled_q;   // 51 W/8
