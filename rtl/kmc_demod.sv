@@ -46,33 +46,72 @@ module kmc_demod
   logic [2:0] lane_q;
   logic       flagged_q;     // flag word of this word has been read
 
-  logic       written;
   logic       taken;
   logic       word_end;
   logic       row_end;
   logic       frame_end;
 
-  assign start = ~running_q & ($signed(frames_started - frame_q) > 16'sd0);
-  assign written = ($signed(row_q - write_row) < 16'sd0)
-                 | ((row_q == write_row) & (word_q < write_words));
+  // A frame starts two cycles after the one before it ends at the earliest,
+  // so that pending_q has seen the new frame_q.
+  logic finished_q;            // frame_end one cycle ago
+  logic pending_q;             // a started frame waits
+
+  assign start = ~running_q & ~finished_q & pending_q;
+
+  // WRITE PROGRESS
+  // The buffer's progress is registered, and written_q is formed from it and
+  // the position of the cycle before. Reads therefore pause for one cycle
+  // after word_q moves, and a frame or row end is seen in last_word_q and
+  // last_row_q, which settle long before the next one.
+  row_t       write_row_q;
+  logic [6:0] write_words_q;
+  logic       written_q;
+  logic       moved_q;           // word_q changed at the last edge
+  logic       last_word_q;
+  logic       last_row_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_row_q <= '0;
+      write_words_q <= '0;
+      written_q <= 1'b0;
+      moved_q <= 1'b0;
+    end else begin
+      write_row_q <= write_row;
+      write_words_q <= write_words;
+      written_q <= ($signed(row_q - write_row_q) < 16'sd0)
+                 | ((row_q == write_row_q) & (word_q < write_words_q));
+      moved_q <= word_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_word_q <= word_q == words_q - 7'd1;
+    last_row_q <= y_q == height_q - 9'd1;
+  end
+
   // Pixel reads are at least two cycles apart, one CORDIC beat per frequency.
   logic spaced;
 
-  assign read_req = running_q & written & (~flagged_q | (issue_ok & spaced));
+  assign read_req = running_q & written_q & ~moved_q & (~flagged_q | (issue_ok & spaced));
   assign read_flag = ~flagged_q;
   assign read_macro = row_q[0];
   assign read_addr = ~flagged_q ? 8'd160 + {1'b0, word_q}
                    : (row_q[0] ? 8'd80 : 8'd0) + {1'b0, word_q};
   assign taken = read_req & read_grant;
   assign word_end = taken & flagged_q & (lane_q == 3'd7);
-  assign row_end = word_end & (word_q == words_q - 7'd1);
-  assign frame_end = row_end & (y_q == height_q - 9'd1);
+  assign row_end = word_end & last_word_q;
+  assign frame_end = row_end & last_row_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      finished_q <= 1'b0;
+      pending_q <= 1'b0;
     end else begin
       running_q <= start | (running_q & ~frame_end);
+      finished_q <= frame_end;
+      pending_q <= frames_started != frame_q;
     end
   end
 
@@ -184,13 +223,13 @@ module kmc_demod
   assign spaced = ~(sent_valid_q & ~sent_flag_q);
 
   // CAPTURE
-  // I and Q are formed from the macro output on the way into the capture
-  // register, which then feeds the CORDIC with f1 and f2 on two advancing
-  // cycles. The read rules guarantee that a read finds this register free.
+  // The ring holds A - B of each subframe in the low 13 bits of its 24-bit
+  // field, so the capture register takes I and Q straight from the macro
+  // output through the lane select. It then feeds the CORDIC with f1 and f2
+  // on two advancing cycles. The read rules guarantee that a read finds this
+  // register free.
   logic [767:0]     tap_word;
   logic [95:0]      pixel;
-  logic [3:0][11:0] tap_a;
-  logic [3:0][11:0] tap_b;
 
   assign tap_word = wtap_rdata;
 
@@ -199,11 +238,6 @@ module kmc_demod
     for (int lane = 0; lane < 8; lane++) begin
       pixel = pixel | ({96{back_lane_q == 3'(lane)}} & tap_word[96 * lane +: 96]);
     end
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_subframe
-    assign tap_a[s] = pixel[24 * s +: 12];
-    assign tap_b[s] = pixel[24 * s + 12 +: 12];
   end
 
   logic             arrive;
@@ -245,10 +279,10 @@ module kmc_demod
   );
 
   always_ff @(posedge capture_clock) begin
-    capture_i_q[0] <= {1'b0, tap_a[0]} - {1'b0, tap_b[0]};
-    capture_q_q[0] <= {1'b0, tap_a[1]} - {1'b0, tap_b[1]};
-    capture_i_q[1] <= {1'b0, tap_a[2]} - {1'b0, tap_b[2]};
-    capture_q_q[1] <= {1'b0, tap_a[3]} - {1'b0, tap_b[3]};
+    capture_i_q[0] <= pixel[12:0];
+    capture_q_q[0] <= pixel[36:24];
+    capture_i_q[1] <= pixel[60:48];
+    capture_q_q[1] <= pixel[84:72];
     capture_flags_q <= flags_q[2 * back_lane_q +: 2];
     capture_sof_q <= back_sof_q;
     capture_last_q <= back_last_q;

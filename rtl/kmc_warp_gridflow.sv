@@ -26,10 +26,47 @@ module kmc_warp_gridflow (
   input  logic [127:0]        rdata
 );
 
+  // Sum of a, b and a carry in four 8-bit carry-select segments, so that no
+  // carry ripples through more than eight bits. Each upper segment is summed
+  // with carry in 0 and 1, the latter as {a, 1} + {b, 1} to keep the two
+  // adders apart.
+  function automatic logic [31:0] quick_add(input logic [31:0] a, input logic [31:0] b,
+                                            input logic carry);
+    logic [3:0][8:0] part;
+
+    part[0] = 9'(({1'b0, a[7:0], carry} + {1'b0, b[7:0], carry}) >> 1);
+    for (int s = 1; s < 4; s++) begin
+      logic [8:0] carry_0;
+      logic [8:0] carry_1;
+
+      carry_0 = {1'b0, a[8 * s +: 8]} + {1'b0, b[8 * s +: 8]};
+      carry_1 = 9'(({1'b0, a[8 * s +: 8], 1'b1} + {1'b0, b[8 * s +: 8], 1'b1}) >> 1);
+      part[s] = part[s - 1][8] ? carry_1 : carry_0;
+    end
+    return {part[3][7:0], part[2][7:0], part[1][7:0], part[0][7:0]};
+  endfunction
+
+  // Three operands to two, the carries already shifted up.
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+    logic [31:0] carries;
+
+    carries = (a & b) | (a & c) | (b & c);
+    return {carries[30:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [31:0] quick_add3(input logic [31:0] a, input logic [31:0] b,
+                                             input logic [31:0] c);
+    logic [63:0] pair;
+
+    pair = carry_save(a, b, c);
+    return quick_add(pair[31:0], pair[63:32], 1'b0);
+  endfunction
+
   // NEXT COLUMN
   logic       column_clock;
   logic [7:0] next_point_q;
-  logic [2:0] next_offset_q;
+  logic [6:0] offset_hot_q;    // next column within its word, one-hot
   logic [4:0] next_word_q;
   logic       more;
   logic [1:0] present;
@@ -48,25 +85,19 @@ module kmc_warp_gridflow (
   always_ff @(posedge column_clock) begin
     if (!rst_n || flush) begin
       next_point_q <= '0;
-      next_offset_q <= '0;
+      offset_hot_q <= 7'd1;
       next_word_q <= '0;
     end else begin
       next_point_q <= next_point_q + 8'd1;
-      next_offset_q <= (next_offset_q == 3'd6) ? 3'd0 : next_offset_q + 3'd1;
-      next_word_q <= (next_offset_q == 3'd6) ? next_word_q + 5'd1 : next_word_q;
+      offset_hot_q <= {offset_hot_q[5:0], offset_hot_q[6]};
+      next_word_q <= offset_hot_q[6] ? next_word_q + 5'd1 : next_word_q;
     end
-  end
-
-  logic [6:0] offset_hot;
-
-  always_comb begin
-    offset_hot = '0;
-    offset_hot[next_offset_q] = 1'b1;
   end
 
   // READ CHOICE
   logic [1:0]       want;
   logic [1:0][6:0]  row_base;
+  logic [1:0][7:0]  row_address;
   logic             request_q;
   logic             request_row_q;
   logic             flight_q;
@@ -89,7 +120,7 @@ module kmc_warp_gridflow (
 
   always_ff @(posedge clk) begin
     request_row_q <= choice;
-    req_addr <= {1'b0, row_base[choice]} + {3'd0, next_word_q};
+    req_addr <= choice ? row_address[1] : row_address[0];
     flight_row_q <= request_row_q;
   end
 
@@ -111,6 +142,8 @@ module kmc_warp_gridflow (
         default: row_base[row] = 7'd69;
       endcase
     end
+
+    assign row_address[row] = {1'b0, row_base[row]} + {3'd0, next_word_q};
 
     // A fetched word always holds the next column, because columns are
     // taken in order and a word is only fetched for the next column.
@@ -149,22 +182,25 @@ module kmc_warp_gridflow (
     always_comb begin
       point[row] = '0;
       for (int lane = 0; lane < 7; lane++) begin
-        point[row] = point[row] | ({18{offset_hot[lane]}} & word_q[18 * lane +: 18]);
+        point[row] = point[row] | ({18{offset_hot_q[lane]}} & word_q[18 * lane +: 18]);
       end
     end
   end
 
   // COLUMN BLEND
   // The lower row counts with weight wy, so at wy = 0 it is neither read nor
-  // waited for.
+  // waited for. (4 - wy) P + wy Q is formed as 2 S1 + S0 + P, where Si is Q
+  // if bit i of wy is set and P otherwise.
   logic [21:0] column;
-  logic [2:0]  upper_weight;
+  logic [17:0] high;
+  logic [17:0] low;
 
-  assign upper_weight = 3'd4 - {1'b0, wy};
-  assign column[11:0] = 12'($signed({1'b0, upper_weight}) * $signed(point[0][9:0])
-                          + $signed({1'b0, wy}) * $signed(point[1][9:0]));
-  assign column[20:12] = 9'($signed({1'b0, upper_weight}) * $signed(point[0][16:10])
-                           + $signed({1'b0, wy}) * $signed(point[1][16:10]));
+  assign high = wy[1] ? point[1] : point[0];
+  assign low = wy[0] ? point[1] : point[0];
+  assign column[11:0] = 12'(quick_add3(32'($signed({high[9:0], 1'b0})), 32'($signed(low[9:0])),
+                                      32'($signed(point[0][9:0]))));
+  assign column[20:12] = 9'(quick_add3(32'($signed({high[16:10], 1'b0})), 32'($signed(low[16:10])),
+                                       32'($signed(point[0][16:10]))));
   assign column[21] = point[0][17] | (active[1] & point[1][17]);
 
   // COLUMN PAIR
