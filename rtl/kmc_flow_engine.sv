@@ -94,13 +94,13 @@ module kmc_flow_engine
   end
 
   // SLOT WALK
-  // Offsets of slot s run in cycle 2 of slot s - 1: twelve slots a batch.
+  // Offsets of slot s run in cycle 3 of slot s - 1: twelve slots a batch.
   logic [3:0] walk_q;
   logic       walk_step;
   logic [1:0] walk_context;
   logic [1:0] walk_round;
 
-  assign walk_step = (slot_cycle == 3'd2) & (walk_q < 4'd12);
+  assign walk_step = (slot_cycle == 3'd3) & (walk_q < 4'd12);
   assign walk_context = walk_q[1:0];
   assign walk_round = walk_q[3:2];
 
@@ -183,7 +183,7 @@ module kmc_flow_engine
 
   kmc_clock_gate u_ag0_gate (
     .clk         (clk),
-    .enable      ((slot_cycle == 3'd2) | ~rst_n),
+    .enable      ((slot_cycle == 3'd3) | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (offset_clock)
   );
@@ -248,7 +248,7 @@ module kmc_flow_engine
 
   kmc_clock_gate u_ag1_gate (
     .clk         (clk),
-    .enable      ((slot_cycle == 3'd3) | ~rst_n),
+    .enable      ((slot_cycle == 3'd4) | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (address_clock)
   );
@@ -691,8 +691,11 @@ module kmc_flow_engine
   logic            walk_take;
   logic            walk_row_end;
   logic            walk_frame_end;
-  row_t            walk_need_row;
-  logic [9:0]      walk_need_column;
+  logic            walk_fresh_q;       // the need registers follow walk_point_q
+  logic            walk_sized_q;       // walk_sizes_q follows the loaded frame
+  logic [9:0]      walk_width_q;
+  row_t            walk_need_row_q;
+  logic [5:0]      walk_need_word_q;
   frame_t          walk_next_frame;
   logic [1:0]      walk_entry;
 
@@ -700,11 +703,29 @@ module kmc_flow_engine
   assign walk_next_frame = frame_table[walk_entry];
   assign walk_frame_known = $signed(walk_point_q.frame - frames_known) < 0;
   assign walk_free = 4'(walk_point_q.q - retire_q) < 4'd4;
-  assign walk_need_row = walk_point_q.base_row + 16'({walk_point_q.gy, 2'b00}) + 16'd3;
-  assign walk_need_column = 10'({walk_word_q, 3'd0}) + 10'({walk_word_q, 1'b0}) + 10'(walk_pixel_q) + 10'd3;
-  assign walk_band_ready = ($signed(walk_need_row - band_wr_row) < 0)
-                         | ((walk_need_row == band_wr_row) & (band_wr_words > div10(walk_need_column)));
-  assign prefetch_valid = walk_loaded_q & walk_free & walk_band_ready & ~prefetch_hold;
+  assign walk_band_ready = ($signed(walk_need_row_q - band_wr_row) < 0)
+                         | ((walk_need_row_q == band_wr_row) & (band_wr_words > walk_need_word_q));
+  assign prefetch_valid = walk_loaded_q & walk_fresh_q & walk_sized_q & walk_free & walk_band_ready
+                        & ~prefetch_hold;
+
+  // The point needs row Y + 3 written past column X + 3. Both are registered
+  // from the walk position, so a step of the walk waits one cycle for them.
+  // The frame sizes follow the loaded width one cycle later still.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_fresh_q <= 1'b0;
+      walk_sized_q <= 1'b0;
+    end else begin
+      walk_fresh_q <= ~(prefetch_hold | walk_take | (~walk_loaded_q & walk_frame_known));
+      walk_sized_q <= walk_loaded_q & ~prefetch_hold & (walk_sized_q | walk_fresh_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_need_row_q <= walk_point_q.base_row + 16'({walk_point_q.gy, 2'b00}) + 16'd3;
+    walk_need_word_q <= walk_word_q + 6'(walk_pixel_q >= 4'd7);
+    walk_sizes_q <= frame_sizes(walk_width_q, walk_height_q);
+  end
   assign walk_take = prefetch_valid & reference_request_ready & ~level_active;
   assign walk_row_end = walk_point_q.p + 8'd1 == walk_sizes_q.points0 / 8'(ENGINES);
   assign walk_frame_end = walk_point_q.gy + 7'd1 == walk_sizes_q.rows0;
@@ -759,7 +780,7 @@ module kmc_flow_engine
     if (!walk_loaded_q) begin
       x = 10'({walk_point_q.p, 2'b00} * ENGINES + 4 * ENGINE);
       walk_height_q <= walk_next_frame.height;
-      walk_sizes_q <= frame_sizes(walk_next_frame.width, walk_next_frame.height);
+      walk_width_q <= walk_next_frame.width;
       walk_word_q <= div10(x);
       walk_pixel_q <= 4'(x - 10'(div10(x)) * 10'd10);
       walk_slot_q <= slot_add(walk_point_q.base_slot, 6'(mod12({walk_point_q.gy, 2'b00})));

@@ -20,6 +20,33 @@ module kmc_flow_hessian (
 
   import kmc_flow_pkg::*;
 
+  // OPERANDS
+  // The rows come through the point buffer and pass selects, so they are
+  // registered before the multipliers. The reciprocal's shorter run pays
+  // for this cycle.
+  logic             a_valid_q;
+  logic             a_first_q;
+  logic             a_last_q;
+  logic [1:0]       a_pass_q;
+  logic [4:0][9:0]  a_q;
+  logic [4:0][9:0]  b_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid_q <= 1'b0;
+    end else begin
+      a_valid_q <= row_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_first_q <= row_first;
+    a_last_q <= row_last;
+    a_pass_q <= row_pass;
+    a_q <= operand_a;
+    b_q <= operand_b;
+  end
+
   // PRODUCTS
   logic             m_valid_q;
   logic             m_first_q;
@@ -31,16 +58,16 @@ module kmc_flow_hessian (
     if (!rst_n) begin
       m_valid_q <= 1'b0;
     end else begin
-      m_valid_q <= row_valid;
+      m_valid_q <= a_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    m_first_q <= row_first;
-    m_last_q <= row_last;
-    m_pass_q <= row_pass;
+    m_first_q <= a_first_q;
+    m_last_q <= a_last_q;
+    m_pass_q <= a_pass_q;
     for (int p = 0; p < 5; p++) begin
-      product_q[p] <= 20'($signed(operand_a[p]) * $signed(operand_b[p]));
+      product_q[p] <= 20'($signed(a_q[p]) * $signed(b_q[p]));
     end
   end
 
@@ -182,15 +209,12 @@ module kmc_flow_hessian (
   );
 
   logic result_clock;
-  logic weak_pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      weak_pending_q <= 1'b0;
       params_valid <= 1'b0;
     end else begin
-      weak_pending_q <= step_q[4] & low_det;
-      params_valid <= recip_done | weak_pending_q;
+      params_valid <= recip_done | (step_q[4] & low_det);
     end
   end
 
@@ -224,6 +248,6 @@ module kmc_flow_hessian (
   assign params.hxy = result_hxy_q;
   assign params.recip = recip;
   assign params.exponent = exponent_q;
-  assign busy = (|step_q) | m_valid_q | recip_busy | weak_pending_q;
+  assign busy = (|step_q) | a_valid_q | m_valid_q | recip_busy;
 
 endmodule

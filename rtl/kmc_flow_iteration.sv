@@ -33,30 +33,37 @@ module kmc_flow_iteration (
   logic       h_valid_q;
   logic       e_valid_q;
   logic       p_valid_q;
+  logic       r_valid_q;
   logic       h_first_q;
   logic       e_first_q;
   logic       p_first_q;
+  logic       r_first_q;
   logic       h_last_q;
   logic       e_last_q;
   logic       p_last_q;
+  logic       r_last_q;
   logic [1:0] h_sum_q;
   logic [1:0] e_sum_q;
   logic [1:0] p_sum_q;
+  logic [1:0] r_sum_q;
   logic [3:0] h_tag_q;
   logic [3:0] e_tag_q;
   logic [3:0] p_tag_q;
+  logic [3:0] r_tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid_q <= 1'b0;
       e_valid_q <= 1'b0;
       p_valid_q <= 1'b0;
+      r_valid_q <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       h_valid_q <= row_valid;
       e_valid_q <= h_valid_q;
       p_valid_q <= e_valid_q;
-      sum_valid <= p_valid_q & p_last_q;
+      r_valid_q <= p_valid_q;
+      sum_valid <= r_valid_q & r_last_q;
     end
   end
 
@@ -64,37 +71,42 @@ module kmc_flow_iteration (
     h_first_q <= row_first;
     e_first_q <= h_first_q;
     p_first_q <= e_first_q;
+    r_first_q <= p_first_q;
     h_last_q <= row_last;
     e_last_q <= h_last_q;
     p_last_q <= e_last_q;
+    r_last_q <= p_last_q;
     h_sum_q <= row_sum;
     e_sum_q <= h_sum_q;
     p_sum_q <= e_sum_q;
-    sum_index <= p_sum_q;
+    r_sum_q <= p_sum_q;
+    sum_index <= r_sum_q;
     h_tag_q <= row_tag;
     e_tag_q <= h_tag_q;
     p_tag_q <= e_tag_q;
-    sum_tag <= p_tag_q;
+    r_tag_q <= p_tag_q;
+    sum_tag <= r_tag_q;
   end
 
-  assign busy = h_valid_q | e_valid_q | p_valid_q;
+  assign busy = h_valid_q | e_valid_q | p_valid_q | r_valid_q;
 
   // HORIZONTAL
-  // (16 - f) a + f b is formed as 16 a + f (b - a), one 14 x 4 product a lane.
+  // (16 - f) a + f b as two unsigned products, so no subtraction runs ahead of them.
+  logic [4:0]       weight_x;
   logic [4:0][16:0] h_top_q;
   logic [4:0][16:0] h_bottom_q;
   logic [3:0]       h_fraction_y_q;
+  logic [4:0]       h_weight_y_q;
+
+  assign weight_x = 5'd16 - 5'(fraction_x);
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      logic signed [13:0] step_top;
-      logic signed [13:0] step_bottom;
-      step_top = $signed({1'b0, row_top[p + 1]}) - $signed({1'b0, row_top[p]});
-      step_bottom = $signed({1'b0, row_bottom[p + 1]}) - $signed({1'b0, row_bottom[p]});
-      h_top_q[p] <= 17'({row_top[p], 4'd0}) + 17'(step_top * $signed({1'b0, fraction_x}));
-      h_bottom_q[p] <= 17'({row_bottom[p], 4'd0}) + 17'(step_bottom * $signed({1'b0, fraction_x}));
+      h_top_q[p] <= 17'(row_top[p] * weight_x) + 17'(row_top[p + 1] * fraction_x);
+      h_bottom_q[p] <= 17'(row_bottom[p] * weight_x) + 17'(row_bottom[p + 1] * fraction_x);
     end
     h_fraction_y_q <= fraction_y;
+    h_weight_y_q <= 5'd16 - 5'(fraction_y);
   end
 
   // VERTICAL AND ERROR
@@ -106,13 +118,9 @@ module kmc_flow_iteration (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      logic signed [17:0] step;
-      logic signed [23:0] vertical;
-      step = $signed({1'b0, h_bottom_q[p]}) - $signed({1'b0, h_top_q[p]});
-      vertical = $signed({3'b000, h_top_q[p], 4'd0})
-               + 24'(step * $signed({1'b0, h_fraction_y_q}))
-               + 24'sd128
-               - $signed({3'b000, window_row.template_px[p], 8'd0});
+      logic [23:0] vertical;
+      vertical = 24'(h_top_q[p] * h_weight_y_q) + 24'(h_bottom_q[p] * h_fraction_y_q)
+               + 24'd128 - {3'b000, window_row.template_px[p], 8'd0};
       error_q[p] <= vertical[21:8];
     end
     e_gradient_x_q <= window_row.gradient_x;
@@ -130,32 +138,38 @@ module kmc_flow_iteration (
     end
   end
 
-  // ACCUMULATE
-  logic [2:0][28:0]        acc_x_q;
-  logic [2:0][28:0]        acc_y_q;
-  logic signed [28:0]      row_x;
-  logic signed [28:0]      row_y;
-  logic signed [28:0]      base_x;
-  logic signed [28:0]      base_y;
+  // ROW SUMS
+  logic signed [25:0] row_x_q;
+  logic signed [25:0] row_y_q;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    logic signed [25:0] row_x;
+    logic signed [25:0] row_y;
     row_x = '0;
     row_y = '0;
     for (int p = 0; p < 5; p++) begin
-      row_x = row_x + 29'($signed(product_x_q[p]));
-      row_y = row_y + 29'($signed(product_y_q[p]));
+      row_x = row_x + 26'($signed(product_x_q[p]));
+      row_y = row_y + 26'($signed(product_y_q[p]));
     end
+    row_x_q <= row_x;
+    row_y_q <= row_y;
   end
 
-  assign base_x = p_first_q ? 29'sd0 : $signed(acc_x_q[p_sum_q]);
-  assign base_y = p_first_q ? 29'sd0 : $signed(acc_y_q[p_sum_q]);
+  // ACCUMULATE
+  logic [2:0][28:0]        acc_x_q;
+  logic [2:0][28:0]        acc_y_q;
+  logic signed [28:0]      base_x;
+  logic signed [28:0]      base_y;
+
+  assign base_x = r_first_q ? 29'sd0 : $signed(acc_x_q[r_sum_q]);
+  assign base_y = r_first_q ? 29'sd0 : $signed(acc_y_q[r_sum_q]);
 
   for (genvar index = 0; index < 3; index++) begin : g_acc
     logic acc_clock;
 
     kmc_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (p_valid_q & (p_sum_q == index)),
+      .enable      (r_valid_q & (r_sum_q == index)),
       .test_enable (scan_en),
       .gated_clock (acc_clock)
     );
@@ -164,8 +178,8 @@ module kmc_flow_iteration (
     logic [28:0] y_q;
 
     always_ff @(posedge acc_clock) begin
-      x_q <= base_x + row_x;
-      y_q <= base_y + row_y;
+      x_q <= base_x + 29'(row_x_q);
+      y_q <= base_y + 29'(row_y_q);
     end
 
     assign acc_x_q[index] = x_q;

@@ -245,20 +245,42 @@ module kmc_flow_level
   end
 
   // OFFSET TRIGGER
-  logic        trigger;
-  logic [1:0]  trigger_k;
-  logic        trigger_b;
-  logic [1:0]  trigger_iteration;
-  logic        trigger_valid;
-  flow_t       trigger_flow;
+  // The trigger and its selects are registered one cycle after the phase
+  // counters decide them, so the offset step starts from flops. The solve
+  // result of a flow is due in that later cycle.
+  logic          next_trigger;
+  logic [1:0]    next_k;
+  logic          next_b;
+  logic [1:0]    next_iteration;
+  logic          trigger;
+  logic [1:0]    trigger_k;
+  logic          trigger_b;
+  logic [1:0]    trigger_iteration;
+  logic          trigger_valid;
+  flow_t         trigger_flow;
   level_column_t trigger_x;
 
-  assign trigger = (running_q | pair_start) & (cycle_q < 5'd3);
-  assign trigger_k = pair_start ? 2'd0 : cycle_q[1:0];
-  assign trigger_b = pair_start ? 1'b0 : phase_q[0];
-  assign trigger_iteration = pair_start ? 2'd0 : 2'(phase_q >> 1);
-  assign trigger_valid = ~trigger_b | has_b;
-  assign trigger_x = trigger_b ? level_step(pair_x_q, 4'd4) : pair_x_q;
+  assign next_trigger = (running_q | pair_start) & (cycle_q < 5'd3);
+  assign next_k = pair_start ? 2'd0 : cycle_q[1:0];
+  assign next_b = pair_start ? 1'b0 : phase_q[0];
+  assign next_iteration = pair_start ? 2'd0 : 2'(phase_q >> 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || level_go) begin
+      trigger <= 1'b0;
+    end else begin
+      trigger <= next_trigger;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trigger_k <= next_k;
+    trigger_b <= next_b;
+    trigger_iteration <= next_iteration;
+    trigger_valid <= ~next_b | has_b;
+    trigger_x <= next_b ? level_step(pair_x_q, 4'd4) : pair_x_q;
+  end
+
   assign trigger_flow = (trigger_iteration == 2'd0) ? (row_q.start_read ? start_flow_q[trigger_k] : '0)
                                                      : solve_flow;
   assign start_used = trigger & (trigger_iteration == 2'd0) & trigger_b & (trigger_k == 2'd2)
@@ -326,13 +348,17 @@ module kmc_flow_level
   assign final_flow.flag = solve_flag;
 
   // OFFSETS
+  // Column clamping is split: the offset step finds each lane's word carry and
+  // pixel, and the plan step adds the carry and clamps to the row.
   logic               offset_clock;
   logic               offset_valid_q;
   logic               offset_b_q;
   logic [3:0]         offset_fx_q;
   logic [3:0]         offset_fy_q;
   logic [5:0][3:0]    offset_slot_q;
-  level_column_t [5:0] offset_column_q;
+  logic [6:0]         offset_word_q;
+  logic [5:0][3:0]    offset_carry_q;
+  logic [5:0][1:0]    offset_pixel_q;
 
   kmc_clock_gate u_ag0_gate (
     .clk         (clk),
@@ -366,8 +392,24 @@ module kmc_flow_level
       offset_slot_q[j] <= row_q.level2 ? {1'b0, 3'(row_q.slot_y[2:0] + 3'(offset))}
                                        : slot_add(row_q.slot_y, 6'(offset));
     end
+    offset_word_q <= trigger_x.word;
     for (int p = 0; p < 6; p++) begin
-      offset_column_q[p] <= level_column(trigger_x.word, trigger_x.pixel, 5'(du) - 5'sd2 + 5'(p), row_q.last);
+      logic signed [4:0] offset;
+      logic signed [5:0] position;
+      logic signed [3:0] carry;
+      offset = 5'(du) - 5'sd2 + 5'(p);
+      position = $signed({4'b0000, trigger_x.pixel}) + 6'(offset);
+      carry = (position < -6'sd9) ? -4'sd4
+            : (position < -6'sd6) ? -4'sd3
+            : (position < -6'sd3) ? -4'sd2
+            : (position < 6'sd0)  ? -4'sd1
+            : (position < 6'sd3)  ? 4'sd0
+            : (position < 6'sd6)  ? 4'sd1
+            : (position < 6'sd9)  ? 4'sd2
+            : (position < 6'sd12) ? 4'sd3
+            : 4'sd4;
+      offset_carry_q[p] <= carry;
+      offset_pixel_q[p] <= 2'(position - 6'(carry) * 6'sd3);
     end
   end
 
@@ -384,33 +426,48 @@ module kmc_flow_level
     logic [5:0][1:0] lane_pixel;
   } plan_t;
 
-  plan_t      address_q;
+  plan_t               offset_plan;
+  level_column_t [5:0] offset_column;
 
-  always_ff @(posedge clk) begin
-    address_q.valid <= offset_valid_q;
-    address_q.b <= offset_b_q;
-    address_q.fx <= offset_fx_q;
-    address_q.fy <= offset_fy_q;
-    address_q.slot <= offset_slot_q;
-    address_q.first_word <= offset_column_q[0].word;
-    address_q.last_word <= 2'(offset_column_q[5].word - offset_column_q[0].word);
+  always_comb begin
     for (int p = 0; p < 6; p++) begin
-      address_q.lane_word[p] <= 2'(offset_column_q[p].word - offset_column_q[0].word);
-      address_q.lane_pixel[p] <= offset_column_q[p].pixel;
+      logic signed [8:0] word;
+      word = $signed({2'b00, offset_word_q}) + 9'($signed(offset_carry_q[p]));
+      if (word < 9'sd0) begin
+        offset_column[p].word = 7'd0;
+        offset_column[p].pixel = 2'd0;
+      end else if ((word > $signed({2'b00, row_q.last.word}))
+                   || ((word == $signed({2'b00, row_q.last.word})) && (offset_pixel_q[p] > row_q.last.pixel))) begin
+        offset_column[p] = row_q.last;
+      end else begin
+        offset_column[p].word = word[6:0];
+        offset_column[p].pixel = offset_pixel_q[p];
+      end
+    end
+    offset_plan.valid = offset_valid_q;
+    offset_plan.b = offset_b_q;
+    offset_plan.fx = offset_fx_q;
+    offset_plan.fy = offset_fy_q;
+    offset_plan.slot = offset_slot_q;
+    offset_plan.first_word = offset_column[0].word;
+    offset_plan.last_word = 2'(offset_column[5].word - offset_column[0].word);
+    for (int p = 0; p < 6; p++) begin
+      offset_plan.lane_word[p] = 2'(offset_column[p].word - offset_column[0].word);
+      offset_plan.lane_pixel[p] = offset_column[p].pixel;
     end
   end
 
   // PER-FLOW SEQUENCES
-  // Each flow k runs its phase from its offset step (cycle 0): plan at 2, reads from 4
-  // to 21, lane map at 5, datapath context at 11 and window rows at 12 + 3j.
-  logic [2:0][12:0] start_delay_q;
+  // Each flow k runs its phase from its offset step (cycle 0): plan at 1, reads from 3
+  // to 20, lane map at 4, datapath context at 10 and window rows at 11 + 3j.
+  logic [2:0][9:0] start_delay_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_delay_q <= '0;
     end else begin
       for (int k = 0; k < 3; k++) begin
-        start_delay_q[k] <= {start_delay_q[k][11:0], trigger & (trigger_k == k)};
+        start_delay_q[k] <= {start_delay_q[k][8:0], trigger & (trigger_k == k)};
       end
     end
   end
@@ -429,13 +486,13 @@ module kmc_flow_level
 
     kmc_clock_gate u_plan_gate (
       .clk         (clk),
-      .enable      (start_delay_q[k][1]),
+      .enable      (start_delay_q[k][0]),
       .test_enable (scan_en),
       .gated_clock (plan_clock)
     );
 
     always_ff @(posedge plan_clock) begin
-      plan_q <= address_q;
+      plan_q <= offset_plan;
     end
 
     // reads
@@ -451,7 +508,7 @@ module kmc_flow_level
         reading_q <= 1'b0;
         read_row_q <= '0;
         read_word_q <= '0;
-      end else if (start_delay_q[k][1]) begin
+      end else if (start_delay_q[k][0]) begin
         reading_q <= 1'b1;
         read_row_q <= '0;
         read_word_q <= '0;
@@ -509,7 +566,7 @@ module kmc_flow_level
 
     kmc_clock_gate u_map_gate (
       .clk         (clk),
-      .enable      (start_delay_q[k][4]),
+      .enable      (start_delay_q[k][3]),
       .test_enable (scan_en),
       .gated_clock (map_clock)
     );
@@ -551,7 +608,7 @@ module kmc_flow_level
 
     kmc_clock_gate u_dp_gate (
       .clk         (clk),
-      .enable      (start_delay_q[k][10]),
+      .enable      (start_delay_q[k][9]),
       .test_enable (scan_en),
       .gated_clock (window_clock)
     );
@@ -562,7 +619,7 @@ module kmc_flow_level
 
     assign window_plan[k] = window_q;
 
-    // window rows every third cycle from cycle 12
+    // window rows every third cycle from cycle 11
     logic [3:0] row_count_q;
     logic       rows_q;
 
@@ -570,7 +627,7 @@ module kmc_flow_level
       if (!rst_n) begin
         rows_q <= 1'b0;
         row_count_q <= '0;
-      end else if (start_delay_q[k][10]) begin
+      end else if (start_delay_q[k][9]) begin
         rows_q <= 1'b1;
         row_count_q <= '0;
       end else if (rows_q) begin

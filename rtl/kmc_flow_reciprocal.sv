@@ -11,17 +11,23 @@ module kmc_flow_reciprocal (
   output logic [13:0] recip
 );
 
-  // One quotient bit a cycle, from bit 13 down.
+  // One quotient bit a cycle, from bit 12 down. Bit 13 is set only for
+  // m = 2048, whose reciprocal 8192 is taken whole. The remainder is kept
+  // divided by 2^b, where it stays below 2m, so one 13-bit subtraction
+  // serves every step and no shifted divisor is formed.
   logic        busy_q;
   logic [3:0]  bit_q;
-  logic [24:0] remainder_q;
+  logic [12:0] remainder_q;
   logic [11:0] mantissa_q;
-  logic [24:0] trial;
+  logic        exact_q;
+  logic [12:0] quotient_q;
+  logic [13:0] difference;
   logic        fits;
 
-  assign trial = {13'd0, mantissa_q} << bit_q;
   assign busy = busy_q;
-  assign fits = remainder_q >= trial;
+  assign difference = {1'b0, remainder_q} - {2'b00, mantissa_q};
+  assign fits = ~difference[13];
+  assign recip = exact_q ? 14'd8192 : {1'b0, quotient_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,14 +50,15 @@ module kmc_flow_reciprocal (
 
   always_ff @(posedge divide_clock) begin
     if (start) begin
-      bit_q <= 4'd13;
-      remainder_q <= 25'd1 << 24;
+      bit_q <= 4'd12;
+      remainder_q <= 13'd4096;
       mantissa_q <= mantissa;
-      recip <= '0;
+      exact_q <= mantissa == 12'd2048;
+      quotient_q <= '0;
     end else begin
       bit_q <= bit_q - 4'd1;
-      remainder_q <= fits ? remainder_q - trial : remainder_q;
-      recip[bit_q] <= fits;
+      remainder_q <= fits ? {difference[11:0], 1'b0} : {remainder_q[11:0], 1'b0};
+      quotient_q <= {quotient_q[11:0], fits};
     end
   end
 
