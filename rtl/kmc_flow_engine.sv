@@ -174,9 +174,9 @@ module kmc_flow_engine
   logic signed [3:0]     offset_low_q;         // first distinct row, relative to Y
   logic [2:0]            offset_rows_q;        // distinct rows
   logic [5:0][2:0]       offset_distinct_q;    // distinct row of each logical row
-  logic signed [5:0]     offset_column_q;      // first column, relative to X
-  logic [5:0]            offset_word_q;
-  logic [3:0]            offset_pixel_q;
+  logic [5:0]            offset_word_q;        // X div 10
+  logic [5:0][2:0]       offset_carry_q;       // word carry of each lane, -2..2
+  logic [5:0][3:0]       offset_pixel_q;       // pixel of each lane in its word
   logic [1:0]            offset_buffer_q;
 
   logic offset_clock;
@@ -224,9 +224,21 @@ module kmc_flow_engine
       row = (row < low) ? low : (row > high) ? high : row;
       offset_distinct_q[j] <= 3'(row - low);
     end
-    offset_column_q <= 6'(du) - 6'sd2;
     offset_word_q <= context_word_q[walk_context];
-    offset_pixel_q <= context_pixel_q[walk_context];
+    for (int p = 0; p < 6; p++) begin
+      logic signed [5:0] offset;
+      logic signed [6:0] position;
+      logic signed [2:0] carry;
+      offset = 6'(du) - 6'sd2 + 6'(p);
+      position = $signed({3'b000, context_pixel_q[walk_context]}) + 7'(offset);
+      carry = (position < -7'sd10) ? -3'sd2
+            : (position < 7'sd0)   ? -3'sd1
+            : (position < 7'sd10)  ? 3'sd0
+            : (position < 7'sd20)  ? 3'sd1
+            : 3'sd2;
+      offset_carry_q[p] <= carry;
+      offset_pixel_q[p] <= 4'(position - 7'(carry) * 7'sd10);
+    end
   end
 
   // RING SLOTS, WORDS AND LANES
@@ -261,10 +273,29 @@ module kmc_flow_engine
     end
   end
 
+  // The offset step found each lane's word carry and pixel, and the word is
+  // added and clamped to the row here.
+  band_column_t [5:0] lane_column;
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      logic signed [7:0] word;
+      word = $signed({2'b00, offset_word_q}) + 8'($signed(offset_carry_q[p]));
+      if (word < 8'sd0) begin
+        lane_column[p].word = 6'd0;
+        lane_column[p].pixel = 4'd0;
+      end else if (word >= $signed({1'b0, batch_q.words})) begin
+        lane_column[p].word = 6'(batch_q.words - 7'd1);
+        lane_column[p].pixel = 4'd9;
+      end else begin
+        lane_column[p].word = word[5:0];
+        lane_column[p].pixel = offset_pixel_q[p];
+      end
+    end
+  end
+
   always_ff @(posedge address_clock) begin
     logic [3:0]       slot_low;
-    band_column_t     first;
-    band_column_t     column;
     slot_low = slot_add(batch_q.slot_y, 6'(offset_low_q));
     address_context_q <= offset_context_q;
     address_group_q <= (offset_k_q == 2'd0) ? 2'd0 : offset_k_q + 2'd1;
@@ -281,16 +312,12 @@ module kmc_flow_engine
         address_quarter_q[m][b] <= slot_quarter(slot_add(slot_low, 6'(distinct)));
       end
     end
-    first = band_column(offset_word_q, offset_pixel_q, offset_column_q, batch_q.words);
-    address_first_word_q <= first.word;
+    address_first_word_q <= lane_column[0].word;
     for (int p = 0; p < 6; p++) begin
-      column = band_column(offset_word_q, offset_pixel_q, offset_column_q + 6'(p), batch_q.words);
-      address_lane_word_q[p] <= column.word != first.word;
-      address_lane_pixel_q[p] <= column.pixel;
-      if (p == 5) begin
-        address_two_words_q <= column.word != first.word;
-      end
+      address_lane_word_q[p] <= lane_column[p].word != lane_column[0].word;
+      address_lane_pixel_q[p] <= lane_column[p].pixel;
     end
+    address_two_words_q <= lane_column[5].word != lane_column[0].word;
     for (int j = 0; j < 6; j++) begin
       address_row_map_q[j] <= {slot_macro(slot_add(slot_low, 6'(offset_distinct_q[j]))), offset_distinct_q[j] >= 3'd3};
     end

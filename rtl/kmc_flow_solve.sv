@@ -49,7 +49,7 @@ module kmc_flow_solve (
   logic [10:0]        hyy_q;
   logic signed [11:0] hxy_q;
   logic [2:0][13:0]   recip_q;
-  logic [4:0][4:0]    exponent_q;
+  logic [3:0][4:0]    exponent_q;
   logic [5:0]         weak_q;
   flow_t              flow_1_q;
   flow_t              flow_2_q;
@@ -57,14 +57,14 @@ module kmc_flow_solve (
   flow_t              flow_4_q;
   flow_t              flow_5_q;
   flow_t              flow_6_q;
-  logic [5:0][1:0]    level_q;
+  logic [4:0][1:0]    level_q;
 
   always_ff @(posedge clk) begin
     hxx_q <= params.hxx;
     hyy_q <= params.hyy;
     hxy_q <= params.hxy;
     recip_q <= {recip_q[1:0], params.recip};
-    exponent_q <= {exponent_q[3:0], params.exponent};
+    exponent_q <= {exponent_q[2:0], params.exponent};
     weak_q <= {weak_q[4:0], params.weak_point};
     flow_1_q <= flow;
     flow_2_q <= flow_1_q;
@@ -72,7 +72,7 @@ module kmc_flow_solve (
     flow_4_q <= flow_3_q;
     flow_5_q <= flow_4_q;
     flow_6_q <= flow_5_q;
-    level_q <= {level_q[4:0], level};
+    level_q <= {level_q[3:0], level};
   end
 
   // S1: SCALE TO 18 BITS
@@ -139,11 +139,13 @@ module kmc_flow_solve (
   end
 
   // S4: PARTIAL PRODUCTS WITH THE RECIPROCAL
-  // r is split at bit 7, so the products are 30 x 7.
+  // r is split at bit 7, so the products are 30 x 7. s = 23 + e lies in
+  // 16..33, and the half unit 2^(s-1) is decoded here for the next stage.
   logic signed [37:0] x_low_q;
   logic signed [37:0] x_high_q;
   logic signed [37:0] y_low_q;
   logic signed [37:0] y_high_q;
+  logic [45:0]        half_q;
   logic signed [7:0]  recip_low;
   logic signed [7:0]  recip_high;
 
@@ -155,33 +157,30 @@ module kmc_flow_solve (
     x_high_q <= nx_q * recip_high;
     y_low_q <= ny_q * recip_low;
     y_high_q <= ny_q * recip_high;
+    half_q <= 46'd1 << 6'(6'sd22 + 6'($signed(exponent_q[2])));
   end
 
   // S5: PRODUCTS AND ROUNDING
-  // s = 23 + e lies in 16..33, so the half unit is 2^(s-1).
-  logic [5:0]         shift_s;
-  logic signed [45:0] half_unit;
   logic signed [45:0] px_q;
   logic signed [45:0] py_q;
-
-  assign shift_s = 6'(6'sd23 + 6'($signed(exponent_q[3])));
-  assign half_unit = $signed(46'd1 << (shift_s - 6'd1));
+  logic [5:0]         shift_q;
 
   always_ff @(posedge clk) begin
-    px_q <= 46'(x_low_q) + (46'(x_high_q) <<< 7) + half_unit;
-    py_q <= 46'(y_low_q) + (46'(y_high_q) <<< 7) + half_unit;
+    px_q <= 46'(x_low_q) + (46'(x_high_q) <<< 7) + $signed(half_q);
+    py_q <= 46'(y_low_q) + (46'(y_high_q) <<< 7) + $signed(half_q);
+    shift_q <= 6'(6'sd23 + 6'($signed(exponent_q[3])));
   end
 
   // S6: SHIFT AND SATURATE
-  logic [5:0]         shift_6;
   logic signed [45:0] shifted_x;
   logic signed [45:0] shifted_y;
   logic signed [10:0] ddx_q;
   logic signed [10:0] ddy_q;
+  logic signed [11:0] limit_u_q;
+  logic signed [11:0] limit_v_q;
 
-  assign shift_6 = 6'(6'sd23 + 6'($signed(exponent_q[4])));
-  assign shifted_x = px_q >>> shift_6;
-  assign shifted_y = py_q >>> shift_6;
+  assign shifted_x = px_q >>> shift_q;
+  assign shifted_y = py_q >>> shift_q;
 
   always_ff @(posedge clk) begin
     ddx_q <= (shifted_x > 46'sd1023) ? 11'sd1023
@@ -190,6 +189,8 @@ module kmc_flow_solve (
     ddy_q <= (shifted_y > 46'sd1023) ? 11'sd1023
            : (shifted_y < -46'sd1024) ? -11'sd1024
            : shifted_y[10:0];
+    limit_u_q <= $signed({3'b000, bound_u(level_q[4])});
+    limit_v_q <= $signed({6'b000000, bound_v(level_q[4])});
   end
 
   // S7: UPDATE AND CLAMP
@@ -200,8 +201,8 @@ module kmc_flow_solve (
   logic signed [9:0]  clamped_u;
   logic signed [6:0]  clamped_v;
 
-  assign limit_u = $signed({3'b000, bound_u(level_q[5])});
-  assign limit_v = $signed({6'b000000, bound_v(level_q[5])});
+  assign limit_u = limit_u_q;
+  assign limit_v = limit_v_q;
   assign next_u = 12'(flow_6_q.u) - 12'(ddx_q);
   assign next_v = 12'(flow_6_q.v) - 12'(ddy_q);
   assign clamped_u = (next_u > limit_u) ? 10'(limit_u)
