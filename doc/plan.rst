@@ -404,6 +404,28 @@ never spans two grid rows. The engines share slot boundaries and stall
 together, so in every slot they read different groups, and no two engines
 ever address one macro in the same cycle.
 
+The round is spent as below, counted from the context's offset step in slot
+cycle 3 of the slot before its reads. Every step is one register stage, and
+the loop has no spare cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - 0
+     - offset step: row offsets, and the word carry and pixel of each lane
+   * - 1
+     - address step: ring slots, the first word and the lane map
+   * - 2 to 5
+     - band access registers, macro reads in cycles 3 to 6
+   * - 7 to 11
+     - window rows 0 to 4 into the datapath
+   * - 12 to 16
+     - horizontal, vertical and error, products, row sum, accumulate
+   * - 17 to 23
+     - solve (seven stages), the new flow is there in cycle 24
+
 The reference window of a point (7 rows of 7 pixels of s1) is read in the
 engine's reference cycles while earlier points iterate. The Hessian and the
 reciprocal are formed before the point's first iteration starts.
@@ -416,8 +438,11 @@ subframes in parallel from their level macros (a six-pixel span is at most
 three 3-pixel words, so 18 cycles an iteration for all three flows) and the
 reference from the s1 level macro. It keeps two grid points in flight (six
 contexts), so one point's reads cover the other's solve, and a level
-iteration loop is at most 36 cycles. While engine 0 runs level work, the
-other engine waits.
+iteration loop is at most 36 cycles. A flow's offset step comes one cycle
+after the phase counters pick it, its reads run in cycles 3 to 20 and its
+window rows in cycles 11, 14, 17, 20 and 23, so the shared datapath and solve
+return the new flow in cycle 36. While engine 0 runs level work, the other
+engine waits.
 
 Engine 0 takes level work at batch boundaries, when a level-1 or level-2 row
 can run and no level-0 batch can start. A level-0 row that needs a coarse row

@@ -128,13 +128,23 @@ module kmc_flow_iteration (
   end
 
   // PRODUCTS
-  logic [4:0][22:0] product_x_q;
-  logic [4:0][22:0] product_y_q;
+  // E is split at bit 7, so each lane forms two 10 x 7 products and the row
+  // sum adds ten terms.
+  logic [4:0][16:0] product_x_low_q;
+  logic [4:0][16:0] product_x_high_q;
+  logic [4:0][16:0] product_y_low_q;
+  logic [4:0][16:0] product_y_high_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      product_x_q[p] <= $signed(e_gradient_x_q[p]) * $signed(error_q[p]);
-      product_y_q[p] <= $signed(e_gradient_y_q[p]) * $signed(error_q[p]);
+      logic signed [7:0] error_low;
+      logic signed [6:0] error_high;
+      error_low = $signed({1'b0, error_q[p][6:0]});
+      error_high = error_q[p][13:7];
+      product_x_low_q[p] <= $signed(e_gradient_x_q[p]) * error_low;
+      product_x_high_q[p] <= $signed(e_gradient_x_q[p]) * error_high;
+      product_y_low_q[p] <= $signed(e_gradient_y_q[p]) * error_low;
+      product_y_high_q[p] <= $signed(e_gradient_y_q[p]) * error_high;
     end
   end
 
@@ -148,8 +158,8 @@ module kmc_flow_iteration (
     row_x = '0;
     row_y = '0;
     for (int p = 0; p < 5; p++) begin
-      row_x = row_x + 26'($signed(product_x_q[p]));
-      row_y = row_y + 26'($signed(product_y_q[p]));
+      row_x = row_x + 26'($signed(product_x_low_q[p])) + (26'($signed(product_x_high_q[p])) <<< 7);
+      row_y = row_y + 26'($signed(product_y_low_q[p])) + (26'($signed(product_y_high_q[p])) <<< 7);
     end
     row_x_q <= row_x;
     row_y_q <= row_y;
