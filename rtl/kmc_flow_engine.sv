@@ -73,23 +73,61 @@ module kmc_flow_engine
   always_ff @(posedge batch_clock) begin
     batch_q <= batch;
     start_flow_q <= batch_start_flow;
+  end
+
+  // The contexts follow from the registered batch a cycle later, still ahead
+  // of the first offset step in cycle 3. A batch holds at most two points,
+  // so one division by ten serves all four contexts.
+  logic context_load_q;
+  logic context_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_load_q <= 1'b0;
+    end else begin
+      context_load_q <= batch_go;
+    end
+  end
+
+  kmc_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_load_q),
+    .test_enable (scan_en),
+    .gated_clock (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    logic [7:0] gx;
+    logic [9:0] x;
+    logic [5:0] word;
+    logic [3:0] pixel;
+    logic [4:0] next_pixel;
+    gx = 8'(batch_q.p_first * ENGINES + ENGINE);
+    x = {gx, 2'b00};
+    word = div10(x);
+    pixel = 4'(x - 10'(word) * 10'd10);
+    next_pixel = 5'(pixel) + 5'(4 * ENGINES);
     for (int c = 0; c < 4; c++) begin
       logic [2:0] position;
       logic [2:0] order;
-      logic [7:0] p;
-      logic [7:0] gx;
-      logic [9:0] x;
-      position = 3'(batch.phase) + 3'(c);
-      p = batch.p_first + 8'(position >= 3'd3);
-      gx = 8'(p * ENGINES + ENGINE);
-      x = {gx, 2'b00};
-      context_valid_q[c] <= p < batch.points;
-      context_gx_q[c] <= gx;
-      context_word_q[c] <= div10(x);
-      context_pixel_q[c] <= 4'(x - 10'(div10(x)) * 10'd10);
-      order = 3'(ENGINE) + ((position >= 3'd3) ? position - 3'd3 : position);
+      logic       second;
+      position = 3'(batch_q.phase) + 3'(c);
+      second = position >= 3'd3;
+      context_valid_q[c] <= batch_q.p_first + 8'(second) < batch_q.points;
+      context_gx_q[c] <= gx + 8'(second ? ENGINES : 0);
+      if (!second) begin
+        context_word_q[c] <= word;
+        context_pixel_q[c] <= pixel;
+      end else if (next_pixel >= 5'd10) begin
+        context_word_q[c] <= word + 6'd1;
+        context_pixel_q[c] <= 4'(next_pixel - 5'd10);
+      end else begin
+        context_word_q[c] <= word;
+        context_pixel_q[c] <= 4'(next_pixel);
+      end
+      order = 3'(ENGINE) + (second ? position - 3'd3 : position);
       context_k_q[c] <= (order >= 3'd3) ? 2'(order - 3'd3) : order[1:0];
-      context_buffer_q[c] <= 2'(batch.q_first + 4'(position >= 3'd3));
+      context_buffer_q[c] <= 2'(batch_q.q_first + 4'(second));
     end
   end
 

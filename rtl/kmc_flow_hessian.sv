@@ -72,11 +72,15 @@ module kmc_flow_hessian (
   end
 
   // SUMS
+  // The passes run one after another, so one running sum serves all three
+  // and each pass keeps its own copy of the result.
   logic [22:0]        hxx_sum_q;
   logic [22:0]        hyy_sum_q;
   logic signed [23:0] hxy_sum_q;
   logic signed [23:0] row_sum;
-  logic signed [23:0] base;
+  logic signed [23:0] total;
+  logic signed [23:0] running_q;
+  logic               running_clock;
 
   always_comb begin
     row_sum = '0;
@@ -85,10 +89,18 @@ module kmc_flow_hessian (
     end
   end
 
-  assign base = m_first_q ? 24'sd0
-              : (m_pass_q == 2'd0) ? $signed({1'b0, hxx_sum_q})
-              : (m_pass_q == 2'd1) ? $signed({1'b0, hyy_sum_q})
-              : hxy_sum_q;
+  assign total = (m_first_q ? 24'sd0 : running_q) + row_sum;
+
+  kmc_clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (m_valid_q),
+    .test_enable (scan_en),
+    .gated_clock (running_clock)
+  );
+
+  always_ff @(posedge running_clock) begin
+    running_q <= total;
+  end
 
   for (genvar pass = 0; pass < 3; pass++) begin : g_sum
     logic        sum_clock;
@@ -102,7 +114,7 @@ module kmc_flow_hessian (
     );
 
     always_ff @(posedge sum_clock) begin
-      sum_q <= base + row_sum;
+      sum_q <= total;
     end
 
     if (pass == 0) begin : g_xx

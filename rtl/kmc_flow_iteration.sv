@@ -91,19 +91,18 @@ module kmc_flow_iteration (
   assign busy = h_valid_q | e_valid_q | p_valid_q | r_valid_q;
 
   // HORIZONTAL
-  // (16 - f) a + f b as two unsigned products, so no subtraction runs ahead of them.
-  logic [4:0]       weight_x;
+  // (16 - f) a + f b is formed as 16 a - f a + f b, one adder tree with no
+  // subtraction ahead of the products.
   logic [4:0][16:0] h_top_q;
   logic [4:0][16:0] h_bottom_q;
   logic [3:0]       h_fraction_y_q;
   logic [4:0]       h_weight_y_q;
 
-  assign weight_x = 5'd16 - 5'(fraction_x);
-
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      h_top_q[p] <= 17'(row_top[p] * weight_x) + 17'(row_top[p + 1] * fraction_x);
-      h_bottom_q[p] <= 17'(row_bottom[p] * weight_x) + 17'(row_bottom[p + 1] * fraction_x);
+      h_top_q[p] <= 17'({row_top[p], 4'd0}) - 17'(row_top[p] * fraction_x) + 17'(row_top[p + 1] * fraction_x);
+      h_bottom_q[p] <= 17'({row_bottom[p], 4'd0}) - 17'(row_bottom[p] * fraction_x)
+                     + 17'(row_bottom[p + 1] * fraction_x);
     end
     h_fraction_y_q <= fraction_y;
     h_weight_y_q <= 5'd16 - 5'(fraction_y);

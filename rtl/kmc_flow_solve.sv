@@ -145,7 +145,7 @@ module kmc_flow_solve (
   logic signed [37:0] x_high_q;
   logic signed [37:0] y_low_q;
   logic signed [37:0] y_high_q;
-  logic [45:0]        half_q;
+  logic [17:0]        half_q;          // one-hot, bit i is 2^(15+i)
   logic signed [7:0]  recip_low;
   logic signed [7:0]  recip_high;
 
@@ -157,71 +157,73 @@ module kmc_flow_solve (
     x_high_q <= nx_q * recip_high;
     y_low_q <= ny_q * recip_low;
     y_high_q <= ny_q * recip_high;
-    half_q <= 46'd1 << 6'(6'sd22 + 6'($signed(exponent_q[2])));
+    for (int i = 0; i < 18; i++) begin
+      half_q[i] <= $signed(exponent_q[2]) == 5'(i - 7);
+    end
   end
 
   // S5: PRODUCTS AND ROUNDING
   logic signed [45:0] px_q;
   logic signed [45:0] py_q;
-  logic [5:0]         shift_q;
+  logic [4:0]         shift_q;         // s - 16
 
   always_ff @(posedge clk) begin
-    px_q <= 46'(x_low_q) + (46'(x_high_q) <<< 7) + $signed(half_q);
-    py_q <= 46'(y_low_q) + (46'(y_high_q) <<< 7) + $signed(half_q);
-    shift_q <= 6'(6'sd23 + 6'($signed(exponent_q[3])));
+    px_q <= 46'(x_low_q) + (46'(x_high_q) <<< 7) + $signed({13'd0, half_q, 15'd0});
+    py_q <= 46'(y_low_q) + (46'(y_high_q) <<< 7) + $signed({13'd0, half_q, 15'd0});
+    shift_q <= 5'(5'sd7 + $signed(exponent_q[3]));
   end
 
   // S6: SHIFT AND SATURATE
-  logic signed [45:0] shifted_x;
-  logic signed [45:0] shifted_y;
+  logic signed [29:0] shifted_x;
+  logic signed [29:0] shifted_y;
   logic signed [10:0] ddx_q;
   logic signed [10:0] ddy_q;
   logic signed [11:0] limit_u_q;
   logic signed [11:0] limit_v_q;
+  logic signed [11:0] floor_u_q;       // -limit_u_q
+  logic signed [11:0] floor_v_q;
 
-  assign shifted_x = px_q >>> shift_q;
-  assign shifted_y = py_q >>> shift_q;
+  assign shifted_x = $signed(px_q[45:16]) >>> shift_q;
+  assign shifted_y = $signed(py_q[45:16]) >>> shift_q;
 
   always_ff @(posedge clk) begin
-    ddx_q <= (shifted_x > 46'sd1023) ? 11'sd1023
-           : (shifted_x < -46'sd1024) ? -11'sd1024
+    ddx_q <= (shifted_x > 30'sd1023) ? 11'sd1023
+           : (shifted_x < -30'sd1024) ? -11'sd1024
            : shifted_x[10:0];
-    ddy_q <= (shifted_y > 46'sd1023) ? 11'sd1023
-           : (shifted_y < -46'sd1024) ? -11'sd1024
+    ddy_q <= (shifted_y > 30'sd1023) ? 11'sd1023
+           : (shifted_y < -30'sd1024) ? -11'sd1024
            : shifted_y[10:0];
     limit_u_q <= $signed({3'b000, bound_u(level_q[4])});
     limit_v_q <= $signed({6'b000000, bound_v(level_q[4])});
+    floor_u_q <= -$signed({3'b000, bound_u(level_q[4])});
+    floor_v_q <= -$signed({6'b000000, bound_v(level_q[4])});
   end
 
   // S7: UPDATE AND CLAMP
+  // A component ends at its bound exactly when the update reaches or passes
+  // it, so the flag comes from the clamp compares and not from the result.
   logic signed [11:0] next_u;
   logic signed [11:0] next_v;
-  logic signed [11:0] limit_u;
-  logic signed [11:0] limit_v;
+  logic               high_u;
+  logic               low_u;
+  logic               high_v;
+  logic               low_v;
   logic signed [9:0]  clamped_u;
   logic signed [6:0]  clamped_v;
 
-  assign limit_u = limit_u_q;
-  assign limit_v = limit_v_q;
   assign next_u = 12'(flow_6_q.u) - 12'(ddx_q);
   assign next_v = 12'(flow_6_q.v) - 12'(ddy_q);
-  assign clamped_u = (next_u > limit_u) ? 10'(limit_u)
-                   : (next_u < -limit_u) ? 10'(-limit_u)
-                   : next_u[9:0];
-  assign clamped_v = (next_v > limit_v) ? 7'(limit_v)
-                   : (next_v < -limit_v) ? 7'(-limit_v)
-                   : next_v[6:0];
-
-  flow_t result;
-
-  assign result.u = weak_q[5] ? flow_6_q.u : clamped_u;
-  assign result.v = weak_q[5] ? flow_6_q.v : clamped_v;
+  assign high_u = next_u >= limit_u_q;
+  assign low_u = next_u <= floor_u_q;
+  assign high_v = next_v >= limit_v_q;
+  assign low_v = next_v <= floor_v_q;
+  assign clamped_u = high_u ? 10'(limit_u_q) : low_u ? 10'(floor_u_q) : next_u[9:0];
+  assign clamped_v = high_v ? 7'(limit_v_q) : low_v ? 7'(floor_v_q) : next_v[6:0];
 
   always_ff @(posedge clk) begin
-    out_flow <= result;
-    out_flag <= weak_q[5]
-              | (result.u == 10'(limit_u)) | (result.u == 10'(-limit_u))
-              | (result.v == 7'(limit_v)) | (result.v == 7'(-limit_v));
+    out_flow.u <= weak_q[5] ? flow_6_q.u : clamped_u;
+    out_flow.v <= weak_q[5] ? flow_6_q.v : clamped_v;
+    out_flag <= weak_q[5] | high_u | low_u | high_v | low_v;
   end
 
 endmodule
