@@ -140,10 +140,11 @@ module kmc_flow_hessian (
   logic       reduce_clock;
   logic [3:0] shift_q;
   logic [4:0] wide_length;
-  logic [22:0] larger;
+  logic [22:0] either;
 
-  assign larger = (hxx_sum_q > hyy_sum_q) ? hxx_sum_q : hyy_sum_q;
-  assign wide_length = bit_length({1'b0, larger});
+  // The larger sum has the higher top bit, so bitlen(max) = bitlen(or).
+  assign either = hxx_sum_q | hyy_sum_q;
+  assign wide_length = bit_length({1'b0, either});
 
   kmc_clock_gate u_reduce_gate (
     .clk         (clk),

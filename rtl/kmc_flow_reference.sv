@@ -87,10 +87,62 @@ module kmc_flow_reference #(
   level_column_t   level_end;
 
   assign slot_low = request.top ? request.slot_y : slot_add(request.slot_y, -6'sd3);
-  assign band_first = band_column(request.x_word[5:0], request.x_pixel, -6'sd3, request.words);
-  assign band_end = band_column(request.x_word[5:0], request.x_pixel, 6'sd3, request.words);
-  assign level_first = level_column(request.x_word, request.x_pixel[1:0], -5'sd3, request.last);
-  assign level_end = level_column(request.x_word, request.x_pixel[1:0], 5'sd3, request.last);
+
+  // WINDOW COLUMNS X - 3 TO X + 3
+  // A column's word is X's word less one, the same or plus one, so the row
+  // clamps are decided once for those three words and picked per column.
+  band_column_t [6:0]  band_columns;
+  level_column_t [6:0] level_columns;
+
+  always_comb begin
+    logic [2:0][5:0] band_word;
+    logic [2:0]      band_over;       // word at or past the row end
+    logic [2:0][6:0] level_word;
+    logic [2:0]      level_after;     // word past the last one
+    logic [2:0]      level_at;        // word is the last one
+    for (int c = 0; c < 3; c++) begin
+      band_word[c] = 6'(request.x_word[5:0] + 6'(c) - 6'd1);
+      band_over[c] = 8'({2'b00, request.x_word[5:0]}) + 8'(c) >= 8'({1'b0, request.words}) + 8'd1;
+      level_word[c] = 7'(request.x_word + 7'(c) - 7'd1);
+      level_after[c] = 9'({2'b00, request.x_word}) + 9'(c) > 9'({2'b00, request.last.word}) + 9'd1;
+      level_at[c] = 9'({2'b00, request.x_word}) + 9'(c) == 9'({2'b00, request.last.word}) + 9'd1;
+    end
+    for (int t = 0; t < 7; t++) begin
+      logic signed [4:0] position;
+      logic [1:0]        band_carry;      // 0, 1, 2 for -1, 0, +1
+      logic [1:0]        level_carry;
+      logic [1:0]        level_pixel;
+      position = $signed({1'b0, request.x_pixel}) + 5'(t - 3);
+      band_carry = (position < 5'sd0) ? 2'd0 : (position < 5'sd10) ? 2'd1 : 2'd2;
+      if (band_carry == 2'd0 && request.x_word[5:0] == 6'd0) begin
+        band_columns[t].word = 6'd0;
+        band_columns[t].pixel = 4'd0;
+      end else if (band_over[band_carry]) begin
+        band_columns[t].word = 6'(request.words - 7'd1);
+        band_columns[t].pixel = 4'd9;
+      end else begin
+        band_columns[t].word = band_word[band_carry];
+        band_columns[t].pixel = 4'(position + 5'sd10 - 5'(5'd10 * 5'(band_carry)));
+      end
+      position = $signed({3'b000, request.x_pixel[1:0]}) + 5'(t - 3);
+      level_carry = (position < 5'sd0) ? 2'd0 : (position < 5'sd3) ? 2'd1 : 2'd2;
+      level_pixel = 2'(position + 5'sd3 - 5'(5'd3 * 5'(level_carry)));
+      if (level_carry == 2'd0 && request.x_word == 7'd0) begin
+        level_columns[t].word = 7'd0;
+        level_columns[t].pixel = 2'd0;
+      end else if (level_after[level_carry] || (level_at[level_carry] && level_pixel > request.last.pixel)) begin
+        level_columns[t] = request.last;
+      end else begin
+        level_columns[t].word = level_word[level_carry];
+        level_columns[t].pixel = level_pixel;
+      end
+    end
+  end
+
+  assign band_first = band_columns[0];
+  assign band_end = band_columns[6];
+  assign level_first = level_columns[0];
+  assign level_end = level_columns[6];
 
   always_comb begin
     for (int q = 0; q < 7; q++) begin
@@ -127,20 +179,16 @@ module kmc_flow_reference #(
       level_words_q <= 2'(level_end.word - level_first.word);
       two_words_q <= 1'b0;
       for (int t = 0; t < 7; t++) begin
-        level_column_t column;
-        column = level_column(request.x_word, request.x_pixel[1:0], 5'(t - 3), request.last);
         plan_word[t] <= 1'b0;
-        plan_pixel[t] <= {2'(column.word - level_first.word), column.pixel};
+        plan_pixel[t] <= {2'(level_columns[t].word - level_first.word), level_columns[t].pixel};
       end
     end else begin
       first_word_q <= {1'b0, band_first.word};
       level_words_q <= 2'd0;
       two_words_q <= band_end.word != band_first.word;
       for (int t = 0; t < 7; t++) begin
-        band_column_t column;
-        column = band_column(request.x_word[5:0], request.x_pixel, 6'(t - 3), request.words);
-        plan_word[t] <= column.word != band_first.word;
-        plan_pixel[t] <= column.pixel;
+        plan_word[t] <= band_columns[t].word != band_first.word;
+        plan_pixel[t] <= band_columns[t].pixel;
       end
     end
   end
