@@ -174,12 +174,21 @@ module kmc_flow_level
     end
   end
 
+  // The address follows the pair a cycle later, and a request is raised at
+  // least a cycle after the pair or the row changes, so the macro address
+  // leaves a register.
+  logic [7:0] start_addr_q;
+
+  always_ff @(posedge clk) begin
+    start_addr_q <= row_q.start_base + 8'(start_word);
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_start
     logic start_clock;
     logic [17:0] point_bits;
 
     assign start_req[k] = start_pending_q[k];
-    assign start_addr[k] = row_q.start_base + 8'(start_word);
+    assign start_addr[k] = start_addr_q;
     assign point_bits = gf_rdata[k][18 * start_point +: 18];
 
     kmc_clock_gate u_start_gate (
