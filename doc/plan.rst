@@ -405,8 +405,9 @@ together, so in every slot they read different groups, and no two engines
 ever address one macro in the same cycle.
 
 The round is spent as below, counted from the context's offset step in slot
-cycle 3 of the slot before its reads. Every step is one register stage, and
-the loop has no spare cycle.
+cycle 3 of the slot before its reads. Each step ends in registers, and the
+loop has no spare cycle, so a stage added anywhere in it must be paid for by
+one taken out elsewhere.
 
 .. list-table::
    :header-rows: 1
