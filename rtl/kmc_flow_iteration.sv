@@ -90,25 +90,24 @@ module kmc_flow_iteration (
 
   assign busy = h_valid_q | e_valid_q | p_valid_q | r_valid_q;
 
-  // HORIZONTAL
-  // (16 - f) a + f b is formed as 16 a - f a + f b, one adder tree with no
-  // subtraction ahead of the products.
-  logic [4:0][16:0] h_top_q;
-  logic [4:0][16:0] h_bottom_q;
-  logic [3:0]       h_fraction_y_q;
-  logic [4:0]       h_weight_y_q;
+  // VERTICAL
+  // The interpolation is separable, so the six columns are first weighted
+  // vertically, (16 - fy) a + fy b as 16 a - fy a + fy b, and the five lanes
+  // then share them. The rounding 128 enters as 8 on each column, because
+  // the horizontal weights sum to 16.
+  logic [5:0][16:0] v_q;
+  logic [3:0]       v_fraction_x_q;
+  logic [4:0]       v_weight_x_q;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 5; p++) begin
-      h_top_q[p] <= 17'({row_top[p], 4'd0}) - 17'(row_top[p] * fraction_x) + 17'(row_top[p + 1] * fraction_x);
-      h_bottom_q[p] <= 17'({row_bottom[p], 4'd0}) - 17'(row_bottom[p] * fraction_x)
-                     + 17'(row_bottom[p + 1] * fraction_x);
+    for (int p = 0; p < 6; p++) begin
+      v_q[p] <= 17'({row_top[p], 4'd0}) - 17'(row_top[p] * fraction_y) + 17'(row_bottom[p] * fraction_y) + 17'd8;
     end
-    h_fraction_y_q <= fraction_y;
-    h_weight_y_q <= 5'd16 - 5'(fraction_y);
+    v_fraction_x_q <= fraction_x;
+    v_weight_x_q <= 5'd16 - 5'(fraction_x);
   end
 
-  // VERTICAL AND ERROR
+  // HORIZONTAL AND ERROR
   // The template is folded into the rounded sum, so Wp - T comes out of one
   // adder tree: floor((S + 128) / 256) - T = floor((S + 128 - 256 T) / 256).
   logic [4:0][13:0] error_q;
@@ -117,10 +116,10 @@ module kmc_flow_iteration (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      logic [23:0] vertical;
-      vertical = 24'(h_top_q[p] * h_weight_y_q) + 24'(h_bottom_q[p] * h_fraction_y_q)
-               + 24'd128 - {3'b000, window_row.template_px[p], 8'd0};
-      error_q[p] <= vertical[21:8];
+      logic [23:0] sum;
+      sum = 24'(v_q[p] * v_weight_x_q) + 24'(v_q[p + 1] * v_fraction_x_q)
+          - {3'b000, window_row.template_px[p], 8'd0};
+      error_q[p] <= sum[21:8];
     end
     e_gradient_x_q <= window_row.gradient_x;
     e_gradient_y_q <= window_row.gradient_y;
