@@ -423,7 +423,7 @@ one taken out elsewhere.
    * - 7 to 11
      - window rows 0 to 4 into the datapath
    * - 12 to 16
-     - horizontal, vertical and error, products, row sum, accumulate
+     - vertical, horizontal and error, products, row sum, accumulate
    * - 17 to 23
      - solve (seven stages), the new flow is there in cycle 24
 
