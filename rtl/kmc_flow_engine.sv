@@ -73,34 +73,72 @@ module kmc_flow_engine
   always_ff @(posedge batch_clock) begin
     batch_q <= batch;
     start_flow_q <= batch_start_flow;
+  end
+
+  // The contexts follow from the registered batch a cycle later, still ahead
+  // of the first offset step in cycle 3. A batch holds at most two points,
+  // so one division by ten serves all four contexts.
+  logic context_load_q;
+  logic context_clock;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_load_q <= 1'b0;
+    end else begin
+      context_load_q <= batch_go;
+    end
+  end
+
+  kmc_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_load_q),
+    .test_enable (scan_en),
+    .gated_clock (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    logic [7:0] gx;
+    logic [9:0] x;
+    logic [5:0] word;
+    logic [3:0] pixel;
+    logic [4:0] next_pixel;
+    gx = 8'(batch_q.p_first * ENGINES + ENGINE);
+    x = {gx, 2'b00};
+    word = div10(x);
+    pixel = 4'(x - 10'(word) * 10'd10);
+    next_pixel = 5'(pixel) + 5'(4 * ENGINES);
     for (int c = 0; c < 4; c++) begin
       logic [2:0] position;
       logic [2:0] order;
-      logic [7:0] p;
-      logic [7:0] gx;
-      logic [9:0] x;
-      position = 3'(batch.phase) + 3'(c);
-      p = batch.p_first + 8'(position >= 3'd3);
-      gx = 8'(p * ENGINES + ENGINE);
-      x = {gx, 2'b00};
-      context_valid_q[c] <= p < batch.points;
-      context_gx_q[c] <= gx;
-      context_word_q[c] <= div10(x);
-      context_pixel_q[c] <= 4'(x - 10'(div10(x)) * 10'd10);
-      order = 3'(ENGINE) + ((position >= 3'd3) ? position - 3'd3 : position);
+      logic       second;
+      position = 3'(batch_q.phase) + 3'(c);
+      second = position >= 3'd3;
+      context_valid_q[c] <= batch_q.p_first + 8'(second) < batch_q.points;
+      context_gx_q[c] <= gx + 8'(second ? ENGINES : 0);
+      if (!second) begin
+        context_word_q[c] <= word;
+        context_pixel_q[c] <= pixel;
+      end else if (next_pixel >= 5'd10) begin
+        context_word_q[c] <= word + 6'd1;
+        context_pixel_q[c] <= 4'(next_pixel - 5'd10);
+      end else begin
+        context_word_q[c] <= word;
+        context_pixel_q[c] <= 4'(next_pixel);
+      end
+      order = 3'(ENGINE) + (second ? position - 3'd3 : position);
       context_k_q[c] <= (order >= 3'd3) ? 2'(order - 3'd3) : order[1:0];
-      context_buffer_q[c] <= 2'(batch.q_first + 4'(position >= 3'd3));
+      context_buffer_q[c] <= 2'(batch_q.q_first + 4'(second));
     end
   end
 
   // SLOT WALK
-  // Offsets of slot s run in cycle 2 of slot s - 1: twelve slots a batch.
+  // Offsets of slot s run in cycle 3 of slot s - 1: twelve slots a batch.
   logic [3:0] walk_q;
   logic       walk_step;
   logic [1:0] walk_context;
   logic [1:0] walk_round;
 
-  assign walk_step = (slot_cycle == 3'd2) & (walk_q < 4'd12);
+  assign walk_step = (slot_cycle == 3'd3) & (walk_q < 4'd12);
   assign walk_context = walk_q[1:0];
   assign walk_round = walk_q[3:2];
 
@@ -174,16 +212,16 @@ module kmc_flow_engine
   logic signed [3:0]     offset_low_q;         // first distinct row, relative to Y
   logic [2:0]            offset_rows_q;        // distinct rows
   logic [5:0][2:0]       offset_distinct_q;    // distinct row of each logical row
-  logic signed [5:0]     offset_column_q;      // first column, relative to X
-  logic [5:0]            offset_word_q;
-  logic [3:0]            offset_pixel_q;
+  logic [5:0]            offset_word_q;        // X div 10
+  logic [5:0][2:0]       offset_carry_q;       // word carry of each lane, -2..2
+  logic [5:0][3:0]       offset_pixel_q;       // pixel of each lane in its word
   logic [1:0]            offset_buffer_q;
 
   logic offset_clock;
 
   kmc_clock_gate u_ag0_gate (
     .clk         (clk),
-    .enable      ((slot_cycle == 3'd2) | ~rst_n),
+    .enable      ((slot_cycle == 3'd3) | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (offset_clock)
   );
@@ -224,9 +262,21 @@ module kmc_flow_engine
       row = (row < low) ? low : (row > high) ? high : row;
       offset_distinct_q[j] <= 3'(row - low);
     end
-    offset_column_q <= 6'(du) - 6'sd2;
     offset_word_q <= context_word_q[walk_context];
-    offset_pixel_q <= context_pixel_q[walk_context];
+    for (int p = 0; p < 6; p++) begin
+      logic signed [5:0] offset;
+      logic signed [6:0] position;
+      logic signed [2:0] carry;
+      offset = 6'(du) - 6'sd2 + 6'(p);
+      position = $signed({3'b000, context_pixel_q[walk_context]}) + 7'(offset);
+      carry = (position < -7'sd10) ? -3'sd2
+            : (position < 7'sd0)   ? -3'sd1
+            : (position < 7'sd10)  ? 3'sd0
+            : (position < 7'sd20)  ? 3'sd1
+            : 3'sd2;
+      offset_carry_q[p] <= carry;
+      offset_pixel_q[p] <= 4'(position - 7'(carry) * 7'sd10);
+    end
   end
 
   // RING SLOTS, WORDS AND LANES
@@ -248,7 +298,7 @@ module kmc_flow_engine
 
   kmc_clock_gate u_ag1_gate (
     .clk         (clk),
-    .enable      ((slot_cycle == 3'd3) | ~rst_n),
+    .enable      ((slot_cycle == 3'd4) | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (address_clock)
   );
@@ -261,10 +311,29 @@ module kmc_flow_engine
     end
   end
 
+  // The offset step found each lane's word carry and pixel, and the word is
+  // added and clamped to the row here.
+  band_column_t [5:0] lane_column;
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      logic signed [7:0] word;
+      word = $signed({2'b00, offset_word_q}) + 8'($signed(offset_carry_q[p]));
+      if (word < 8'sd0) begin
+        lane_column[p].word = 6'd0;
+        lane_column[p].pixel = 4'd0;
+      end else if (word >= $signed({1'b0, batch_q.words})) begin
+        lane_column[p].word = 6'(batch_q.words - 7'd1);
+        lane_column[p].pixel = 4'd9;
+      end else begin
+        lane_column[p].word = word[5:0];
+        lane_column[p].pixel = offset_pixel_q[p];
+      end
+    end
+  end
+
   always_ff @(posedge address_clock) begin
     logic [3:0]       slot_low;
-    band_column_t     first;
-    band_column_t     column;
     slot_low = slot_add(batch_q.slot_y, 6'(offset_low_q));
     address_context_q <= offset_context_q;
     address_group_q <= (offset_k_q == 2'd0) ? 2'd0 : offset_k_q + 2'd1;
@@ -281,16 +350,12 @@ module kmc_flow_engine
         address_quarter_q[m][b] <= slot_quarter(slot_add(slot_low, 6'(distinct)));
       end
     end
-    first = band_column(offset_word_q, offset_pixel_q, offset_column_q, batch_q.words);
-    address_first_word_q <= first.word;
+    address_first_word_q <= lane_column[0].word;
     for (int p = 0; p < 6; p++) begin
-      column = band_column(offset_word_q, offset_pixel_q, offset_column_q + 6'(p), batch_q.words);
-      address_lane_word_q[p] <= column.word != first.word;
-      address_lane_pixel_q[p] <= column.pixel;
-      if (p == 5) begin
-        address_two_words_q <= column.word != first.word;
-      end
+      address_lane_word_q[p] <= lane_column[p].word != lane_column[0].word;
+      address_lane_pixel_q[p] <= lane_column[p].pixel;
     end
+    address_two_words_q <= lane_column[5].word != lane_column[0].word;
     for (int j = 0; j < 6; j++) begin
       address_row_map_q[j] <= {slot_macro(slot_add(slot_low, 6'(offset_distinct_q[j]))), offset_distinct_q[j] >= 3'd3};
     end
@@ -691,8 +756,11 @@ module kmc_flow_engine
   logic            walk_take;
   logic            walk_row_end;
   logic            walk_frame_end;
-  row_t            walk_need_row;
-  logic [9:0]      walk_need_column;
+  logic            walk_fresh_q;       // the need registers follow walk_point_q
+  logic            walk_sized_q;       // walk_sizes_q follows the loaded frame
+  logic [9:0]      walk_width_q;
+  row_t            walk_need_row_q;
+  logic [5:0]      walk_need_word_q;
   frame_t          walk_next_frame;
   logic [1:0]      walk_entry;
 
@@ -700,11 +768,29 @@ module kmc_flow_engine
   assign walk_next_frame = frame_table[walk_entry];
   assign walk_frame_known = $signed(walk_point_q.frame - frames_known) < 0;
   assign walk_free = 4'(walk_point_q.q - retire_q) < 4'd4;
-  assign walk_need_row = walk_point_q.base_row + 16'({walk_point_q.gy, 2'b00}) + 16'd3;
-  assign walk_need_column = 10'({walk_word_q, 3'd0}) + 10'({walk_word_q, 1'b0}) + 10'(walk_pixel_q) + 10'd3;
-  assign walk_band_ready = ($signed(walk_need_row - band_wr_row) < 0)
-                         | ((walk_need_row == band_wr_row) & (band_wr_words > div10(walk_need_column)));
-  assign prefetch_valid = walk_loaded_q & walk_free & walk_band_ready & ~prefetch_hold;
+  assign walk_band_ready = ($signed(walk_need_row_q - band_wr_row) < 0)
+                         | ((walk_need_row_q == band_wr_row) & (band_wr_words > walk_need_word_q));
+  assign prefetch_valid = walk_loaded_q & walk_fresh_q & walk_sized_q & walk_free & walk_band_ready
+                        & ~prefetch_hold;
+
+  // The point needs row Y + 3 written past column X + 3. Both are registered
+  // from the walk position, so a step of the walk waits one cycle for them.
+  // The frame sizes follow the loaded width one cycle later still.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_fresh_q <= 1'b0;
+      walk_sized_q <= 1'b0;
+    end else begin
+      walk_fresh_q <= ~(prefetch_hold | walk_take | (~walk_loaded_q & walk_frame_known));
+      walk_sized_q <= walk_loaded_q & ~prefetch_hold & (walk_sized_q | walk_fresh_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_need_row_q <= walk_point_q.base_row + 16'({walk_point_q.gy, 2'b00}) + 16'd3;
+    walk_need_word_q <= walk_word_q + 6'(walk_pixel_q >= 4'd7);
+    walk_sizes_q <= frame_sizes(walk_width_q, walk_height_q);
+  end
   assign walk_take = prefetch_valid & reference_request_ready & ~level_active;
   assign walk_row_end = walk_point_q.p + 8'd1 == walk_sizes_q.points0 / 8'(ENGINES);
   assign walk_frame_end = walk_point_q.gy + 7'd1 == walk_sizes_q.rows0;
@@ -759,7 +845,7 @@ module kmc_flow_engine
     if (!walk_loaded_q) begin
       x = 10'({walk_point_q.p, 2'b00} * ENGINES + 4 * ENGINE);
       walk_height_q <= walk_next_frame.height;
-      walk_sizes_q <= frame_sizes(walk_next_frame.width, walk_next_frame.height);
+      walk_width_q <= walk_next_frame.width;
       walk_word_q <= div10(x);
       walk_pixel_q <= 4'(x - 10'(div10(x)) * 10'd10);
       walk_slot_q <= slot_add(walk_point_q.base_slot, 6'(mod12({walk_point_q.gy, 2'b00})));

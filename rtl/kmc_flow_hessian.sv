@@ -20,6 +20,33 @@ module kmc_flow_hessian (
 
   import kmc_flow_pkg::*;
 
+  // OPERANDS
+  // The rows come through the point buffer and pass selects, so they are
+  // registered before the multipliers. The reciprocal's shorter run pays
+  // for this cycle.
+  logic             a_valid_q;
+  logic             a_first_q;
+  logic             a_last_q;
+  logic [1:0]       a_pass_q;
+  logic [4:0][9:0]  a_q;
+  logic [4:0][9:0]  b_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid_q <= 1'b0;
+    end else begin
+      a_valid_q <= row_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_first_q <= row_first;
+    a_last_q <= row_last;
+    a_pass_q <= row_pass;
+    a_q <= operand_a;
+    b_q <= operand_b;
+  end
+
   // PRODUCTS
   logic             m_valid_q;
   logic             m_first_q;
@@ -31,25 +58,29 @@ module kmc_flow_hessian (
     if (!rst_n) begin
       m_valid_q <= 1'b0;
     end else begin
-      m_valid_q <= row_valid;
+      m_valid_q <= a_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    m_first_q <= row_first;
-    m_last_q <= row_last;
-    m_pass_q <= row_pass;
+    m_first_q <= a_first_q;
+    m_last_q <= a_last_q;
+    m_pass_q <= a_pass_q;
     for (int p = 0; p < 5; p++) begin
-      product_q[p] <= 20'($signed(operand_a[p]) * $signed(operand_b[p]));
+      product_q[p] <= 20'($signed(a_q[p]) * $signed(b_q[p]));
     end
   end
 
   // SUMS
+  // The passes run one after another, so one running sum serves all three
+  // and each pass keeps its own copy of the result.
   logic [22:0]        hxx_sum_q;
   logic [22:0]        hyy_sum_q;
   logic signed [23:0] hxy_sum_q;
   logic signed [23:0] row_sum;
-  logic signed [23:0] base;
+  logic signed [23:0] total;
+  logic signed [23:0] running_q;
+  logic               running_clock;
 
   always_comb begin
     row_sum = '0;
@@ -58,10 +89,18 @@ module kmc_flow_hessian (
     end
   end
 
-  assign base = m_first_q ? 24'sd0
-              : (m_pass_q == 2'd0) ? $signed({1'b0, hxx_sum_q})
-              : (m_pass_q == 2'd1) ? $signed({1'b0, hyy_sum_q})
-              : hxy_sum_q;
+  assign total = (m_first_q ? 24'sd0 : running_q) + row_sum;
+
+  kmc_clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (m_valid_q),
+    .test_enable (scan_en),
+    .gated_clock (running_clock)
+  );
+
+  always_ff @(posedge running_clock) begin
+    running_q <= total;
+  end
 
   for (genvar pass = 0; pass < 3; pass++) begin : g_sum
     logic        sum_clock;
@@ -75,7 +114,7 @@ module kmc_flow_hessian (
     );
 
     always_ff @(posedge sum_clock) begin
-      sum_q <= base + row_sum;
+      sum_q <= total;
     end
 
     if (pass == 0) begin : g_xx
@@ -101,10 +140,11 @@ module kmc_flow_hessian (
   logic       reduce_clock;
   logic [3:0] shift_q;
   logic [4:0] wide_length;
-  logic [22:0] larger;
+  logic [22:0] either;
 
-  assign larger = (hxx_sum_q > hyy_sum_q) ? hxx_sum_q : hyy_sum_q;
-  assign wide_length = bit_length({1'b0, larger});
+  // The larger sum has the higher top bit, so bitlen(max) = bitlen(or).
+  assign either = hxx_sum_q | hyy_sum_q;
+  assign wide_length = bit_length({1'b0, either});
 
   kmc_clock_gate u_reduce_gate (
     .clk         (clk),
@@ -182,15 +222,12 @@ module kmc_flow_hessian (
   );
 
   logic result_clock;
-  logic weak_pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      weak_pending_q <= 1'b0;
       params_valid <= 1'b0;
     end else begin
-      weak_pending_q <= step_q[4] & low_det;
-      params_valid <= recip_done | weak_pending_q;
+      params_valid <= recip_done | (step_q[4] & low_det);
     end
   end
 
@@ -224,6 +261,6 @@ module kmc_flow_hessian (
   assign params.hxy = result_hxy_q;
   assign params.recip = recip;
   assign params.exponent = exponent_q;
-  assign busy = (|step_q) | m_valid_q | recip_busy | weak_pending_q;
+  assign busy = (|step_q) | a_valid_q | m_valid_q | recip_busy;
 
 endmodule

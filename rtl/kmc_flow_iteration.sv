@@ -33,30 +33,37 @@ module kmc_flow_iteration (
   logic       h_valid_q;
   logic       e_valid_q;
   logic       p_valid_q;
+  logic       r_valid_q;
   logic       h_first_q;
   logic       e_first_q;
   logic       p_first_q;
+  logic       r_first_q;
   logic       h_last_q;
   logic       e_last_q;
   logic       p_last_q;
+  logic       r_last_q;
   logic [1:0] h_sum_q;
   logic [1:0] e_sum_q;
   logic [1:0] p_sum_q;
+  logic [1:0] r_sum_q;
   logic [3:0] h_tag_q;
   logic [3:0] e_tag_q;
   logic [3:0] p_tag_q;
+  logic [3:0] r_tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid_q <= 1'b0;
       e_valid_q <= 1'b0;
       p_valid_q <= 1'b0;
+      r_valid_q <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
       h_valid_q <= row_valid;
       e_valid_q <= h_valid_q;
       p_valid_q <= e_valid_q;
-      sum_valid <= p_valid_q & p_last_q;
+      r_valid_q <= p_valid_q;
+      sum_valid <= r_valid_q & r_last_q;
     end
   end
 
@@ -64,40 +71,43 @@ module kmc_flow_iteration (
     h_first_q <= row_first;
     e_first_q <= h_first_q;
     p_first_q <= e_first_q;
+    r_first_q <= p_first_q;
     h_last_q <= row_last;
     e_last_q <= h_last_q;
     p_last_q <= e_last_q;
+    r_last_q <= p_last_q;
     h_sum_q <= row_sum;
     e_sum_q <= h_sum_q;
     p_sum_q <= e_sum_q;
-    sum_index <= p_sum_q;
+    r_sum_q <= p_sum_q;
+    sum_index <= r_sum_q;
     h_tag_q <= row_tag;
     e_tag_q <= h_tag_q;
     p_tag_q <= e_tag_q;
-    sum_tag <= p_tag_q;
+    r_tag_q <= p_tag_q;
+    sum_tag <= r_tag_q;
   end
 
-  assign busy = h_valid_q | e_valid_q | p_valid_q;
+  assign busy = h_valid_q | e_valid_q | p_valid_q | r_valid_q;
 
-  // HORIZONTAL
-  // (16 - f) a + f b is formed as 16 a + f (b - a), one 14 x 4 product a lane.
-  logic [4:0][16:0] h_top_q;
-  logic [4:0][16:0] h_bottom_q;
-  logic [3:0]       h_fraction_y_q;
+  // VERTICAL
+  // The interpolation is separable, so the six columns are first weighted
+  // vertically, (16 - fy) a + fy b as 16 a - fy a + fy b, and the five lanes
+  // then share them. The rounding 128 enters as 8 on each column, because
+  // the horizontal weights sum to 16.
+  logic [5:0][16:0] v_q;
+  logic [3:0]       v_fraction_x_q;
+  logic [4:0]       v_weight_x_q;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 5; p++) begin
-      logic signed [13:0] step_top;
-      logic signed [13:0] step_bottom;
-      step_top = $signed({1'b0, row_top[p + 1]}) - $signed({1'b0, row_top[p]});
-      step_bottom = $signed({1'b0, row_bottom[p + 1]}) - $signed({1'b0, row_bottom[p]});
-      h_top_q[p] <= 17'({row_top[p], 4'd0}) + 17'(step_top * $signed({1'b0, fraction_x}));
-      h_bottom_q[p] <= 17'({row_bottom[p], 4'd0}) + 17'(step_bottom * $signed({1'b0, fraction_x}));
+    for (int p = 0; p < 6; p++) begin
+      v_q[p] <= 17'({row_top[p], 4'd0}) - 17'(row_top[p] * fraction_y) + 17'(row_bottom[p] * fraction_y) + 17'd8;
     end
-    h_fraction_y_q <= fraction_y;
+    v_fraction_x_q <= fraction_x;
+    v_weight_x_q <= 5'd16 - 5'(fraction_x);
   end
 
-  // VERTICAL AND ERROR
+  // HORIZONTAL AND ERROR
   // The template is folded into the rounded sum, so Wp - T comes out of one
   // adder tree: floor((S + 128) / 256) - T = floor((S + 128 - 256 T) / 256).
   logic [4:0][13:0] error_q;
@@ -106,56 +116,68 @@ module kmc_flow_iteration (
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      logic signed [17:0] step;
-      logic signed [23:0] vertical;
-      step = $signed({1'b0, h_bottom_q[p]}) - $signed({1'b0, h_top_q[p]});
-      vertical = $signed({3'b000, h_top_q[p], 4'd0})
-               + 24'(step * $signed({1'b0, h_fraction_y_q}))
-               + 24'sd128
-               - $signed({3'b000, window_row.template_px[p], 8'd0});
-      error_q[p] <= vertical[21:8];
+      logic [23:0] sum;
+      sum = 24'(v_q[p] * v_weight_x_q) + 24'(v_q[p + 1] * v_fraction_x_q)
+          - {3'b000, window_row.template_px[p], 8'd0};
+      error_q[p] <= sum[21:8];
     end
     e_gradient_x_q <= window_row.gradient_x;
     e_gradient_y_q <= window_row.gradient_y;
   end
 
   // PRODUCTS
-  logic [4:0][22:0] product_x_q;
-  logic [4:0][22:0] product_y_q;
+  // E is split at bit 7, so each lane forms two 10 x 7 products and the row
+  // sum adds ten terms.
+  logic [4:0][16:0] product_x_low_q;
+  logic [4:0][16:0] product_x_high_q;
+  logic [4:0][16:0] product_y_low_q;
+  logic [4:0][16:0] product_y_high_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 5; p++) begin
-      product_x_q[p] <= $signed(e_gradient_x_q[p]) * $signed(error_q[p]);
-      product_y_q[p] <= $signed(e_gradient_y_q[p]) * $signed(error_q[p]);
+      logic signed [7:0] error_low;
+      logic signed [6:0] error_high;
+      error_low = $signed({1'b0, error_q[p][6:0]});
+      error_high = error_q[p][13:7];
+      product_x_low_q[p] <= $signed(e_gradient_x_q[p]) * error_low;
+      product_x_high_q[p] <= $signed(e_gradient_x_q[p]) * error_high;
+      product_y_low_q[p] <= $signed(e_gradient_y_q[p]) * error_low;
+      product_y_high_q[p] <= $signed(e_gradient_y_q[p]) * error_high;
     end
+  end
+
+  // ROW SUMS
+  logic signed [25:0] row_x_q;
+  logic signed [25:0] row_y_q;
+
+  always_ff @(posedge clk) begin
+    logic signed [25:0] row_x;
+    logic signed [25:0] row_y;
+    row_x = '0;
+    row_y = '0;
+    for (int p = 0; p < 5; p++) begin
+      row_x = row_x + 26'($signed(product_x_low_q[p])) + (26'($signed(product_x_high_q[p])) <<< 7);
+      row_y = row_y + 26'($signed(product_y_low_q[p])) + (26'($signed(product_y_high_q[p])) <<< 7);
+    end
+    row_x_q <= row_x;
+    row_y_q <= row_y;
   end
 
   // ACCUMULATE
   logic [2:0][28:0]        acc_x_q;
   logic [2:0][28:0]        acc_y_q;
-  logic signed [28:0]      row_x;
-  logic signed [28:0]      row_y;
   logic signed [28:0]      base_x;
   logic signed [28:0]      base_y;
 
-  always_comb begin
-    row_x = '0;
-    row_y = '0;
-    for (int p = 0; p < 5; p++) begin
-      row_x = row_x + 29'($signed(product_x_q[p]));
-      row_y = row_y + 29'($signed(product_y_q[p]));
-    end
-  end
-
-  assign base_x = p_first_q ? 29'sd0 : $signed(acc_x_q[p_sum_q]);
-  assign base_y = p_first_q ? 29'sd0 : $signed(acc_y_q[p_sum_q]);
+  assign base_x = r_first_q ? 29'sd0 : $signed(acc_x_q[r_sum_q]);
+  assign base_y = r_first_q ? 29'sd0 : $signed(acc_y_q[r_sum_q]);
 
   for (genvar index = 0; index < 3; index++) begin : g_acc
     logic acc_clock;
 
     kmc_clock_gate u_acc_gate (
       .clk         (clk),
-      .enable      (p_valid_q & (p_sum_q == index)),
+      .enable      (r_valid_q & (r_sum_q == index)),
       .test_enable (scan_en),
       .gated_clock (acc_clock)
     );
@@ -164,8 +186,8 @@ module kmc_flow_iteration (
     logic [28:0] y_q;
 
     always_ff @(posedge acc_clock) begin
-      x_q <= base_x + row_x;
-      y_q <= base_y + row_y;
+      x_q <= base_x + 29'(row_x_q);
+      y_q <= base_y + 29'(row_y_q);
     end
 
     assign acc_x_q[index] = x_q;

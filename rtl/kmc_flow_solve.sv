@@ -49,7 +49,7 @@ module kmc_flow_solve (
   logic [10:0]        hyy_q;
   logic signed [11:0] hxy_q;
   logic [2:0][13:0]   recip_q;
-  logic [4:0][4:0]    exponent_q;
+  logic [3:0][4:0]    exponent_q;
   logic [5:0]         weak_q;
   flow_t              flow_1_q;
   flow_t              flow_2_q;
@@ -57,14 +57,14 @@ module kmc_flow_solve (
   flow_t              flow_4_q;
   flow_t              flow_5_q;
   flow_t              flow_6_q;
-  logic [5:0][1:0]    level_q;
+  logic [4:0][1:0]    level_q;
 
   always_ff @(posedge clk) begin
     hxx_q <= params.hxx;
     hyy_q <= params.hyy;
     hxy_q <= params.hxy;
     recip_q <= {recip_q[1:0], params.recip};
-    exponent_q <= {exponent_q[3:0], params.exponent};
+    exponent_q <= {exponent_q[2:0], params.exponent};
     weak_q <= {weak_q[4:0], params.weak_point};
     flow_1_q <= flow;
     flow_2_q <= flow_1_q;
@@ -72,7 +72,7 @@ module kmc_flow_solve (
     flow_4_q <= flow_3_q;
     flow_5_q <= flow_4_q;
     flow_6_q <= flow_5_q;
-    level_q <= {level_q[4:0], level};
+    level_q <= {level_q[3:0], level};
   end
 
   // S1: SCALE TO 18 BITS
@@ -139,11 +139,13 @@ module kmc_flow_solve (
   end
 
   // S4: PARTIAL PRODUCTS WITH THE RECIPROCAL
-  // r is split at bit 7, so the products are 30 x 7.
+  // r is split at bit 7, so the products are 30 x 7. s = 23 + e lies in
+  // 16..33, and the half unit 2^(s-1) is decoded here for the next stage.
   logic signed [37:0] x_low_q;
   logic signed [37:0] x_high_q;
   logic signed [37:0] y_low_q;
   logic signed [37:0] y_high_q;
+  logic [17:0]        half_q;          // one-hot, bit i is 2^(15+i)
   logic signed [7:0]  recip_low;
   logic signed [7:0]  recip_high;
 
@@ -155,72 +157,73 @@ module kmc_flow_solve (
     x_high_q <= nx_q * recip_high;
     y_low_q <= ny_q * recip_low;
     y_high_q <= ny_q * recip_high;
+    for (int i = 0; i < 18; i++) begin
+      half_q[i] <= $signed(exponent_q[2]) == 5'(i - 7);
+    end
   end
 
   // S5: PRODUCTS AND ROUNDING
-  // s = 23 + e lies in 16..33, so the half unit is 2^(s-1).
-  logic [5:0]         shift_s;
-  logic signed [45:0] half_unit;
   logic signed [45:0] px_q;
   logic signed [45:0] py_q;
-
-  assign shift_s = 6'(6'sd23 + 6'($signed(exponent_q[3])));
-  assign half_unit = $signed(46'd1 << (shift_s - 6'd1));
+  logic [4:0]         shift_q;         // s - 16
 
   always_ff @(posedge clk) begin
-    px_q <= 46'(x_low_q) + (46'(x_high_q) <<< 7) + half_unit;
-    py_q <= 46'(y_low_q) + (46'(y_high_q) <<< 7) + half_unit;
+    px_q <= 46'(x_low_q) + (46'(x_high_q) <<< 7) + $signed({13'd0, half_q, 15'd0});
+    py_q <= 46'(y_low_q) + (46'(y_high_q) <<< 7) + $signed({13'd0, half_q, 15'd0});
+    shift_q <= 5'(5'sd7 + $signed(exponent_q[3]));
   end
 
   // S6: SHIFT AND SATURATE
-  logic [5:0]         shift_6;
-  logic signed [45:0] shifted_x;
-  logic signed [45:0] shifted_y;
+  logic signed [29:0] shifted_x;
+  logic signed [29:0] shifted_y;
   logic signed [10:0] ddx_q;
   logic signed [10:0] ddy_q;
+  logic signed [11:0] limit_u_q;
+  logic signed [11:0] limit_v_q;
+  logic signed [11:0] floor_u_q;       // -limit_u_q
+  logic signed [11:0] floor_v_q;
 
-  assign shift_6 = 6'(6'sd23 + 6'($signed(exponent_q[4])));
-  assign shifted_x = px_q >>> shift_6;
-  assign shifted_y = py_q >>> shift_6;
+  assign shifted_x = $signed(px_q[45:16]) >>> shift_q;
+  assign shifted_y = $signed(py_q[45:16]) >>> shift_q;
 
   always_ff @(posedge clk) begin
-    ddx_q <= (shifted_x > 46'sd1023) ? 11'sd1023
-           : (shifted_x < -46'sd1024) ? -11'sd1024
+    ddx_q <= (shifted_x > 30'sd1023) ? 11'sd1023
+           : (shifted_x < -30'sd1024) ? -11'sd1024
            : shifted_x[10:0];
-    ddy_q <= (shifted_y > 46'sd1023) ? 11'sd1023
-           : (shifted_y < -46'sd1024) ? -11'sd1024
+    ddy_q <= (shifted_y > 30'sd1023) ? 11'sd1023
+           : (shifted_y < -30'sd1024) ? -11'sd1024
            : shifted_y[10:0];
+    limit_u_q <= $signed({3'b000, bound_u(level_q[4])});
+    limit_v_q <= $signed({6'b000000, bound_v(level_q[4])});
+    floor_u_q <= -$signed({3'b000, bound_u(level_q[4])});
+    floor_v_q <= -$signed({6'b000000, bound_v(level_q[4])});
   end
 
   // S7: UPDATE AND CLAMP
+  // A component ends at its bound exactly when the update reaches or passes
+  // it, so the flag comes from the clamp compares and not from the result.
   logic signed [11:0] next_u;
   logic signed [11:0] next_v;
-  logic signed [11:0] limit_u;
-  logic signed [11:0] limit_v;
+  logic               high_u;
+  logic               low_u;
+  logic               high_v;
+  logic               low_v;
   logic signed [9:0]  clamped_u;
   logic signed [6:0]  clamped_v;
 
-  assign limit_u = $signed({3'b000, bound_u(level_q[5])});
-  assign limit_v = $signed({6'b000000, bound_v(level_q[5])});
   assign next_u = 12'(flow_6_q.u) - 12'(ddx_q);
   assign next_v = 12'(flow_6_q.v) - 12'(ddy_q);
-  assign clamped_u = (next_u > limit_u) ? 10'(limit_u)
-                   : (next_u < -limit_u) ? 10'(-limit_u)
-                   : next_u[9:0];
-  assign clamped_v = (next_v > limit_v) ? 7'(limit_v)
-                   : (next_v < -limit_v) ? 7'(-limit_v)
-                   : next_v[6:0];
-
-  flow_t result;
-
-  assign result.u = weak_q[5] ? flow_6_q.u : clamped_u;
-  assign result.v = weak_q[5] ? flow_6_q.v : clamped_v;
+  assign high_u = next_u >= limit_u_q;
+  assign low_u = next_u <= floor_u_q;
+  assign high_v = next_v >= limit_v_q;
+  assign low_v = next_v <= floor_v_q;
+  assign clamped_u = high_u ? 10'(limit_u_q) : low_u ? 10'(floor_u_q) : next_u[9:0];
+  assign clamped_v = high_v ? 7'(limit_v_q) : low_v ? 7'(floor_v_q) : next_v[6:0];
 
   always_ff @(posedge clk) begin
-    out_flow <= result;
-    out_flag <= weak_q[5]
-              | (result.u == 10'(limit_u)) | (result.u == 10'(-limit_u))
-              | (result.v == 7'(limit_v)) | (result.v == 7'(-limit_v));
+    out_flow.u <= weak_q[5] ? flow_6_q.u : clamped_u;
+    out_flow.v <= weak_q[5] ? flow_6_q.v : clamped_v;
+    out_flag <= weak_q[5] | high_u | low_u | high_v | low_v;
   end
 
 endmodule
