@@ -59,6 +59,36 @@ proc scan_serpentine {flops stripes} {
   return $order
 }
 
+# Any stretch of up to $window stages is reversed where that shortens the walk. Both
+# ends stay in place.
+proc scan_two_opt {order window} {
+  set count [llength $order]
+  set improved 1
+  set passes 0
+  while {$improved && $passes < 8} {
+    set improved 0
+    incr passes
+    for {set i 0} {$i < $count - 3} {incr i} {
+      lassign [lindex $order $i] - ax ay
+      lassign [lindex $order [expr {$i + 1}]] - bx by
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      set last [expr {min($count - 2, $i + $window)}]
+      for {set j [expr {$i + 2}]} {$j <= $last} {incr j} {
+        lassign [lindex $order $j] - cx cy
+        lassign [lindex $order [expr {$j + 1}]] - dx dy
+        if {$ab + abs($cx - $dx) + abs($cy - $dy) > abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)} {
+          set order [lreplace $order [expr {$i + 1}] $j {*}[lreverse [lrange $order [expr {$i + 1}] $j]]]
+          set improved 1
+          set bx $cx
+          set by $cy
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+        }
+      }
+    }
+  }
+  return $order
+}
+
 proc scan_points {flops} {
   lmap flop $flops {lrange $flop 1 2}
 }
@@ -132,7 +162,7 @@ foreach column_flops [scan_split [lsort -integer -index 1 $flops] $column_sizes]
 }
 
 # ORDER IN A REGION
-# The stripe count with the shortest walk is taken.
+# The stripe count with the shortest walk is taken, and then shortened locally.
 set orders {}
 foreach region_flops $regions {
   set best {}
@@ -146,7 +176,7 @@ foreach region_flops $regions {
       set best_length $length
     }
   }
-  lappend orders $best
+  lappend orders [scan_two_opt $best 40]
 }
 
 # CHAIN TO PIN PAIR
@@ -277,7 +307,8 @@ foreach order $chain_order in_bterm $scan_in out_bterm $scan_out {
 
 # TRACE
 # Every chain is walked again through the database from its scan_in, and every scan flop
-# must be met exactly once.
+# must be met exactly once. Names are written as in the netlist, without the database's
+# escapes.
 array unset visited
 set traced_lengths {}
 set report_path $::env(REPORTS_DIR)/scan_chains.tsv
@@ -303,7 +334,7 @@ foreach in_bterm $scan_in out_bterm $scan_out order $chain_order {
       utl::error FLW 917 "Scan stitch: chain $chain meets $name a second time"
     }
     set visited($name) $chain
-    puts $report "$chain\t$position\t$name"
+    puts $report "$chain\t$position\t[string map {\\ {}} $name]"
     set net [[$inst findITerm QN] getNet]
     incr position
   }
