@@ -44,7 +44,7 @@ plusargs=$(awk -F'\t' '
 # NETLIST
 # The models exist in the R flavour only. The L and SL cells share its function, so the
 # netlist copy names the R cell in their place.
-sed -E 's/^ ([A-Za-z0-9]+)_ASAP7_75t_(L|SL) / \1_ASAP7_75t_R /' "$netlist" > "$work/netlist.v"
+sed -E 's/^ ([A-Za-z0-9]+)_ASAP7_75t_(L|SL) / \1_ASAP7_75t_R /' "$netlist" > "$work/netlist.new.v"
 
 # A cut link takes SI of one stage from a constant, to show that the bench catches it.
 if [ -n "$cut" ]; then
@@ -57,15 +57,43 @@ if [ -n "$cut" ]; then
   INSTANCE="$instance" perl -0pi -e '
     my $name = quotemeta($ENV{INSTANCE});
     s/(\s\\?$name\s*\(.*?\.SI\()[^)]*(\))/${1}1\x27b0$2/s or die "instance not found\n";
-  ' "$work/netlist.v"
+  ' "$work/netlist.new.v"
   echo "scan_shift: SI of $instance (chain ${cut%%:*}, position ${cut##*:}) tied low"
+fi
+
+# Verilator skips its own run when no source has changed, so an unchanged netlist keeps
+# its old copy.
+if cmp -s "$work/netlist.new.v" "$work/netlist.v"; then
+  rm "$work/netlist.new.v"
+else
+  mv "$work/netlist.new.v" "$work/netlist.v"
+fi
+
+# CELL MODELS
+# The models have no delays. Behind a clock buffer, a flop then takes the value that its
+# neighbour has just clocked in, so the scan flops get 50 ps from clock to QN.
+perl -pe '
+  $scan = ($1 =~ /^SDF/) if /^module (\w+)/;
+  s/^(\s*)buf \(QN, int_fwire_IQN\);/${1}assign #0.05 QN = int_fwire_IQN;/ if $scan;
+' "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$work/seq.new.v"
+if ! grep -q 'assign #0.05 QN' "$work/seq.new.v"; then
+  echo "SCAN SHIFT FAIL: no scan flop model found in $models" >&2
+  exit 1
+fi
+if cmp -s "$work/seq.new.v" "$work/seq.v"; then
+  rm "$work/seq.new.v"
+else
+  mv "$work/seq.new.v" "$work/seq.v"
 fi
 
 # BUILD
 sources=("$root/tests/scan/kmc_scan_shift_tb.sv" "$work/netlist.v" "$root"/sim/*.sv
-  "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+  "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$work/seq.v")
+# The model is compiled without optimisation. At the default -Os the C++ of the full
+# netlist had not compiled after 15 minutes, and the shift run is short either way.
 timeout 3600 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN --top-module kmc_scan_shift_tb --Mdir "$work/obj" -o kmc_scan_shift \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
   "${sources[@]}" > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log"
   echo "SCAN SHIFT FAIL: build failed, see $work/build.log" >&2

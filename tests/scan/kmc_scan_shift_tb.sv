@@ -1,4 +1,6 @@
 // Shift bench for the stitched netlist: a known pattern through every scan chain.
+`timescale 1ps / 1ps
+
 module kmc_scan_shift_tb;
 
   localparam int CHAINS = 16;
