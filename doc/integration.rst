@@ -113,9 +113,59 @@ The stitch works as follows:
   more than 5%. It writes the order to scan_chains.tsv in the flow's reports
   and ends with global_connect.
 
-On the placement of the current RTL (one engine), 25,429 flops form chains of
-1,589 and 1,590 flops, with 48,499 um of flop-to-flop links (1.91 um a link,
-measured centre to centre), and 513 ties and buffers are removed.
+On the global placement of the current RTL (one engine), 25,429 flops form
+chains of 1,589 and 1,590 flops, with 34,585 um of flop-to-flop links (1.36 um
+a link, centre to centre, against 48,499 um before the local reversal), and
+513 ties and buffers are removed. The stitch takes about 40 s. On that
+database, ORFS's repair_design inserted 208 buffers in 73 nets, against 61 in
+41 nets without the chains, mostly on the leads between the scan pins and the
+chains.
+
+The hook is named in flow/config.mk as the only POST_GLOBAL_PLACE_TCL, in
+place of flow/global_connect.tcl. make scan-stitch runs the same hook on a
+3_3_place_gp.odb that was placed without it.
+
+Shift simulation
+----------------
+
+make scan-shift writes a netlist from a stitched database (SCAN_ODB, the final
+one by default) and runs scripts/scan_shift.sh, which simulates it in
+Verilator with the platform's cell models and the project's SRAM models.
+The bench, tests/scan/kmc_scan_shift_tb.sv, holds scan_mode and scan_en at 1
+and every functional input low, and shifts a pattern into all 16 chains at
+once for twice the longest chain and 64 cycles more: 0011 twice, then random
+bits. From cycle L on, it compares scan_out[k] of a chain of length L with the
+bit that went in L cycles before, inverted when L is odd, and fails on any
+mismatch. Chain lengths come from the chain order file, so a stitch that
+differs from its own record fails too.
+
+Two details of the simulation must be kept:
+
+- The platform's models have no delays. Behind a clock buffer, a flop then
+  took the value that its neighbour had just clocked in, and every chain
+  failed at about half its bits. The script gives the scan flops' QN 50 ps in
+  a copy of the models.
+- The L and SL cells are simulated with the R model of the same cell, which
+  is the only flavour that the platform ships. The script renames them in a
+  copy of the netlist.
+
+The C++ is compiled without optimisation, since at -Os the full netlist had
+not compiled after 15 minutes. Verilator's own run takes about 20 minutes and
+the shift about 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - input
+     - result
+   * - global placement, stitched
+     - as written by the stitch
+     - pass, 16 chains, 3,244 shift cycles, no mismatch
+   * - global placement, stitched
+     - chain order with one line of chain 7 removed
+     - fails as it should: chain 7 (taken as 1,588) has 823 mismatches in
+       1,656 bits, the others pass
 
 BIST map
 --------
