@@ -118,12 +118,13 @@ chains of 1,589 and 1,590 flops, with 34,585 um of flop-to-flop links (1.36 um
 a link, centre to centre, against 48,499 um before the local reversal), and
 513 ties and buffers are removed. The stitch takes about 40 s. On that
 database, ORFS's repair_design inserted 208 buffers in 73 nets, against 61 in
-41 nets without the chains, mostly on the leads between the scan pins and the
-chains.
+41 nets without the chains. 145 of them stand on the leads between the scan
+pins and the chains.
 
-The hook is named in flow/config.mk as the only POST_GLOBAL_PLACE_TCL, in
-place of flow/global_connect.tcl. make scan-stitch runs the same hook on a
-3_3_place_gp.odb that was placed without it.
+The hook must be the flow's only POST_GLOBAL_PLACE_TCL, in place of
+flow/global_connect.tcl, because it ends with global_connect itself. make
+scan-stitch runs the same hook on a 3_3_place_gp.odb that was placed without
+it.
 
 Shift simulation
 ----------------
