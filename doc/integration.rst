@@ -121,6 +121,11 @@ database, ORFS's repair_design inserted 208 buffers in 73 nets, against 61 in
 41 nets without the chains. 145 of them stand on the leads between the scan
 pins and the chains.
 
+The checks were seen to fail once each. A scratch copy of the hook that drops
+the last flop of chain 0 stopped with FLW-0920 ("1 of 25429 flops are on no
+chain"), and the hook run on a database that was already stitched stopped with
+FLW-0913, since scan_out[0] was driven by a flop and not by the RTL's tie.
+
 The hook must be the flow's only POST_GLOBAL_PLACE_TCL, in place of
 flow/global_connect.tcl, because it ends with global_connect itself. make
 scan-stitch runs the same hook on a 3_3_place_gp.odb that was placed without

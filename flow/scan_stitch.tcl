@@ -4,7 +4,6 @@
 # skipped and leaves the flops unplaced.
 set block [ord::get_db_block]
 
-# Each stage inverts, because the scan flops have only QN.
 proc scan_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
