@@ -131,6 +131,15 @@ flow/global_connect.tcl, because it ends with global_connect itself. make
 scan-stitch runs the same hook on a 3_3_place_gp.odb that was placed without
 it.
 
+The shift constraints (constraints/kawarau_mc_shift.sdc) were read on the
+stitched global placement in OpenROAD with every object query watched. Every
+query matched, and scan_in and scan_out carry their 5 ns delays, so the file
+was left as it was. OpenSTA still reports 30,733 unconstrained endpoints in
+this mode. With SE held at 1, an ICG passes no clock edge in OpenSTA, so every
+flop behind a clock gate is unclocked, and so is every path that starts at one:
+the SI of 1,107 ungated flops, 60 bits of out_data, out_sof and 13 of the 16
+scan_out ports. Sign-off times these registers itself.
+
 Shift simulation
 ----------------
 
