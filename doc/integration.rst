@@ -135,10 +135,12 @@ The shift constraints (constraints/kawarau_mc_shift.sdc) were read on the
 stitched global placement in OpenROAD with every object query watched. Every
 query matched, and scan_in and scan_out carry their 5 ns delays, so the file
 was left as it was. OpenSTA still reports 30,733 unconstrained endpoints in
-this mode. With SE held at 1, an ICG passes no clock edge in OpenSTA, so every
-flop behind a clock gate is unclocked, and so is every path that starts at one:
-the SI of 1,107 ungated flops, 60 bits of out_data, out_sof and 13 of the 16
-scan_out ports. Sign-off times these registers itself.
+this mode: 29,379 pins of flops behind clock gates, the SI of 991 and the D of
+287 other flops, two clock-gate enables, 60 bits of out_data, out_sof and 13 of
+the 16 scan_out ports. With SE held at 1, an ICG passes no clock edge in
+OpenSTA, so the flops behind it are unclocked, which accounts for the first
+group. The others were not traced one by one. Sign-off times the registers
+behind clock gates itself.
 
 Shift simulation
 ----------------
