@@ -166,9 +166,10 @@ Two details of the simulation must be kept:
   is the only flavour that the platform ships. The script renames them in a
   copy of the netlist.
 
-The C++ is compiled without optimisation, since at -Os the full netlist had
-not compiled after 15 minutes. Verilator's own run takes about 20 minutes and
-the shift about 5.
+The C++ is compiled without optimisation. At -Os each of the large C++ units
+took over four minutes, and at -O0 all of them compiled in about a minute on
+three threads. Verilator's own run takes about 20 minutes and the shift
+about 5.
 
 .. list-table::
    :header-rows: 1

@@ -89,8 +89,8 @@ fi
 # BUILD
 sources=("$root/tests/scan/kmc_scan_shift_tb.sv" "$work/netlist.v" "$root"/sim/*.sv
   "$models"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$work/seq.v")
-# The model is compiled without optimisation. At the default -Os the C++ of the full
-# netlist had not compiled after 15 minutes, and the shift run is short either way.
+# The model is compiled without optimisation. At the default -Os each of the large C++
+# units took over four minutes, against about a minute for all of them at -O0.
 timeout 3600 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN --top-module kmc_scan_shift_tb --Mdir "$work/obj" -o kmc_scan_shift \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
