@@ -184,6 +184,18 @@ about 5.
      - chain order with one line of chain 7 removed
      - fails as it should: chain 7 (taken as 1,588) has 823 mismatches in
        1,656 bits, the others pass
+   * - global placement, stitched
+     - SI of chain 11, position 700 tied low in the netlist
+       (scan_shift.sh --cut 11:700)
+     - fails as it should: chain 11 has 846 mismatches in 1,655 bits, the
+       others pass
+   * - detailed placement (ORFS resize and detailed placement run on the
+       stitched database, 208 lead buffers added)
+     - as written by the stitch
+     - pass, 16 chains, 3,244 shift cycles, no mismatch
+
+The netlists of the clock tree and later stages have not been simulated yet,
+because the flow stops at placement.
 
 BIST map
 --------
