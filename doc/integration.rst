@@ -190,7 +190,7 @@ about 5.
      - fails as it should: chain 11 has 846 mismatches in 1,655 bits, the
        others pass
    * - detailed placement (ORFS resize and detailed placement run on the
-       stitched database, 208 lead buffers added)
+       stitched database)
      - as written by the stitch
      - pass, 16 chains, 3,244 shift cycles, no mismatch
 
