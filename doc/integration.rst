@@ -81,7 +81,7 @@ Scan chains
 
 Chain k runs from scan_in[k] to scan_out[k]. To shift, scan_mode and scan_en
 are held at 1 and clk runs at up to 100 MHz. scan_en opens every clock gate
-and selects SI on every flop, and rst_n has no effect while it is high,
+and selects SI on every flop. While scan_en is high, rst_n has no effect,
 because the reset is synchronous and enters through D. No logic in the
 current netlist reads scan_mode. It is held at 1 in test all the same, since
 the shift constraints assume it.
