@@ -71,7 +71,162 @@ Test
 - The memory test is started by mbist_start and gives mbist_done, mbist_fail
   and mbist_fail_id (doc/mbist.rst). It takes 20,485 cycles after the
   block has drained. The BIST index of every macro is given there.
-- Every flop becomes a scan flop in the flow, with its enable on scan_en.
-  The 16 chains are not stitched yet, so scan_out is low and scan_in is
-  unused. The chain order will be recorded in the BIST map with the chains.
+- Every flop becomes a scan flop in the flow, with its enable on scan_en,
+  and the flops are stitched into 16 chains after global placement. The
+  chain order is part of the BIST map.
 - Clock gates are ICG cells whose test enable is scan_en.
+
+Scan chains
+-----------
+
+Chain k runs from scan_in[k] to scan_out[k]. To shift, scan_mode and scan_en
+are held at 1 and clk runs at up to 100 MHz. scan_en opens every clock gate
+and selects SI on every flop. While scan_en is high, rst_n has no effect,
+because the reset is synchronous and enters through D. No logic in the
+current netlist reads scan_mode. It is held at 1 in test all the same, since
+the shift constraints assume it.
+
+ASAP7 scan flops have only a QN output, so every stage inverts. A bit that
+enters a chain of length L leaves it after L shift clocks, inverted when L is
+odd. Position 0 is the stage next to scan_in.
+
+The chains are stitched by flow/scan_stitch.tcl in the POST_GLOBAL_PLACE_TCL
+hook of the flow, where every flop has its placed location. The hook before
+it (POST_GLOBAL_PLACE_SKIP_IO_TCL) is of no use here: the pins come from the
+footprint, so ORFS skips that placement and the flops have no location yet.
+The stitch works as follows:
+
+- The flops are cut into four columns of equal count and each column into
+  four rows of equal count, one region a chain. Chain lengths differ by at
+  most one flop.
+- Each region is walked in upright stripes of equal count, up one stripe and
+  down the next. The even stripe count with the shortest walk is kept, so
+  that a chain starts and ends on the south side of its region.
+- Regions are paired with the scan pin pairs, and the direction of each walk
+  is chosen, to keep the wires from the pins short.
+- The RTL's tie on scan_out[k] is removed, and so is any tie or buffer that
+  the change leaves without loads (placement had buffered some flops' QN to
+  their own SI).
+- Every chain is traced again through the database from scan_in to
+  scan_out. The hook stops with an error if a scan flop is on no chain or on
+  two, if a chain's length differs from the plan, or if the lengths differ by
+  more than 5%. It writes the order to scan_chains.tsv in the flow's reports
+  and ends with global_connect.
+
+On the global placement of the current RTL (one engine), 25,429 flops form
+chains of 1,589 and 1,590 flops, with 34,585 um of flop-to-flop links (1.36 um
+a link, centre to centre, against 48,499 um before the local reversal), and
+513 ties and buffers are removed. The stitch takes about 40 s. On that
+database, ORFS's repair_design inserted 208 buffers in 73 nets, against 61 in
+41 nets without the chains. 145 of them stand on the leads between the scan
+pins and the chains.
+
+The checks were seen to fail once each. A scratch copy of the hook that drops
+the last flop of chain 0 stopped with FLW-0920 ("1 of 25429 flops are on no
+chain"), and the hook run on a database that was already stitched stopped with
+FLW-0913, since scan_out[0] was driven by a flop and not by the RTL's tie.
+
+The hook must be the flow's only POST_GLOBAL_PLACE_TCL, in place of
+flow/global_connect.tcl, because it ends with global_connect itself. make
+scan-stitch runs the same hook on a 3_3_place_gp.odb that was placed without
+it.
+
+The shift constraints (constraints/kawarau_mc_shift.sdc) were read on the
+stitched global placement in OpenROAD with every object query watched. Every
+query matched, and scan_in and scan_out carry their 5 ns delays, so the file
+was left as it was. OpenSTA still reports 30,733 unconstrained endpoints in
+this mode: 29,379 pins of flops behind clock gates, the SI of 991 and the D of
+287 other flops, two clock-gate enables, 60 bits of out_data, out_sof and 13 of
+the 16 scan_out ports. With SE held at 1, an ICG passes no clock edge in
+OpenSTA, so the flops behind it are unclocked, which accounts for the first
+group. The others were not traced one by one. Sign-off times the registers
+behind clock gates itself.
+
+Shift simulation
+----------------
+
+make scan-shift writes a netlist from a stitched database (SCAN_ODB, the final
+one by default) and runs scripts/scan_shift.sh, which simulates it in
+Verilator with the platform's cell models and the project's SRAM models.
+The bench, tests/scan/kmc_scan_shift_tb.sv, holds scan_mode and scan_en at 1
+and every functional input low, and shifts a pattern into all 16 chains at
+once for twice the longest chain and 64 cycles more: 0011 twice, then random
+bits. From cycle L on, it compares scan_out[k] of a chain of length L with the
+bit that went in L cycles before, inverted when L is odd, and fails on any
+mismatch. Chain lengths come from the chain order file, so a stitch that
+differs from its own record fails too.
+
+Two details of the simulation must be kept:
+
+- The platform's models have no delays. Behind a clock buffer, a flop then
+  took the value that its neighbour had just clocked in, and every chain
+  failed at about half its bits. The script gives the scan flops' QN 50 ps in
+  a copy of the models.
+- The L and SL cells are simulated with the R model of the same cell, which
+  is the only flavour that the platform ships. The script renames them in a
+  copy of the netlist.
+
+The C++ is compiled without optimisation. At -Os each of the large C++ units
+took over four minutes, and at -O0 all of them compiled in about a minute on
+three threads. Verilator's own run takes about 20 minutes and the shift
+about 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - input
+     - result
+   * - global placement, stitched
+     - as written by the stitch
+     - pass, 16 chains, 3,244 shift cycles, no mismatch
+   * - global placement, stitched
+     - chain order with one line of chain 7 removed
+     - fails as it should: chain 7 (taken as 1,588) has 823 mismatches in
+       1,656 bits, the others pass
+   * - global placement, stitched
+     - SI of chain 11, position 700 tied low in the netlist
+       (scan_shift.sh --cut 11:700)
+     - fails as it should: chain 11 has 846 mismatches in 1,655 bits, the
+       others pass
+   * - detailed placement (ORFS resize and detailed placement run on the
+       stitched database)
+     - as written by the stitch
+     - pass, 16 chains, 3,244 shift cycles, no mismatch
+
+The netlists of the clock tree and later stages have not been simulated yet,
+because the flow stops at placement.
+
+BIST map
+--------
+
+make bist-map writes the hand-off map for the chip's test team into
+build/scan/bist_map/. It is generated by scripts/bist_map.tcl from the RTL
+(the controllers' slices of the failure vector in kmc_mbist and the collar
+loops of the top), the stitched netlist and the chain order, and it stops on
+a macro without an index, an index that is missing or repeated, or a collar
+whose error register is on no chain. The BIST index of each group is given
+in the memory BIST specification (section BIST index). The generator was seen
+to fail on a chain order with one line removed ("chain 3 position 481 is out of
+order") and on a netlist without the macro of g_wtap[1].
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - one line for each
+     - columns
+   * - macros.csv
+     - macro
+     - bist_index, group, controller, macro, master, collar_scan_flops,
+       collar_chains, error_register_chain, error_register_position
+   * - chains.csv
+     - chain
+     - chain, scan_in, scan_out, length, scan_out_inverted, first_stage,
+       last_stage
+   * - chain_order.csv
+     - scan flop
+     - chain, position, instance
+
+Instances are named as in the netlist. The error register of a macro's collar
+is the flop that holds its bist_error bit.
