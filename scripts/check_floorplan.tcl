@@ -1,4 +1,6 @@
 read_db $::env(KMC_ODB)
+# The final layout must be routed, and its wires are then held to the keep-out as well.
+set final [expr {[info exists ::env(KMC_LAYOUT)] && $::env(KMC_LAYOUT) eq "final"}]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -195,19 +197,54 @@ foreach {variable layer} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     fail "flow/config.mk does not set $variable to $layer"
   }
 }
+# Signal wires are read path by path, because a routed net keeps its shapes in one encoded
+# stream. No wire or via below M5 may touch the keep-out.
 set allowed {M2 M3 M4 M5 M6 M7}
+set routed_nets 0
+set keepout_crossings 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getWires] {
-    set layer [[$shape getTechLayer] getName]
-    if {[$shape isVia]} continue
-    if {$layer ni $allowed} {
-      fail "[$net getName] is routed on $layer"
-      break
+  incr routed_nets
+  set off_layer ""
+  set over_keepout ""
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+        if {[lindex $layers 0] ni $allowed} { set off_layer [lindex $layers 0] }
+      }
+      foreach layer $layers {
+        if {$layer in $low_layers && [overlaps $shape $kx0 $ky0 $kx1 $ky1]} { set over_keepout $layer }
+      }
     }
   }
+  if {$off_layer ne ""} {
+    fail "[$net getName] is routed on $off_layer"
+  }
+  if {$over_keepout ne ""} {
+    if {$keepout_crossings < 20} {
+      fail "[$net getName] crosses the keep-out on $over_keepout"
+    }
+    incr keepout_crossings
+  }
+}
+if {$keepout_crossings > 20} {
+  fail "$keepout_crossings signal nets cross the keep-out below M5, 20 listed"
+}
+puts "$routed_nets routed signal nets"
+if {$final && $routed_nets == 0} {
+  fail "the final layout has no routed signal net"
 }
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
