@@ -88,17 +88,18 @@ set worst_in ""
 set worst_out ""
 puts [format "%-48s %10s %10s" macro "in (ps)" "out (ps)"]
 foreach name $macros {
-  set row [list $name]
+  set label [string map {\\ {}} $name]
+  set row [list $label]
   foreach direction {in out} {
     set path [worst_path $direction $name]
     if {$path eq ""} {
-      fail "$name has no timed path $direction"
+      fail "$label has no timed path $direction"
       lappend row none
       continue
     }
     set slack [get_property $path slack]
     if {![string is double -strict $slack]} {
-      fail "$name: slack '$slack' of the path $direction is not a number"
+      fail "$label: slack '$slack' of the path $direction is not a number"
       lappend row ?
       continue
     }
@@ -106,7 +107,7 @@ foreach name $macros {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     if {$slack < $margin} {
-      fail [format "%s %s: %.1f ps from %s to %s" $name $direction $slack $start $end]
+      fail [format "%s %s: %.1f ps from %s to %s" $label $direction $slack $start $end]
     }
     set worst_name worst_$direction
     if {[set $worst_name] eq "" || $slack < [lindex [set $worst_name] 0]} {

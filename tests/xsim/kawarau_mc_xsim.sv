@@ -1,4 +1,3 @@
-// Four-state reset check of the control outputs, from an all-X start.
 `timescale 1ns/1ps
 
 module kawarau_mc_xsim;
@@ -35,7 +34,6 @@ module kawarau_mc_xsim;
                              "mbist_fail_id", "scan_out"};
   int    unknown_cycles [OUTPUTS];
   int    first_unknown [OUTPUTS];
-  int    cycle_count;
   int    checked_cycles;
   logic  checking;
   logic  in_fire;
@@ -49,7 +47,6 @@ module kawarau_mc_xsim;
   // Sampled a quarter cycle before each rising edge, once every input has settled.
   always @(posedge clk) begin
     #0.75;
-    cycle_count++;
     in_fire = in_valid === 1'b1 && in_ready === 1'b1;
     out_fire = out_valid === 1'b1 && out_ready === 1'b1;
     if (checking) begin
@@ -59,7 +56,7 @@ module kawarau_mc_xsim;
       for (int index = 0; index < OUTPUTS; index++) begin
         if (unknown[index]) begin
           if (unknown_cycles[index] == 0) begin
-            first_unknown[index] = cycle_count;
+            first_unknown[index] = checked_cycles;
           end
           unknown_cycles[index]++;
         end
@@ -109,7 +106,6 @@ module kawarau_mc_xsim;
     checking = 1'b0;
     in_fire = 1'b0;
     out_fire = 1'b0;
-    cycle_count = 0;
     checked_cycles = 0;
     lfsr = 16'hace1;
     for (int index = 0; index < OUTPUTS; index++) begin
@@ -185,17 +181,20 @@ module kawarau_mc_xsim;
     for (int index = 0; index < OUTPUTS; index++) begin
       if (unknown_cycles[index] != 0) begin
         failed++;
-        $display("FAIL %s unknown in %0d cycles, first at cycle %0d", names[index],
+        $display("FAIL %s unknown in %0d cycles, first in cycle %0d after reset", names[index],
                  unknown_cycles[index], first_unknown[index]);
       end else begin
         $display("PASS %s", names[index]);
       end
     end
-    if (checked_cycles == 0) begin
+    // A stalled block would keep out_valid low and known, so the run must also deliver output.
+    if (checked_cycles == 0 || delivered == 0) begin
       failed++;
-      $display("FAIL no cycle was checked");
+      $display("FAIL traffic: %0d cycles checked, no output beat taken", checked_cycles);
+    end else begin
+      $display("PASS traffic");
     end
-    $display("%0d passed, %0d failed", OUTPUTS - failed, failed);
+    $display("%0d passed, %0d failed", OUTPUTS + 1 - failed, failed);
     if (failed != 0) begin
       $display("XSIM FAIL");
     end else begin
