@@ -17,11 +17,14 @@ proc fail {message} {
 # The port budgets in the SDC count from the mean clock arrival once a tree is built, so the
 # SDC is read after the tree is recognised.
 set routed 0
+set unrouted 0
 set tree 0
 foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
+    incr routed
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
 }
 foreach inst [$block getInsts] {
@@ -40,7 +43,12 @@ if {[info exists ::env(KMC_SPEF)] && $::env(KMC_SPEF) ne ""} {
   read_spef $::env(KMC_SPEF)
   set parasitics "read from $::env(KMC_SPEF)"
 } elseif {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  # A net without wires would be extracted as no load at all.
+  if {$unrouted} {
+    fail "$unrouted connected signal nets have no routing"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set parasitics "extracted from the routed wires by OpenRCX, no SPEF given"
 } else {
   estimate_parasitics -placement
@@ -50,6 +58,9 @@ puts "database $::env(KMC_ODB)"
 puts "parasitics $parasitics"
 puts "clocks [expr {$tree ? {propagated through the built tree} : {ideal, no clock tree in the database}}]"
 puts "corner $corner, mode func ($::env(KMC_FUNC_SDC)), margin $margin ps"
+if {abs([sta::time_sta_ui 1e-12] - 1.0) > 1e-3} {
+  fail "the timer does not report in ps"
+}
 
 # MACRO PATHS
 set macros {}
