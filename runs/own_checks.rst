@@ -1,0 +1,241 @@
+Own checks
+==========
+
+Sign-off does not measure four of the block's targets: setup slack at the
+macro pins, the SLVT share, the keep-out on the routed layout and a
+four-state simulation after reset. We cover them with short scripts of our
+own. Each one fails when it cannot run (a missing tool, file or report
+section, a crash) and ends with a PASSED or FAILED line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - make target
+     - reads
+   * - 30 ps setup slack into and out of every macro, slow corner, func mode
+     - scripts/check_macro_slack.tcl
+     - macro-slack
+     - KMC_ODB, KMC_SPEF, constraints/kawarau_mc_func.sdc
+   * - SLVT at most 28% of standard cells
+     - scripts/check_slvt.tcl
+     - slvt-share
+     - KMC_ODB
+   * - keep-out and halo free of cells, no signal below M5 over the keep-out,
+       utilization
+     - scripts/check_floorplan.tcl with KMC_LAYOUT=final
+     - layout-check
+     - KMC_ODB
+   * - no control output unknown after reset, from an all-X start
+     - tests/xsim/run_xsim.sh
+     - xsim
+     - RTL, sim/ models
+
+``make own-checks`` runs all four and fails if any fails. KMC_ODB defaults to
+the final database (6_final.odb). The targets are defined in scripts/checks.mk,
+which the top Makefile includes (until then, ``make -f scripts/checks.mk``).
+The macro-slack check loads the platform's libraries through the ORFS
+``run`` target, in build/checks, at CHECK_THREADS (3) threads. The four-state
+run takes XSIM_RTL (another RTL folder), XSIM_CASE and XSIM_PLUSARGS
+(+idle, +traffic, +tail in cycles).
+
+How each check works
+--------------------
+
+- **Macro slack.** The func SDC is read on the database. Parasitics come
+  from KMC_SPEF when it is given, else from the routed wires by OpenRCX, else
+  from placement, and the output says which. When the database holds a clock
+  tree (``clkbuf_`` instances), clock_tree_built is set before the SDC is read,
+  so clocks are propagated and the port budgets count from the mean arrival.
+  For each of the 22 fakeram instances the worst setup path ending at any of
+  its inputs, and the worst one starting at its clock pin, are taken at the
+  slow corner. A path under 30 ps fails, and so does a macro with no timed
+  path in or out, or a database that does not hold 22 macros.
+- **SLVT share.** Every instance that is not a macro, tap, filler or decap
+  cell is counted by the threshold suffix of its master (_R, _L, _SL). A
+  master without one of these suffixes fails the check.
+- **Layout.** The floorplan check already held the placed database to the
+  keep-out (cells, rows, blockages, supply wires). It now also reads every
+  routed signal wire path by path and fails any wire or via on M1 to M4 that
+  touches the keep-out, and any signal wire outside M2 to M7. With
+  KMC_LAYOUT=final, a database without routed signal nets fails. It reports
+  the starting and placed utilization.
+- **Four-state simulation.** Icarus 13 cannot elaborate the RTL as written
+  (packed array parameters, per-element assignment of arrays from generate
+  loops). The RTL is therefore elaborated by read_slang and written back as
+  flat Verilog, without optimization, and simulated in Icarus with the sim/
+  macro models and the kit's clock gate model. Every register and memory
+  starts at X, and all inputs stay X for four cycles. rst_n is then low for
+  one cycle (the minimum), with in_valid, scan_en, scan_mode and mbist_start
+  low. The data inputs (in_data, in_config, in_sof, scan_in) stay X whenever
+  in_valid is low. After 64 idle cycles, the smallest case is offered for
+  12,000 cycles, with in_valid high three cycles in four and out_ready
+  toggled by an LFSR. The seven control outputs are sampled in every cycle
+  from the first one after the reset edge. Because a stalled block keeps
+  out_valid low and known, the run also needs at least one output beat.
+
+Note that the elaborated form turns every condition into a multiplexer. An
+unknown select gives X where the RTL's ``if`` would take the else branch, so
+this run is more pessimistic than an RTL simulator, never less.
+
+Results on the placed database
+------------------------------
+
+There is no routed database yet. We ran ``make -f scripts/checks.mk
+own-checks`` with KMC_ODB set to 3_place.odb of the current RTL (c8d4af6,
+ENGINES = 1, after resizing and detailed placement). It took 2 minutes 38
+seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - macro-slack
+     - FAILED, 18 macros under 30 ps
+     - worst in -359.7 ps (band, ce_in), worst out -102.6 ps (warped taps),
+       and the four level macros pass (at least 80.7 ps in, 214.2 ps out)
+   * - slvt-share
+     - PASSED
+     - 11,309 of 191,693 cells SLVT (5.90%), 29.95% LVT, 64.15% RVT
+   * - layout-check
+     - FAILED, no routing (as it must on a placed database)
+     - starting utilization 51.96%, placed 54.60%
+   * - xsim
+     - FAILED, 6 passed and 2 failed
+     - out_sof unknown from the first cycle after reset, and no output beat
+
+The macro-slack figures rest on placement parasitics, ideal clocks and the
+typical-only fakeram views with a 10% derate, so they are estimates. Its
+lines read:
+
+.. code-block:: none
+
+   parasitics estimated from placement, no SPEF given and no routing in the database
+   clocks ideal, no clock tree in the database
+   g_band[6].u_collar.g_sram.u_sram.u_macro             -359.7      261.8
+   g_gridflow[2].u_collar.g_sram.u_sram.u_macro         -173.7      364.3
+   g_level[1].u_collar.g_sram.u_sram.u_macro              80.7      214.2
+   g_wtap[1].u_collar.g_sram.u_sram.u_macro              340.2     -102.6
+   worst path in: -359.7 ps from u_pyramid.l1_row_q[0]$_SDFFE_PN0N_/QN to g_band[6].u_collar.g_sram.u_sram.u_macro/ce_in
+   worst path out: -102.6 ps from g_wtap[1].u_collar.g_sram.u_sram.u_macro/rd_out[21] to u_warp.u_demod.capture_q_q[24]$_DFF_P_/D
+
+Every band macro fails on ce_in from the pyramid builder's level-1 row
+register, every grid-flow macro on addr_in from the schedule's
+start_p_first, and every warped-tap macro on its read into the
+demodulator's capture register.
+
+The four-state run
+------------------
+
+out_sof is X while out_valid is low. The output stage loads head_sof_q
+from beat_sof whenever its head is empty, and beat_sof comes from pipeline
+registers without a reset. A copy of the RTL in which out_sof is ANDed with
+head_valid_q passes that item.
+
+The run also stalls. The aligner takes 961 beats (the configuration packet
+and twelve rows) and then holds in_ready low, and no beat comes out. The
+first control register to turn X is write_valid_q of the grid-flow staging
+(kmc_gridflow_stage), in the first cycle after reset. Its ``full`` compares
+the reset valid mask against a value built from word_q and the frame size
+table, neither of which has a reset. In hardware a random word_q can make
+``full`` true with an empty mask, and a word of zeros would be written. Two
+cycles later all_issued of the flow reference unit turns X (from its
+descriptor plan_q), and after that the engine's band group select. With
+``full`` also gated by a non-zero mask, the run still stalls at 961 beats,
+so the remaining cause is open.
+
+Under Verilator with random two-state starts (x-initial unique, seeds 1
+and 3) the same stimulus delivers 1,408 output beats and every item passes.
+Seeds 2 and 4 stop before reset on the grid-flow arbiter's wait assertion,
+which is live while rst_n is undriven. The stall therefore comes from X
+that any 0 or 1 would resolve. Whether the RTL simulator's X semantics would
+also stall cannot be told here, because no four-state simulator on this
+machine reads the RTL directly.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - printed
+   * - macro-slack
+     - the placed database (real violations)
+     - ``MACRO SLACK CHECK FAILED: 18``
+   * - macro-slack
+     - the func SDC with a false path through every pin of g_level[0]
+     - ``FAIL g_level[0].u_collar.g_sram.u_sram.u_macro has no timed path
+       in``, the same for out
+   * - macro-slack
+     - the copy with the M5 wire and the VIA45 (two routed nets), so that
+       OpenRCX is used
+     - ``FAIL 196175 connected signal nets have no routing``
+   * - slvt-share
+     - a copy of the placed database with 50,000 RVT cells swapped for their
+       SLVT twins
+     - ``FAIL SLVT share 31.98% is over 28%``
+   * - layout-check
+     - a copy of the placed database with an M3 wire of in_valid drawn across
+       the keep-out
+     - ``FAIL in_valid crosses the keep-out on M3``
+   * - layout-check
+     - a copy with an M5 wire across the keep-out (passes) and an M5 wire of
+       in_sof that ends in a VIA45 over it
+     - ``FAIL in_sof crosses the keep-out on M4``, nothing on in_valid
+   * - layout-check
+     - the placed database with KMC_LAYOUT=final
+     - ``FAIL the final layout has no routed signal net``
+   * - xsim
+     - a copy of the RTL without the reset of mbist_done in kmc_mbist
+     - ``FAIL mbist_done unknown in 1 cycles, first in cycle 1 after reset``
+
+Clock-pin slew
+--------------
+
+A clock-pin slew check is needed only if one of our SDCs limits the slew on
+clock paths. None does: no file in constraints/ or flow/ contains
+set_max_transition, with or without -clock_path. We built no check for it.
+If a limit is added, the check must be added with it.
+
+Coverage
+--------
+
+``signoff run signoff/kawarau_mc.toml --only coverage`` passed on the
+current RTL in 80 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - covered
+   * - lines
+     - 2,131 of 2,131 (100%)
+   * - branches
+     - 824 of 830 (99.28%)
+
+No module is below 90% by sign-off's count. The six branches not taken are
+in kmc_flow_engine (line 91), kmc_flow_schedule (402), kmc_flow_solve (187)
+and kmc_flow_start (50, 101, 112). From Verilator's own branch points in
+the same run's data files, which count more points than sign-off does, the
+lowest modules are kmc_flow_start (15 of 18, 83.3%), the three MBIST
+controller variants (17 of 18, 94.4%) and kmc_warper (73 of 76, 96.1%).
+
+Not checked
+-----------
+
+- No check has run on a routed or final database, because none exists. The
+  macro-slack check has read placement parasitics, a SPEF written from them
+  (same figures) and OpenRCX on the copy with two routed nets. Its
+  propagated-clock branch has not run, because no database with a clock
+  tree exists. The routed-wire walk of the layout check has run only on the
+  synthetic copies above.
+- The layout check allows signal wires on M2 to M7, as the flow is set. If
+  the router leaves M1 pin-access wires, it will fail them although the
+  requirements allow M1.
+- The four-state run covers reset, idle and the start of one small frame,
+  not the memory test or scan shifting.
