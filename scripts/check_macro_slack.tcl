@@ -38,6 +38,11 @@ if {$tree} {
 }
 read_sdc $::env(KMC_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+foreach clock [all_clocks] {
+  if {$tree && ![$clock is_propagated]} {
+    fail "clock [get_name $clock] is ideal although the database holds a clock tree"
+  }
+}
 
 if {[info exists ::env(KMC_SPEF)] && $::env(KMC_SPEF) ne ""} {
   read_spef $::env(KMC_SPEF)
