@@ -231,9 +231,12 @@ Not checked
 - No check has run on a routed or final database, because none exists. The
   macro-slack check has read placement parasitics, a SPEF written from them
   (same figures) and OpenRCX on the copy with two routed nets. Its
-  propagated-clock branch has not run, because no database with a clock
-  tree exists. The routed-wire walk of the layout check has run only on the
-  synthetic copies above.
+  propagated-clock branch ran once on a database with a clock tree, made by
+  ORFS CTS on 3_place.odb at default settings without timing repair. That
+  CTS run stopped in legalization (DPL-0036, seven clock buffers not
+  placed), and its figures (worst in -523.3 ps, worst out -167.4 ps) say
+  nothing about the block. The routed-wire walk of the layout check has run
+  only on the synthetic copies above.
 - The layout check allows signal wires on M2 to M7, as the flow is set. If
   the router leaves M1 pin-access wires, it will fail them although the
   requirements allow M1.
