@@ -58,7 +58,7 @@ export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = flow/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
 export PLACE_DENSITY = 0.60

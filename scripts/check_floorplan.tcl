@@ -298,6 +298,73 @@ if {$scan_flops == 0} {
   fail "no scan flop found"
 }
 
+
+# SCAN CHAINS
+# Each chain is traced back from its scan_out port, through repeaters, from flop to flop by
+# the SI pins, until it reaches its scan_in port.
+proc chain_source {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list none ""] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master]} { return [list flop $inst] }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return [list logic [$inst getName]] }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return [list none ""] }
+  }
+  return [list none ""]
+}
+
+set chain_lengths {}
+set chained 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  if {$out_term eq "NULL" || [$out_term getNet] eq "NULL"} {
+    fail "scan_out\[$chain\] is missing or unconnected"
+    continue
+  }
+  set source [chain_source [$out_term getNet]]
+  set length 0
+  while {[lindex $source 0] eq "flop"} {
+    incr length
+    set flop [lindex $source 1]
+    if {[odb::dbIntProperty_find $flop kmc_chained] ne "NULL"} {
+      fail "[$flop getName] is reached twice"
+      break
+    }
+    odb::dbIntProperty_create $flop kmc_chained $chain
+    set si_net [[$flop findITerm SI] getNet]
+    if {$si_net eq "NULL"} {
+      set source [list none ""]
+    } else {
+      set source [chain_source $si_net]
+    }
+  }
+  if {[lindex $source 0] ne "port" || [lindex $source 1] ne "scan_in\[$chain\]"} {
+    fail "chain $chain does not start at scan_in\[$chain\] (reached [lindex $source 0] [lindex $source 1])"
+  }
+  lappend chain_lengths $length
+  incr chained $length
+}
+puts "scan chains: [llength $chain_lengths], lengths [lsort -integer -unique $chain_lengths]"
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are on a chain"
+}
+if {[llength $chain_lengths] == 16} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  if {$shortest == 0 || $longest > 1.05 * $shortest} {
+    fail "chain lengths $shortest to $longest are not within 5%"
+  }
+}
+
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures"
   exit 1
