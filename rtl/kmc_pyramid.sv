@@ -36,9 +36,10 @@ module kmc_pyramid
   input  logic [3:0][38:0]    level_rdata
 );
 
-  // A pass builds one row. Each source word is read for the upper row, summed
-  // pixel by pixel, then read for the lower row and summed again, one pixel a
-  // cycle into five running sums.
+  // A pass builds one row. Each source word is read for the upper row and its
+  // pixels leave one a cycle, then the word of the lower row follows. Behind
+  // the serial step a pixel goes through three registers: its value (A + B at
+  // level 1), the sum of its horizontal pair, and the mean of the 2 x 2 block.
   typedef enum logic [2:0] {
     IDLE,
     READ_A,
@@ -85,32 +86,74 @@ module kmc_pyramid
   logic [1:0] out_lane_q;
   logic [6:0] out_word_q;
 
+  // INPUT REGISTERS
+  // Counts from other units are registered on entry. Each of them only grows,
+  // so a count one cycle late can hold a pass back but never start one early.
+  row_t       frames_q;
+  row_t       band_row_q;
+  logic [5:0] band_words_q;
+  row_t       eng_l1_need_q;
+  row_t       eng_l2_need_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frames_q <= '0;
+      band_row_q <= '0;
+      band_words_q <= '0;
+      eng_l1_need_q <= '0;
+      eng_l2_need_q <= '0;
+    end else begin
+      frames_q <= frames_started;
+      band_row_q <= band_wr_row;
+      band_words_q <= band_wr_words;
+      eng_l1_need_q <= eng_l1_need;
+      eng_l2_need_q <= eng_l2_need;
+    end
+  end
+
   // PASS SELECTION
-  row_t own_l2_need;
-  row_t band_row_b;
-  row_t band_ahead;
-  logic band_ready;
-  logic l1_ready;
-  logic l2_ready;
-  logic load_l1;
-  logic load_l2;
+  // The readiness of both passes and of the next band word is registered. A
+  // pass starts only after a full idle cycle with the pixel pipeline empty, so
+  // the registered flags have seen the row counters of the pass that ended.
+  // The band flag is formed for the column that the next word read will use.
+  row_t       own_l2_need;
+  row_t       band_row_b;
+  row_t       band_ahead;
+  logic [6:0] read_column;
+  logic       band_same;
+  logic       band_ready;
+  logic       band_ready_q;
+  logic       l1_ready_q;
+  logic       l2_ready_q;
+  logic       pipe_busy;
+  logic       settled_q;
 
   assign own_l2_need = {l2_row_q[14:0], 1'b0};
   assign band_row_b = {l1_row_q[14:0], 1'b1};
-  assign band_ahead = band_wr_row - band_row_b;
-  assign band_ready = ($signed(band_ahead) > 16'sd0)
-                    | ((band_ahead == 16'd0) & (band_wr_words > column_q[5:0]));
+  assign band_ahead = band_row_q - band_row_b;
+  assign band_same = band_row_q == band_row_b;
+  assign read_column = (phase_q == SERIAL_B) ? column_q + 7'd1 : column_q;
+  assign band_ready = (~band_ahead[15] & ~band_same)
+                    | (band_same & ({1'b0, band_words_q} > read_column));
 
-  assign l1_ready = l1_loaded_q
-                  & ($signed(l1_row_q - eng_l1_need) < $signed(16'(L1_ROWS)))
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_ready_q <= 1'b0;
+      l1_ready_q <= 1'b0;
+      l2_ready_q <= 1'b0;
+      settled_q <= 1'b0;
+    end else begin
+      band_ready_q <= band_ready;
+      l1_ready_q <= l1_loaded_q
+                  & ($signed(l1_row_q - eng_l1_need_q) < $signed(16'(L1_ROWS)))
                   & ($signed(l1_row_q - own_l2_need) < $signed(16'(L1_ROWS)))
                   & band_ready;
-  assign l2_ready = l2_loaded_q
+      l2_ready_q <= l2_loaded_q
                   & ($signed(l1_done_q - {l2_row_q[14:0], 1'b1}) > 16'sd0)
-                  & ($signed(l2_row_q - eng_l2_need) < $signed(16'(L2_ROWS)));
-
-  assign load_l1 = ~l1_loaded_q & ($signed(frames_started - l1_frame_q) > 16'sd0);
-  assign load_l2 = ~l2_loaded_q & ($signed(frames_started - l2_frame_q) > 16'sd0);
+                  & ($signed(l2_row_q - eng_l2_need_q) < $signed(16'(L2_ROWS)));
+      settled_q <= (phase_q == IDLE) & ~pipe_busy;
+    end
+  end
 
   // READ ADDRESSES
   // Level 1 takes band rows 2r and 2r+1 and level 2 takes level-1 rows 2r
@@ -118,26 +161,47 @@ module kmc_pyramid
   logic [4:0]  double_slot;
   logic [3:0]  band_slot_a;
   logic [3:0]  read_slot;
-  logic [1:0]  band_macro;
-  logic [1:0]  band_quarter;
-  logic [10:0] level_read_addr;
   logic        reading;
   logic        lower_row;
+  logic [1:0]  band_macro_q;
+  logic [7:0]  band_addr_q;
+  logic [10:0] level_read_addr_q;
 
   assign lower_row = (phase_q == READ_B) | (phase_q == SERIAL_B);
   assign reading = (phase_q == READ_A) | (phase_q == READ_B);
   assign double_slot = {l1_slot_q, 1'b0};
   assign band_slot_a = (double_slot >= 5'd12) ? 4'(double_slot - 5'd12) : double_slot[3:0];
   assign read_slot = (level_pass_q ? l2_source_q : band_slot_a) + {3'd0, lower_row};
-  assign band_macro = 2'(read_slot % 4'd3);
-  assign band_quarter = 2'(read_slot / 4'd3);
-  assign level_read_addr = {read_slot, column_q};
+
+  always_ff @(posedge clk) begin
+    band_macro_q <= 2'(read_slot % 4'd3);
+    band_addr_q <= {2'(read_slot / 4'd3), column_q[5:0]};
+    level_read_addr_q <= {read_slot, column_q};
+  end
+
+  // READ REQUESTS
+  // Requests and addresses leave registers. A request rises the cycle after
+  // the pass enters a read phase and falls the cycle after its grant.
+  logic [3:0] band_req_q;
+  logic [3:0] level_req_q;
+  logic [3:0] read_won;
+  logic [3:0] served_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_req_q <= '0;
+      level_req_q <= '0;
+    end else begin
+      band_req_q <= {4{reading & ~level_pass_q & (lower_row | band_ready_q)}}
+                  & ~served_q & ~pyr_band_grant;
+      level_req_q <= {4{reading & level_pass_q}} & ~served_q & ~read_won;
+    end
+  end
 
   for (genvar group = 0; group < 4; group++) begin : g_band_request
-    assign pyr_band_req[group] = reading & ~level_pass_q & ~served_q[group]
-                               & (lower_row | band_ready);
-    assign pyr_band_macro[group] = band_macro;
-    assign pyr_band_addr[group] = {band_quarter, column_q[5:0]};
+    assign pyr_band_req[group] = band_req_q[group];
+    assign pyr_band_macro[group] = band_macro_q;
+    assign pyr_band_addr[group] = band_addr_q;
   end
 
   assign pyr_band_need = {l1_row_q[14:0], 1'b0};
@@ -145,46 +209,47 @@ module kmc_pyramid
   // LEVEL ARBITER
   // Engine 0 first, then the level-1 write, the level-1 read and the
   // level-2 write.
-  logic [3:0] level_read;
-  logic [3:0] read_won;
   logic [3:0] write_won;
-  logic [3:0] served_now;
 
   for (genvar group = 0; group < 4; group++) begin : g_level_port
     logic write_level1;
     logic write_level2;
 
-    assign level_read[group] = reading & level_pass_q & ~served_q[group];
     assign write_level1 = pending_q[group] & ~write_level2_q;
     assign write_level2 = pending_q[group] & write_level2_q;
-    assign read_won[group] = ~lvl_rd_valid[group] & level_read[group] & ~write_level1;
+    assign read_won[group] = ~lvl_rd_valid[group] & level_req_q[group] & ~write_level1;
     assign write_won[group] = ~lvl_rd_valid[group]
-                            & (write_level1 | (write_level2 & ~level_read[group]));
+                            & (write_level1 | (write_level2 & ~level_req_q[group]));
 
-    assign level_ce[group] = lvl_rd_valid[group] | pending_q[group] | level_read[group];
+    assign level_ce[group] = lvl_rd_valid[group] | pending_q[group] | level_req_q[group];
     assign level_we[group] = write_won[group];
     assign level_addr[group] = lvl_rd_valid[group] ? lvl_rd_addr[group]
                              : write_won[group] ? write_addr_q
-                             : level_read_addr;
+                             : level_read_addr_q;
   end
 
   assign served_now = level_pass_q ? read_won : pyr_band_grant;
 
   // SERIAL STEP
+  // A new level word may not start packing while the last one still waits
+  // for its macro, counting the words still in the pipeline.
   logic [9:0] source_width;
   logic [3:0] last_lane;
   logic       last_pixel;
   logic       word_end;
   logic       odd;
   logic       serial;
-  logic       first_touch;   // upper row, even pixel: the sum starts
   logic       last_touch;    // lower row, odd pixel: the mean leaves
   logic       stall;
   logic       advance;
-  logic       push;
   logic       complete;
   logic       pass_end;
   logic [2:0] sum_index_next;
+  logic       pixel_complete_q;
+  logic       pair_valid_q;
+  logic       pair_complete_q;
+  logic       mean_valid_q;
+  logic       mean_complete_q;
 
   assign source_width = level_pass_q ? {1'b0, l2_width_q} : l1_width_q;
   assign last_lane = level_pass_q ? 4'd2 : 4'd9;
@@ -192,18 +257,76 @@ module kmc_pyramid
   assign word_end = (lane_q == last_lane) | last_pixel;
   assign odd = x_q[0];
   assign serial = (phase_q == SERIAL_A) | (phase_q == SERIAL_B);
-  assign first_touch = (phase_q == SERIAL_A) & ~odd;
   assign last_touch = (phase_q == SERIAL_B) & odd;
-  assign stall = last_touch & (out_lane_q == 2'd0) & (pending_q != 4'd0);
+  assign stall = last_touch & (out_lane_q == 2'd0)
+               & ((pending_q != 4'd0) | pixel_complete_q | pair_complete_q | mean_complete_q);
   assign advance = serial & ~stall;
-  assign push = advance & last_touch;
-  assign complete = push & ((out_lane_q == 2'd2) | last_pixel);
+  assign complete = last_touch & ((out_lane_q == 2'd2) | last_pixel);
   assign pass_end = advance & (phase_q == SERIAL_B) & last_pixel;
   assign sum_index_next = ~odd ? sum_index_q : (sum_index_q == 3'd4) ? 3'd0 : sum_index_q + 3'd1;
 
+  // PIXEL PIPELINE CONTROL
+  // Only odd pixels go past the pair stage, and the last pixel of a pass is
+  // odd, so the pass ends at the mean stage.
+  logic       pixel_valid_q;
+  logic       pixel_lower_q;
+  logic       pixel_odd_q;
+  logic [2:0] pixel_sum_q;
+  logic [1:0] pixel_lane_q;
+  logic [6:0] pixel_word_q;
+  logic       pixel_end_q;
+  logic       pair_lower_q;
+  logic [2:0] pair_sum_q;
+  logic [1:0] pair_lane_q;
+  logic [6:0] pair_word_q;
+  logic       pair_end_q;
+  logic [1:0] mean_lane_q;
+  logic [6:0] mean_word_q;
+  logic       mean_end_q;
+  logic       pair_step;
+  logic       push;
+  logic       mean_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pixel_valid_q <= 1'b0;
+      pair_valid_q <= 1'b0;
+      mean_valid_q <= 1'b0;
+    end else begin
+      pixel_valid_q <= advance;
+      pair_valid_q <= pixel_valid_q & pixel_odd_q;
+      mean_valid_q <= pair_valid_q & pair_lower_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pixel_lower_q <= phase_q == SERIAL_B;
+    pixel_odd_q <= odd;
+    pixel_sum_q <= sum_index_q;
+    pixel_lane_q <= out_lane_q;
+    pixel_word_q <= out_word_q;
+    pixel_complete_q <= advance & complete;
+    pixel_end_q <= pass_end;
+    pair_lower_q <= pixel_lower_q;
+    pair_sum_q <= pixel_sum_q;
+    pair_lane_q <= pixel_lane_q;
+    pair_word_q <= pixel_word_q;
+    pair_complete_q <= pixel_valid_q & pixel_complete_q;
+    pair_end_q <= pixel_end_q;
+    mean_lane_q <= pair_lane_q;
+    mean_word_q <= pair_word_q;
+    mean_complete_q <= pair_valid_q & pair_complete_q;
+    mean_end_q <= pair_valid_q & pair_end_q;
+  end
+
+  assign pipe_busy = pixel_valid_q | pair_valid_q | mean_valid_q;
+  assign pair_step = pixel_valid_q & pixel_odd_q;
+  assign push = mean_valid_q;
+  assign mean_complete = mean_complete_q;
+
   // CAPTURE
-  // Read data arrives the cycle after the grant and is held while the
-  // pixels of the word are summed.
+  // Read data arrives the cycle after the grant. The source word then shifts
+  // down one pixel a step, so the serial pixel is always at the bottom.
   logic [3:0] capture_q;
   logic       capture_level_q;
   logic [1:0] capture_macro_q;
@@ -218,17 +341,47 @@ module kmc_pyramid
 
   always_ff @(posedge clk) begin
     capture_level_q <= level_pass_q;
-    capture_macro_q <= band_macro;
+    capture_macro_q <= band_macro_q;
   end
 
-  // RUNNING SUMS
-  // A sum starts at 2 so that the mean needs no rounding adder.
+  // STAGE CLOCKS
+  logic       pixel_clock;
+  logic       pair_clock;
+  logic [1:0] hold_clock;
   logic [4:0] sum_clock;
+  logic       pack_clock;
+
+  kmc_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clock (pixel_clock)
+  );
+
+  kmc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_step),
+    .test_enable (scan_en),
+    .gated_clock (pair_clock)
+  );
+
+  for (genvar row = 0; row < 2; row++) begin : g_hold_gate
+    logic hold_enable;
+
+    assign hold_enable = pixel_valid_q & ~pixel_odd_q & (pixel_lower_q == row);
+
+    kmc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_enable),
+      .test_enable (scan_en),
+      .gated_clock (hold_clock[row])
+    );
+  end
 
   for (genvar index = 0; index < 5; index++) begin : g_sum_gate
     logic sum_enable;
 
-    assign sum_enable = advance & ~last_touch & (sum_index_q == index);
+    assign sum_enable = pair_valid_q & ~pair_lower_q & (pair_sum_q == index);
 
     kmc_clock_gate u_sum_gate (
       .clk         (clk),
@@ -238,8 +391,6 @@ module kmc_pyramid
     );
   end
 
-  logic pack_clock;
-
   kmc_clock_gate u_pack_gate (
     .clk         (clk),
     .enable      (push),
@@ -247,25 +398,34 @@ module kmc_pyramid
     .gated_clock (pack_clock)
   );
 
+  // PIXEL DATAPATH
+  // The upper pair is kept in one of five sums. The lower pair carries the 2
+  // of the rounding, so the mean needs no adder of its own. A level-2 pair
+  // can straddle two words, so each row keeps its even pixel until the odd
+  // one arrives.
   for (genvar group = 0; group < 4; group++) begin : g_group
-    logic         capture_clock;
-    logic [239:0] band_word;
-    logic [239:0] source_q;
+    logic             source_clock;
+    logic [239:0]     band_word;
+    logic [239:0]     source_q;
+    logic [239:0]     shifted;
+    logic [12:0]      operand_a;
+    logic [11:0]      operand_b;
+    logic [12:0]      pixel_q;
+    logic [12:0]      upper_hold_q;
+    logic [12:0]      lower_hold_q;
+    logic [12:0]      even_pixel;
+    logic [14:0]      pair_q;
+    logic [14:0]      base_q;
     logic [4:0][14:0] sums;
-    logic [23:0]  band_pixel;
-    logic [12:0]  level_pixel;
-    logic [12:0]  operand_a;
-    logic [11:0]  operand_b;
-    logic [14:0]  base;
-    logic [14:0]  total;
-    logic [12:0]  mean;
-    logic [38:0]  pack_q;
+    logic [14:0]      total;
+    logic [12:0]      mean;
+    logic [38:0]      pack_q;
 
-    kmc_clock_gate u_capture_gate (
+    kmc_clock_gate u_source_gate (
       .clk         (clk),
-      .enable      (capture_q[group]),
+      .enable      (capture_q[group] | advance),
       .test_enable (scan_en),
-      .gated_clock (capture_clock)
+      .gated_clock (source_clock)
     );
 
     always_comb begin
@@ -276,49 +436,58 @@ module kmc_pyramid
       endcase
     end
 
-    always_ff @(posedge capture_clock) begin
-      source_q[239:39] <= band_word[239:39];
-      source_q[38:0] <= capture_level_q ? level_rdata[group] : band_word[38:0];
+    assign shifted[38:0] = level_pass_q ? {13'd0, source_q[38:13]} : source_q[62:24];
+    assign shifted[239:39] = {24'd0, source_q[239:63]};
+
+    always_ff @(posedge source_clock) begin
+      if (capture_q[group]) begin
+        source_q[239:39] <= band_word[239:39];
+        source_q[38:0] <= capture_level_q ? level_rdata[group] : band_word[38:0];
+      end else begin
+        source_q <= shifted;
+      end
     end
 
     // Band pixels are {B, A} in 24 bits and contribute A + B. Level pixels
     // are 13 bits and contribute themselves.
-    always_comb begin
-      band_pixel = source_q[23:0];
-      for (int lane = 1; lane < 10; lane++) begin
-        if (lane_q == 4'(lane)) begin
-          band_pixel = source_q[24 * lane +: 24];
-        end
-      end
+    assign operand_a = level_pass_q ? source_q[12:0] : {1'b0, source_q[11:0]};
+    assign operand_b = level_pass_q ? 12'd0 : source_q[23:12];
+
+    always_ff @(posedge pixel_clock) begin
+      pixel_q <= operand_a + {1'b0, operand_b};
     end
 
-    always_comb begin
-      case (lane_q[1:0])
-        2'd0:    level_pixel = source_q[12:0];
-        2'd1:    level_pixel = source_q[25:13];
-        default: level_pixel = source_q[38:26];
-      endcase
+    always_ff @(posedge hold_clock[0]) begin
+      upper_hold_q <= pixel_q;
     end
 
-    assign operand_a = level_pass_q ? level_pixel : {1'b0, band_pixel[11:0]};
-    assign operand_b = level_pass_q ? 12'd0 : band_pixel[23:12];
-    assign base = first_touch ? 15'd2 : sums[sum_index_q];
-    assign total = base + {2'b00, operand_a} + {3'b000, operand_b};
-    assign mean = total[14:2];
+    always_ff @(posedge hold_clock[1]) begin
+      lower_hold_q <= pixel_q;
+    end
+
+    assign even_pixel = pixel_lower_q ? lower_hold_q : upper_hold_q;
+
+    always_ff @(posedge pair_clock) begin
+      pair_q <= {2'b00, even_pixel} + {2'b00, pixel_q} + {13'd0, pixel_lower_q, 1'b0};
+      base_q <= sums[pixel_sum_q];
+    end
 
     for (genvar index = 0; index < 5; index++) begin : g_sum
       logic [14:0] sum_q;
 
       always_ff @(posedge sum_clock[index]) begin
-        sum_q <= total;
+        sum_q <= pair_q;
       end
 
       assign sums[index] = sum_q;
     end
 
+    assign total = base_q + pair_q;
+    assign mean = total[14:2];
+
     // Lane 0 clears the word, so the unused lanes of a short last word are zero.
     always_ff @(posedge pack_clock) begin
-      case (out_lane_q)
+      case (mean_lane_q)
         2'd0:    pack_q <= {26'd0, mean};
         2'd1:    pack_q[25:13] <= mean;
         default: pack_q[38:26] <= mean;
@@ -334,23 +503,23 @@ module kmc_pyramid
 
   kmc_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (complete),
+    .enable      (mean_complete),
     .test_enable (scan_en),
     .gated_clock (write_clock)
   );
 
   always_ff @(posedge write_clock) begin
-    write_addr_q <= level_pass_q ? {2'b11, l2_row_q[2:0], out_word_q[5:0]}
-                                 : {l1_slot_q, out_word_q};
+    write_addr_q <= level_pass_q ? {2'b11, l2_row_q[2:0], mean_word_q[5:0]}
+                                 : {l1_slot_q, mean_word_q};
     write_level2_q <= level_pass_q;
-    write_last_q <= last_pixel;
+    write_last_q <= mean_end_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= '0;
     end else begin
-      pending_q <= complete ? 4'b1111 : pending_q & ~write_won;
+      pending_q <= mean_complete ? 4'b1111 : pending_q & ~write_won;
     end
   end
 
@@ -365,10 +534,10 @@ module kmc_pyramid
     end else begin
       case (phase_q)
         IDLE: begin
-          if (l2_ready) begin
+          if (settled_q & l2_ready_q) begin
             phase_q <= READ_A;
             level_pass_q <= 1'b1;
-          end else if (l1_ready) begin
+          end else if (settled_q & l1_ready_q) begin
             phase_q <= READ_A;
             level_pass_q <= 1'b0;
           end
@@ -454,12 +623,39 @@ module kmc_pyramid
     end
   end
 
+  // FRAME LOADS
+  // A frame is loaded once its start has been seen for a full cycle with the
+  // level unloaded, because the registered compare lags the frame count.
+  logic l1_waiting_q;
+  logic l2_waiting_q;
+  logic l1_free_q;
+  logic l2_free_q;
+  logic load_l1;
+  logic load_l2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_waiting_q <= 1'b0;
+      l2_waiting_q <= 1'b0;
+      l1_free_q <= 1'b0;
+      l2_free_q <= 1'b0;
+    end else begin
+      l1_waiting_q <= $signed(frames_q - l1_frame_q) > 16'sd0;
+      l2_waiting_q <= $signed(frames_q - l2_frame_q) > 16'sd0;
+      l1_free_q <= ~l1_loaded_q;
+      l2_free_q <= ~l2_loaded_q;
+    end
+  end
+
+  assign load_l1 = ~l1_loaded_q & l1_free_q & l1_waiting_q;
+  assign load_l2 = ~l2_loaded_q & l2_free_q & l2_waiting_q;
+
   // LEVEL-1 FRAME AND ROW
   logic l1_end;
   logic l1_clock;
   logic l1_load_clock;
 
-  assign l1_end = pass_end & ~level_pass_q;
+  assign l1_end = mean_end_q & ~level_pass_q;
 
   kmc_clock_gate u_l1_gate (
     .clk         (clk),
@@ -507,7 +703,7 @@ module kmc_pyramid
   logic l2_clock;
   logic l2_load_clock;
 
-  assign l2_end = pass_end & level_pass_q;
+  assign l2_end = mean_end_q & level_pass_q;
 
   kmc_clock_gate u_l2_gate (
     .clk         (clk),
