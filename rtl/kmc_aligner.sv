@@ -158,13 +158,25 @@ module kmc_aligner
   end
 
   // FRAME START
+  // The frame count and the table follow the opening beat by a cycle, which
+  // keeps the input ports off their clock gates. The first row end is at
+  // least 80 beats away, so the late width is never seen.
   logic frame_clock;
+  logic start_q;
   row_t next_base_q;     // level-2 grid rows of all earlier frames
   row_t frames_started_q;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= start;
+    end
+  end
+
   kmc_clock_gate u_frame_gate (
     .clk         (clk),
-    .enable      (start | ~rst_n),
+    .enable      (start_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (frame_clock)
   );
@@ -199,7 +211,7 @@ module kmc_aligner
 
     // The enable is its own net because Icarus loses a genvar that appears
     // in a port expression.
-    assign entry_enable = start & (frames_started_q[1:0] == entry);
+    assign entry_enable = start_q & (frames_started_q[1:0] == entry);
 
     kmc_clock_gate u_entry_gate (
       .clk         (clk),
@@ -231,7 +243,9 @@ module kmc_aligner
 
   // PACKING
   // Nine pixels wait in the lane registers and the tenth goes straight into
-  // the write register with them.
+  // the write register with them. A lane register loads on every beat at its
+  // position, because a configuration beat or a beat outside a frame lands
+  // in a lane that its pixel overwrites before the word is complete.
   logic [3:0][8:0][23:0] pack;
 
   for (genvar position = 0; position < 9; position++) begin : g_pack
@@ -239,7 +253,7 @@ module kmc_aligner
     logic             lane_clock;
     logic [3:0][23:0] pixel_q;
 
-    assign lane_enable = take & (lane_q == position);
+    assign lane_enable = accept & (lane_q == position);
 
     kmc_clock_gate u_lane_gate (
       .clk         (clk),
@@ -327,26 +341,70 @@ module kmc_aligner
   assign band_wr_words = band_words_q;
 
   // READY
-  // in_ready is a register. Ring space is judged for both possible rows in
-  // parallel, so the beat taken at this edge only picks between them.
-  logic ring_same;
-  logic ring_next;
+  // in_ready is a register. The needs of the readers are registered on entry
+  // and the ring space of the running row and of the row after it is judged
+  // a cycle ahead. A need only grows, so a late one can only hold the input.
+  // Two row ends are at least 80 beats apart, so after a row end the row
+  // after it is the only one in question.
+  row_t eng_need_q;
+  row_t wrp_need_q;
+  row_t pyr_need_q;
+  row_t row_after;
+  logic ring_same_q;
+  logic ring_next_q;
+  logic row_moved_q;
   logic ring_ok;
   logic table_ok;
   logic write_wait;
   logic ready_next;
   logic ready_q;
-  row_t row_after;
 
   assign row_after = accept_row_q + 16'd1;
-  assign ring_same = ($signed(accept_row_q - eng_band_need) < $signed(16'(BAND_ROWS)))
-                   & ($signed(accept_row_q - wrp_band_need) < $signed(16'(BAND_ROWS)))
-                   & ($signed(accept_row_q - pyr_band_need) < $signed(16'(BAND_ROWS)));
-  assign ring_next = ($signed(row_after - eng_band_need) < $signed(16'(BAND_ROWS)))
-                   & ($signed(row_after - wrp_band_need) < $signed(16'(BAND_ROWS)))
-                   & ($signed(row_after - pyr_band_need) < $signed(16'(BAND_ROWS)));
-  assign ring_ok = (take & row_end) ? ring_next : ring_same;
-  assign table_ok = $signed(frames_started_q - frames_out) < 16'sd4;
+
+  // After reset every row is free, so the needs need no reset of their own.
+  always_ff @(posedge clk) begin
+    eng_need_q <= eng_band_need;
+    wrp_need_q <= wrp_band_need;
+    pyr_need_q <= pyr_band_need;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_same_q <= 1'b1;
+      ring_next_q <= 1'b1;
+      row_moved_q <= 1'b0;
+    end else begin
+      ring_same_q <= ($signed(accept_row_q - eng_need_q) < $signed(16'(BAND_ROWS)))
+                   & ($signed(accept_row_q - wrp_need_q) < $signed(16'(BAND_ROWS)))
+                   & ($signed(accept_row_q - pyr_need_q) < $signed(16'(BAND_ROWS)));
+      ring_next_q <= ($signed(row_after - eng_need_q) < $signed(16'(BAND_ROWS)))
+                   & ($signed(row_after - wrp_need_q) < $signed(16'(BAND_ROWS)))
+                   & ($signed(row_after - pyr_need_q) < $signed(16'(BAND_ROWS)));
+      row_moved_q <= take & row_end;
+    end
+  end
+
+  assign ring_ok = (row_moved_q | (take & row_end)) ? ring_next_q : ring_same_q;
+
+  // The frame table is judged a cycle late as well. The count of started
+  // frames changes only at a frame start, and the table matters only outside
+  // a frame, at least a frame's beats later.
+  row_t frames_out_q;
+  logic table_ok_q;
+
+  always_ff @(posedge clk) begin
+    frames_out_q <= frames_out;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_ok_q <= 1'b1;
+    end else begin
+      table_ok_q <= $signed(frames_started_q - frames_out_q) < 16'sd4;
+    end
+  end
+
+  assign table_ok = table_ok_q;
 
   // The next word may not complete while the last one still waits for a
   // macro. Within the six-cycle bound below this never holds the input.

@@ -37,9 +37,9 @@ module kmc_pyramid
 );
 
   // A pass builds one row. Each source word is read for the upper row and its
-  // pixels leave one a cycle, then the word of the lower row follows. Behind
-  // the serial step a pixel goes through three registers: its value (A + B at
-  // level 1), the sum of its horizontal pair, and the mean of the 2 x 2 block.
+  // pixels are taken one a cycle, then the word of the lower row follows.
+  // Behind the serial step a pixel goes through three registers: its value
+  // (A + B at level 1), the sum of its horizontal pair, and the 2 x 2 mean.
   typedef enum logic [2:0] {
     IDLE,
     READ_A,
@@ -84,7 +84,6 @@ module kmc_pyramid
   logic [2:0] sum_index_q;   // (x / 2) mod 5
   logic [2:0] column_sum_q;  // sum_index_q at the first pixel of the word
   logic [1:0] out_lane_q;
-  logic [6:0] out_word_q;
 
   // INPUT REGISTERS
   // Counts from other units are registered on entry. Each of them only grows,
@@ -95,20 +94,21 @@ module kmc_pyramid
   row_t       eng_l1_need_q;
   row_t       eng_l2_need_q;
 
+  // Only the frame count needs a reset. The other counts are read only
+  // once a frame is loaded, at least two cycles after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frames_q <= '0;
-      band_row_q <= '0;
-      band_words_q <= '0;
-      eng_l1_need_q <= '0;
-      eng_l2_need_q <= '0;
     end else begin
       frames_q <= frames_started;
-      band_row_q <= band_wr_row;
-      band_words_q <= band_wr_words;
-      eng_l1_need_q <= eng_l1_need;
-      eng_l2_need_q <= eng_l2_need;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    band_row_q <= band_wr_row;
+    band_words_q <= band_wr_words;
+    eng_l1_need_q <= eng_l1_need;
+    eng_l2_need_q <= eng_l2_need;
   end
 
   // PASS SELECTION
@@ -164,8 +164,8 @@ module kmc_pyramid
   logic        reading;
   logic        lower_row;
   logic [1:0]  band_macro_q;
-  logic [7:0]  band_addr_q;
-  logic [10:0] level_read_addr_q;
+  logic [1:0]  band_quarter_q;
+  logic [3:0]  read_slot_q;
 
   assign lower_row = (phase_q == READ_B) | (phase_q == SERIAL_B);
   assign reading = (phase_q == READ_A) | (phase_q == READ_B);
@@ -175,12 +175,13 @@ module kmc_pyramid
 
   always_ff @(posedge clk) begin
     band_macro_q <= 2'(read_slot % 4'd3);
-    band_addr_q <= {2'(read_slot / 4'd3), column_q[5:0]};
-    level_read_addr_q <= {read_slot, column_q};
+    band_quarter_q <= 2'(read_slot / 4'd3);
+    read_slot_q <= read_slot;
   end
 
   // READ REQUESTS
-  // Requests and addresses leave registers. A request rises the cycle after
+  // Requests and addresses leave registers, the column included, which
+  // holds through a read phase. A request rises the cycle after
   // the pass enters a read phase and falls the cycle after its grant.
   logic [3:0] band_req_q;
   logic [3:0] level_req_q;
@@ -201,7 +202,7 @@ module kmc_pyramid
   for (genvar group = 0; group < 4; group++) begin : g_band_request
     assign pyr_band_req[group] = band_req_q[group];
     assign pyr_band_macro[group] = band_macro_q;
-    assign pyr_band_addr[group] = band_addr_q;
+    assign pyr_band_addr[group] = {band_quarter_q, column_q[5:0]};
   end
 
   assign pyr_band_need = {l1_row_q[14:0], 1'b0};
@@ -225,7 +226,7 @@ module kmc_pyramid
     assign level_we[group] = write_won[group];
     assign level_addr[group] = lvl_rd_valid[group] ? lvl_rd_addr[group]
                              : write_won[group] ? write_addr_q
-                             : level_read_addr_q;
+                             : {read_slot_q, column_q};
   end
 
   assign served_now = level_pass_q ? read_won : pyr_band_grant;
@@ -272,16 +273,11 @@ module kmc_pyramid
   logic       pixel_lower_q;
   logic       pixel_odd_q;
   logic [2:0] pixel_sum_q;
-  logic [1:0] pixel_lane_q;
-  logic [6:0] pixel_word_q;
   logic       pixel_end_q;
   logic       pair_lower_q;
   logic [2:0] pair_sum_q;
-  logic [1:0] pair_lane_q;
-  logic [6:0] pair_word_q;
   logic       pair_end_q;
-  logic [1:0] mean_lane_q;
-  logic [6:0] mean_word_q;
+  logic [2:0] mean_sum_q;
   logic       mean_end_q;
   logic       pair_step;
   logic       push;
@@ -303,18 +299,13 @@ module kmc_pyramid
     pixel_lower_q <= phase_q == SERIAL_B;
     pixel_odd_q <= odd;
     pixel_sum_q <= sum_index_q;
-    pixel_lane_q <= out_lane_q;
-    pixel_word_q <= out_word_q;
     pixel_complete_q <= advance & complete;
     pixel_end_q <= pass_end;
     pair_lower_q <= pixel_lower_q;
     pair_sum_q <= pixel_sum_q;
-    pair_lane_q <= pixel_lane_q;
-    pair_word_q <= pixel_word_q;
     pair_complete_q <= pixel_valid_q & pixel_complete_q;
     pair_end_q <= pixel_end_q;
-    mean_lane_q <= pair_lane_q;
-    mean_word_q <= pair_word_q;
+    mean_sum_q <= pair_sum_q;
     mean_complete_q <= pair_valid_q & pair_complete_q;
     mean_end_q <= pair_valid_q & pair_end_q;
   end
@@ -324,9 +315,29 @@ module kmc_pyramid
   assign push = mean_valid_q;
   assign mean_complete = mean_complete_q;
 
+  // OUTPUT POSITION
+  // The serial step keeps its own lane count for the stall, and the mean
+  // stage counts lanes and words again as the means leave.
+  logic [1:0] mean_lane_q;
+  logic [6:0] mean_word_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mean_lane_q <= '0;
+      mean_word_q <= '0;
+    end else if (push) begin
+      mean_lane_q <= ((mean_lane_q == 2'd2) | mean_end_q) ? 2'd0 : mean_lane_q + 2'd1;
+      if (mean_end_q) begin
+        mean_word_q <= '0;
+      end else if (mean_complete) begin
+        mean_word_q <= mean_word_q + 7'd1;
+      end
+    end
+  end
+
   // CAPTURE
-  // Read data arrives the cycle after the grant. The source word then shifts
-  // down one pixel a step, so the serial pixel is always at the bottom.
+  // Read data arrives the cycle after the grant and is held while the
+  // pixels of the word are summed.
   logic [3:0] capture_q;
   logic       capture_level_q;
   logic [1:0] capture_macro_q;
@@ -399,15 +410,17 @@ module kmc_pyramid
   );
 
   // PIXEL DATAPATH
-  // The upper pair is kept in one of five sums. The lower pair carries the 2
-  // of the rounding, so the mean needs no adder of its own. A level-2 pair
+  // The upper pair is kept in one of five sums until the lower pair below
+  // it arrives. The lower pair carries the 2 of the rounding, so the mean
+  // needs no adder of its own. A level-2 pair
   // can straddle two words, so each row keeps its even pixel until the odd
   // one arrives.
   for (genvar group = 0; group < 4; group++) begin : g_group
-    logic             source_clock;
+    logic             capture_clock;
     logic [239:0]     band_word;
     logic [239:0]     source_q;
-    logic [239:0]     shifted;
+    logic [23:0]      band_pixel;
+    logic [12:0]      level_pixel;
     logic [12:0]      operand_a;
     logic [11:0]      operand_b;
     logic [12:0]      pixel_q;
@@ -415,17 +428,16 @@ module kmc_pyramid
     logic [12:0]      lower_hold_q;
     logic [12:0]      even_pixel;
     logic [14:0]      pair_q;
-    logic [14:0]      base_q;
-    logic [4:0][14:0] sums;
+    logic [4:0][13:0] sums;
     logic [14:0]      total;
     logic [12:0]      mean;
     logic [38:0]      pack_q;
 
-    kmc_clock_gate u_source_gate (
+    kmc_clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (capture_q[group] | advance),
+      .enable      (capture_q[group]),
       .test_enable (scan_en),
-      .gated_clock (source_clock)
+      .gated_clock (capture_clock)
     );
 
     always_comb begin
@@ -436,22 +448,38 @@ module kmc_pyramid
       endcase
     end
 
-    assign shifted[38:0] = level_pass_q ? {13'd0, source_q[38:13]} : source_q[62:24];
-    assign shifted[239:39] = {24'd0, source_q[239:63]};
-
-    always_ff @(posedge source_clock) begin
-      if (capture_q[group]) begin
-        source_q[239:39] <= band_word[239:39];
-        source_q[38:0] <= capture_level_q ? level_rdata[group] : band_word[38:0];
-      end else begin
-        source_q <= shifted;
-      end
+    always_ff @(posedge capture_clock) begin
+      source_q[239:39] <= band_word[239:39];
+      source_q[38:0] <= capture_level_q ? level_rdata[group] : band_word[38:0];
     end
 
     // Band pixels are {B, A} in 24 bits and contribute A + B. Level pixels
     // are 13 bits and contribute themselves.
-    assign operand_a = level_pass_q ? source_q[12:0] : {1'b0, source_q[11:0]};
-    assign operand_b = level_pass_q ? 12'd0 : source_q[23:12];
+    always_comb begin
+      case (lane_q)
+        4'd0:    band_pixel = source_q[23:0];
+        4'd1:    band_pixel = source_q[47:24];
+        4'd2:    band_pixel = source_q[71:48];
+        4'd3:    band_pixel = source_q[95:72];
+        4'd4:    band_pixel = source_q[119:96];
+        4'd5:    band_pixel = source_q[143:120];
+        4'd6:    band_pixel = source_q[167:144];
+        4'd7:    band_pixel = source_q[191:168];
+        4'd8:    band_pixel = source_q[215:192];
+        default: band_pixel = source_q[239:216];
+      endcase
+    end
+
+    always_comb begin
+      case (lane_q[1:0])
+        2'd0:    level_pixel = source_q[12:0];
+        2'd1:    level_pixel = source_q[25:13];
+        default: level_pixel = source_q[38:26];
+      endcase
+    end
+
+    assign operand_a = level_pass_q ? level_pixel : {1'b0, band_pixel[11:0]};
+    assign operand_b = level_pass_q ? 12'd0 : band_pixel[23:12];
 
     always_ff @(posedge pixel_clock) begin
       pixel_q <= operand_a + {1'b0, operand_b};
@@ -469,20 +497,20 @@ module kmc_pyramid
 
     always_ff @(posedge pair_clock) begin
       pair_q <= {2'b00, even_pixel} + {2'b00, pixel_q} + {13'd0, pixel_lower_q, 1'b0};
-      base_q <= sums[pixel_sum_q];
     end
 
+    // An upper pair is below 2^14.
     for (genvar index = 0; index < 5; index++) begin : g_sum
-      logic [14:0] sum_q;
+      logic [13:0] sum_q;
 
       always_ff @(posedge sum_clock[index]) begin
-        sum_q <= pair_q;
+        sum_q <= pair_q[13:0];
       end
 
       assign sums[index] = sum_q;
     end
 
-    assign total = base_q + pair_q;
+    assign total = {1'b0, sums[mean_sum_q]} + pair_q;
     assign mean = total[14:2];
 
     // Lane 0 clears the word, so the unused lanes of a short last word are zero.
@@ -616,10 +644,8 @@ module kmc_pyramid
   always_ff @(posedge position_clock) begin
     if (!rst_n || pass_end) begin
       out_lane_q <= '0;
-      out_word_q <= '0;
     end else if (last_touch) begin
       out_lane_q <= (out_lane_q == 2'd2) ? 2'd0 : out_lane_q + 2'd1;
-      out_word_q <= (out_lane_q == 2'd2) ? out_word_q + 7'd1 : out_word_q;
     end
   end
 
@@ -650,6 +676,16 @@ module kmc_pyramid
   assign load_l1 = ~l1_loaded_q & l1_free_q & l1_waiting_q;
   assign load_l2 = ~l2_loaded_q & l2_free_q & l2_waiting_q;
 
+  // LAST ROW OF A FRAME
+  // Registered, because a pass takes many cycles after a row or a frame load.
+  logic l1_last_q;
+  logic l2_last_q;
+
+  always_ff @(posedge clk) begin
+    l1_last_q <= l1_y_q + 8'd1 == l1_rows_q;
+    l2_last_q <= l2_y_q + 7'd1 == l2_rows_q;
+  end
+
   // LEVEL-1 FRAME AND ROW
   logic l1_end;
   logic l1_clock;
@@ -676,7 +712,7 @@ module kmc_pyramid
     end else begin
       l1_row_q <= l1_row_q + 16'd1;
       l1_slot_q <= (l1_slot_q == 4'd11) ? 4'd0 : l1_slot_q + 4'd1;
-      if (l1_y_q + 8'd1 == l1_rows_q) begin
+      if (l1_last_q) begin
         l1_loaded_q <= 1'b0;
         l1_frame_q <= l1_frame_q + 16'd1;
         l1_y_q <= '0;
@@ -724,7 +760,7 @@ module kmc_pyramid
     end else begin
       l2_row_q <= l2_row_q + 16'd1;
       l2_source_q <= (l2_source_q == 4'd10) ? 4'd0 : l2_source_q + 4'd2;
-      if (l2_y_q + 7'd1 == l2_rows_q) begin
+      if (l2_last_q) begin
         l2_loaded_q <= 1'b0;
         l2_frame_q <= l2_frame_q + 16'd1;
         l2_y_q <= '0;
