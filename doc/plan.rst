@@ -371,6 +371,19 @@ words of each stream, so smooth flow needs a new word about every ten pixels.
 A seventh stream of the same kind brings the s1 taps of row y, and shares the
 port of the s0 lower-row stream, which goes first.
 
+The pyramid builder presents its band and level reads from registers, one
+cycle after it enters a read phase, and drops each request in the cycle after
+its grant. Its readiness to start a pass and to read the next word is
+registered from counts that are themselves registered on entry. Because every
+such count only grows, a late count can delay a read but never let one through
+early. Behind the serial step each pixel passes three registers: its value
+(A + B at level 1), the sum of its horizontal pair (the lower pair with the 2
+of the rounding), and the 2 x 2 mean in the level word. A level word may not
+start packing while the last one waits for its macro, counting the words still
+in these stages, and a new pass starts only after the stages have drained.
+A band word pair (20 source pixels) then takes 26 cycles instead of 24, and a
+level-1 word pair (6 pixels) 12 instead of 10, without stalls.
+
 Flow engine and schedule
 ------------------------
 
@@ -764,3 +777,6 @@ Clocking and reset
 There is one clock, clk, at 1.0 GHz in func and mbist and 100 MHz in shift,
 and no asynchronous domain. rst_n is synchronous and active low. Every
 register group with an enable sits behind a clock gate.
+The MBIST controllers and result registers take rst_n through one register,
+and their outputs pass an AND with it, so the result ports and the test bus
+still clear in the cycle after a reset edge.

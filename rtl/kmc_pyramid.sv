@@ -78,7 +78,7 @@ module kmc_pyramid
 
   // SERIAL POSITION
   logic [6:0] column_q;      // source word
-  logic [3:0] lane_q;        // pixel of the source word
+  logic [9:0] lane_q;        // pixel of the source word, one-hot
   logic [9:0] x_q;           // source pixel
   logic [9:0] column_x_q;    // first source pixel of the word
   logic [2:0] sum_index_q;   // (x / 2) mod 5
@@ -235,7 +235,6 @@ module kmc_pyramid
   // A new level word may not start packing while the last one still waits
   // for its macro, counting the words still in the pipeline.
   logic [9:0] source_width;
-  logic [3:0] last_lane;
   logic       last_pixel;
   logic       word_end;
   logic       odd;
@@ -253,9 +252,8 @@ module kmc_pyramid
   logic       mean_complete_q;
 
   assign source_width = level_pass_q ? {1'b0, l2_width_q} : l1_width_q;
-  assign last_lane = level_pass_q ? 4'd2 : 4'd9;
   assign last_pixel = x_q + 10'd1 == source_width;
-  assign word_end = (lane_q == last_lane) | last_pixel;
+  assign word_end = (level_pass_q ? lane_q[2] : lane_q[9]) | last_pixel;
   assign odd = x_q[0];
   assign serial = (phase_q == SERIAL_A) | (phase_q == SERIAL_B);
   assign last_touch = (phase_q == SERIAL_B) & odd;
@@ -456,27 +454,15 @@ module kmc_pyramid
     // Band pixels are {B, A} in 24 bits and contribute A + B. Level pixels
     // are 13 bits and contribute themselves.
     always_comb begin
-      case (lane_q)
-        4'd0:    band_pixel = source_q[23:0];
-        4'd1:    band_pixel = source_q[47:24];
-        4'd2:    band_pixel = source_q[71:48];
-        4'd3:    band_pixel = source_q[95:72];
-        4'd4:    band_pixel = source_q[119:96];
-        4'd5:    band_pixel = source_q[143:120];
-        4'd6:    band_pixel = source_q[167:144];
-        4'd7:    band_pixel = source_q[191:168];
-        4'd8:    band_pixel = source_q[215:192];
-        default: band_pixel = source_q[239:216];
-      endcase
+      band_pixel = '0;
+      for (int lane = 0; lane < 10; lane++) begin
+        band_pixel = band_pixel | ({24{lane_q[lane]}} & source_q[24 * lane +: 24]);
+      end
     end
 
-    always_comb begin
-      case (lane_q[1:0])
-        2'd0:    level_pixel = source_q[12:0];
-        2'd1:    level_pixel = source_q[25:13];
-        default: level_pixel = source_q[38:26];
-      endcase
-    end
+    assign level_pixel = ({13{lane_q[0]}} & source_q[12:0])
+                       | ({13{lane_q[1]}} & source_q[25:13])
+                       | ({13{lane_q[2]}} & source_q[38:26]);
 
     assign operand_a = level_pass_q ? level_pixel : {1'b0, band_pixel[11:0]};
     assign operand_b = level_pass_q ? 12'd0 : band_pixel[23:12];
@@ -617,13 +603,13 @@ module kmc_pyramid
   always_ff @(posedge position_clock) begin
     if (!rst_n || pass_end) begin
       column_q <= '0;
-      lane_q <= '0;
+      lane_q <= 10'd1;
       x_q <= '0;
       column_x_q <= '0;
       sum_index_q <= '0;
       column_sum_q <= '0;
     end else if (word_end) begin
-      lane_q <= '0;
+      lane_q <= 10'd1;
       if (phase_q == SERIAL_A) begin
         x_q <= column_x_q;
         sum_index_q <= column_sum_q;
@@ -635,7 +621,7 @@ module kmc_pyramid
         column_sum_q <= sum_index_next;
       end
     end else begin
-      lane_q <= lane_q + 4'd1;
+      lane_q <= {lane_q[8:0], 1'b0};
       x_q <= x_q + 10'd1;
       sum_index_q <= sum_index_next;
     end
