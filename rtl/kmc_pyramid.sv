@@ -180,9 +180,9 @@ module kmc_pyramid
   end
 
   // READ REQUESTS
-  // Requests and addresses leave registers, the column included, which
-  // holds through a read phase. A request rises the cycle after
-  // the pass enters a read phase and falls the cycle after its grant.
+  // Requests and addresses leave registers (the column holds through a read
+  // phase). A request rises the cycle after the pass enters a read phase and
+  // falls the cycle after its grant.
   logic [3:0] band_req_q;
   logic [3:0] level_req_q;
   logic [3:0] read_won;
