@@ -189,17 +189,19 @@ taken. The block never withdraws a beat, except by rst_n.
 Reset
 -----
 
-rst_n is sampled at the rising edge of clk. One cycle low is the minimum. At
-every edge where rst_n is low, all control state is cleared: frame and row
-counters, ring pointers, pending configuration (back to the values above),
-pipeline valid bits, the MBIST state and results. Memory contents are not
-cleared and are never read before they are written in a frame.
+rst_n is sampled at the rising edge of clk. One cycle low is the minimum. The
+block registers rst_n once, and at the edge after every edge where rst_n is
+low, all control state is cleared: frame and row counters, ring pointers,
+pending configuration (back to the values above), pipeline valid bits, the
+MBIST state and results. Memory contents are not cleared and are never read
+before they are written in a frame.
 
-- in_ready and out_valid are low in the cycle after an edge with rst_n low.
-  The block accepts no beat while it is in reset.
+- in_ready, out_valid, mbist_done, mbist_fail and mbist_fail_id are low in the
+  cycle after an edge with rst_n low, because they leave through an AND with
+  the registered reset. The block accepts no beat while it is in reset.
 - After rst_n the block is outside a frame, so input is dropped until a pixel
   with in_sof.
-- in_ready can be high from the first cycle after the first edge with rst_n
+- in_ready can be high from the second cycle after the first edge with rst_n
   high. A beat offered in that cycle is taken at the next edge.
 - While in_ready is low every beat waits, configuration packets included.
   Besides reset and the memory test, in_ready is low while the band ring is
@@ -209,8 +211,8 @@ Memory test
 -----------
 
 mbist_start is a level. A request is taken at the first edge where
-mbist_start is high, outside reset and with no memory test requested or run
-since reset. Once a request is taken:
+mbist_start is high, outside reset (from the second edge with rst_n high) and
+with no memory test requested or run since reset. Once a request is taken:
 
 1. if a frame is open, the block goes on accepting its pixels (and
    configuration packets) until the frame's last pixel has been accepted;

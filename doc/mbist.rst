@@ -150,13 +150,11 @@ carry the group's name as a prefix (``band_``, ``level_``, ``gridflow_``,
    * - ``bist_select``
      - in
      - 1
-     - register in the controller, gated with the reset register in
-       ``kmc_mbist``, high from cycle 1 until ``rst_n``
+     - register in the controller, high from cycle 1 until ``rst_n``
    * - ``bist_ce``
      - in
      - 1
-     - register, gated like ``bist_select``, high in each cycle that carries
-       an access (cycles 1 to 10N)
+     - register, high in each cycle that carries an access (cycles 1 to 10N)
    * - ``bist_we``
      - in
      - 1
@@ -283,14 +281,6 @@ select registers of all collars and the result. A test in progress is
 abandoned, and its last write may still reach a macro at the reset edge. In
 the first cycle after ``rst_n`` the functional side owns every macro, and a
 new ``start`` runs a fresh test.
-
-The collars take ``rst_n`` directly. The controllers and the result registers
-take it through one register (``reset_q``) in ``kmc_mbist``, so the reset port
-with its large input delay reaches one flop there and not the priority logic
-of the result. Their state therefore clears one edge after the collars. To
-hide that edge, ``bist_select``, ``bist_ce``, ``done``, ``fail``,
-``fail_id`` and ``active`` leave ``kmc_mbist`` through an AND with
-``reset_q``, which is low in the cycle after every edge with ``rst_n`` low.
 
 Simulation models
 -----------------

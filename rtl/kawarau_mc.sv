@@ -127,10 +127,34 @@ module kawarau_mc
   logic              wtap_bist_data;
   logic [2:0]        wtap_bist_error;
 
+  // RESET
+  // rst_n is registered once and every unit takes the register, so the port,
+  // which arrives late in the cycle, reaches one flop and not the reset logic
+  // of the whole block. The units therefore reset one edge after the port.
+  // The ports that must be low in the cycle after a reset edge leave through
+  // an AND with the register.
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  logic       aligner_ready;
+  logic       warp_out_valid;
+  logic       test_done;
+  logic       test_fail;
+  logic [4:0] test_fail_id;
+
+  assign in_ready = aligner_ready & reset_q;
+  assign out_valid = warp_out_valid & reset_q;
+  assign mbist_done = test_done & reset_q;
+  assign mbist_fail = test_fail & reset_q;
+  assign mbist_fail_id = test_fail_id & {5{reset_q}};
+
   // CONTROL
   kmc_control u_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_q),
     .mbist_start      (mbist_start),
     .hold_after_frame (hold_after_frame),
     .test_start       (test_start),
@@ -144,10 +168,10 @@ module kawarau_mc
   // INPUT SIDE
   kmc_aligner u_aligner (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_q),
     .scan_en          (scan_en),
     .in_valid         (in_valid),
-    .in_ready         (in_ready),
+    .in_ready         (aligner_ready),
     .in_data          (in_data),
     .in_config        (in_config),
     .in_sof           (in_sof),
@@ -170,7 +194,7 @@ module kawarau_mc
 
   kmc_band_arbiter u_band_arbiter (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .eng_band_valid (eng_band_valid),
     .eng_band_group (eng_band_group),
     .eng_band_addr  (eng_band_addr),
@@ -195,7 +219,7 @@ module kawarau_mc
 
   kmc_pyramid u_pyramid (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .scan_en        (scan_en),
     .frames_started (frames_started),
     .frame_table    (frame_table),
@@ -223,7 +247,7 @@ module kawarau_mc
   // FLOW ENGINES
   kmc_flow_cluster u_flow (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .scan_en        (scan_en),
     .frame_table    (frame_table),
     .frames_started (frames_started),
@@ -258,7 +282,7 @@ module kawarau_mc
   // OUTPUT SIDE
   kmc_warp_cluster u_warp (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_q),
     .scan_en        (scan_en),
     .frame_table    (frame_table),
     .frames_started (frames_started),
@@ -282,7 +306,7 @@ module kawarau_mc
     .wtap_addr      (wtap_addr),
     .wtap_wdata     (wtap_wdata),
     .wtap_rdata     (wtap_rdata),
-    .out_valid      (out_valid),
+    .out_valid      (warp_out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),
     .out_sof        (out_sof),
@@ -294,13 +318,13 @@ module kawarau_mc
   // MEMORY TEST
   kmc_mbist u_mbist (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_q),
     .test_enable          (scan_en),
     .start                (test_start),
     .active               (),
-    .done                 (mbist_done),
-    .fail                 (mbist_fail),
-    .fail_id              (mbist_fail_id),
+    .done                 (test_done),
+    .fail                 (test_fail),
+    .fail_id              (test_fail_id),
     .band_bist_select     (band_bist_select),
     .band_bist_ce         (band_bist_ce),
     .band_bist_we         (band_bist_we),
@@ -334,7 +358,7 @@ module kawarau_mc
       .WIDTH  (BAND_WIDTH)
     ) u_collar (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_q),
       .test_enable (scan_en),
       .func_ce     (band_ce[index]),
       .func_we     (band_we[index]),
@@ -357,7 +381,7 @@ module kawarau_mc
       .WIDTH  (LEVEL_WIDTH)
     ) u_collar (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_q),
       .test_enable (scan_en),
       .func_ce     (level_ce[index]),
       .func_we     (level_we[index]),
@@ -380,7 +404,7 @@ module kawarau_mc
       .WIDTH  (GRID_WIDTH)
     ) u_collar (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_q),
       .test_enable (scan_en),
       .func_ce     (gf_ce[index]),
       .func_we     (gf_we[index]),
@@ -403,7 +427,7 @@ module kawarau_mc
       .WIDTH  (WTAP_WIDTH)
     ) u_collar (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (reset_q),
       .test_enable (scan_en),
       .func_ce     (wtap_ce[index]),
       .func_we     (wtap_we[index]),

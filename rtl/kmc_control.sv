@@ -19,27 +19,24 @@ module kmc_control
 );
 
   logic requested_q;
-  logic drained_q;
   logic started_q;
   logic start_q;
+  logic drained;
 
   // The raw request reaches the aligner as well, so in_ready is already low in
   // the cycle after the request when no frame is open.
   assign hold_after_frame = requested_q | mbist_start;
+  assign drained = (frames_out == frames_started) & out_empty & aligner_idle;
 
-  // The drain is judged a cycle ahead of the start, and only once the request
-  // is registered, because a beat taken with the request is seen only then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       requested_q <= 1'b0;
-      drained_q <= 1'b0;
       started_q <= 1'b0;
       start_q <= 1'b0;
     end else begin
       requested_q <= requested_q | mbist_start;
-      drained_q <= requested_q & (frames_out == frames_started) & out_empty & aligner_idle;
-      started_q <= started_q | drained_q;
-      start_q <= drained_q & ~started_q;
+      started_q <= started_q | (requested_q & drained);
+      start_q <= requested_q & drained & ~started_q;
     end
   end
 

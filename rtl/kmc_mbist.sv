@@ -50,43 +50,19 @@ module kmc_mbist (
   logic              wtap_done;
   logic [MACROS-1:0] failures;   // bit i is the macro of BIST index i
 
-  // RESET
-  // The controllers and the result registers take their reset through one
-  // register, so the reset port reaches a single flop here. Everything that
-  // leaves for the ports or the collars passes an AND with that register,
-  // so it still clears in the cycle after an edge with rst_n low, one edge
-  // ahead of the state behind it.
-  logic reset_q;
-
-  always_ff @(posedge clk) begin
-    reset_q <= rst_n;
-  end
-
-  logic [3:0] controller_select;
-  logic [3:0] controller_ce;
-
-  assign band_bist_select = controller_select[0] & reset_q;
-  assign level_bist_select = controller_select[1] & reset_q;
-  assign gridflow_bist_select = controller_select[2] & reset_q;
-  assign wtap_bist_select = controller_select[3] & reset_q;
-  assign band_bist_ce = controller_ce[0] & reset_q;
-  assign level_bist_ce = controller_ce[1] & reset_q;
-  assign gridflow_bist_ce = controller_ce[2] & reset_q;
-  assign wtap_bist_ce = controller_ce[3] & reset_q;
-
   // CONTROLLERS
   kmc_mbist_controller #(
     .ADDR_W (8),
     .MACROS (12)
   ) u_band (
     .clk         (clk),
-    .rst_n       (reset_q),
+    .rst_n       (rst_n),
     .test_enable (test_enable),
     .start       (start),
     .done        (band_done),
     .fail        (failures[11:0]),
-    .bist_select (controller_select[0]),
-    .bist_ce     (controller_ce[0]),
+    .bist_select (band_bist_select),
+    .bist_ce     (band_bist_ce),
     .bist_we     (band_bist_we),
     .bist_addr   (band_bist_addr),
     .bist_data   (band_bist_data),
@@ -98,13 +74,13 @@ module kmc_mbist (
     .MACROS (4)
   ) u_level (
     .clk         (clk),
-    .rst_n       (reset_q),
+    .rst_n       (rst_n),
     .test_enable (test_enable),
     .start       (start),
     .done        (level_done),
     .fail        (failures[15:12]),
-    .bist_select (controller_select[1]),
-    .bist_ce     (controller_ce[1]),
+    .bist_select (level_bist_select),
+    .bist_ce     (level_bist_ce),
     .bist_we     (level_bist_we),
     .bist_addr   (level_bist_addr),
     .bist_data   (level_bist_data),
@@ -116,13 +92,13 @@ module kmc_mbist (
     .MACROS (3)
   ) u_gridflow (
     .clk         (clk),
-    .rst_n       (reset_q),
+    .rst_n       (rst_n),
     .test_enable (test_enable),
     .start       (start),
     .done        (gridflow_done),
     .fail        (failures[18:16]),
-    .bist_select (controller_select[2]),
-    .bist_ce     (controller_ce[2]),
+    .bist_select (gridflow_bist_select),
+    .bist_ce     (gridflow_bist_ce),
     .bist_we     (gridflow_bist_we),
     .bist_addr   (gridflow_bist_addr),
     .bist_data   (gridflow_bist_data),
@@ -134,13 +110,13 @@ module kmc_mbist (
     .MACROS (3)
   ) u_wtap (
     .clk         (clk),
-    .rst_n       (reset_q),
+    .rst_n       (rst_n),
     .test_enable (test_enable),
     .start       (start),
     .done        (wtap_done),
     .fail        (failures[21:19]),
-    .bist_select (controller_select[3]),
-    .bist_ce     (controller_ce[3]),
+    .bist_select (wtap_bist_select),
+    .bist_ce     (wtap_bist_ce),
     .bist_we     (wtap_bist_we),
     .bist_addr   (wtap_bist_addr),
     .bist_data   (wtap_bist_data),
@@ -164,28 +140,18 @@ module kmc_mbist (
 
   // The controllers hold done and fail until reset, so the result registers
   // follow them and need no capture.
-  logic       active_q;
-  logic       done_q;
-  logic       fail_q;
-  logic [4:0] fail_id_q;
-
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
-      active_q <= 1'b0;
-      done_q <= 1'b0;
-      fail_q <= 1'b0;
-      fail_id_q <= '0;
+    if (!rst_n) begin
+      active <= 1'b0;
+      done <= 1'b0;
+      fail <= 1'b0;
+      fail_id <= '0;
     end else begin
-      active_q <= active_q ? ~all_done : (start & ~done_q);
-      done_q <= all_done;
-      fail_q <= all_done & (|failures);
-      fail_id_q <= all_done ? first_failure : '0;
+      active <= active ? ~all_done : (start & ~done);
+      done <= all_done;
+      fail <= all_done & (|failures);
+      fail_id <= all_done ? first_failure : '0;
     end
   end
-
-  assign active = active_q & reset_q;
-  assign done = done_q & reset_q;
-  assign fail = fail_q & reset_q;
-  assign fail_id = fail_id_q & {5{reset_q}};
 
 endmodule
