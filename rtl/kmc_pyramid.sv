@@ -284,12 +284,20 @@ module kmc_pyramid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pixel_valid_q <= 1'b0;
+      pixel_complete_q <= 1'b0;
       pair_valid_q <= 1'b0;
+      pair_complete_q <= 1'b0;
       mean_valid_q <= 1'b0;
+      mean_complete_q <= 1'b0;
+      mean_end_q <= 1'b0;
     end else begin
       pixel_valid_q <= advance;
+      pixel_complete_q <= advance & complete;
       pair_valid_q <= pixel_valid_q & pixel_odd_q;
+      pair_complete_q <= pixel_complete_q;
       mean_valid_q <= pair_valid_q & pair_lower_q;
+      mean_complete_q <= pair_complete_q;
+      mean_end_q <= pair_valid_q & pair_end_q;
     end
   end
 
@@ -297,15 +305,11 @@ module kmc_pyramid
     pixel_lower_q <= phase_q == SERIAL_B;
     pixel_odd_q <= odd;
     pixel_sum_q <= sum_index_q;
-    pixel_complete_q <= advance & complete;
     pixel_end_q <= pass_end;
     pair_lower_q <= pixel_lower_q;
     pair_sum_q <= pixel_sum_q;
-    pair_complete_q <= pixel_valid_q & pixel_complete_q;
     pair_end_q <= pixel_end_q;
     mean_sum_q <= pair_sum_q;
-    mean_complete_q <= pair_valid_q & pair_complete_q;
-    mean_end_q <= pair_valid_q & pair_end_q;
   end
 
   assign pipe_busy = pixel_valid_q | pair_valid_q | mean_valid_q;
