@@ -777,6 +777,7 @@ Clocking and reset
 There is one clock, clk, at 1.0 GHz in func and mbist and 100 MHz in shift,
 and no asynchronous domain. rst_n is synchronous and active low. Every
 register group with an enable sits behind a clock gate.
+
 rst_n arrives late in the cycle, so the top registers it once and every unit
 takes the register. The units reset one edge after the port, and in_ready,
 out_valid and the MBIST result ports pass an AND with the register, so they are
