@@ -111,6 +111,11 @@ module kmc_pyramid
     eng_l2_need_q <= eng_l2_need;
   end
 
+  // SERIAL STEP SIGNALS
+  logic last_pixel;
+  logic word_end;
+  logic advance;
+
   // PASS SELECTION
   // The readiness of both passes and of the next band word is registered. A
   // pass starts only after a full idle cycle with the pixel pipeline empty, so
@@ -162,16 +167,23 @@ module kmc_pyramid
   logic [3:0]  band_slot_a;
   logic [3:0]  read_slot;
   logic        reading;
-  logic        lower_row;
+  logic        read_next;    // the phase after this edge reads
+  logic        level_next;   // and belongs to a level-2 pass
+  logic        lower_next;   // and reads the lower row
   logic [1:0]  band_macro_q;
   logic [1:0]  band_quarter_q;
   logic [3:0]  read_slot_q;
 
-  assign lower_row = (phase_q == READ_B) | (phase_q == SERIAL_B);
   assign reading = (phase_q == READ_A) | (phase_q == READ_B);
+  assign read_next = (reading & (served_q != 4'b1111))
+                   | ((phase_q == SERIAL_A) & word_end)
+                   | ((phase_q == SERIAL_B) & advance & word_end & ~last_pixel)
+                   | ((phase_q == IDLE) & settled_q & (l1_ready_q | l2_ready_q));
+  assign level_next = (phase_q == IDLE) ? l2_ready_q : level_pass_q;
+  assign lower_next = (phase_q == SERIAL_A) | (phase_q == READ_B);
   assign double_slot = {l1_slot_q, 1'b0};
   assign band_slot_a = (double_slot >= 5'd12) ? 4'(double_slot - 5'd12) : double_slot[3:0];
-  assign read_slot = (level_pass_q ? l2_source_q : band_slot_a) + {3'd0, lower_row};
+  assign read_slot = (level_next ? l2_source_q : band_slot_a) + {3'd0, lower_next};
 
   always_ff @(posedge clk) begin
     band_macro_q <= 2'(read_slot % 4'd3);
@@ -181,8 +193,8 @@ module kmc_pyramid
 
   // READ REQUESTS
   // Requests and addresses leave registers (the column holds through a read
-  // phase). A request rises the cycle after the pass enters a read phase and
-  // falls the cycle after its grant.
+  // phase). They are formed in the cycle before a read phase, so they are up
+  // in its first cycle, and a request falls the cycle after its grant.
   logic [3:0] band_req_q;
   logic [3:0] level_req_q;
   logic [3:0] read_won;
@@ -193,9 +205,9 @@ module kmc_pyramid
       band_req_q <= '0;
       level_req_q <= '0;
     end else begin
-      band_req_q <= {4{reading & ~level_pass_q & (lower_row | band_ready_q)}}
+      band_req_q <= {4{read_next & ~level_next & (lower_next | band_ready_q)}}
                   & ~served_q & ~pyr_band_grant;
-      level_req_q <= {4{reading & level_pass_q}} & ~served_q & ~read_won;
+      level_req_q <= {4{read_next & level_next}} & ~served_q & ~read_won;
     end
   end
 
@@ -235,13 +247,10 @@ module kmc_pyramid
   // A new level word may not start packing while the last one still waits
   // for its macro, counting the words still in the pipeline.
   logic [9:0] source_width;
-  logic       last_pixel;
-  logic       word_end;
   logic       odd;
   logic       serial;
   logic       last_touch;    // lower row, odd pixel: the mean leaves
   logic       stall;
-  logic       advance;
   logic       complete;
   logic       pass_end;
   logic [2:0] sum_index_next;
