@@ -371,18 +371,18 @@ words of each stream, so smooth flow needs a new word about every ten pixels.
 A seventh stream of the same kind brings the s1 taps of row y, and shares the
 port of the s0 lower-row stream, which goes first.
 
-The pyramid builder presents its band and level reads from registers, one
-cycle after it enters a read phase, and drops each request in the cycle after
-its grant. Its readiness to start a pass and to read the next word is
-registered from counts that are themselves registered on entry. Because every
-such count only grows, a late count can delay a read but never let one through
-early. Behind the serial step each pixel passes three registers: its value
-(A + B at level 1), the sum of its horizontal pair (the lower pair with the 2
-of the rounding), and the 2 x 2 mean in the level word. A level word may not
-start packing while the last one waits for its macro, counting the words still
-in these stages, and a new pass starts only after the stages have drained.
-A band word pair (20 source pixels) then takes 26 cycles instead of 24, and a
-level-1 word pair (6 pixels) 12 instead of 10, without stalls.
+The pyramid builder presents its band and level reads from registers. They are
+formed in the cycle before a read phase, so a read phase takes two cycles
+without contention, and each request falls in the cycle after its grant. Its
+readiness to start a pass and to read the next word is registered from counts
+that are themselves registered on entry. Because every such count only grows,
+a late count can delay a read but never let one through early. Behind the
+serial step each pixel passes three registers: its value (A + B at level 1),
+the sum of its horizontal pair (the lower pair with the 2 of the rounding),
+and the 2 x 2 mean in the level word. A level word may not start packing while
+the last one waits for its macro, counting the words still in these stages,
+and a new pass starts only after the stages have drained and one idle cycle
+has passed, four cycles a pass more than before.
 
 Flow engine and schedule
 ------------------------
