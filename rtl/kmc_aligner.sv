@@ -437,4 +437,18 @@ module kmc_aligner
       else $error("aligner waited more than 6 cycles for band group %0d", group);
   end
 
+  // The late ring and table checks hold only while the needs and frames_out
+  // never fall. The registered copies are compared from the second edge after
+  // reset, when they no longer hold values from before it.
+  logic count_check_q;
+
+  always_ff @(posedge clk) begin
+    count_check_q <= rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !count_check_q)
+    ($signed(eng_band_need - eng_need_q) >= 0) && ($signed(wrp_band_need - wrp_need_q) >= 0)
+    && ($signed(pyr_band_need - pyr_need_q) >= 0) && ($signed(frames_out - frames_out_q) >= 0))
+    else $error("a band need or frames_out fell");
+
 endmodule

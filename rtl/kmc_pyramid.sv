@@ -805,4 +805,19 @@ module kmc_pyramid
   assign l1_done_rows = l1_done_q;
   assign l2_done_rows = l2_done_q;
 
+  // ASSERTIONS
+  // The registered readiness holds only while the counts from other units
+  // never fall. The registered copies are compared from the second edge after
+  // reset, when they no longer hold values from before it.
+  logic count_check_q;
+
+  always_ff @(posedge clk) begin
+    count_check_q <= rst_n;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !count_check_q)
+    ($signed(frames_started - frames_q) >= 0) && ($signed(band_wr_row - band_row_q) >= 0)
+    && ($signed(eng_l1_need - eng_l1_need_q) >= 0) && ($signed(eng_l2_need - eng_l2_need_q) >= 0))
+    else $error("a frame count, band row or level need fell");
+
 endmodule
