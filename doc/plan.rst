@@ -388,6 +388,19 @@ words of each stream, so smooth flow needs a new word about every ten pixels.
 A seventh stream of the same kind brings the s1 taps of row y, and shares the
 port of the s0 lower-row stream, which goes first.
 
+The pyramid builder presents its band and level reads from registers. They are
+formed in the cycle before a read phase, so a read phase takes two cycles
+without contention, and each request falls in the cycle after its grant. Its
+readiness to start a pass and to read the next word is registered from counts
+that are themselves registered on entry. Because every such count only grows,
+a late count can delay a read but never let one through early. Behind the
+serial step each pixel passes three registers: its value (A + B at level 1),
+the sum of its horizontal pair (the lower pair with the 2 of the rounding),
+and the 2 x 2 mean in the level word. A level word may not start packing while
+the last one waits for its macro, counting the words still in these stages,
+and a new pass starts only after the stages have drained and one idle cycle
+has passed, four cycles a pass more than before.
+
 Flow engine and schedule
 ------------------------
 
@@ -837,3 +850,8 @@ Clocking and reset
 There is one clock, clk, at 1.0 GHz in func and mbist and 100 MHz in shift,
 and no asynchronous domain. rst_n is synchronous and active low. Every
 register group with an enable sits behind a clock gate.
+
+rst_n arrives late in the cycle, so the top registers it once and every unit
+takes the register. The units reset one edge after the port, and in_ready,
+out_valid and the MBIST result ports pass an AND with the register, so they are
+still low in the cycle after a reset edge.
