@@ -108,7 +108,8 @@ module kmc_output_stage
 
   assign out_valid = head_valid_q & ~out_hold;
   assign out_data = head_data_q;
-  assign out_sof = head_sof_q;
+  // The head registers have no reset, so the frame marker is held low until a beat is loaded.
+  assign out_sof = head_sof_q & head_valid_q;
 
   // FRAMES OUT
   // The count moves one cycle after the last beat is taken, which keeps
