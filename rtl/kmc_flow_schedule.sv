@@ -189,6 +189,15 @@ module kmc_flow_schedule
   row_t             cand_next_base_g1_q;
   logic [SETTLE-1:0] cand_settled_q;
 
+  // The need leaves the unit, so it is cleared with the reset rather than a cycle after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_need_q <= '0;
+    end else begin
+      cand_need_q <= offset_add(next_base_row_q, (next_gy_q == 7'd0) ? 10'd0 : {1'b0, next_gy_q, 2'b00} - 10'd4);
+    end
+  end
+
   always_ff @(posedge clk) begin
     cand_row_end_q <= next_p_after >= next_points;
     cand_frame_end_q <= next_gy_q + 7'd1 == next_sizes_q.rows0;
@@ -198,7 +207,6 @@ module kmc_flow_schedule
     cand_g0_row_q <= offset_add(next_base_g0_q, 10'(next_gy_q));
     cand_coarse_row_q <= offset_add(next_base_g1_q, 10'(next_coarse));
     cand_g1_limit_q <= offset_add(next_base_g1_q, 10'(next_coarse_exists ? next_coarse : 7'd0) + 10'd4);
-    cand_need_q <= offset_add(next_base_row_q, (next_gy_q == 7'd0) ? 10'd0 : {1'b0, next_gy_q, 2'b00} - 10'd4);
     cand_row_words_q <= 5'(split7(next_sizes_q.points0 + 8'd6) >> 3);
     cand_height_slot_q <= mod12(next_height_q);
     cand_next_base_row_q <= offset_add(next_base_row_q, 10'(next_height_q));
