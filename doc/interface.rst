@@ -196,9 +196,9 @@ pending configuration (back to the values above), pipeline valid bits, the
 MBIST state and results. Memory contents are not cleared and are never read
 before they are written in a frame.
 
-- in_ready, out_valid, mbist_done, mbist_fail and mbist_fail_id are low in the
-  cycle after an edge with rst_n low, because they leave through an AND with
-  the registered reset. The block accepts no beat while it is in reset.
+- in_ready, out_valid, out_sof, mbist_done, mbist_fail and mbist_fail_id are
+  low in the cycle after an edge with rst_n low, because they leave through an
+  AND with the registered reset. The block accepts no beat while it is in reset.
 - After rst_n the block is outside a frame, so input is dropped until a pixel
   with in_sof.
 - in_ready can be high from the second cycle after the first edge with rst_n

@@ -141,12 +141,14 @@ module kawarau_mc
 
   logic       aligner_ready;
   logic       warp_out_valid;
+  logic       warp_out_sof;
   logic       test_done;
   logic       test_fail;
   logic [4:0] test_fail_id;
 
   assign in_ready = aligner_ready & reset_q;
   assign out_valid = warp_out_valid & reset_q;
+  assign out_sof = warp_out_sof & reset_q;
   assign mbist_done = test_done & reset_q;
   assign mbist_fail = test_fail & reset_q;
   assign mbist_fail_id = test_fail_id & {5{reset_q}};
@@ -309,7 +311,7 @@ module kawarau_mc
     .out_valid      (warp_out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),
-    .out_sof        (out_sof),
+    .out_sof        (warp_out_sof),
     .out_hold       (output_hold),
     .frames_out     (frames_out),
     .out_empty      (out_empty)
