@@ -191,6 +191,8 @@ module kmc_aligner
     end
   end
 
+  // The size is cleared with the reset because the first frame after it
+  // compares its second beat with the size before it is loaded.
   always_ff @(posedge frame_clock) begin
     width_q <= config_width_q;
     height_q <= config_height_q;
@@ -361,11 +363,18 @@ module kmc_aligner
 
   assign row_after = accept_row_q + 16'd1;
 
-  // After reset every row is free, so the needs need no reset of their own.
+  // The copies are cleared with the reset, because the ring check after it
+  // would otherwise compare with needs taken before it.
   always_ff @(posedge clk) begin
-    eng_need_q <= eng_band_need;
-    wrp_need_q <= wrp_band_need;
-    pyr_need_q <= pyr_band_need;
+    if (!rst_n) begin
+      eng_need_q <= '0;
+      wrp_need_q <= '0;
+      pyr_need_q <= '0;
+    end else begin
+      eng_need_q <= eng_band_need;
+      wrp_need_q <= wrp_band_need;
+      pyr_need_q <= pyr_band_need;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -393,7 +402,11 @@ module kmc_aligner
   logic table_ok_q;
 
   always_ff @(posedge clk) begin
-    frames_out_q <= frames_out;
+    if (!rst_n) begin
+      frames_out_q <= '0;
+    end else begin
+      frames_out_q <= frames_out;
+    end
   end
 
   always_ff @(posedge clk) begin
