@@ -194,8 +194,13 @@ module kmc_aligner
   // The size is cleared with the reset because the first frame after it
   // compares its second beat with the size before it is loaded.
   always_ff @(posedge frame_clock) begin
-    width_q <= config_width_q;
-    height_q <= config_height_q;
+    if (!rst_n) begin
+      width_q <= 10'd640;
+      height_q <= 9'd480;
+    end else begin
+      width_q <= config_width_q;
+      height_q <= config_height_q;
+    end
   end
 
   assign frames_started = frames_started_q;
