@@ -17,7 +17,9 @@ module kmc_flow_point_buffer (
 
   import kmc_flow_pkg::*;
 
-  window_row_t rows_q [5];
+  // The rows are a packed array. As an unpacked array, the elaborated
+  // netlist writes them through enables that Icarus never evaluates.
+  window_row_t [4:0] rows_q;
   logic        row_clock;
   logic        params_clock;
 
