@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/kawarau_mc.toml
 
-.PHONY: all cases cases-check model-test unit bench early ci clean
+.PHONY: all cases cases-check model-test unit bench early ci signoff clean
 
 all: bench
 
@@ -27,6 +27,8 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 include flow/flow.mk
+-include flow/scan.mk
+-include scripts/checks.mk
 
 early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
@@ -36,6 +38,12 @@ ci: cases-check model-test unit
 	$(MAKE) ci-place
 	$(MAKE) floorplan-check
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
+
+# The own checks come from scripts/checks.mk. Without it the sub-make finds no rule for
+# own-checks and the target fails.
+signoff: flow
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/*

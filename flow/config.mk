@@ -68,3 +68,37 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# A tree of BUFx12 from the north pin. The SRAMs are left out of it and get a clock buffer
+# each on the register tree afterwards (flow/cts_pre.tcl, flow/cts_post.tcl), where timing is
+# repaired once the port budgets follow the tree.
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Setup repair after the tree is left off while the RTL misses the period by 500 ps. Run on
+# 5% of the endpoints, it took 13 minutes and gained 57 ps.
+export KMC_REPAIR_SETUP = 0
+export TNS_END_PERCENT = 5
+
+# Hold is repaired on placement estimates, 15 ps beyond the SDC, so that the routed tree's
+# shift in arrivals and the fakeram pins' 50 ps hold times are still met after extraction.
+# The margin is checked again on global routes (flow/grt_post.tcl).
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+# The stock incremental repair is skipped while setup is out of reach, because its setup pass
+# would work through the 5,200 endpoints that fail after the tree. Hold alone is repaired on
+# global routes by the post-route hook.
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINISHING
+# The platform ships no metal fill rules and its deck has no density rule, so USE_FILL stays
+# off. Every row gets filler cells.
+export USE_FILL = 0
+export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = flow/final_post.tcl

@@ -39,3 +39,31 @@ cells-by-unit:
 	KMC_NETLIST=$(FLOW_WORK)/results/asap7/kawarau_mc/hier/1_2_yosys.v \
 	  KMC_REPORT=$(FLOW_REPORTS)/cells_by_unit.txt \
 	  $(ORFS) FLOW_VARIANT=hier run RUN_SCRIPT=$(CURDIR)/flow/cells_by_unit.tcl RUN_LOG_NAME_STEM=cells_by_unit
+
+# ROUTE AND FINISH
+.PHONY: flow post-place clock-report handoff
+
+flow:
+	$(ORFS) finish
+
+# An existing 3_place.odb and 3_place.sdc in FLOW_WORK go on to the GDS by the do- targets,
+# which skip the date checks that would start again from synthesis.
+post-place:
+	$(ORFS) do-cts
+	$(ORFS) do-route
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# HANDOFF
+# Each corner's Liberty is written in a session of its own, because with both corners loaded
+# the fast view takes the slow clock-to-output.
+HANDOFF = build/handoff
+
+handoff: flow
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/kawarau_mc_func.sdc constraints/kawarau_mc_shift.sdc constraints/kawarau_mc_mbist.sdc $(HANDOFF)/
+	for corner in slow fast; do \
+	  KMC_HANDOFF=$(CURDIR)/$(HANDOFF) KMC_CORNER=$$corner $(ORFS) CORNERS=$$corner run \
+	    RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
