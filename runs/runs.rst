@@ -31,6 +31,16 @@ Runs
      - not run
      - not run
      - 81,088 (synthesis)
+   * - ENGINES = 1, clock tree and global route (runs/route_e1.rst)
+     - c8d4af6
+     - global route, still removing overflow
+     - -444 after the tree (first run), placement parasitics
+     - -803 (first run)
+     - -88 after hold repair, with a 15 ps margin
+     - 1,737 after 15 extra iterations
+     - not run
+     - not measured
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
-30 ps uncertainty, ideal clocks and placement parasitics.
+30 ps uncertainty, ideal clocks and placement parasitics, except where a row
+says otherwise.
