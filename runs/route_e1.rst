@@ -125,6 +125,24 @@ Stage times
    * - global route, first pass
      - about 5
 
+A scratch global route of the same database without pin access, with the
+same adjustments and five extra iterations, ended with congestion. Its report
+puts the overflow on the horizontal layers above M2, not on M2:
+
+.. code-block:: none
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2       1718395    528572     30.76%       2 /  1 /  309
+   M4       2924355    785892     26.87%      13 /  1 / 3984
+   M6       2948249    718147     24.36%      10 /  0 / 5487
+   Total   17538693   3909934     22.29%      28 / 12 / 10351
+
+So the block is not short of tracks overall (22% used). Nets that cross the
+northern band of SRAMs, among them the band write data and the hold buffers
+beside the SRAM pins, find only M4 and M6 there, and M6 also carries the
+supply straps. A comparison against the stock adjustment of 0.25 on every
+layer was stopped unfinished.
+
 Not run or not finished
 -----------------------
 
@@ -132,6 +150,6 @@ The global route had not ended when this record was written, so its hold
 repair hook (flow/grt_post.tcl), detailed route, filler cells, the final
 report with per-corner SPEF, the GDS, the hand-off views and sign-off were
 not reached. DRC, antenna, extracted timing and area figures are therefore
-missing. The adjustments of flow/grt_pre.tcl are unproven: halving M2 takes
-horizontal capacity from the same region that overflows, and a comparison
-against the stock 0.25 on every layer was still running.
+missing. The overflow has to be removed at the floorplan or in the grid
+before a detailed route is worth starting: fewer M6 straps over the SRAMs,
+room beside the SRAM pins at placement, or a wider band channel.
