@@ -27,23 +27,22 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 include flow/flow.mk
--include flow/scan.mk
--include scripts/checks.mk
+include flow/scan.mk
+include scripts/checks.mk
 
 early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-ci: cases-check model-test unit
+ci: cases-check model-test unit xsim
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 	$(MAKE) ci-place
 	$(MAKE) floorplan-check
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-# The own checks come from scripts/checks.mk. Without it the sub-make finds no rule for
-# own-checks and the target fails.
+# The project's own checks cover what signoff does not measure.
 signoff: flow
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks
+	$(MAKE) own-checks scan-shift bist-map
 
 clean:
 	rm -rf build/*
