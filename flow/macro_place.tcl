@@ -11,7 +11,8 @@ set core_height [expr {[$core dy] / double($dbu)}]
 set macros [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  if {![regexp {^g_(band|level|gridflow|wtap)\\?\[([0-9]+)\\?\]\.u_collar\.g_sram\.u_sram\.u_macro$} [$inst getName] -> group index]} {
+  # A hierarchical netlist names the kept modules with '/' in place of '.'.
+  if {![regexp {^g_(band|level|gridflow|wtap)\\?\[([0-9]+)\\?\][./]u_collar[./]g_sram[./]u_sram[./]u_macro$} [$inst getName] -> group index]} {
     utl::error FLW 910 "Macro [$inst getName] is not in the floorplan"
   }
   dict set macros $group $index $inst
