@@ -71,7 +71,7 @@
    "+test=smallest",
    "+test=reset +seed=3",
    "+test=mbist",
-   "+test=mbist_fault +sram_fault=g_band[7]. +sram_fault_addr=37 +sram_fault_bit=100 +sram_fault_value=1 +fail_id=7",
+   "+test=mbist_fault +sram_fault=g_wtap[2]. +sram_fault_addr=37 +sram_fault_bit=100 +sram_fault_value=1 +fail_id=21",
    "+test=mbist_traffic +seed=4"
   ]
  },

@@ -125,9 +125,13 @@ def case_workload(seed):
     stream.packet(160, 48, 40)
     scene = Scene(seed * 100 + 1, "vx 1.6 +- 0.9, vy 0.35 +- 0.25 px per subframe, smooth",
                   smooth_motion)
-    for index in range(3):
+    for index in range(2):
         stream.frame(scene.capture(160, 48, index),
                      f"scene {scene.seed} at time {4 * index}: {scene.description}")
+
+    # Full width, so that level-0 grid columns reach 64 and beyond.
+    stream.packet(640, 32, 40)
+    stream.frame(scene.capture(640, 32, 2), f"scene {scene.seed} at time 8: {scene.description}")
     return [("", stream)]
 
 

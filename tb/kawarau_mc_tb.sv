@@ -343,8 +343,9 @@ module kawarau_mc_tb;
       if (out_valid) begin
         error("out_valid high in the cycle after a reset edge");
       end
-      if (mbist_done || mbist_fail) begin
-        error("memory test result not cleared by reset");
+      if (mbist_done || mbist_fail || mbist_fail_id != 0) begin
+        error($sformatf("memory test result not cleared by reset: done %0d fail %0d id %0d",
+                        mbist_done, mbist_fail, mbist_fail_id));
       end
     end
     after_reset = 1'b0;
@@ -651,6 +652,11 @@ module kawarau_mc_tb;
       error($sformatf("mbist_fail_id %0d, expected %0d", mbist_fail_id, expected_fail_id));
     end
     repeat (HOLD_CYCLES) cycle();
+
+    // One cycle of reset, so the result is still held inside when the monitor
+    // checks the ports in the cycle after the edge.
+    reset_block(1);
+    repeat (10) cycle();
   endtask
 
   task automatic test_mbist_traffic();
