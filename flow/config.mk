@@ -28,6 +28,11 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Each module is mapped on its own. Mapped flat, the speed script lets every path grow to the
+# delay of the deepest one, which turned the pyramid's and the schedule's adders into ripple
+# chains (runs/placement_pipelined.rst).
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # DFFHQx4 has no scan twin, and the platform's own list would replace this one.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
