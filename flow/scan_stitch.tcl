@@ -133,13 +133,12 @@ if {$flop_count < $chains} {
 }
 
 # REGIONS
-# Columns of equal count across the core, each cut into rows of equal count, give one
-# region a chain. Lengths differ by at most one flop.
-set columns [expr {int(sqrt($chains))}]
-while {$chains % $columns} {
-  incr columns -1
-}
-set rows [expr {$chains / $columns}]
+# Full-height columns of equal count give one region a chain, so that both ends of every
+# chain lie at the south edge, nearer the scan pins. Cutting the columns into rows left
+# the northern chains ending 300 um from their pins, past the 500 ps port budget of
+# the functional mode. Lengths differ by at most one flop.
+set columns $chains
+set rows 1
 set lengths [scan_even_sizes $flop_count $chains]
 set column_sizes {}
 for {set column 0} {$column < $columns} {incr column} {
