@@ -164,3 +164,34 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
      - None beyond the engine-0 priority for level-0 batches; small frames
        may run slower than 3 cycles a pixel.
      - test=smallest records the rate
+   * - 22
+     - Flat synthesis maps every adder to the delay of the deepest path in
+       the block, so units whose own stages meet the clock with margin miss
+       it after placement (pyramid -105 ps, schedule -76 ps).
+     - serious
+     - Each module is synthesized on its own (SYNTH_HIERARCHICAL), at 15%
+       more cells.
+     - runs/placement_pipelined.rst, placements m1 and h1
+   * - 23
+     - The chains were cut into a four by four grid of regions, so a
+       northern chain ended up to 300 um from its scan_out pin and missed
+       the 500 ps functional output budget by up to 178 ps.
+     - serious
+     - Each chain fills a full-height column and both its ends lie at the
+       south edge. The scan pins still sit in the west part of that edge,
+       so the eastern leads remain long. Listed as open.
+     - CI floorplan check (chains); runs/placement_pipelined.rst
+   * - 24
+     - No case was wider than 160 pixels, so grid columns 64 and up (frames
+       wider than 256 pixels, up to the specified 640) were never run.
+     - serious
+     - The workload case ends with a 640 x 32 frame.
+     - test=workload; runs/mutants.rst
+   * - 25
+     - The warped taps are stored as A - B for each subframe in place of
+       the two taps, to shorten the demodulator's read path. The word
+       holds the same information that the demodulator uses.
+     - minor
+     - Memory word layout changed in the specification, and the model's
+       outputs are unchanged.
+     - all bench runs compare every output beat with the model

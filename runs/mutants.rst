@@ -42,3 +42,30 @@ them, and the sixth needs 512 frames. They stay listed as survivors. The
 cases were shortened in the same step (frames now 80 x 112, 120 x 80 and 80 x
 32, the second stall run on the clamps case), so that all ten runs took 38.9
 seconds of simulation against the budget of 40.
+
+Mutants after the pipelining
+----------------------------
+
+The mutant check ran again on the pipelined RTL (commit ac83871), with a new
+draw of mutants. It caught 27 of 30 over all modules (2 proved equivalent)
+and 17 of 20 in control logic (1 equivalent). Two of the six survivors showed
+gaps in the bench rather than dead logic:
+
+- kmc_gridflow_stage.sv:41, the constant 9 of the divide by seven changed to
+  11. It matters only for grid columns 64 and up, that is frames wider than
+  256 pixels, and no case was wider than 160. The workload case now ends
+  with a 640 x 32 frame, and the bench fails on the mutant from output beat
+  15,610.
+- kawarau_mc.sv:154, the reset gate of mbist_fail_id. The memory test fault
+  run now plants its fault in warped-tap macro 21 (bit 4 of the index set)
+  and checks every result port low in the cycle after a one-cycle reset.
+  The mutant as drawn is caught by the index compare, and the reset check
+  was seen to fail on a copy with bit 4 left ungated.
+
+With those two runs changed (commit ff3e648) the check caught 29 of 30 and
+17 of 20. Four survive: kmc_gridflow_arbiter.sv:33, kmc_warp_gridflow.sv:116,
+kmc_flow_engine.sv:815 (walk_point_q bit 48) and kmc_flow_level.sv:224. They
+are the same four kinds as in the table above, traced there, and no test was
+added for them. The workload run went from 135,363 to 202,682 cycles and the
+ten runs from 29.5 to 32.4 seconds on a lightly loaded machine (38.2 and 46
+seconds under load).

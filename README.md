@@ -10,50 +10,67 @@ BIST and scan.
 
 ![placed floorplan](runs/placed.png)
 
-The block is **not signed off**. It is at the trial-netlist stage: the RTL and
-its testbench pass, and the flow reaches global placement. The figures below
-come from commits 284e812 (bench) and c8d4af6 (flow), whose RTL is the same.
+The block is **not signed off**. The RTL and its testbench pass, the flow
+places the full design with its scan chains stitched, and the clock tree and
+global route have been tried on an earlier placement. The figures below come
+from commit ff3e648 (bench and mutants) and from the placement h1 of the same
+RTL (commit ac83871 with the bench changes of ff3e648 only); the picture is
+that placement.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,691 (ENGINES = 1) | bench workload run, commit 284e812 |
-| memory test length | at most 30,000 cycles | 20,487 from request, 20,485 inside the BIST | bench mbist run, commit 284e812 |
-| cells | about 50,000 (locked plan 100,000, bar 150,000) | 174,091 at ENGINES = 1, 292,654 at ENGINES = 2 | flow synthesis of c8d4af6 and earlier, runs/first_synthesis.rst |
-| SLVT share | at most 28% | 10.8% of cells after synthesis (own count, no script yet) | flow synthesis of c8d4af6 |
-| placed setup slack at SS | no worse than -50 ps | -529 ps after global placement | c8d4af6, runs/placement_e1.rst |
-| bench and mutants | all runs pass, 85% and 70% caught | 10 of 10 runs in 38.9 s, 28 of 30 and 16 of 20 caught | signoff --only design,bench,mutants on 284e812 |
-| routing, DRC, LVS, IR drop, hold | signoff | not run yet | |
+| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,723 (ENGINES = 1) | bench workload run, ff3e648 |
+| memory test length | at most 30,000 cycles | 20,487 from request | bench mbist run, ff3e648 |
+| cells | about 50,000 (locked plan 100,000, bar 150,000) | 194,943 synthesized module by module, 169,534 flat | runs/placement_pipelined.rst |
+| SLVT share | at most 28% | 15.3% of placed cells | scripts/check_slvt.tcl on h1 |
+| placed setup slack at SS | no worse than -50 ps | -179 ps after placement, see runs/runs.rst for repair | h1, runs/placement_pipelined.rst |
+| bench and mutants | all runs pass in 40 s, 85% and 70% caught | 10 of 10 runs in 32.4 s (up to 46 s under load), 29 of 30 and 17 of 20 | signoff --only design,bench,mutants, ff3e648 |
+| coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff --only coverage on ebf4c0e (not rerun since) |
+| four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, ac83871 |
+| scan | 16 chains within 5% | 16 chains of 1,697 and 1,698 flops | scripts/check_floorplan.tcl on h1 |
+| clock tree, routing, DRC, LVS, IR drop, hold | signoff | clock tree and global route tried on c8d4af6 only, no detailed route | runs/route_e1.rst |
 
 ## What is closed and what is open
 
 Closed at this commit:
 - the specification (doc/plan.rst), interface (doc/interface.rst), memory
-  BIST (doc/mbist.rst) and the review table (doc/design_review.rst);
+  BIST (doc/mbist.rst), integration notes with the scan chains and the BIST
+  map (doc/integration.rst) and the review table (doc/design_review.rst);
 - the bit-exact reference model (model/) and the generated cases
   (tests/cases/);
-- the whole RTL (rtl/), with the macro models (sim/), unit benches
-  (tests/unit/) and the top-level testbench (tb/), which passes all ten runs
-  and the mutant bars.
+- the whole RTL (rtl/), pipelined unit by unit, with the macro models
+  (sim/), unit benches (tests/unit/), the top-level testbench (tb/), the
+  four-state run (tests/xsim/) and the scan shift simulation (tests/scan/);
+- the flow hooks through placement, with scan chains stitched by location
+  after global placement, and the scripts for the clock tree, routing, the
+  final reports, the hand-off views and `make signoff`.
 
 Open:
-- The block is about 3.5 times the 50,000-cell target, and over the locked
-  size bar. ENGINES is set to 1 because of it (runs/first_synthesis.rst).
-- Six mutants survive. Five reach no different output and one needs 512
-  frames after reset (runs/mutants.rst).
-- Placement timing is 529 ps short: the pyramid, engine and warper stages
-  with long compare-and-add chains must be split in the RTL.
+- Placed timing: -179 ps before repair. The worst paths are the engine's
+  interpolation and error stage and its hand-over to the solve, for which
+  the 24-cycle loop has no spare cycle, and the scan_out leads from the
+  chain ends to the south pins (runs/placement_pipelined.rst).
+- The block is about 3.9 times the 50,000-cell target and over the locked
+  size bar (signoff/pending).
+- The clock tree gives 710 ps of insertion and 190 ps of skew, puts the 347
+  clock gates on a tree of their own clocked about 400 ps early, and needs
+  23,000 hold buffers. Global routing overflows on M4 and M6 over the
+  northern band macros (runs/route_e1.rst). No detailed route, GDS,
+  hand-off view or whole sign-off run exists yet, and `make flow`, `make
+  handoff` and `make signoff` have not been run.
+- Four mutants survive, traced in runs/mutants.rst.
 - The warper rate under the worst clamped flow (review row 20) is short of
   band cycles and stalls the input.
-- Scan stitching, the clock tree, routing, the hand-off views and `make
-  signoff` come with the next milestone.
+- scan_mode has no load in the RTL.
+- The bench takes 32 to 46 seconds depending on load, against 40.
 
 ## Using it
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD
 flow scripts with the ASAP7 platform, Yosys with read_slang, Verilator 5,
-Python 3.11 with NumPy.
+Icarus Verilog 13, Python 3.11 with NumPy.
 
     make ci             # the test command: what CI runs
     make bench          # lock, design and bench checks of signoff
@@ -62,11 +79,15 @@ Python 3.11 with NumPy.
     make synth          # ORFS synthesis into build/flow
     make ci-place       # through global placement, with the CI checks
     make floorplan-check
+    make own-checks     # macro slack, SLVT share, final layout, four-state run
+    make scan-shift     # shift simulation through all 16 chains
+    make flow           # to GDS (not yet run through)
+    make signoff        # flow, signoff run and own checks (not yet run through)
 
-CI takes about 80 minutes, most of it in synthesis and global placement of
-174,000 cells, against an aim of 20.
+CI took 68 minutes at the last landing, most of it in synthesis and global
+placement of about 190,000 cells, against an aim of 20.
 
-`make ci` runs the model checks, the unit benches, `signoff run --only
+`make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
 lock,design,bench,mutants`, the flow through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the floorplan check and `signoff run
