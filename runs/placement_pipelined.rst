@@ -101,8 +101,21 @@ What is left in h1
   pin.
 
 repair_timing on m1 (2,130 passes, stopped by hand) reached -104 ps, where
-scan_out[15] was the worst endpoint and could not be improved by sizing. The
-same repair on h1 is recorded in runs/runs.rst.
+scan_out[15] was the worst endpoint and could not be improved by sizing. On
+h1, 700 passes of repair_timing (resizing 283 cells and inserting 26
+buffers) left two failing endpoints, both scan_out leads, and every path
+between registers and into and out of the macros met:
+
+.. code-block:: none
+
+   worst slack max -53.84
+   tns max -81.51
+   -53.8 u_flow/u_stage.g_macro[0].bank_q[152]/QN -> scan_out[15]
+   -27.7 u_flow/u_schedule.cand_g0_row_q[15]/QN   -> scan_out[14]
+
+The macro slack check (scripts/check_macro_slack.tcl, func mode, SS,
+placement parasitics, before repair) passed on h1 with 101.9 ps on the worst
+path into a macro and 148.0 ps out of one.
 
 Not run on these databases: clock tree synthesis, routing and the sign-off
 timing checks.

@@ -40,6 +40,24 @@ Runs
      - 1,737 after 15 extra iterations
      - not run
      - not measured
+   * - pipelined RTL, flat synthesis, m1 (runs/placement_pipelined.rst)
+     - e0eb043
+     - detailed placement, then repair_timing (2,130 passes)
+     - -273 placed, -104 after repair (scan_out[15])
+     - -43.2 placed
+     - -11 (before hold repair)
+     - not run
+     - not run
+     - 80,900 (synthesis)
+   * - pipelined RTL, module-by-module synthesis, h1 (runs/placement_pipelined.rst)
+     - ac83871
+     - detailed placement, then repair_timing (700 passes)
+     - -179 placed, -54 after repair, only two scan_out endpoints failing
+     - -7.6 placed, -0.08 after repair
+     - -9 (before hold repair)
+     - not run
+     - not run
+     - 83,174 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row

@@ -25,7 +25,8 @@ that placement.
 | memory test length | at most 30,000 cycles | 20,487 from request | bench mbist run, ff3e648 |
 | cells | about 50,000 (locked plan 100,000, bar 150,000) | 194,943 synthesized module by module, 169,534 flat | runs/placement_pipelined.rst |
 | SLVT share | at most 28% | 15.3% of placed cells | scripts/check_slvt.tcl on h1 |
-| placed setup slack at SS | no worse than -50 ps | -179 ps after placement, see runs/runs.rst for repair | h1, runs/placement_pipelined.rst |
+| placed setup slack at SS | no worse than -50 ps | -179 ps after placement, -54 ps after repair_timing, on two scan_out leads only | h1, runs/placement_pipelined.rst |
+| setup slack into and out of macros | at least 30 ps | 101.9 ps in, 148.0 ps out (placement estimate) | scripts/check_macro_slack.tcl on h1 |
 | bench and mutants | all runs pass in 40 s, 85% and 70% caught | 10 of 10 runs in 32.4 s (up to 46 s under load), 29 of 30 and 17 of 20 | signoff --only design,bench,mutants, ff3e648 |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff --only coverage on ebf4c0e (not rerun since) |
 | four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, ac83871 |
@@ -48,10 +49,12 @@ Closed at this commit:
   final reports, the hand-off views and `make signoff`.
 
 Open:
-- Placed timing: -179 ps before repair. The worst paths are the engine's
-  interpolation and error stage and its hand-over to the solve, for which
-  the 24-cycle loop has no spare cycle, and the scan_out leads from the
-  chain ends to the south pins (runs/placement_pipelined.rst).
+- Placed timing: -179 ps before repair and -54 ps after repair_timing,
+  where only two scan_out leads still fail. The chains now end at the south
+  edge, which should shorten those leads, but that stitch has not been
+  placed and timed yet. Before repair the engine's interpolation and error
+  stage was the worst register path (-179 ps), and its 24-cycle loop has no
+  spare cycle (runs/placement_pipelined.rst).
 - The block is about 3.9 times the 50,000-cell target and over the locked
   size bar (signoff/pending).
 - The clock tree gives 710 ps of insertion and 190 ps of skew, puts the 347
