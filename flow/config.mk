@@ -83,9 +83,9 @@ export POST_CTS_TCL = flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Setup repair after the tree is left off while the RTL misses the period by 500 ps. Run on
-# 5% of the endpoints, it took 13 minutes and gained 57 ps.
-export KMC_REPAIR_SETUP = 0
+# Setup repair after the tree. On the pipelined placement it took the worst slack from
+# -179 to -54 ps in 700 passes (runs/placement_pipelined.rst).
+export KMC_REPAIR_SETUP = 1
 export TNS_END_PERCENT = 5
 
 # Hold is repaired on placement estimates, 15 ps beyond the SDC, so that the routed tree's
