@@ -65,7 +65,9 @@ export PDN_TCL = flow/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/global_connect.tcl
-export POST_DETAIL_PLACE_TCL = flow/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+# 447 passes met setup on the pipelined placement (runs/placement_pipelined.rst).
+export KMC_PLACE_REPAIR_PASSES = 700
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -117,5 +117,49 @@ The macro slack check (scripts/check_macro_slack.tcl, func mode, SS,
 placement parasitics, before repair) passed on h1 with 101.9 ps on the worst
 path into a macro and 148.0 ps out of one.
 
+Chains ending at the south edge
+-------------------------------
+
+The stitch was then changed to give each chain a full-height column
+(commit 85ee57f), and h1 was placed again from its pin placement (h2, same
+netlist, 6 threads, 37 minutes from global placement to the end of repair).
+Both ends of every chain now lie at the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chain links
+     - worst scan_out before repair
+     - WNS before repair
+     - WNS after repair_timing
+     - failing endpoints after
+   * - h1, four by four regions
+     - 1.36 um a link (on c8d4af6)
+     - -174 ps
+     - -179 ps
+     - -54 ps (700 passes)
+     - 2
+   * - h2, full-height columns
+     - 1.66 um a link
+     - -35 ps
+     - -175 ps
+     - +0.08 ps (447 passes)
+     - 0
+
+.. code-block:: none
+
+   final | 8 | 220 | 23 | 4 | 26 | +0.0% | 0.083 | -400.0 | 0.0 | 0 | u_iteration/error_q[51]/D
+   worst slack max 0.08
+   tns max 0.00
+
+So the placed design meets setup at SS with ideal clocks once the flow's
+timing repair has run. That repair is now a step of the flow after
+detailed placement (flow/place_repair.tcl). The hook was run once on h2's
+detailed placement through the flow's run target: it took 5.6 minutes,
+legalized the 23 new buffers and 220 resized cells, and ended at +0.08 ps
+and no failing endpoint. A whole placement with the hook inside the flow has
+not been run.
+
 Not run on these databases: clock tree synthesis, routing and the sign-off
 timing checks.

@@ -58,6 +58,15 @@ Runs
      - not run
      - not run
      - 83,174 (synthesis)
+   * - chains in full-height columns, h2 (runs/placement_pipelined.rst)
+     - 85ee57f (RTL of ac83871)
+     - detailed placement, then repair_timing (447 passes)
+     - -175 placed, +0.08 after repair
+     - -7.1 placed, 0 after repair
+     - not measured
+     - not run
+     - not run
+     - 83,174 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row

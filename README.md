@@ -13,9 +13,8 @@ BIST and scan.
 The block is **not signed off**. The RTL and its testbench pass, the flow
 places the full design with its scan chains stitched, and the clock tree and
 global route have been tried on an earlier placement. The figures below come
-from commit ff3e648 (bench and mutants) and from the placement h1 of the same
-RTL (commit ac83871 with the bench changes of ff3e648 only); the picture is
-that placement.
+from commit ff3e648 (bench and mutants) and from the placements h1 and h2 of
+the same RTL (h2 with the chain stitch of 85ee57f); the picture is h1.
 
 ## Targets and results
 
@@ -25,7 +24,7 @@ that placement.
 | memory test length | at most 30,000 cycles | 20,487 from request | bench mbist run, ff3e648 |
 | cells | about 50,000 (locked plan 100,000, bar 150,000) | 194,943 synthesized module by module, 169,534 flat | runs/placement_pipelined.rst |
 | SLVT share | at most 28% | 15.3% of placed cells | scripts/check_slvt.tcl on h1 |
-| placed setup slack at SS | no worse than -50 ps | -179 ps after placement, -54 ps after repair_timing, on two scan_out leads only | h1, runs/placement_pipelined.rst |
+| placed setup slack at SS | no worse than -50 ps | +0.08 ps after the flow's repair, -175 ps before it | h2, runs/placement_pipelined.rst |
 | setup slack into and out of macros | at least 30 ps | 101.9 ps in, 148.0 ps out (placement estimate) | scripts/check_macro_slack.tcl on h1 |
 | bench and mutants | all runs pass in 40 s, 85% and 70% caught | 10 of 10 runs in 32.4 s (up to 46 s under load), 29 of 30 and 17 of 20 | signoff --only design,bench,mutants, ff3e648 |
 | coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff --only coverage on ebf4c0e (not rerun since) |
@@ -44,17 +43,13 @@ Closed at this commit:
 - the whole RTL (rtl/), pipelined unit by unit, with the macro models
   (sim/), unit benches (tests/unit/), the top-level testbench (tb/), the
   four-state run (tests/xsim/) and the scan shift simulation (tests/scan/);
+- placed timing: the full design meets setup at SS after placement and the
+  flow's repair, with ideal clocks (runs/placement_pipelined.rst);
 - the flow hooks through placement, with scan chains stitched by location
   after global placement, and the scripts for the clock tree, routing, the
   final reports, the hand-off views and `make signoff`.
 
 Open:
-- Placed timing: -179 ps before repair and -54 ps after repair_timing,
-  where only two scan_out leads still fail. The chains now end at the south
-  edge, which should shorten those leads, but that stitch has not been
-  placed and timed yet. Before repair the engine's interpolation and error
-  stage was the worst register path (-179 ps), and its 24-cycle loop has no
-  spare cycle (runs/placement_pipelined.rst).
 - The block is about 3.9 times the 50,000-cell target and over the locked
   size bar (signoff/pending).
 - The clock tree gives 710 ps of insertion and 190 ps of skew, puts the 347
