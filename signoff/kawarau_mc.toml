@@ -37,3 +37,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains to scan_in and scan_out"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is in the plan's south port list and is held by the shift SDC, but no logic needs it: every reset is synchronous, the clock gates take scan_en on their test enable, and there is no clock mux"
