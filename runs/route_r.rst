@@ -202,7 +202,58 @@ and was stopped after 20 extra iterations. Pin access took 11 minutes.
 
 The overflow has moved from the northern pairs to the middle southern pair
 (bands 1 and 4, x 200 to 280 um, y 0 to 80 um), again horizontal and over
-the macros beside their channel. The wider channels alone do not cure it, so
-the next step is to read which nets cross there (the aligner's and the
-warper's buses to the southern groups are the likely ones) before the
-floorplan changes again.
+the macros beside their channel. The wider channels alone do not cure it.
+
+The first pass to GDS (n1)
+--------------------------
+
+For a first pass through detailed routing and sign-off, n1's clock-tree
+database was routed again with the overflow allowed (global_route
+-allow_congestion, eleven threads, 15 extra iterations). Two things stopped it
+before detailed routing.
+
+- The router's congestion loop took the tree's non-default rule off one
+  congested clock net and then ran its 15 iterations again. It went three
+  rounds in about an hour. flow/grt_pre.tcl now takes the rule off all 3,458
+  nets that carry it, so the clock nets are routed at the default width and
+  spacing.
+- With that, the route ended after 15 iterations with 309 overflows (26
+  minutes of routing), and the stock stage then stopped on its incremental
+  reroute after power recovery, which does not allow overflow.
+  flow/grt_congested.tcl is a global-route stage that allows the overflow and
+  leaves out hold repair on global routes. It serves only a pass that must
+  reach the detailed router with overflow left.
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_warp\/u_warper\/g_stream\[1\].u_stream\/g_entry\[0\].entry_clock_split12
+    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion report of that route names the nets. Of the 309 overflowing
+cells, 266 are horizontal, and all lie between x 200 and 280 um and y 0 and
+120 um. The nets in them are the band read data (band_rdata, in 725 entries),
+the aligner's write data (aln_wr_data, 711) and repair buffers on those buses
+(1,052). The southern row places band 1 (mirrored) and band 4 with their pins
+facing across a 20 um channel, but band 1 abuts band 3 and band 4 abuts band
+2, so the channel is closed on three sides. About 1,050 signal pins must leave
+it northward on M3, M5 and M7, or sideways on M6 over two macro widths. The
+outer pairs each have an open side. The next floorplan should leave room
+between the pairs, or turn the middle pair so that its pins face the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extra iterations
+     - n1, rule kept (first round)
+     - n1, rule taken off
+   * - 5
+     - 1,247
+     - 1,320
+   * - 10
+     - 534
+     - 529
+   * - 15
+     - not recorded
+     - 349, and 309 in the final report
