@@ -54,6 +54,19 @@ post-place:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# FIRST PASS WITH OVERFLOW
+# From an existing 4_cts.odb: global route with the overflow allowed, two router passes and no
+# antenna repair after them, as in run n1. The stock global-route stage stops while overflow
+# remains (runs/route_r.rst).
+.PHONY: first-pass
+first-pass:
+	KMC_GRT_ITERATIONS=10 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_congested.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt_congested
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 # HANDOFF
 # Each corner's Liberty is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output.

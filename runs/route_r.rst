@@ -257,3 +257,66 @@ between the pairs, or turn the middle pair so that its pins face the logic.
    * - 15
      - not recorded
      - 349, and 309 in the final report
+
+That stage ran in 30 minutes at fourteen threads with 10 extra iterations,
+and left 358 overflows (344 horizontal, mostly M6), 2.58 m of wire and, on
+global-route parasitics without hold repair, setup of -89.9 ps (TNS -3.00
+ns) and hold of -28.2 ps.
+
+Detailed route of n1
+--------------------
+
+The detailed route was limited to two passes of the router
+(DETAILED_ROUTE_END_ITERATION=1) with no antenna repair after it
+(SKIP_ANTENNA_REPAIR_POST_DRT=1), so that a routed database would exist in
+this pass. The first start, at fourteen threads, was killed by the kernel's
+out-of-memory handler 36 minutes in, because the scan shift simulation's
+Verilator build ran beside it. The second ran alone at fifteen threads.
+
+::
+
+    [INFO DRT-0267] cpu time = 10:53:46, elapsed time = 00:49:10, memory = 41126.14 (MB), peak = 46421.74 (MB)
+    Completing 100% with 40590 violations.
+
+Pin access took 11 minutes and the first pass 49 minutes, and it left
+40,590 violations. The first pass peaked at 46.4 GB, within 1 GB of the
+machine's memory, so a 16 GB swap file was added for the rest of the run.
+
+The second pass took 52 minutes and left 9,957 violations, 950 of them
+shorts:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 9957.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    221      0    118      0     35      0     14      0
+    EOL                  0    607      0    166      0    152      0     21      0      4      0      4
+    Metal Spacing      142    157      0   1455      0    151      0     17      0      4      0      4
+    Recheck             32    742      0    504      0     53      0      0      0      0      0      0
+    Short                0    393     19    296      2    170      3     27      1     38      0      1
+    eolKeepOut           0   3120      0    560      0    604      0     84      0     24      0     12
+
+The routed design has 2.20 m of wire and 2.34 million vias, and the flow's
+antenna check found no violation. More than half of the violations lie in the column
+of logic between x 180 and 300 um, from the middle southern channel's mouth
+(y 60 to 120 um, 1,422 violations and 215 shorts in one 60 um square) up to
+the northern row. That is the column that the overflow of global routing
+marked, so more router passes alone are unlikely to clear it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - n1, first pass
+   * - global route overflow, 10 extra iterations
+     - 358 (344 horizontal)
+   * - setup at SS on global routes, no hold repair there
+     - -89.9 ps, TNS -3.00 ns
+   * - hold at FF on global routes
+     - -28.2 ps
+   * - detailed route violations after two passes
+     - 9,957 (925 shorts, 25 cut shorts)
+   * - wire, vias
+     - 2.20 m, 2.34 million
+   * - design area, utilization
+     - 89,109 um2, 55%
