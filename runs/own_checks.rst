@@ -199,6 +199,50 @@ The two band macros fail because they are now clocked 46 and 52 ps ahead of
 the registers (the designed early arrival plus the local spread), which the
 warper's request path into them does not cover.
 
+Results on n1
+-------------
+
+n1 is the frozen RTL (443f160) after its first pass through detailed
+routing (runs/route_r.rst). The macro-slack, SLVT and layout checks read
+its final database (6_final.odb, with 6_final.spef for the macro slack); the scan shift simulation and the BIST map read the
+netlist of its global-route database, whose logic the later stages do not
+change (they add only filler cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - macro-slack (6_final.spef)
+     - FAILED, 3 macros under 30 ps
+     - band 5 in 5.8 ps, band 2 in 18.0 ps and band 0 in 19.4 ps, all from
+       the warper's g_stream[1] request registers to ce_in and addr_in;
+       every other macro at least 41.9 ps in and 66.0 ps out
+   * - slvt-share
+     - PASSED
+     - 31,746 of 209,394 cells SLVT (15.16%), 26.26% LVT, 58.58% RVT
+   * - layout-check (final form)
+     - PASSED
+     - placed utilization 55.13%, 211,838 routed signal nets, 16 chains of
+       1,706 traced
+   * - xsim
+     - PASSED
+     - 8 items, traffic flows
+   * - scan shift
+     - PASSED
+     - 16 chains of 1,706 flops, 3,476 shift cycles, no mismatch
+   * - BIST map
+     - written
+     - 22 macros on 16 chains
+
+The scan model was built with one thread while the detailed router ran, and
+the two together ran out of memory; the kernel ended the router, not the
+build (runs/route_r.rst). Reading 6_final.spef, OpenSTA did not find 28 pins
+of seven cloned clock gates (STA-1648, for example
+clone_1_u_warp/u_warper/u_h_gate/u_icg:ENA), so those nets keep no
+parasitics in the macro-slack figures. The name mismatch has not been traced.
+
 Seen to fail
 ------------
 

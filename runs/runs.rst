@@ -94,6 +94,15 @@ Runs
      - 1,469, 559, 101 and 400 after 5, 10, 15 and 20 extra iterations
      - not run
      - 83,167 (synthesis)
+   * - n1, first pass: overflow allowed, two router passes (runs/route_r.rst)
+     - 443f160, flow of f999ed7
+     - detailed route and final report (make first-pass)
+     - -89.9 on global routes
+     - -3.00 on global routes
+     - -28.2 on global routes, no repair there
+     - 358 after 10 extra iterations, clock rules taken off
+     - 9,957 after two passes (925 shorts)
+     - 89,109 (55% of the core)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row

@@ -8,19 +8,19 @@ undo that motion, and gives phase, amplitude and a motion flag for both
 frequencies. It is one flat ASAP7 block at 1.0 GHz with 22 SRAM macros, memory
 BIST and scan.
 
-![r3 after global route](runs/route_r3.png)
+![n1 after detailed route](runs/route_n1.png)
 
-The block is **not signed off**. The RTL is frozen at commit 443f160. The
-full design of the RTL before it (ac83871) has been taken through the clock
-tree and a global route without overflow (run r3, runs/route_r.rst). Its
-detailed route was stopped in the first iteration, for lack of time. The
-frozen RTL has been placed and taken through the clock tree (run n1, setup
--15.0 ps after repair), and its global route did not converge (400 overflows
-after 20 extra iterations, over the middle southern band pair). No detailed route, GDS, hand-off view or whole
-sign-off run exists yet. Bench, coverage and mutant figures come from the
-sign-off runs named in the table. The picture is r3 after global route
-(placement density, made by flow/floorplan_image.tcl with
-KMC_IMAGE_RESOLUTION=0.8).
+The block is **not signed off**. The RTL is frozen at commit 443f160. Its
+full design has been placed, given a clock tree, routed globally with 358
+overflows left and routed in detail in two router passes, which left 9,957
+violations (run n1, runs/route_r.rst). That database and its GDS stream are
+a first pass, made so that the whole sign-off could run; no whole sign-off
+run has been made on it yet. The logic checks and the gate-level bench of
+sign-off were run on n1's clock-tree database, and the scan shift
+simulation on its global-route netlist. Figures below name their run. The n1
+figures come from the RTL of 443f160 and the flow scripts of f999ed7. The
+picture is n1 after detailed route (flow/floorplan_image.tcl,
+KMC_IMAGE_RESOLUTION=0.8, KMC_IMAGE_DENSITY=0).
 
 ## RTL freeze
 
@@ -40,17 +40,18 @@ four-state run, unit benches, coverage, mutants) but not yet laid out.
 | throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,723 at ac83871, 5,726 at 443f160 | signoff --only bench |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff --only bench |
 | cells | about 50,000 (locked plan 100,000, bar 150,000) | 193,575 cells and macros synthesized at 443f160; signoff's size check counts 176,180 at ac83871 | synth_stat, signoff --only size |
-| SLVT share | at most 28% | 14.1% of cells (r3 after global route) | scripts/check_slvt.tcl |
-| setup slack at SS | not negative after extraction | -175.4 ps on global routes (r3, ac83871), the aligner's gate enables; -15.0 ps after the tree at 443f160 (n1, placement parasitics) | runs/route_r.rst |
-| hold at FF | not negative | +1.2 ps on global routes after repair (r3) | runs/route_r.rst |
+| SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
+| setup slack at SS | not negative after extraction | n1: -15.0 ps after the tree (placement parasitics), -89.9 ps and TNS -3.00 ns on global routes; not yet measured after extraction | runs/route_r.rst |
+| hold at FF | not negative | n1: met after the tree with 12,357 buffers, -28.2 ps on global routes (no repair there in this pass) | runs/route_r.rst |
 | clock tree | built from the north pin, macros early | r3: insertion 648 ps at SS, spread 143 ps, 21 of 22 SRAMs within 15 ps of a 40 ps early target; n1: 618 ps, spread 169 ps | flow/clock_report.tcl |
-| global route | no overflow | 0 after 16 extra iterations (r3); 400 after 20 in n1, stopped | runs/route_r.rst |
+| global route | no overflow | 0 after 16 extra iterations (r3, ac83871); 358 after 10 in n1, over the middle southern band pair, routed on with the overflow allowed | runs/route_r.rst |
 | setup slack into and out of macros | at least 30 ps | 8.6 ps in (band 0) and 28.7 ps (band 3), others at least 52.7 in and 175.7 out (r3 after global route, placement parasitics) | scripts/check_macro_slack.tcl |
 | bench and mutants | all runs pass, 85% and 70% caught | 10 of 10 runs; 29 of 30 and 17 of 20 at ac83871, 28 of 30 and 17 of 20 at 443f160 | signoff --only bench,mutants |
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches at ac83871 and at 443f160 | signoff --only coverage |
 | four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, at 443f160 |
-| scan | 16 chains within 5%, shift simulation | 16 chains of 1,697 and 1,698 flops, reordered on the tree; shift simulation passes on r3's global-route netlist; BIST map of all 22 macros | make scan-shift, scripts/bist_map.tcl on r3 |
-| routing, DRC, LVS, IR drop, power | signoff | not measured; the detailed route of r3 was stopped in its first iteration | runs/route_r.rst |
+| scan | 16 chains within 5%, shift simulation | 16 chains of 1,706 flops, reordered on the tree; shift simulation passes on n1's global-route netlist (3,476 shift cycles); BIST map of all 22 macros | make scan-shift, scripts/bist_map.tcl on n1 |
+| detailed route | no violation | n1: 9,957 violations after two router passes (925 shorts), 2.20 m of wire; the flow's antenna check finds none | runs/route_r.rst |
+| DRC, LVS, IR drop, power, timing after extraction | signoff | not yet run on n1's final database | |
 
 ## What is closed and what is open
 
@@ -64,24 +65,36 @@ Closed at this commit:
   benches (tests/unit/), the top-level testbench (tb/), the four-state run
   (tests/xsim/) and the scan shift simulation (tests/scan/);
 - coverage in CI (`signoff run --only ...,coverage,...` in `make ci`);
-- the flow through global route: clock gates split by location before the
-  tree (flow/clock_gate_split.tcl), SRAM clocks on the register tree with a
-  40 ps early arrival (flow/macro_clock.tcl), scan chains reordered on the
-  tree (flow/scan_reorder.tcl), hold repaired at FF, global route without
-  overflow (runs/route_r.rst).
+- the flow to a routed database and GDS stream: clock gates split by
+  location before the tree (flow/clock_gate_split.tcl), SRAM clocks on the
+  register tree with a 40 ps early arrival (flow/macro_clock.tcl), scan
+  chains reordered on the tree (flow/scan_reorder.tcl), hold repaired at FF,
+  global and detailed route (runs/route_r.rst);
+- on n1: the structure, equivalence and crossing checks of sign-off on the
+  final database, the gate-level bench on the synthesized and clock-tree
+  netlists, the scan shift simulation, the BIST map, the SLVT share, the
+  final layout check and the four-state run.
 
 Open:
-- No detailed route has finished, so there is no GDS, no hand-off view and no
-  whole sign-off run; `make flow`, `make handoff` and `make signoff` have not
-  been run through.
-- Setup at SS: -175.4 ps on the global routes of r3, from the aligner's gate
-  enables. The frozen RTL registers those enables, and n1 reaches -15.0 ps
-  after the tree (the engine's solver), not yet on routes.
-- Macro setup: bands 0 and 3 miss the 30 ps target on r3 (8.6 and 28.7 ps),
-  since the SRAMs are now clocked early on purpose.
-- Global route of the frozen RTL: n1, with 20 um band channels and M5 to M7
-  at 5%, still overflows over the middle southern band pair and was stopped.
-  The nets crossing there have not been read yet.
+- No whole sign-off run exists. n1's final database was written at the end
+  of this pass, and only the groups named below have run on it. `make flow`,
+  `make handoff` and `make signoff` have not been run through in one go.
+- Routing: 9,957 detailed-route violations after two router passes, over a
+  global route that kept 358 overflows. The cause is the floorplan: the
+  middle southern band pair (bands 1 and 4) faces a 20 um channel that is
+  closed on three sides, and about 1,050 pins must leave it
+  (runs/route_r.rst). The next floorplan must open it before routing is
+  tried again.
+- Setup at SS: -89.9 ps on n1's global routes, hold -28.2 ps at FF there,
+  because this pass left out repair on global routes.
+- The rtl check of sign-off fails on n1's clock-tree database: 246 RTL
+  registers that synthesis merged, tied off or took into a ROM have no
+  partner, and 3,030 registers downstream are left unproved. They are listed
+  under [[retimed]] with their reasons, but the check's result did not
+  change (signoff/pending).
+- Macro setup: bands 0 and 3 missed the 30 ps target on r3 (8.6 and 28.7
+  ps), since the SRAMs are clocked early on purpose. Not yet measured on n1's
+  routes.
 - The block is about 3.9 times the 50,000-cell target and over the locked
   size bar (signoff/pending).
 - SRAM clocks: the worst misses its target by 91 ps in r3 (band 11) and 56
@@ -90,7 +103,7 @@ Open:
   equivalent before and now runs out of proof time.
 - The warper rate under the worst clamped flow (review row 20) is short of
   band cycles and stalls the input.
-- scan_mode has no load in the RTL.
+- scan_mode has no load in the RTL; it is listed as an allowed unread input.
 - The bench takes 32 to 46 seconds of simulation depending on load, against
   40.
 
@@ -109,8 +122,9 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make floorplan-check
     make own-checks     # macro slack, SLVT share, final layout, four-state run
     make scan-shift     # shift simulation through all 16 chains
-    make flow           # to GDS (not yet run through)
+    make flow           # to GDS; stops at global route while overflow remains
     make post-place     # clock tree to GDS from an existing 3_place.odb
+    make first-pass     # from 4_cts.odb to GDS with the overflow allowed (n1)
     make signoff        # flow, signoff run and own checks (not yet run through)
 
 CI took 57 minutes at the last landing, most of it in synthesis and global
