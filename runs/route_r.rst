@@ -320,3 +320,52 @@ marked, so more router passes alone are unlikely to clear it.
      - 2.20 m, 2.34 million
    * - design area, utilization
      - 89,109 um2, 55%
+
+The flow's final report then extracted the routed design and ran its own
+static drop analysis at the slow corner, with the platform's default supply
+points. That analysis is not sign-off's, and its figures only point at
+where to look:
+
+::
+
+    Net              : VDD
+    Corner           : slow
+    Total power      : 4.69e-01 W
+    Worstcase IR drop: 7.82e-02 V
+    Percentage drop  : 12.42 %
+
+Sign-off's own ir, power, routing, DRC, LVS and timing checks have not yet
+run to their end on n1: the layout and timing groups were still running
+when this pass stopped, and no GDS stream had been written. These groups
+did finish on n1's final database (signoff run --only with its own --out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - placement
+     - passed, 4 of 4 items
+     - 177 s
+   * - structure
+     - passed, 7 of 7 (scan_mode listed as an unread input)
+     - 102 s
+   * - equiv
+     - passed, 6 of 6 items
+     - 175 s
+   * - crossings
+     - passed, 4 of 4
+     - 369 s
+   * - size
+     - open, 175,098 cells against 150,000 (signoff/pending)
+     - 91 s
+   * - rtl
+     - failed, 246 RTL registers without a partner, 3,030 registers and
+       117 macro inputs unproved (signoff/pending)
+     - 21 minutes
+
+The gate-level bench (gatesim) ran on the synthesized netlist and on n1's
+clock-tree netlist, through a copy of the configuration whose files name
+that database: every one of the ten runs passed from three random starts
+and from all ones on both netlists, in 76 minutes at two threads.

@@ -13,11 +13,12 @@ BIST and scan.
 The block is **not signed off**. The RTL is frozen at commit 443f160. Its
 full design has been placed, given a clock tree, routed globally with 358
 overflows left and routed in detail in two router passes, which left 9,957
-violations (run n1, runs/route_r.rst). That database and its GDS stream are
-a first pass, made so that the whole sign-off could run; no whole sign-off
-run has been made on it yet. The logic checks and the gate-level bench of
-sign-off were run on n1's clock-tree database, and the scan shift
-simulation on its global-route netlist. Figures below name their run. The n1
+violations (run n1, runs/route_r.rst). That database is a first pass, made
+so that the whole sign-off could run. Its final report and extraction
+exist, but its GDS stream was not finished and no whole sign-off run has
+been made on it. The logic checks of sign-off were run on n1's final
+database, its gate-level bench on the synthesized and clock-tree netlists,
+and the scan shift simulation on the global-route netlist. Figures below name their run. The n1
 figures come from the RTL of 443f160 and the flow scripts of f999ed7. The
 picture is n1 after detailed route (flow/floorplan_image.tcl,
 KMC_IMAGE_RESOLUTION=0.8, KMC_IMAGE_DENSITY=0).
@@ -39,7 +40,7 @@ four-state run, unit benches, coverage, mutants) but not yet laid out.
 |---|---|---|---|
 | throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,723 at ac83871, 5,726 at 443f160 | signoff --only bench |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff --only bench |
-| cells | about 50,000 (locked plan 100,000, bar 150,000) | 193,575 cells and macros synthesized at 443f160; signoff's size check counts 176,180 at ac83871 | synth_stat, signoff --only size |
+| cells | about 50,000 (locked plan 100,000, bar 150,000) | 193,575 cells and macros synthesized at 443f160; signoff's size check counts 175,098 at 443f160 | synth_stat, signoff --only size |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
 | setup slack at SS | not negative after extraction | n1: -15.0 ps after the tree (placement parasitics), -89.9 ps and TNS -3.00 ns on global routes; not yet measured after extraction | runs/route_r.rst |
 | hold at FF | not negative | n1: met after the tree with 12,357 buffers, -28.2 ps on global routes (no repair there in this pass) | runs/route_r.rst |
@@ -65,19 +66,21 @@ Closed at this commit:
   benches (tests/unit/), the top-level testbench (tb/), the four-state run
   (tests/xsim/) and the scan shift simulation (tests/scan/);
 - coverage in CI (`signoff run --only ...,coverage,...` in `make ci`);
-- the flow to a routed database and GDS stream: clock gates split by
+- the flow to a routed database: clock gates split by
   location before the tree (flow/clock_gate_split.tcl), SRAM clocks on the
   register tree with a 40 ps early arrival (flow/macro_clock.tcl), scan
   chains reordered on the tree (flow/scan_reorder.tcl), hold repaired at FF,
   global and detailed route (runs/route_r.rst);
-- on n1: the structure, equivalence and crossing checks of sign-off on the
-  final database, the gate-level bench on the synthesized and clock-tree
-  netlists, the scan shift simulation, the BIST map, the SLVT share, the
+- on n1: the placement, structure, equivalence and crossing checks of
+  sign-off on the final database, the gate-level bench on the synthesized
+  and clock-tree netlists, the scan shift simulation, the BIST map, the SLVT share, the
   final layout check and the four-state run.
 
 Open:
-- No whole sign-off run exists. n1's final database was written at the end
-  of this pass, and only the groups named below have run on it. `make flow`,
+- No whole sign-off run and no GDS stream exist. n1's final database was
+  written at the end of this pass, and only the groups named above have run
+  on it. Routing, DRC, LVS, power, IR drop, timing after extraction and the
+  gate-level bench on the final netlist have no result. `make flow`,
   `make handoff` and `make signoff` have not been run through in one go.
 - Routing: 9,957 detailed-route violations after two router passes, over a
   global route that kept 358 overflows. The cause is the floorplan: the
@@ -85,9 +88,12 @@ Open:
   closed on three sides, and about 1,050 pins must leave it
   (runs/route_r.rst). The next floorplan must open it before routing is
   tried again.
+- Supply drop: the flow's own analysis of n1 (slow corner, default supply
+  points, 0.469 W) gives a worst drop of 12.4% on VDD, against sign-off's
+  limit of 3%. Sign-off's ir check has not run on n1.
 - Setup at SS: -89.9 ps on n1's global routes, hold -28.2 ps at FF there,
   because this pass left out repair on global routes.
-- The rtl check of sign-off fails on n1's clock-tree database: 246 RTL
+- The rtl check of sign-off fails on n1's final database: 246 RTL
   registers that synthesis merged, tied off or took into a ROM have no
   partner, and 3,030 registers downstream are left unproved. They are listed
   under [[retimed]] with their reasons, but the check's result did not
