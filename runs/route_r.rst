@@ -334,9 +334,15 @@ where to look:
     Worstcase IR drop: 7.82e-02 V
     Percentage drop  : 12.42 %
 
+The same report, on its own extraction and the flow's SDC, reads setup
+-93.4 ps at SS (TNS -4.46 ns), hold -68.8 ps at FF and 1,163 pins over
+their slew limit (the worst 690.8 ps against 320 ps, on a scan input of the
+warper's stream 6). The GDS stream (6_final.gds, 372 MB) was written at the
+end.
+
 Sign-off's own ir, power, routing, DRC, LVS and timing checks have not yet
 run to their end on n1: the layout and timing groups were still running
-when this pass stopped, and no GDS stream had been written. These groups
+when this pass stopped. These groups
 did finish on n1's final database (signoff run --only with its own --out):
 
 .. list-table::

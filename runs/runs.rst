@@ -96,10 +96,10 @@ Runs
      - 83,167 (synthesis)
    * - n1, first pass: overflow allowed, two router passes (runs/route_r.rst)
      - 443f160, flow of f999ed7
-     - detailed route and final report (make first-pass)
-     - -89.9 on global routes
-     - -3.00 on global routes
-     - -28.2 on global routes, no repair there
+     - GDS (make first-pass)
+     - -89.9 on global routes, -93.4 in the flow's final report
+     - -3.00 on global routes, -4.46 in the final report
+     - -28.2 on global routes, -68.8 at FF in the final report
      - 358 after 10 extra iterations, clock rules taken off
      - 9,957 after two passes (925 shorts)
      - 89,109 (55% of the core)

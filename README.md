@@ -15,8 +15,8 @@ full design has been placed, given a clock tree, routed globally with 358
 overflows left and routed in detail in two router passes, which left 9,957
 violations (run n1, runs/route_r.rst). That database is a first pass, made
 so that the whole sign-off could run. Its final report and extraction
-exist, but its GDS stream was not finished and no whole sign-off run has
-been made on it. The logic checks of sign-off were run on n1's final
+exist, and its GDS stream was written at the end of this pass, but no
+whole sign-off run has been made on it. The logic checks of sign-off were run on n1's final
 database, its gate-level bench on the synthesized and clock-tree netlists,
 and the scan shift simulation on the global-route netlist. Figures below name their run. The n1
 figures come from the RTL of 443f160 and the flow scripts of f999ed7. The
@@ -42,8 +42,8 @@ four-state run, unit benches, coverage, mutants) but not yet laid out.
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff --only bench |
 | cells | about 50,000 (locked plan 100,000, bar 150,000) | 193,575 cells and macros synthesized at 443f160; signoff's size check counts 175,098 at 443f160 | synth_stat, signoff --only size |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
-| setup slack at SS | not negative after extraction | n1: -15.0 ps after the tree (placement parasitics), -89.9 ps and TNS -3.00 ns on global routes; not yet measured after extraction | runs/route_r.rst |
-| hold at FF | not negative | n1: met after the tree with 12,357 buffers, -28.2 ps on global routes (no repair there in this pass) | runs/route_r.rst |
+| setup slack at SS | not negative after extraction | n1: -15.0 ps after the tree (placement parasitics), -89.9 ps (TNS -3.00 ns) on global routes, -93.4 ps (TNS -4.46 ns) in the flow's final report after extraction; sign-off's figure not yet measured | runs/route_r.rst |
+| hold at FF | not negative | n1: met after the tree with 12,357 buffers, -28.2 ps on global routes and -68.8 ps in the flow's final report (no repair after the tree in this pass) | runs/route_r.rst |
 | clock tree | built from the north pin, macros early | r3: insertion 648 ps at SS, spread 143 ps, 21 of 22 SRAMs within 15 ps of a 40 ps early target; n1: 618 ps, spread 169 ps | flow/clock_report.tcl |
 | global route | no overflow | 0 after 16 extra iterations (r3, ac83871); 358 after 10 in n1, over the middle southern band pair, routed on with the overflow allowed | runs/route_r.rst |
 | setup slack into and out of macros | at least 30 ps | 8.6 ps in (band 0) and 28.7 ps (band 3), others at least 52.7 in and 175.7 out (r3 after global route, placement parasitics) | scripts/check_macro_slack.tcl |
@@ -66,7 +66,7 @@ Closed at this commit:
   benches (tests/unit/), the top-level testbench (tb/), the four-state run
   (tests/xsim/) and the scan shift simulation (tests/scan/);
 - coverage in CI (`signoff run --only ...,coverage,...` in `make ci`);
-- the flow to a routed database: clock gates split by
+- the flow to a routed database and GDS stream: clock gates split by
   location before the tree (flow/clock_gate_split.tcl), SRAM clocks on the
   register tree with a 40 ps early arrival (flow/macro_clock.tcl), scan
   chains reordered on the tree (flow/scan_reorder.tcl), hold repaired at FF,
@@ -77,8 +77,8 @@ Closed at this commit:
   final layout check and the four-state run.
 
 Open:
-- No whole sign-off run and no GDS stream exist. n1's final database was
-  written at the end of this pass, and only the groups named above have run
+- No whole sign-off run exists. n1's final database and GDS were written
+  at the end of this pass, and only the groups named above have run
   on it. Routing, DRC, LVS, power, IR drop, timing after extraction and the
   gate-level bench on the final netlist have no result. `make flow`,
   `make handoff` and `make signoff` have not been run through in one go.
