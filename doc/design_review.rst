@@ -228,5 +228,8 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
      - M5 to M7 keep only 5% of their tracks back in global routing (no
        overflow in r3), and the channels are 20 um. At 20 um (n1) the
        overflow moved to the middle southern pair and did not converge.
-       Open.
+       The cause was stream logic that global placement put into the
+       channels. Each band channel is now capped at 30% for global
+       placement, and p1 routed globally with no overflow. Detailed
+       routing of the capped floorplan is still open.
      - runs/route_r.rst

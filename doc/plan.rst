@@ -700,6 +700,15 @@ of hold at every corner, about five buffers an input).
 * Grid flow (256x128): 138 inputs x 5 buffers and a 333-cell collar are about 95 um2 a
   macro, 300 um2 a channel at 65%, 3.6 um of rows over 84 um, so 7.6 um with the halos.
 
+Global placement also needs to be kept out of the band channels. Left
+free, it filled them with the warper's, pyramid builder's and engines'
+stream logic, whose nets then crossed the band macros on M6 from channel to
+channel and overflowed (run n1). A partial placement blockage of 30% over
+each band channel holds for global placement only (flow/gp_pre.tcl); it is
+removed before legalization (flow/gp_post.tcl), since the detailed placer
+takes every blockage that is not soft as hard. The collars, and after the
+tree the hold buffers, still stand in the channels.
+
 Keep-out
 ~~~~~~~~
 

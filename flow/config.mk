@@ -66,7 +66,12 @@ export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+# Global placement sees each band channel at this density at most (percent), so that the
+# channel keeps its room for the collars and hold buffers (flow/gp_pre.tcl). The blockages
+# are removed before legalization, and the chains are stitched then (flow/gp_post.tcl).
+export PRE_GLOBAL_PLACE_TCL = flow/gp_pre.tcl
+export KMC_BAND_CHANNEL_DENSITY = 30
+export POST_GLOBAL_PLACE_TCL = flow/gp_post.tcl
 export POST_RESIZE_TCL = flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # 447 passes met setup on the pipelined placement (runs/placement_pipelined.rst).
@@ -109,12 +114,13 @@ export TNS_END_PERCENT = 5
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE
-# The stock incremental repair is skipped while setup is out of reach, because its setup pass
-# would work through the 5,200 endpoints that fail after the tree. Hold alone is repaired on
-# global routes by the post-route hook.
+# The stock repair on global routes (slew, setup over TNS_END_PERCENT of the failing endpoints,
+# hold) runs again: with the band channels capped, global routing ends without overflow and
+# 226 endpoints fail there, and the repair took setup from -65.0 to -26.9 ps (p2,
+# runs/route_r.rst). The post-route hook then checks hold with its margin once more.
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
 # The router stops after 30 iterations, so that a run that does not converge still leaves a

@@ -375,3 +375,120 @@ The gate-level bench (gatesim) ran on the synthesized netlist and on n1's
 clock-tree netlist, through a copy of the configuration whose files name
 that database: every one of the ten runs passed from three random starts
 and from all ones on both netlists, in 76 minutes at two threads.
+
+Band channels capped for global placement (p1, p2)
+--------------------------------------------------
+
+n1's overflow was traced to what stood in the southern channels, not to
+their width. On n1's placement the middle southern channel (x 220.8 to
+240.8 um) held 995 collar cells but also 1,984 cells of the warper, 989 of
+the pyramid builder and 688 of the engines, and the outer channels were
+filled alike (the aligner put 1,824 cells in the westernmost). The
+congestion report's overflowing nets run from one channel to the next, for
+example a buffer at x 236 um in the middle channel feeding the warper's
+stream 6 capture registers at x 319 um in the eastern channel, so they
+cross a band macro on M6, the only horizontal layer over it.
+
+flow/gp_pre.tcl puts a partial placement blockage of 30% over each of the
+six band channels for global placement only, and flow/gp_post.tcl removes
+them before legalization, since the detailed placer takes every blockage
+that is not soft as hard (its source was read for this). The collars stay
+in the channels and the hold buffers still go there after the tree. Run p1
+takes n1's synthesis of 443f160 and runs floorplan, placement, the tree and
+the stock global-route stage with the hooks of this commit at seven
+threads (make do-floorplan do-place do-cts do-grt, NUM_CORES=7).
+
+Cells in the middle southern channel after global placement (counted by
+the owner of the instance name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - owner
+     - n1
+     - p1
+   * - band collars
+     - 995
+     - 818
+   * - warper
+     - 1,984
+     - 92
+   * - pyramid builder
+     - 989
+     - 48
+   * - engines
+     - 688
+     - 150
+   * - buffers from placement
+     - 778
+     - 498
+
+The half-perimeter wire length after global placement rose from 1.57 to
+1.70 m, since the stream logic now sits above the channel mouths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - n1
+     - p1
+     - p2
+   * - setup after placement repair, ideal clocks
+     - +0.04 ps
+     - -15.1 ps (scan_out[15] only)
+     - as p1
+   * - insertion at SS, mean (min to max)
+     - 618 (520 to 689) ps
+     - 635 (547 to 694) ps
+     - as p1
+   * - setup after the tree and repair, placement parasitics
+     - -15.0 ps, 13 endpoints
+     - -36.7 ps, 16 endpoints
+     - as p1
+   * - hold buffers after the tree
+     - 12,357
+     - 13,940
+     - as p1
+   * - global route overflow
+     - 358 after 10 extra iterations (overflow allowed)
+     - 0 after 5 extra iterations, 5 minutes
+     - 0
+   * - global route wire
+     - 2.58 m
+     - 2.55 m
+     - 2.55 m before repair
+   * - setup at SS on global routes
+     - -89.9 ps, TNS -3.00 ns, no repair
+     - -65.0 ps, TNS -3.89 ns, no setup repair
+     - -26.9 ps, TNS -0.22 ns, after repair of 11 of 226 endpoints (5%), 128 buffers and 1,366 cells resized
+   * - hold on global routes, after repair there
+     - -28.2 ps, no repair
+     - +12.8 ps after 909 endpoints were repaired
+     - +15.0 ps (met with the 15 ps margin), 938 and 8 hold buffers
+   * - macro setup, worst input and output (scripts/check_macro_slack.tcl, placement parasitics)
+     - band 5 in at 5.8 ps (final database)
+     - band 4 in at 18.3 ps, all others at least 33.0 in and 173.3 out
+     - band 4 in at 18.3 ps, all others at least 35.9 in and 173.3 out
+
+Before its repair p2 had 62 nets over their slew limit, which took 142
+buffers. The setup repair took 42 minutes at seven threads and the whole
+stage 80 minutes, of which 18 were pin access. The worst setup path after
+repair is again in the engine's iteration (u_iteration/error_q[55]). The
+macro check reads placement parasitics on these databases, so it does not
+see the repair's effect on wires; band 4's worst input path starts at the
+warper's stream 6 request register (req_source[1]) and ends at its ce_in.
+
+The picture runs/grt_p1.png shows p1 on global routes with the placement
+density (flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8): the band
+channels are now sparse, and the logic sits in the middle tier.
+
+p2 repeats p1's global-route stage from the same clock-tree database with
+the stock repair on global routes (SKIP_INCREMENTAL_REPAIR=0): repair of
+slew and capacitance, setup repair over 5% of the failing endpoints, and
+hold repair, before flow/grt_post.tcl repairs hold once more. With no
+overflow left and 5,200 failing endpoints no longer in the way, the
+configuration now leaves that repair on.
+
+Neither p1 nor p2 has been routed in detail yet. At n1's rate that takes
+two hours or more at fifteen threads and all of the machine's memory, and
+did not fit beside the whole sign-off run of n1 in this session.

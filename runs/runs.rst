@@ -103,6 +103,33 @@ Runs
      - 358 after 10 extra iterations, clock rules taken off
      - 9,957 after two passes (925 shorts)
      - 89,109 (55% of the core)
+   * - n1, whole sign-off run (runs/signoff_n1.rst)
+     - 443f160, flow of f999ed7, configuration of d766c7c
+     - sign-off of the GDS: FAIL (routing, drc, lvs, slack, clocks, electrical), size and rtl open
+     - -93.4 in sign-off, after extraction
+     - -4.41 (220 endpoints)
+     - -76.3 at FF in sign-off
+     - 358
+     - 856 routing shorts; 12 DRC rules in 339 of 1,692 windows; 453 LVS shorts
+     - 88,592 (28,936 cells, 59,656 macros; 55.1% of the core)
+   * - p1, band channels capped at 30% for global placement (runs/route_r.rst)
+     - 443f160, flow of this commit, seven threads
+     - global route
+     - -36.7 after the tree; -65.0 on global routes, no setup repair there
+     - -3.89 on global routes
+     - +12.8 on global routes after repair
+     - 0 after 5 extra iterations
+     - not run
+     - 83,167 (synthesis)
+   * - p2, p1 with the stock repair on global routes (runs/route_r.rst)
+     - 443f160, flow of this commit, seven threads
+     - global route
+     - -26.9 on global routes
+     - -0.22 on global routes
+     - +15.0 on global routes (15 ps margin met)
+     - 0
+     - not run
+     - 83,167 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
