@@ -8,20 +8,28 @@ undo that motion, and gives phase, amplitude and a motion flag for both
 frequencies. It is one flat ASAP7 block at 1.0 GHz with 22 SRAM macros, memory
 BIST and scan.
 
-![n1 after detailed route](runs/route_n1.png)
+![p1 on global routes](runs/grt_p1.png)
 
-The block is **not signed off**. The RTL is frozen at commit 443f160. Its
-full design has been placed, given a clock tree, routed globally with 358
-overflows left and routed in detail in two router passes, which left 9,957
-violations (run n1, runs/route_r.rst). That database is a first pass, made
-so that the whole sign-off could run. Its final report and extraction
-exist, and its GDS stream was written at the end of this pass, but no
-whole sign-off run has been made on it. The logic checks of sign-off were run on n1's final
-database, its gate-level bench on the synthesized and clock-tree netlists,
-and the scan shift simulation on the global-route netlist. Figures below name their run. The n1
-figures come from the RTL of 443f160 and the flow scripts of f999ed7. The
-picture is n1 after detailed route (flow/floorplan_image.tcl,
-KMC_IMAGE_RESOLUTION=0.8, KMC_IMAGE_DENSITY=0).
+The block is **not signed off**. The RTL is frozen at commit 443f160. The
+first whole sign-off run has been made, on n1's final database: a first pass
+that was placed, given a clock tree, routed globally with 358 overflows left
+and routed in detail in two router passes, leaving 9,957 violations
+(runs/route_r.rst). That run ended SIGNOFF FAIL: 20 checks passed, routing,
+drc, lvs, slack, clocks and electrical failed, and size and rtl are open
+(runs/signoff_n1.rst). Each miss now has a row in signoff/pending.
+
+The overflow was traced to logic that global placement put into the band
+channels. The flow now caps the channels' density for global placement
+(flow/gp_pre.tcl, flow/gp_post.tcl). Run p1 then routed globally with no
+overflow, and p2, with the stock repair on global routes, reads setup -26.9
+ps and met hold there (runs/route_r.rst). Neither has been routed in detail
+yet. The picture is p1 on global routes with the placement density
+(flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
+
+Figures below name their run. n1's figures come from the RTL of 443f160 and
+the flow scripts of f999ed7, its sign-off run from the configuration of
+d766c7c. p1 and p2 come from the RTL of 443f160 and the flow of the commit
+that adds runs/signoff_n1.rst.
 
 ## RTL freeze
 
@@ -38,21 +46,21 @@ four-state run, unit benches, coverage, mutants) but not yet laid out.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,723 at ac83871, 5,726 at 443f160 | signoff --only bench |
-| memory test length | at most 30,000 cycles | 20,487 from request | signoff --only bench |
-| cells | about 50,000 (locked plan 100,000, bar 150,000) | 193,575 cells and macros synthesized at 443f160; signoff's size check counts 175,098 at 443f160 | synth_stat, signoff --only size |
+| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,726 at 443f160 | signoff run on n1 |
+| memory test length | at most 30,000 cycles | 20,487 from request | signoff run on n1 |
+| cells | about 50,000 (locked plan 100,000, bar 150,000) | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 | synth_stat, signoff run on n1 |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
-| setup slack at SS | not negative after extraction | n1: -15.0 ps after the tree (placement parasitics), -89.9 ps (TNS -3.00 ns) on global routes, -93.4 ps (TNS -4.46 ns) in the flow's final report after extraction; sign-off's figure not yet measured | runs/route_r.rst |
-| hold at FF | not negative | n1: met after the tree with 12,357 buffers, -28.2 ps on global routes and -68.8 ps in the flow's final report (no repair after the tree in this pass) | runs/route_r.rst |
-| clock tree | built from the north pin, macros early | r3: insertion 648 ps at SS, spread 143 ps, 21 of 22 SRAMs within 15 ps of a 40 ps early target; n1: 618 ps, spread 169 ps | flow/clock_report.tcl |
-| global route | no overflow | 0 after 16 extra iterations (r3, ac83871); 358 after 10 in n1, over the middle southern band pair, routed on with the overflow allowed | runs/route_r.rst |
-| setup slack into and out of macros | at least 30 ps | 8.6 ps in (band 0) and 28.7 ps (band 3), others at least 52.7 in and 175.7 out (r3 after global route, placement parasitics) | scripts/check_macro_slack.tcl |
-| bench and mutants | all runs pass, 85% and 70% caught | 10 of 10 runs; 29 of 30 and 17 of 20 at ac83871, 28 of 30 and 17 of 20 at 443f160 | signoff --only bench,mutants |
-| coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches at ac83871 and at 443f160 | signoff --only coverage |
+| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off (220 of 60,524 endpoints); p2: -26.9 ps (TNS -0.22 ns) on global routes after repair there | runs/signoff_n1.rst, runs/route_r.rst |
+| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off (86 endpoints, scan inputs); p2: met with the 15 ps margin on global routes | runs/signoff_n1.rst, runs/route_r.rst |
+| clock tree | built from the north pin, macros early | n1: insertion 618 ps at SS, spread 169 ps; sign-off: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT; p1: 635 ps, spread 147 ps, SRAMs within 35 ps of their target | flow/clock_report.tcl, runs/signoff_n1.rst |
+| global route | no overflow | n1: 358 after 10 extra iterations; p1 and p2: 0 after 5 extra iterations | runs/route_r.rst |
+| setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; p2 (placement parasitics): band 4 in at 18.3 ps, all others at least 35.9 in and 173.3 out | scripts/check_macro_slack.tcl |
+| bench and mutants | all runs pass, 85% and 70% caught | 10 of 10 runs, gate-level on the synthesized and n1's final netlist too; 28 of 30 and 17 of 20 | signoff run on n1 |
+| coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
 | four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, at 443f160 |
 | scan | 16 chains within 5%, shift simulation | 16 chains of 1,706 flops, reordered on the tree; shift simulation passes on n1's global-route netlist (3,476 shift cycles); BIST map of all 22 macros | make scan-shift, scripts/bist_map.tcl on n1 |
-| detailed route | no violation | n1: 9,957 violations after two router passes (925 shorts), 2.20 m of wire; the flow's antenna check finds none | runs/route_r.rst |
-| DRC, LVS, IR drop, power, timing after extraction | signoff | not yet run on n1's final database | |
+| detailed route, DRC, LVS | clean | n1: 9,957 router violations; sign-off: 856 shorts in routing, 12 DRC rules failing in 339 of 1,692 windows, 453 LVS shorts | runs/signoff_n1.rst |
+| power, IR drop | drop at most 3% | n1: 212.1 mW at TT on the workload; 1.09% on VDD with ideal supplies on every M9 pin shape | runs/signoff_n1.rst |
 
 ## What is closed and what is open
 
@@ -66,52 +74,47 @@ Closed at this commit:
   benches (tests/unit/), the top-level testbench (tb/), the four-state run
   (tests/xsim/) and the scan shift simulation (tests/scan/);
 - coverage in CI (`signoff run --only ...,coverage,...` in `make ci`);
-- the flow to a routed database and GDS stream: clock gates split by
-  location before the tree (flow/clock_gate_split.tcl), SRAM clocks on the
-  register tree with a 40 ps early arrival (flow/macro_clock.tcl), scan
-  chains reordered on the tree (flow/scan_reorder.tcl), hold repaired at FF,
-  global and detailed route (runs/route_r.rst);
-- on n1: the placement, structure, equivalence and crossing checks of
-  sign-off on the final database, the gate-level bench on the synthesized
-  and clock-tree netlists, the scan shift simulation, the BIST map, the SLVT share, the
-  final layout check and the four-state run.
+- the first whole sign-off run, in func, shift and mbist at SS, TT and FF,
+  on n1's routed database and GDS, with every miss in signoff/pending
+  (runs/signoff_n1.rst, runs/signoff.csv);
+- the flow through global routing without overflow (p1, p2): band channels
+  capped for global placement, clock gates split by location before the
+  tree, SRAM clocks on the register tree with a 40 ps early arrival, scan
+  chains reordered on the tree, hold repaired at FF after the tree and on
+  global routes, setup and slew repaired on global routes.
 
 Open:
-- No whole sign-off run exists. n1's final database and GDS were written
-  at the end of this pass, and only the groups named above have run
-  on it. Routing, DRC, LVS, power, IR drop, timing after extraction and the
-  gate-level bench on the final netlist have no result. `make flow`,
-  `make handoff` and `make signoff` have not been run through in one go.
-- Routing: 9,957 detailed-route violations after two router passes, over a
-  global route that kept 358 overflows. The cause is the floorplan: the
-  middle southern band pair (bands 1 and 4) faces a 20 um channel that is
-  closed on three sides, and about 1,050 pins must leave it
-  (runs/route_r.rst). The next floorplan must open it before routing is
-  tried again.
-- Supply drop: the flow's own analysis of n1 (slow corner, default supply
-  points, 0.469 W) gives a worst drop of 12.4% on VDD, against sign-off's
-  limit of 3%. Sign-off's ir check has not run on n1.
-- Setup at SS: -89.9 ps on n1's global routes, hold -28.2 ps at FF there,
-  because this pass left out repair on global routes.
-- The rtl check of sign-off fails on n1's final database: 246 RTL
-  registers that synthesis merged, tied off or took into a ROM have no
-  partner, and 3,030 registers downstream are left unproved. They are listed
-  under [[retimed]] with their reasons, but the check's result did not
-  change (signoff/pending).
-- Macro setup: bands 0 and 3 missed the 30 ps target on r3 (8.6 and 28.7
-  ps), since the SRAMs are clocked early on purpose. Not yet measured on n1's
-  routes.
+- Detailed routing of p2. n1's layout, the only routed one, fails routing,
+  drc and lvs (856 shorts, 9,957 router violations), because it was routed
+  over an overflowing global route. At n1's rate the router needs two hours
+  or more at fifteen threads and nearly all of the machine's memory.
+- Timing: sign-off reads setup -93.4 ps and hold -76.3 ps on n1, whose pass
+  left out repair on global routes. p2 reads -26.9 ps of setup on global
+  routes after repair; it is not yet met.
+- Electrical: 1,154 pins over the slew limit at SS on n1, one output over
+  its capacitance limit, and scan_in[2] without a port buffer. p2 repaired
+  the 62 slew violations that global routes showed; sign-off has not read it.
+- Clocks: port skew of 88.5 ps against 50 and clock slew of 110.5 ps
+  against 60 at TT on n1. Every clock net is routed without its non-default
+  rule (flow/grt_pre.tcl).
+- Macro setup: band 4's input from the warper's stream 6 request register
+  has 18.3 ps against 30 on p2 (placement parasitics).
+- The rtl check of sign-off stays open as a tool row: 246 RTL registers that
+  synthesis merged, tied off or took into a ROM have no partner, and the
+  [[retimed]] list changed nothing in signoff 1.6d either (signoff/pending).
+- The IR drop check passes with ideal supplies on every M9 pin shape. No
+  bump or pad positions have been given to it, so 1.09% is a lower bound.
 - The block is about 3.9 times the 50,000-cell target and over the locked
   size bar (signoff/pending).
-- SRAM clocks: the worst misses its target by 91 ps in r3 (band 11) and 56
-  ps in n1.
-- Five mutants survive at 443f160 (runs/mutants.rst); one of them was proved
-  equivalent before and now runs out of proof time.
+- Five mutants survive at 443f160 (runs/mutants.rst).
 - The warper rate under the worst clamped flow (review row 20) is short of
   band cycles and stalls the input.
 - scan_mode has no load in the RTL; it is listed as an allowed unread input.
-- The bench takes 32 to 46 seconds of simulation depending on load, against
-  40.
+- The bench takes 49 seconds of simulation in the sign-off run, against 40.
+- `make flow`, `make handoff` and `make signoff` have not been run through in
+  one go from a clean checkout. With the capped channels the stock
+  global-route stage ends without overflow (p1, p2), which `make flow`
+  needed.
 
 ## Using it
 
@@ -128,12 +131,12 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make floorplan-check
     make own-checks     # macro slack, SLVT share, final layout, four-state run
     make scan-shift     # shift simulation through all 16 chains
-    make flow           # to GDS; stops at global route while overflow remains
+    make flow           # stock stages to GDS (not run through since the channel cap)
     make post-place     # clock tree to GDS from an existing 3_place.odb
     make first-pass     # from 4_cts.odb to GDS with the overflow allowed (n1)
     make signoff        # flow, signoff run and own checks (not yet run through)
 
-CI took 57 minutes at the last landing, most of it in synthesis and global
+CI took 61 minutes at the last landing, most of it in synthesis and global
 placement of about 190,000 cells, against an aim of 20.
 
 `make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
