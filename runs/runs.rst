@@ -113,7 +113,7 @@ Runs
      - 856 routing shorts; 12 DRC rules in 339 of 1,692 windows; 453 LVS shorts
      - 88,592 (28,936 cells, 59,656 macros; 55.1% of the core)
    * - p1, band channels capped at 30% for global placement (runs/route_r.rst)
-     - 443f160, flow of this commit, seven threads
+     - 443f160, flow of b770ccd with SKIP_INCREMENTAL_REPAIR=1, seven threads
      - global route
      - -36.7 after the tree; -65.0 on global routes, no setup repair there
      - -3.89 on global routes
@@ -122,7 +122,7 @@ Runs
      - not run
      - 83,167 (synthesis)
    * - p2, p1 with the stock repair on global routes (runs/route_r.rst)
-     - 443f160, flow of this commit, seven threads
+     - 443f160, flow of b770ccd, seven threads
      - global route
      - -26.9 on global routes
      - -0.22 on global routes

@@ -28,8 +28,8 @@ yet. The picture is p1 on global routes with the placement density
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow scripts of f999ed7, its sign-off run from the configuration of
-d766c7c. p1 and p2 come from the RTL of 443f160 and the flow of the commit
-that adds runs/signoff_n1.rst.
+d766c7c. p1 and p2 come from the RTL of 443f160 and the flow of b770ccd
+(p1 with the repair on global routes still off).
 
 ## RTL freeze
 
