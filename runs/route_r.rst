@@ -395,8 +395,9 @@ them before legalization, since the detailed placer takes every blockage
 that is not soft as hard (its source was read for this). The collars stay
 in the channels and the hold buffers still go there after the tree. Run p1
 takes n1's synthesis of 443f160 and runs floorplan, placement, the tree and
-the stock global-route stage with the hooks of b770ccd at seven
-threads (make do-floorplan do-place do-cts do-grt, NUM_CORES=7).
+the stock global-route stage with the hooks of b770ccd, the repair on
+global routes still off (SKIP_INCREMENTAL_REPAIR=1), at seven threads
+(make do-floorplan do-place do-cts do-grt, NUM_CORES=7).
 
 Cells in the middle southern channel after global placement (counted by
 the owner of the instance name):
