@@ -41,7 +41,7 @@ cells-by-unit:
 	  $(ORFS) FLOW_VARIANT=hier run RUN_SCRIPT=$(CURDIR)/flow/cells_by_unit.tcl RUN_LOG_NAME_STEM=cells_by_unit
 
 # ROUTE AND FINISH
-.PHONY: flow post-place clock-report handoff
+.PHONY: flow post-place post-grt clock-report handoff
 
 flow:
 	$(ORFS) finish
@@ -51,6 +51,14 @@ flow:
 post-place:
 	$(ORFS) do-cts
 	$(ORFS) do-route
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# From an existing 5_1_grt.odb (a global route without overflow, such as p2's): detailed
+# route, fill, final report and GDS.
+.PHONY: post-grt
+post-grt:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 

@@ -134,6 +134,7 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make flow           # stock stages to GDS (not run through since the channel cap)
     make post-place     # clock tree to GDS from an existing 3_place.odb
     make first-pass     # from 4_cts.odb to GDS with the overflow allowed (n1)
+    make post-grt       # detailed route to GDS from an existing 5_1_grt.odb (not yet run)
     make signoff        # flow, signoff run and own checks (not yet run through)
 
 CI took 61 minutes at the last landing, most of it in synthesis and global
