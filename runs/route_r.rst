@@ -479,6 +479,25 @@ macro check reads placement parasitics on these databases, so it does not
 see the repair's effect on wires; band 4's worst input path starts at the
 warper's stream 6 request register (req_source[1]) and ends at its ce_in.
 
+Read with placement parasitics and propagated clocks at SS (a scratch
+OpenSTA session on p2's 5_1_grt.odb and the func SDC), setup is -40.2 ps
+(TNS -0.32 ns). The worst endpoint is scan_out[15], whose chain ends at the
+demodulator's output register at the east edge while its pin stands at the
+south-west; the wire to the pin takes 316 ps. The rest are the engine's
+iteration and solver registers:
+
+::
+
+    scan_out[15] (output)                1163.28 1203.52  -40.24 (VIOLATED)
+    u_flow/g_engine[0].u_engine/row_buffer_q[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1539.23 1565.98  -26.74 (VIOLATED)
+    u_flow/g_engine[0].u_engine/u_iteration/error_q[69]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1549.96 1574.51  -24.56 (VIOLATED)
+    u_flow/g_engine[0].u_engine/u_iteration/error_q[66]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1556.31 1579.26  -22.95 (VIOLATED)
+    u_flow/g_engine[0].u_engine/u_solve/d_low_q[20]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1557.83 1570.96  -13.13 (VIOLATED)
+
+The chain's last flop should stand near its scan_out pin; n1's sign-off
+run shows the same kind of miss on scan_out[10] (-67.2 ps). That is a change
+to the stitch, not yet made.
+
 The picture runs/grt_p1.png shows p1 on global routes with the placement
 density (flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8): the band
 channels are now sparse, and the logic sits in the middle tier.
