@@ -483,7 +483,7 @@ Read with placement parasitics and propagated clocks at SS (a scratch
 OpenSTA session on p2's 5_1_grt.odb and the func SDC), setup is -40.2 ps
 (TNS -0.32 ns). The worst endpoint is scan_out[15], whose chain ends at the
 demodulator's output register at the east edge while its pin stands at the
-south-west; the wire to the pin takes 316 ps. The rest are the engine's
+south-west; the buffered wire from the register to the pin takes 430 ps. The rest are the engine's
 iteration and solver registers:
 
 ::
