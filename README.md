@@ -138,7 +138,10 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make signoff        # flow, signoff run and own checks (not yet run through)
 
 CI took 61 minutes at the last landing, most of it in synthesis and global
-placement of about 190,000 cells, against an aim of 20.
+placement of about 190,000 cells, against an aim of 20. With the band
+channels capped, its placement path (synthesis, ci-place, floorplan-check
+and the early sign-off) took 72 minutes in a local run beside other work,
+and passed.
 
 `make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which fails on
