@@ -234,8 +234,9 @@ Shared resources
 
 Requests that meet on one macro in one cycle are served in this order. The
 lower request waits. Because every ring is guarded by its own counters, the
-order affects timing only, never the output. Where a bound is given, an
-assertion in the RTL checks it in every bench run.
+order affects timing only, never the output. The bounds on waits are checked
+by assertions in the RTL in every bench run, and the bound on grid-flow reads
+by the warp cluster's unit bench.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +254,10 @@ assertion in the RTL checks it in every bench run.
        write)
      - none; the builder waits while engine 0 runs a level batch
    * - grid-flow macro
-     - grid-flow staging write, engine start-flow read, warper read
-     - the warper waits at most 4 cycles
+     - grid-flow staging write, engine 0 start-flow read for a level row,
+       start-flow read for a level-0 batch, warper read
+     - the warper waits at most 4 cycles, and reads each word at most once
+       for an output row
    * - warped-tap macros
      - warper write, demodulator read
      - the demodulator waits at most 2 cycles

@@ -13,12 +13,20 @@ fi
 
 python3 tests/unit/flow/gen_vectors.py "$out/vectors" "${FLOW_VECTORS:-400}" "${FLOW_SEED:-1}"
 python3 tests/unit/flow/gen_cluster.py "$out/cluster" "${FLOW_SEED:-1}" ${FLOW_FRAMES:-80x32 120x48 80x32}
+python3 tests/unit/flow/gen_cluster.py "$out/cluster_wrap" "${FLOW_SEED:-1}" 80x32 120x32 80x48 80x32 120x32 80x32
 
 engines=${FLOW_ENGINES:-2}
 package="$out/kmc_pkg_$engines.sv"
 sed "s/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $engines;/" rtl/kmc_pkg.sv > "$package"
 
-benches=${*:-tb_flow_iteration tb_flow_solve tb_flow_hessian tb_flow_cluster}
+check() {
+  grep -v '^- ' "$1" | tail -n 2
+  if [ "$(grep -v '^- ' "$1" | tail -n 1)" != "UNIT PASS" ]; then
+    status=1
+  fi
+}
+
+benches=${*:-tb_flow_iteration tb_flow_solve tb_flow_hessian tb_flow_level tb_gridflow_arbiter tb_flow_cluster}
 status=0
 for bench in $benches; do
   build="$out/${bench}_$engines"
@@ -30,9 +38,14 @@ for bench in $benches; do
     > "$build.build.log" 2>&1 || { echo "$bench: build failed, see $build.build.log"; status=1; continue; }
   timeout 600 "$build/$bench" +vectors="$out/vectors" +vectors_cluster="$out/cluster" $FLOW_PLUSARGS \
     > "$build.log" 2>&1 || true
-  grep -v '^- ' "$build.log" | tail -n 2
-  if [ "$(grep -v '^- ' "$build.log" | tail -n 1)" != "UNIT PASS" ]; then
-    status=1
+  check "$build.log"
+
+  # The frame counters start just below 2^16, and every frame waits until
+  # the one before has left, so each unit loads its frame at a known count.
+  if [ "$bench" = tb_flow_cluster ]; then
+    timeout 600 "$build/$bench" +vectors_cluster="$out/cluster_wrap" +frame_base=65532 +frame_gap=200 \
+      $FLOW_PLUSARGS > "$build.wrap.log" 2>&1 || true
+    check "$build.wrap.log"
   fi
 done
 exit $status

@@ -91,6 +91,9 @@ module tb_flow_cluster;
   int          write_gap = 10;
   int          warper_gap = 0;
   int          seed = 1;
+  int          frame_base = 0;     // running frame number of the first frame
+  int          frame_gap = -1;     // idle cycles after a frame's grid rows are out, -1 for none
+  int          rows_checked = 0;   // level-0 grid rows read back by the warper
 
   function automatic int amplitude(int frame, int x, int y, int s);
     logic [95:0] beat;
@@ -146,20 +149,34 @@ module tb_flow_cluster;
     int base_g0 = 0;
     int base_g1 = 0;
     int base_g2 = 0;
+    int rows_before = 0;
     for (int f = 0; f < frame_count; f++) begin
       int width;
       int height;
+      int entry;
       width = frame_width[f];
       height = frame_height[f];
-      frame_table[f % 4].width <= 10'(width);
-      frame_table[f % 4].height <= 9'(height);
-      frame_table[f % 4].threshold <= 8'd16;
-      frame_table[f % 4].base_row <= 16'(base_row);
-      frame_table[f % 4].base_l1 <= 16'(base_l1);
-      frame_table[f % 4].base_l2 <= 16'(base_l2);
-      frame_table[f % 4].base_g0 <= 16'(base_g0);
-      frame_table[f % 4].base_g1 <= 16'(base_g1);
-      frame_table[f % 4].base_g2 <= 16'(base_g2);
+      entry = (frame_base + f) % 4;
+
+      // With a gap, the next frame starts only once the cluster has nothing
+      // left of the one before, so every unit waits for it at a frame start.
+      if (frame_gap >= 0 && f > 0) begin
+        while (rows_checked < rows_before) begin
+          @(negedge clk);
+        end
+        repeat (frame_gap) @(negedge clk);
+      end
+      rows_before += height / 4;
+
+      frame_table[entry].width <= 10'(width);
+      frame_table[entry].height <= 9'(height);
+      frame_table[entry].threshold <= 8'd16;
+      frame_table[entry].base_row <= 16'(base_row);
+      frame_table[entry].base_l1 <= 16'(base_l1);
+      frame_table[entry].base_l2 <= 16'(base_l2);
+      frame_table[entry].base_g0 <= 16'(base_g0);
+      frame_table[entry].base_g1 <= 16'(base_g1);
+      frame_table[entry].base_g2 <= 16'(base_g2);
       frames_started <= frames_started + 16'd1;
       for (int y = 0; y < height; y++) begin
         int row;
@@ -260,7 +277,6 @@ module tb_flow_cluster;
   endtask
 
   // WARPER: READ AND CHECK EVERY LEVEL-0 GRID ROW
-  int rows_checked = 0;
 
   task automatic warper();
     int row = 0;
@@ -408,6 +424,8 @@ module tb_flow_cluster;
     void'($value$plusargs("warper_gap=%d", warper_gap));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("row_times=%d", row_times));
+    void'($value$plusargs("frame_base=%d", frame_base));
+    void'($value$plusargs("frame_gap=%d", frame_gap));
     void'($urandom(seed));
     $readmemh({folder, "/frames.hex"}, beats);
     $readmemh({folder, "/g0.hex"}, expected0);
@@ -445,6 +463,22 @@ module tb_flow_cluster;
     rst_n <= 1'b1;
     @(posedge clk);
 
+    // Start the running frame counts at frame_base, as after that many
+    // frames, so that a run can cross bit 9 and beyond in a few frames. Every
+    // frame counter of the cluster is set while no frame is known.
+    if (frame_base != 0) begin
+      @(negedge clk);
+      frames_started = 16'(frame_base);
+      dut.u_schedule.next_frame_q = 16'(frame_base);
+      dut.u_schedule.l1_frame_q = 16'(frame_base);
+      dut.u_schedule.l2_frame_q = 16'(frame_base);
+      dut.g_engine[0].u_engine.walk_point_q.frame = 16'(frame_base);
+      if (ENGINES > 1) begin
+        dut.g_engine[ENGINES - 1].u_engine.walk_point_q.frame = 16'(frame_base);
+      end
+      @(posedge clk);
+    end
+
     cycles = 0;
     running = 1'b1;
     while (rows_checked < total && cycles < 4000000) begin
@@ -453,8 +487,8 @@ module tb_flow_cluster;
     end
     repeat (20) @(posedge clk);
 
-    $display("cluster: ENGINES %0d, %0d frames, %0d level-0 rows and %0d level-1/2 words checked, %0d cycles",
-             ENGINES, frame_count, rows_checked, level_words_checked, cycles);
+    $display("cluster: ENGINES %0d, %0d frames from running frame %0d, %0d level-0 rows and %0d level-1/2 words checked, %0d cycles",
+             ENGINES, frame_count, frame_base, rows_checked, level_words_checked, cycles);
     if (errors == 0 && rows_checked == total && level_words_checked > 0) begin
       $display("UNIT PASS");
     end else begin

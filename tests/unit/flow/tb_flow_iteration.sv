@@ -28,6 +28,7 @@ module tb_flow_iteration;
   logic [1:0]       sum_index;
   logic signed [28:0] sum_x;
   logic signed [28:0] sum_y;
+  logic             busy;
 
   kmc_flow_iteration dut (
     .clk        (clk),
@@ -47,7 +48,8 @@ module tb_flow_iteration;
     .sum_index  (sum_index),
     .sum_tag    (),
     .sum_x      (sum_x),
-    .sum_y      (sum_y)
+    .sum_y      (sum_y),
+    .busy       (busy)
   );
 
   function automatic logic [12:0] lane(int vector, int row, int p);
@@ -101,6 +103,25 @@ module tb_flow_iteration;
   // CHECK
   int checked = 0;
   int errors = 0;
+  int busy_errors = 0;
+
+  // busy must be high exactly while a row is in one of the four stages
+  // before the row sum, since the engine takes it as not idle.
+  logic [3:0] rows_inside;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rows_inside <= '0;
+    end else begin
+      if (busy !== |rows_inside) begin
+        busy_errors++;
+        if (busy_errors < 10) begin
+          $display("MISMATCH busy %b with rows in stages %b", busy, rows_inside);
+        end
+      end
+      rows_inside <= {rows_inside[2:0], row_valid};
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && sum_valid) begin
@@ -155,11 +176,12 @@ module tb_flow_iteration;
     row_valid <= 1'b0;
     repeat (10) @(posedge clk);
 
-    if (errors == 0 && expected.size() == 0 && checked > 0) begin
+    if (errors == 0 && busy_errors == 0 && expected.size() == 0 && checked > 0) begin
       $display("iteration: %0d flows checked", checked);
       $display("UNIT PASS");
     end else begin
-      $display("iteration: %0d flows checked, %0d mismatches, %0d missing", checked, errors, expected.size());
+      $display("iteration: %0d flows checked, %0d mismatches, %0d missing, %0d busy errors", checked, errors,
+               expected.size(), busy_errors);
       $display("UNIT FAIL");
     end
     $finish;

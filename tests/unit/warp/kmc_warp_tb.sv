@@ -348,6 +348,35 @@ module kmc_warp_tb;
     );
   end
 
+  // GRID-FLOW READS
+  // Within one output row the warper reads each grid-flow word once. A read
+  // granted in a cycle with flush is dropped by the warper, so only the
+  // reads after the flush count for the new row.
+  logic [2:0][255:0] word_read;
+  int               repeat_reads;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_read <= '0;
+      repeat_reads <= 0;
+    end else if (dut.u_warper.flush) begin
+      word_read <= '0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (wrp_gf_req[k] && wrp_gf_grant[k]) begin
+          if (word_read[k][wrp_gf_addr[k]]) begin
+            repeat_reads <= repeat_reads + 1;
+            if (repeat_reads < 5) begin
+              $display("ERROR cycle %0d: grid-flow macro %0d word %0d read again in one output row", cycle, k,
+                       wrp_gf_addr[k]);
+            end
+          end
+          word_read[k][wrp_gf_addr[k]] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // OUTPUT CHECK
   int beats;
   int errors;
@@ -465,10 +494,11 @@ module kmc_warp_tb;
       $display("ERROR out_empty low at the end");
       errors = errors + 1;
     end
-    if (errors == 0 && held_errors == 0) begin
+    if (errors == 0 && held_errors == 0 && repeat_reads == 0) begin
       $display("UNIT PASS");
     end else begin
-      $display("UNIT FAIL: %0d mismatches, %0d handshake errors", errors, held_errors);
+      $display("UNIT FAIL: %0d mismatches, %0d handshake errors, %0d repeated grid-flow reads", errors,
+               held_errors, repeat_reads);
     end
     $finish;
   end

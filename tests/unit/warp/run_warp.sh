@@ -43,7 +43,7 @@ build() {
   local top=$1
   shift
   verilator --binary --timing --timescale 1ns/1ps -j 2 --threads 1 --assert \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN ${WARP_VFLAGS:-} \
     --Mdir "$out/obj_$top" --top-module "$top" -o "$top" \
     "$cell_model" "$@" >"$out/build_$top.log" 2>&1
   if [ $? -ne 0 ] || [ ! -x "$out/obj_$top/$top" ]; then
