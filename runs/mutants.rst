@@ -81,3 +81,101 @@ ended without a result within the check's 35 s CPU limit, so it counts as a
 survivor. Why the proof got slower has not been traced. The configuration now
 sets patience = 4, which lengthens every tool's time-out, and the check has
 not been run again with it.
+
+Tests for the five survivors of 443f160
+---------------------------------------
+
+The mutant check builds the top-level bench on the RTL as Yosys reads it,
+without the RTL's assertions, and runs every entry of design.json's bench
+list on each mutant. A mutant's log gives the command, for example
+``bench +verilator+seed+1 +verilator+rand+reset+1 +test=smallest
++period_ns=1 +signoff_mutant=0``. A mutant is caught when one of those runs
+fails or hangs. The bench may not reach inside dut, and no unit bench is
+run, so only a difference at the ports can catch a mutant there. For each
+survivor we first asked whether one exists:
+
+- kmc_gridflow_arbiter.sv:33, '~level_req[k]' stuck at 1. It needs a level
+  start-flow read and a batch start-flow read on one macro in one cycle. A
+  batch's start flows are fetched as soon as its coarse row is done, which is
+  the FLUSH step after a level row, and the next level row's reads begin
+  after DRAIN, level_go and one more register, at least four cycles later.
+  No write can hold the batch fetch back, since the level row's finals are
+  flushed before. No input reaches the mutant.
+- kmc_warp_gridflow.sv:116, request_q inverted in 'request_q & grant'. The
+  request stays up for one more cycle and reads the same word again. The
+  warper is the lowest user of the macro, so nothing waits for the extra
+  read, and its data are those of the first. The ports see no difference.
+- kmc_flow_engine.sv:815, walk_point_q bit 48 stuck at 0. This is bit 9 of the
+  engine's frame count, so the walk takes the next frame as known too early
+  once the count passes 511. It shows at the ports only after 512 frames,
+  and only where a frame starts after the engine has finished the one
+  before. At the smallest frame that is about 7.7 million cycles, some 400
+  seconds of the bench against its 40.
+- kmc_flow_level.sv:224, 'pair_q < pairs' stuck at 1. A pair also needs
+  ready_q >= 2 pair_q + 1 or + 2, and ready_q counts parameter writes, at
+  most one per request and at most row_q.points in a row. At pair_q = pairs
+  the bound is above points, so the term is redundant for every input.
+- kmc_flow_iteration.sv:91, the busy OR stuck at 0. It was proved equivalent
+  on ff3e648, and only the aligner changed from there to 443f160. The
+  engine's idle is read only in the schedule's DRAIN step, while level-0
+  work ends, and level-0 window rows enter five in a row, so whenever a row
+  is in one of the first three stages an earlier row of its window is in
+  the fourth.
+
+None of the five can be caught by a run that the check makes, so each got a
+unit bench check on the unit's own behaviour instead. `make unit` runs these
+benches. The mutant check does not, and its count stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - new test
+     - result on the mutated copy
+   * - kmc_gridflow_arbiter.sv:33
+     - tb_gridflow_arbiter (new): random requests from all four users of
+       each macro for 20,000 cycles. At most one read is granted, in the
+       order of the interface specification, and the macro gets exactly the
+       granted request's address. The level and batch reads meet about
+       3,700 times on each macro.
+     - UNIT FAIL, 22,566 errors, from the first cycle ("2 reads granted at
+       once (level 1 batch 1 warper 0)")
+   * - kmc_warp_gridflow.sv:116
+     - kmc_warp_tb: each grid-flow word is read at most once for an output
+       row (reads in a flush cycle are dropped by the warper and not
+       counted). The interface specification now states this bound.
+     - UNIT FAIL in all seven warp runs, 473 to 1,184 repeated reads each,
+       with the output beats still equal to the model
+   * - kmc_flow_engine.sv:815
+     - tb_flow_cluster, new run: six frames (80 x 32, 120 x 32, 80 x 48,
+       80 x 32, 120 x 32, 80 x 32) with every frame counter of the cluster
+       set to 65,532 after reset, so that the counts cross bit 9 and the
+       16-bit wrap, and each frame started 200 cycles after the one before
+       has left
+     - UNIT FAIL, 70 words wrong from frame 1 (running frame 65,533, bit 9
+       set). The first run (frames from 0) still passes
+   * - kmc_flow_level.sv:224
+     - tb_flow_level (new): rows of 1, 4 and 9 points, each with its finals
+       and done, and rows where the bench answers with up to six spare
+       parameter writes, which no reference unit sends. A row must still run
+       (points + 1) / 2 pairs
+     - UNIT FAIL, three rows with spare writes ran one pair too many
+   * - kmc_flow_iteration.sv:91
+     - tb_flow_iteration: busy is high exactly while a row is in one of the
+       four stages before the row sum
+     - UNIT FAIL, 70 busy errors ("busy 0 with rows in stages 0001")
+
+The mutants were applied by hand to copies of the RTL under
+/var/cache/kawarau_mc/build/mut_work, one copy each, with the bench files of
+this commit. The bit-48 mutant was written as the register's output read
+with bit 48 cleared wherever the engine reads walk_point_q. On the real RTL
+every unit run passes, at ENGINES 1 and 2. The top-level bench is unchanged
+by these tests, so its time is unchanged.
+
+The arbiter and level benches drive inputs that the cluster never produces
+(both start-flow reads at once, spare parameter writes). They check that the
+unit keeps its own rules for any input, which is all that the two redundant
+terms add. The frame-count run starts its counters at 65,532 rather than
+running 65,532 frames. The four registers that it sets are the cluster's
+only frame counts, so the state is one that the cluster reaches after that
+many frames.
