@@ -592,6 +592,23 @@ kmc_clock_gate wrapper, with their test enable on scan_en.
      - 1.0 GHz
      - scan_en = 0, scan_mode = 0
 
+Size
+----
+
+The first estimate of 10,000 to 20,000 cells an engine, about 50,000 in all at two
+engines, left out the datapath widths: 13-bit samples, 10 x 14-bit products, a 30 x
+14-bit solve product, and 240-bit capture registers with a 10:1 alignment on each of
+three read streams. Synthesized by unit at two engines, an engine is about 100,000
+cells, the warp cluster 46,000, the pyramid builder 13,000, the aligner and control
+11,000 and the collars and memory-test controllers 11,000 (runs/first_synthesis.rst).
+ENGINES is 1, the count nearest the stated size, which also meets the throughput goal.
+
+We therefore plan the block at about 175,000 cells (buffers and ties aside) and 22
+macros, 83,200 um2 in all, as synthesized at the RTL freeze (443f160), and the locked
+size limit is twice that, 350,000 cells. The stated 50,000 stays in the results as a
+missed estimate with this breakdown as its reason. Sharing the reference, Hessian and
+solve multipliers over more cycles would recover area and is left to a later release.
+
 Floorplan
 ---------
 

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned size: twice the 175,000 cells of the one-engine design at RTL freeze
+cells = 350000
 
 [limits]
 ir_drop_pct = 3.0
@@ -75,3 +76,9 @@ max = 6000
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 30000
+
+# outline at 52% starting utilization of the frozen RTL's 83,200 um2 of cells and macros
+[[goal]]
+figure = "die_area_um2"
+min = 157000
+max = 166500
