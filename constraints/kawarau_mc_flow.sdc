@@ -4,6 +4,8 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+# The tree and its repair work to the 60 ps clock-pin target, far under the cells' 320 ps.
+set_max_transition 60 -clock_path [get_clocks clk]
 
 # Scan and memory-test controls stay free here, so that repair sees the shift paths too.
 # The sign-off modes hold them by case analysis.

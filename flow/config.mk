@@ -72,6 +72,8 @@ export PDN_TCL = flow/pdn.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/gp_pre.tcl
 export KMC_BAND_CHANNEL_DENSITY = 30
 export POST_GLOBAL_PLACE_TCL = flow/gp_post.tcl
+# The stitch buffers the scan ports with the master that the placer gives the other ports.
+export KMC_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL = flow/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # 447 passes met setup on the pipelined placement (runs/placement_pipelined.rst).
@@ -91,6 +93,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clock-pin slew (ps) and leaf buffer load (fF) that the tree is characterized to
+# (flow/cts_pre.tcl).
+export KMC_CLOCK_SLEW = 60
+export KMC_CLOCK_LEAF_CAP = 50
 # Clock gates with more registers than this are cloned by location before the tree
 # (flow/clock_gate_split.tcl), and every split gate gets this master.
 export KMC_GATE_SINKS = 16
@@ -99,6 +105,10 @@ export KMC_GATE_MASTER = ICGx2_ASAP7_75t_L
 # the reach (um) around it, as the plan asks (flow/macro_clock.tcl).
 export KMC_MACRO_CLOCK_EARLY = 40
 export KMC_MACRO_CLOCK_REACH = 40
+# After setup repair each SRAM's offset is taken down, towards 0 ps, where its input slack at
+# the slow corner is under this goal (ps), as far as its output slack allows
+# (flow/macro_clock.tcl).
+export KMC_MACRO_SLACK_GOAL = 45
 # Groups of leaves that each chain's reorder sorts by arrival (flow/scan_reorder.tcl).
 export KMC_SCAN_REORDER_WINDOW = 6
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -32,6 +32,14 @@ estimate_parasitics -placement
 if {$::env(KMC_REPAIR_SETUP)} {
   repair_timing_helper -setup
 }
+
+# SRAM OFFSETS FROM SLACK
+::macro_clock_retarget
+estimate_parasitics -placement
+::macro_clock_readback 1
+estimate_parasitics -placement
+::macro_clock_readback 0
+
 set cells_before_hold [llength [$block getInsts]]
 repair_timing_helper -hold
 set ::hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
@@ -41,6 +49,8 @@ detailed_placement
 check_placement -verbose
 source flow/global_connect.tcl
 estimate_parasitics -placement
+
+source flow/port_check.tcl
 
 set ::clock_report_file $::env(REPORTS_DIR)/4_clock.rpt
 source flow/clock_report.tcl

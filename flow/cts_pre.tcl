@@ -3,6 +3,13 @@
 # at about 19 ohm/um, so the tree is sized against M5.
 set_wire_rc -clock -layer M5
 
+# SLEW AND LOAD OF THE TREE
+# Without these the tree is characterized to the buffer's Liberty limits (320 ps), which leaves
+# pass with wide leaves. A BUFx12 keeps 60 ps at the slow corner up to about 50 fF, wire
+# included. The values are in seconds and farads.
+configure_cts_characterization -max_slew [expr {$::env(KMC_CLOCK_SLEW) * 1e-12}] \
+  -max_cap [expr {$::env(KMC_CLOCK_LEAF_CAP) * 1e-15}]
+
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a macro tree of their own that arrives well ahead of the
 # registers. Their clock pins are taken off the clock here and hung on register leaves after

@@ -16,3 +16,5 @@ estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+source flow/port_check.tcl

@@ -11,16 +11,4 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.05
 
-# CLOCK NET RULES
-# With overflow left over the band channels, the router drops the tree's non-default rule from
-# one congested clock net at a time and then starts its extra iterations again, and in n1 it
-# went round three times without end (runs/route_r.rst). The rule is taken off every net
-# before routing, so the clock nets are routed at the default width and spacing.
-set ndr_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "Non-default rules taken off $ndr_nets nets"
+source flow/clock_ndr.tcl

@@ -37,38 +37,62 @@ proc ::macro_clock_arrival {pin} {
 }
 
 # The tree net whose predicted arrival at (x, y), plus a correction, is nearest the target;
-# a far net costs 0.2 ps a um more, so that near ones win a tie.
-proc ::macro_clock_choose {x y target correction} {
+# a far net costs 0.2 ps a um more, so that near ones win a tie. Nets within the reach that
+# feed no other SRAM buffer are tried first, since a long wire or a second SRAM buffer on a
+# leaf slows the clock edge at its registers.
+set ::macro_clock_used [dict create]
+proc ::macro_clock_choose {x y target correction {current ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($::macro_clock_reach * $dbu)}]
-  set best ""
-  foreach candidate $::macro_clock_candidates {
-    lassign $candidate net time points
-    set distance ""
-    foreach point $points {
-      lassign $point px py
-      set d [expr {abs($px - $x) + abs($py - $y)}]
-      if {$distance eq "" || $d < $distance} {
-        set distance $d
+  foreach strict {1 0} {
+    set best ""
+    foreach candidate $::macro_clock_candidates {
+      lassign $candidate net time points
+      if {$strict && $net ne $current && [dict exists $::macro_clock_used [$net getName]]} {
+        continue
+      }
+      set distance ""
+      foreach point $points {
+        lassign $point px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+      }
+      if {$distance eq "" || $distance > ($strict ? 1 : 2) * $reach} {
+        continue
+      }
+      set predicted [expr {$time + $::macro_clock_buffer_ps + $correction \
+        + $::macro_clock_wire_ps_per_um * $distance / double($dbu)}]
+      set cost [expr {abs($predicted - $target) + 0.2 * $distance / double($dbu)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_predicted $predicted
+        set best_distance $distance
       }
     }
-    if {$distance eq "" || $distance > 2 * $reach} {
-      continue
-    }
-    set predicted [expr {$time + $::macro_clock_buffer_ps + $correction \
-      + $::macro_clock_wire_ps_per_um * $distance / double($dbu)}]
-    set cost [expr {abs($predicted - $target) + 0.2 * $distance / double($dbu)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_predicted $predicted
-      set best_distance $distance
-    }
+    if {$best ne "" && (!$strict || abs($best_predicted - $target) <= 10.0)} break
   }
   if {$best eq ""} {
     utl::error FLW 942 "Macro clock: no tree net within reach of ($x, $y)"
   }
   return [list $best $best_predicted $best_distance]
+}
+
+proc ::macro_clock_connect {buffer net} {
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  if {$old eq $net} {
+    return 0
+  }
+  if {$old ne "NULL"} {
+    $input disconnect
+    dict unset ::macro_clock_used [$old getName]
+  }
+  $input connect $net
+  dict set ::macro_clock_used [$net getName] 1
+  return 1
 }
 
 proc ::macro_clock_run {} {
@@ -163,7 +187,7 @@ proc ::macro_clock_run {} {
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set macro_net [odb::dbNet_create $block clknet_macro_$index]
     $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    ::macro_clock_connect $buffer $best
     [$buffer findITerm Y] connect $macro_net
     $clock_pin connect $macro_net
     $buffer setLocation $x $y
@@ -195,19 +219,61 @@ proc ::macro_clock_readback {refine} {
     utl::report [format "Macro clock %s: %.1f ps, %+.1f ps against the target (%d leaves near)" \
       $name $time $off $count]
     if {$refine && abs($off) > 10.0} {
-      lassign [::macro_clock_choose $x $y $target [expr {$time - $predicted}]] net predicted distance
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne $net} {
-        $input disconnect
-        $input connect $net
-        incr moved
-      }
+      lassign [::macro_clock_choose $x $y $target [expr {$time - $predicted}] \
+        [[$buffer findITerm A] getNet]] net predicted distance
+      incr moved [::macro_clock_connect $buffer $net]
     }
     lappend targets [list $clock_pin $target $count $buffer $x $y $predicted]
   }
   set ::macro_clock_targets $targets
   utl::report [format "Macro clock: largest miss of the target %+.1f ps, %d buffers moved to another net" \
     $worst $moved]
+}
+
+# OFFSET FROM SLACK
+# Called after setup repair. The early offset is taken from each SRAM's input budget, so where
+# the worst input slack at the slow corner is under KMC_MACRO_SLACK_GOAL the offset is cut by
+# the shortfall, down to 0 ps, and never so far that the worst output slack falls under the
+# goal. The new target is then met as in the readback.
+proc ::macro_clock_worst {args} {
+  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+}
+
+proc ::macro_clock_retarget {} {
+  sta::worst_slack_cmd max
+  set goal $::env(KMC_MACRO_SLACK_GOAL)
+  set moved 0
+  set targets {}
+  foreach entry $::macro_clock_targets {
+    lassign $entry clock_pin target count buffer x y predicted
+    set name [[$clock_pin getInst] getName]
+    set time [::macro_clock_arrival [get_pins "$name/clk"]]
+    set offset [expr {$target + $::macro_clock_early - $time}]
+    set input [::macro_clock_worst -to [get_cells $name]]
+    set output [::macro_clock_worst -from [get_cells $name]]
+    if {$input eq "" || $output eq ""} {
+      utl::error FLW 943 "Macro clock: no timed path into or out of $name"
+    }
+    set new_offset $offset
+    if {$input < $goal} {
+      set new_offset [expr {max(0.0, $offset - ($goal - $input), $offset - max(0.0, $output - $goal))}]
+    }
+    utl::report [format "Macro clock %s: input %.1f ps, output %.1f ps, offset %.1f ps, new offset %.1f ps" \
+      $name $input $output $offset $new_offset]
+    if {$offset - $new_offset > 5.0} {
+      set target [expr {$target + $offset - $new_offset}]
+      lassign [::macro_clock_choose $x $y $target [expr {$time - $predicted}] \
+        [[$buffer findITerm A] getNet]] net predicted distance
+      incr moved [::macro_clock_connect $buffer $net]
+    }
+    lappend targets [list $clock_pin $target $count $buffer $x $y $predicted]
+  }
+  set ::macro_clock_targets $targets
+  utl::report "Macro clock: $moved buffers moved for their slack"
 }
 
 ::macro_clock_run

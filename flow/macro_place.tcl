@@ -117,3 +117,4 @@ foreach layer {M1 M2 M3 M4} {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 utl::report [format "Keep-out: %.3f %.3f %.3f %.3f um, halo %.1f um" {*}$keepout $halo]
+source flow/scan_pins.tcl

@@ -49,11 +49,28 @@ set east_start [expr {($core_y0 + $core_y1) / 2 - $east_pitch * ([llength $east]
 place_row $east M4 vertical $east_start $east_pitch $die_x1
 
 # SOUTH: SCAN AND MEMORY TEST
-# Below the level macros and the BIST controllers, west of the south band row.
-set south [dict get $edges south]
-set south_span [expr {$::env(KMC_BAND_WEST) - 20}]
-set south_pitch [expr {floor($south_span / [llength $south] / 0.048) * 0.048}]
-place_row $south M5 horizontal [expr {$core_x0 + 10}] $south_pitch $die_y0
+# The memory-test and scan control pins stand at the west end of the edge.
+# Each chain's scan_in and scan_out pair stands below its column, in chain order from west to
+# east. Here the columns are taken as equal widths, and macro placement moves the pairs below
+# the columns of equal free area (flow/scan_pins.tcl).
+set south_control {}
+set south_scan {}
+foreach port [dict get $edges south] {
+  if {[regexp {^scan_(in|out)\[} $port]} {
+    lappend south_scan $port
+  } else {
+    lappend south_control $port
+  }
+}
+place_row $south_control M5 horizontal [expr {$core_x0 + 1}] 1.0 $die_y0
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set column_width [expr {($core_x1 - $core_x0) / ([llength $south_scan] / 2)}]
+set column 0
+foreach {scan_in scan_out} $south_scan {
+  set centre [expr {$core_x0 + ($column + 0.5) * $column_width}]
+  place_row [list $scan_in $scan_out] M5 horizontal [expr {$centre - 0.5}] 1.0 $die_y0
+  incr column
+}
 
 # NORTH: CLOCK AND RESET
 # Both enter through the middle channel of the north band row, the nearest opening to the

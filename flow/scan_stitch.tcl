@@ -178,9 +178,8 @@ foreach region_flops $regions {
 }
 
 # CHAIN TO PIN PAIR
-# Each region goes to the scan_in and scan_out pair nearest its ends, and is walked the
-# other way round where that is shorter. Swaps between pairs go on while they shorten the
-# leads.
+# The pins of chain k stand below the k-th column from the west (flow/scan_pins.tcl). Each
+# region is walked the way round that gives the shorter leads.
 set pin_places {}
 foreach in_bterm $scan_in out_bterm $scan_out {
   set in_box [$in_bterm getBBox]
@@ -189,36 +188,9 @@ foreach in_bterm $scan_in out_bterm $scan_out {
     [list [expr {([$in_box xMin] + [$in_box xMax]) / 2}] [expr {([$in_box yMin] + [$in_box yMax]) / 2}]] \
     [list [expr {([$out_box xMin] + [$out_box xMax]) / 2}] [expr {([$out_box yMin] + [$out_box yMax]) / 2}]]]
 }
-
-proc scan_lead_length {order pins} {
-  lassign $pins in_place out_place
-  set first [lrange [lindex $order 0] 1 2]
-  set last [lrange [lindex $order end] 1 2]
-  expr {min([scan_distance $in_place $first] + [scan_distance $out_place $last], \
-            [scan_distance $in_place $last] + [scan_distance $out_place $first])}
-}
-
 set pair_of {}
 for {set region 0} {$region < $chains} {incr region} {
   lappend pair_of $region
-}
-set improved 1
-while {$improved} {
-  set improved 0
-  for {set a 0} {$a < $chains} {incr a} {
-    for {set b [expr {$a + 1}]} {$b < $chains} {incr b} {
-      set pins_a [lindex $pin_places [lindex $pair_of $a]]
-      set pins_b [lindex $pin_places [lindex $pair_of $b]]
-      set now [expr {[scan_lead_length [lindex $orders $a] $pins_a] + [scan_lead_length [lindex $orders $b] $pins_b]}]
-      set swapped [expr {[scan_lead_length [lindex $orders $a] $pins_b] + [scan_lead_length [lindex $orders $b] $pins_a]}]
-      if {$swapped < $now} {
-        set pair_a [lindex $pair_of $a]
-        lset pair_of $a [lindex $pair_of $b]
-        lset pair_of $b $pair_a
-        set improved 1
-      }
-    }
-  }
 }
 
 set chain_order [lrepeat $chains {}]
@@ -301,6 +273,11 @@ foreach order $chain_order in_bterm $scan_in out_bterm $scan_out {
   }
   $out_bterm connect $previous
   incr total_length [scan_path_length [lmap inst $order {scan_center $inst}]]
+  lassign [lindex $pin_places [lsearch -exact $scan_in $in_bterm]] in_place out_place
+  set dbu [$block getDbUnitsPerMicron]
+  utl::report [format "Scan stitch: %s, %d flops, leads %.1f um in and %.1f um out" [$in_bterm getName] \
+    [llength $order] [expr {[scan_distance $in_place [scan_center [lindex $order 0]]] / double($dbu)}] \
+    [expr {[scan_distance $out_place [scan_center [lindex $order end]]] / double($dbu)}]]
 }
 
 # TRACE
@@ -367,5 +344,37 @@ utl::report [format "Scan stitch: %.0f um of flop-to-flop links, %.2f um a link"
   $microns [expr {$microns / ($flop_count - $chains)}]]
 utl::report "Scan stitch: $::scan_removed ties and buffers left without loads were removed"
 utl::report "Scan stitch: order written to $report_path"
+
+# PORT BUFFERS
+# The stitch joins the ports straight to the chain ends, after the placer's own port buffers
+# were put on the RTL's ties, so each scan port gets its buffer here, next to its pin.
+set port_buffer [[ord::get_db] findMaster $::env(KMC_PORT_BUFFER)]
+if {$port_buffer eq "NULL"} {
+  utl::error FLW 923 "Scan stitch: no master $::env(KMC_PORT_BUFFER) for the port buffers"
+}
+set core_y0 [[$block getCoreArea] yMin]
+foreach bterm [concat $scan_in $scan_out] {
+  set port_net [$bterm getNet]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
+  set buffered_net [odb::dbNet_create $block "${name}_buffered"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered_net
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $core_y0
+  $buffer setPlacementStatus PLACED
+}
+utl::report "Scan stitch: [expr {2 * $chains}] scan port buffers"
 
 global_connect

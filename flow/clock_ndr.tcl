@@ -1,0 +1,44 @@
+# CLOCK NET RULES
+# The tree builder gives every clock net its own rule of double spacing. The trunks, the nets of
+# the tree ahead of the clock gates that feed only clock buffers, keep double width and spacing
+# on M4 to M7 through routing. The leaves and the short trees behind the gates, which reach
+# flops and SRAM clock pins in packed rows, take the default rule.
+set block [ord::get_db_block]
+create_ndr -name kmc_clock_trunk -width {M1:M3 *1 M4:M7 *2} -spacing {M1:M3 *1 M4:M7 *2}
+set trunk_rule [$block findNonDefaultRule kmc_clock_trunk]
+
+set trunks 0
+set leaves 0
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    } else {
+      set trunk 0
+    }
+  }
+  if {$trunk} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  } else {
+    $net setNonDefaultRule NULL
+    incr leaves
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne $trunk_rule} {
+    $net setNonDefaultRule NULL
+    incr leaves
+  }
+}
+utl::report "Clock trunk rule on $trunks nets, default rule on $leaves leaf nets"
