@@ -189,30 +189,69 @@ taken. The block never withdraws a beat, except by rst_n.
 Reset
 -----
 
-rst_n is sampled at the rising edge of clk. One cycle low is the minimum. The
-block registers rst_n once, and at the edge after every edge where rst_n is
-low, all control state is cleared: frame and row counters, ring pointers,
-pending configuration (back to the values above), pipeline valid bits, the
-MBIST state and results. Memory contents are not cleared and are never read
-before they are written in a frame.
+rst_n is sampled at the rising edge of clk. The block registers it once, and
+every unit takes the register, so a reset acts one edge late. An edge with
+rst_n low is a reset edge, and the first edge with rst_n high after it is the
+release edge. At the edge after every reset edge all control state is
+cleared: frame and row counters, ring pointers, pending configuration (back
+to the values above), pipeline valid bits, and the memory test's state and
+results. One reset edge (rst_n low for one cycle) is the minimum. It is
+enough, because the block has one clock and every unit is cleared from the
+same reset register at the release edge. Memory contents are not cleared
+and are never read before they are written in a frame.
 
-- in_ready, out_valid, out_sof, mbist_done, mbist_fail and mbist_fail_id are
-  low in the cycle after an edge with rst_n low, because they leave through an
-  AND with the registered reset. The block accepts no beat while it is in reset.
-- After rst_n the block is outside a frame, so input is dropped until a pixel
-  with in_sof.
-- in_ready can be high from the second cycle after the first edge with rst_n
-  high. A beat offered in that cycle is taken at the next edge.
-- While in_ready is low every beat waits, configuration packets included.
-  Besides reset and the memory test, in_ready is low while the band ring is
-  full and while four frames are in flight.
+No transfer takes place at a reset edge or at the release edge, whatever
+valid and ready are. A beat offered at a reset edge is dropped, and a beat
+that the block offered there is lost, which is the only way the block
+withdraws a beat. After the release edge the block is outside a frame, so
+input is dropped until a pixel with in_sof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - from the cycle after a reset edge
+     - after the release edge
+   * - in_ready
+     - low
+     - low in the first cycle, then high when the band ring allows. A beat
+       offered in the first cycle is taken at the next edge with in_ready
+       high.
+   * - out_valid, out_sof
+     - low
+     - low until the first beat of a frame accepted after the release edge
+   * - out_data
+     - any value, since out_valid is low
+     - any value while out_valid is low
+   * - mbist_done, mbist_fail, mbist_fail_id
+     - low
+     - low until a memory test requested after the release edge finishes
+   * - scan_out
+     - low (tied off until the chains are stitched)
+     - low
+   * - in_valid, in_data, in_config, in_sof
+     - ignored
+     - ignored at the release edge
+   * - out_ready
+     - ignored
+     - ignored while out_valid is low
+   * - mbist_start
+     - ignored
+     - ignored at the release edge, a request from the next edge on
+   * - scan_en, scan_mode
+     - not affected by reset
+     - not affected by reset
+
+While in_ready is low every beat waits, configuration packets included.
+Besides reset and the memory test, in_ready is low while the band ring is
+full and while four frames are in flight.
 
 Memory test
 -----------
 
 mbist_start is a level. A request is taken at the first edge where
-mbist_start is high, outside reset (from the second edge with rst_n high) and
-with no memory test requested or run since reset. Once a request is taken:
+mbist_start is high, after the release edge and with no memory test
+requested or run since reset. Once a request is taken:
 
 1. if a frame is open, the block goes on accepting its pixels (and
    configuration packets) until the frame's last pixel has been accepted;

@@ -89,6 +89,7 @@ module kawarau_mc_tb;
   logic     force_offer;           // offer the next beat in the very next cycle
   logic     extra_offer;           // keep offering a frame start once the case is used up
   logic     mbist_level;
+  int       mbist_left;            // cycles of mbist_start high on top of mbist_level
   int       reset_left;
   int       ready_low_left;
   logic     offering_extra;
@@ -99,7 +100,8 @@ module kawarau_mc_tb;
   logic in_fire;
   logic out_fire;
   logic reset_seen;
-  logic after_reset;
+  logic after_reset;               // the last edge had rst_n low
+  logic after_release;             // the last edge was the first with rst_n high
   logic out_pending;
   logic [63:0] held_data;
   logic held_sof;
@@ -292,7 +294,10 @@ module kawarau_mc_tb;
       reset_left--;
     end
 
-    mbist_start = mbist_level;
+    mbist_start = mbist_level || mbist_left > 0;
+    if (mbist_left > 0) begin
+      mbist_left--;
+    end
 
     if (!hold) begin
       offer = 1'b0;
@@ -332,8 +337,17 @@ module kawarau_mc_tb;
   // MONITOR
   // Called a quarter cycle before each rising edge, with every signal settled.
   task automatic monitor();
+    logic release_edge;
     in_fire = 1'b0;
     out_fire = 1'b0;
+
+    // The units take rst_n through a register, so they are cleared at the
+    // first edge with rst_n high, and nothing is accepted there either.
+    release_edge = reset_seen && after_reset && rst_n;
+    if (reset_seen && after_release && in_ready) begin
+      error("in_ready high in the cycle after the first edge with rst_n high");
+    end
+    after_release = release_edge;
 
     // first cycle after a reset edge, in reset or not
     if (reset_seen && after_reset) begin
@@ -457,7 +471,7 @@ module kawarau_mc_tb;
       error($sformatf("mbist_fail_id %0d with mbist_fail low", mbist_fail_id));
     end
 
-    if (mbist_start && !mbist_requested) begin
+    if (mbist_start && !mbist_requested && !release_edge) begin
       mbist_requested = 1'b1;
       request_cycle = cycle_count;
     end
@@ -574,15 +588,22 @@ module kawarau_mc_tb;
     int reset_point;
     longint outputs_before;
 
-    // one-cycle reset at a random point of the first segment
-    reset_block(1);
+    // The first rising edge of the run is the only one with rst_n low, so
+    // the block leaves its power-up state through one reset edge. mbist_start
+    // is high there and at the release edge, and neither may take a request.
+    reset_seen = 1'b1;
+    after_reset = 1'b1;
+    mbist_left = 1;
     load_case("reset", "input_a.hex", "expected_a.hex");
+    force_offer = 1'b1;
     reset_point = random_range(input_count / 2, input_count - 2);
     valid_pattern = RANDOM;
     ready_pattern = RANDOM;
     feeding = 1'b1;
     progress_count = 0;
-    while (input_index < reset_point) begin
+
+    // one-cycle reset in mid-frame, with an output beat held back
+    while (input_index < reset_point || !(out_valid && !out_ready)) begin
       cycle();
       if (progress_count > PROGRESS_LIMIT) begin
         fatal($sformatf("no transfer for %0d cycles at input beat %0d of %s", PROGRESS_LIMIT,
@@ -590,9 +611,12 @@ module kawarau_mc_tb;
       end
     end
     outputs_before = outputs_since_reset;
+    ready_low_left = 1;
+    mbist_left = 2;
     reset_left = 1;
     cycle();
-    $display("reset after %0d input beats and %0d output beats", reset_point, outputs_before);
+    $display("reset after %0d input beats and %0d output beats, with a beat held at the output", input_index,
+             outputs_before);
     if (outputs_before == 0) begin
       error("no output before the reset, so the prefix check saw nothing");
     end
@@ -602,8 +626,18 @@ module kawarau_mc_tb;
     force_offer = 1'b1;
     feed_case(RANDOM, RANDOM);
 
-    // reset while idle, then traffic from the first cycle
-    repeat (100) cycle();
+    // one-cycle reset while the memory test runs, then traffic from the first cycle
+    mbist_level = 1'b1;
+    cycle();
+    mbist_level = 1'b0;
+    while (!output_closed) begin
+      cycle();
+    end
+    repeat (random_range(200, 3000)) cycle();
+    if (done_seen) begin
+      error("memory test finished before the reset that should cut it short");
+    end
+    $display("reset %0d cycles after the memory test request", cycle_count - request_cycle);
     reset_block(1);
     load_case("smallest", "input.hex", "expected.hex");
     force_offer = 1'b1;
@@ -751,7 +785,7 @@ module kawarau_mc_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    mbist_start = 1'b0;
+    mbist_start = test_name == "reset";
 
     finished = 1'b0;
     cycle_count = 0;
@@ -773,6 +807,7 @@ module kawarau_mc_tb;
     extra_offer = 1'b0;
     mbist_level = 1'b0;
     reset_left = 0;
+    mbist_left = 0;
     ready_low_left = 0;
     offering_extra = 1'b0;
     extra_beat = {1'b0, 1'b1, 96'h0};
@@ -781,6 +816,7 @@ module kawarau_mc_tb;
     out_fire = 1'b0;
     reset_seen = 1'b0;
     after_reset = 1'b0;
+    after_release = 1'b0;
     out_pending = 1'b0;
     valid_left = 0;
     valid_kind = 0;
