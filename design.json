@@ -68,6 +68,7 @@
    "+test=stalls +seed=1 +case=frames",
    "+test=stalls +seed=2 +case=clamps",
    "+test=clamps",
+   "+test=opposed",
    "+test=smallest",
    "+test=reset +seed=3",
    "+test=mbist",

@@ -561,6 +561,21 @@ suffice. At W = 80 the window is 1,176 engine cycles against 1,080 of level-0
 work (92%). A frame at two engines is 921,600 cycles of input, and the drain
 overlaps the next frame.
 
+The engines' work does not depend on the pixels, but the tap warper's does.
+With smooth flow each of its six streams needs a new band word about every
+ten pixels, and at one engine the block takes 5,726 engine cycles per 1,000
+pixels (test=workload, 160 x 48). Where neighbouring grid points have flows
+at the clamps in opposite directions (16 pixels and 2 rows, changing sign
+from one grid column to the next), the streams need new words at almost
+every pixel, and they wait for the band cycles that the engines leave free.
+The block then takes 6,361 engine cycles per 1,000 pixels in test=opposed
+(two 160 x 32 frames, 690 of 936 pairs of neighbouring level-0 points at
+opposite clamps), and 6,583 and 6,167 in the same test on 160 x 48 and
+640 x 32 frames made by the same generator, all on the RTL of 443f160. The
+worst clamped flow is therefore up to 10% slower than 6 / ENGINES cycles a
+pixel at one engine. This is open, and the block meets its rate for smooth
+flow only.
+
 Test
 ----
 

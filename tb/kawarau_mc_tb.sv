@@ -542,27 +542,43 @@ module kawarau_mc_tb;
   endtask
 
   // TESTS
-  task automatic test_workload();
-    int first;
-    int last;
+  // Output cycles per 1,000 pixels in steady state, from the middle of the
+  // first frame to the middle of the second.
+  task automatic measure_rate(string figure, output int first, output int last);
     longint span;
     longint beats;
 
-    reset_block(4);
-    run_case("workload", STEADY, STEADY);
     if (frames_accepted < 2) begin
-      fatal("workload case holds fewer than two frames");
+      fatal({case_label, " holds fewer than two frames"});
     end
-
-    // Steady state across the boundary of the first two frames.
     first = frame_sizes[0] / 2;
     last = frame_sizes[0] + frame_sizes[1] / 2;
     span = longint'(output_cycle[last]) - longint'(output_cycle[first]);
     beats = longint'(last) - longint'(first);
-    $display("FIGURE kpixel_cycles %0d", (span * 1000 + beats / 2) / beats);
+    $display("FIGURE %s %0d", figure, (span * 1000 + beats / 2) / beats);
+  endtask
+
+  task automatic test_workload();
+    int first;
+    int last;
+
+    reset_block(4);
+    run_case("workload", STEADY, STEADY);
+    measure_rate("kpixel_cycles", first, last);
     $display("FIGURE engines %0d", kmc_pkg::ENGINES);
     $display("FIGURE steady_from_ns %0d", longint'(output_time[first]));
     $display("FIGURE steady_to_ns %0d", longint'(output_time[last]));
+  endtask
+
+  // Neighbouring grid points at the clamp with opposite flows, so the warper
+  // needs new band words at almost every pixel.
+  task automatic test_opposed();
+    int first;
+    int last;
+
+    reset_block(4);
+    run_case("opposed", STEADY, STEADY);
+    measure_rate("opposed_kpixel_cycles", first, last);
   endtask
 
   task automatic test_stalls();
@@ -838,6 +854,7 @@ module kawarau_mc_tb;
     $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":      test_workload();
+      "opposed":       test_opposed();
       "frames": begin
         reset_block(4);
         run_case("frames", STEADY, STEADY);
