@@ -1,7 +1,10 @@
 # SCAN PINS UNDER THEIR COLUMNS
-# Sourced at the end of macro placement. The stitch gives chain k the k-th of the columns that
-# hold equal shares of the flops, west to east (flow/scan_stitch.tcl), so the pins of chain k
-# stand on the south edge below the middle of the k-th equal share of the free core area.
+# Sourced at the end of macro placement, where the pins of chain k stand below the middle of
+# the k-th equal share of the free core area. The stitch gives chain k the k-th column of
+# equal flop count after global placement and moves its pins below the column's two ends
+# (flow/scan_stitch.tcl), since the flops lie far denser in the middle of the core than at
+# its western and eastern ends.
+source flow/scan_pin_place.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -64,26 +67,8 @@ foreach sample $free {
   }
 }
 
-# The control pins stand at the west end of the edge, so each pair keeps at least one pitch
-# from the pins west of it.
-set pitch 1.0
-set west_limit $core_x0
-foreach bterm [$block getBTerms] {
-  if {[regexp {^(scan_in|scan_out)\[} [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  if {[$box yMin] != [[$block getDieArea] yMin]} continue
-  set west_limit [expr {max($west_limit, [$box xMax] / double($dbu))}]
+set xs {}
+foreach centre $centres {
+  lappend xs [expr {$centre - 0.5}] [expr {$centre + 0.5}]
 }
-set die_y0 [expr {[[$block getDieArea] yMin] / double($dbu)}]
-set last $west_limit
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set scan_in_x [expr {max([lindex $centres $chain] - $pitch / 2, $last + $pitch)}]
-  set scan_out_x [expr {$scan_in_x + $pitch}]
-  if {$scan_out_x > $core_x1} {
-    utl::error FLW 941 "Scan pins: chain $chain would stand past the core's east edge"
-  }
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $scan_in_x $die_y0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $scan_out_x $die_y0] -force_to_die_boundary
-  utl::report [format "Scan pins: chain %d at %.2f and %.2f um" $chain $scan_in_x $scan_out_x]
-  set last $scan_out_x
-}
+::scan_pins_place $xs

@@ -178,8 +178,22 @@ foreach region_flops $regions {
 }
 
 # CHAIN TO PIN PAIR
-# The pins of chain k stand below the k-th column from the west (flow/scan_pins.tcl). Each
-# region is walked the way round that gives the shorter leads.
+# Column k goes to chain k, walked from its western end to its eastern end, and the chain's
+# scan_in and scan_out pins move to the south edge below those two flops (flow/scan_pins.tcl).
+# Where a column lies over the south band row, its ends stand at the row's northern edge.
+set chain_order {}
+set pin_xs {}
+set dbu [$block getDbUnitsPerMicron]
+foreach order $orders {
+  if {[lindex $order 0 1] > [lindex $order end 1]} {
+    set order [lreverse $order]
+  }
+  lappend chain_order [lmap flop $order {lindex $flop 0}]
+  lappend pin_xs [expr {[lindex $order 0 1] / double($dbu)}] [expr {[lindex $order end 1] / double($dbu)}]
+}
+source flow/scan_pin_place.tcl
+::scan_pins_place $pin_xs
+
 set pin_places {}
 foreach in_bterm $scan_in out_bterm $scan_out {
   set in_box [$in_bterm getBBox]
@@ -187,22 +201,6 @@ foreach in_bterm $scan_in out_bterm $scan_out {
   lappend pin_places [list \
     [list [expr {([$in_box xMin] + [$in_box xMax]) / 2}] [expr {([$in_box yMin] + [$in_box yMax]) / 2}]] \
     [list [expr {([$out_box xMin] + [$out_box xMax]) / 2}] [expr {([$out_box yMin] + [$out_box yMax]) / 2}]]]
-}
-set pair_of {}
-for {set region 0} {$region < $chains} {incr region} {
-  lappend pair_of $region
-}
-
-set chain_order [lrepeat $chains {}]
-foreach order $orders pair $pair_of {
-  lassign [lindex $pin_places $pair] in_place out_place
-  set first [lrange [lindex $order 0] 1 2]
-  set last [lrange [lindex $order end] 1 2]
-  if {[scan_distance $in_place $last] + [scan_distance $out_place $first] \
-      < [scan_distance $in_place $first] + [scan_distance $out_place $last]} {
-    set order [lreverse $order]
-  }
-  lset chain_order $pair [lmap flop $order {lindex $flop 0}]
 }
 
 # DANGLING DRIVERS
