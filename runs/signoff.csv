@@ -3,6 +3,7 @@ kawarau_mc,bench_cycles,202706
 kawarau_mc,bench_engines,1
 kawarau_mc,bench_kpixel_cycles,5726
 kawarau_mc,bench_mbist_cycles,20487
+kawarau_mc,bench_opposed_kpixel_cycles,6361
 kawarau_mc,bench_steady_from_ns,26584
 kawarau_mc,bench_steady_to_ns,70560
 kawarau_mc,cell_area_um2,28935.7
