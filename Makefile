@@ -28,6 +28,7 @@ bench:
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 early: ci-place

@@ -41,7 +41,7 @@ cells-by-unit:
 	  $(ORFS) FLOW_VARIANT=hier run RUN_SCRIPT=$(CURDIR)/flow/cells_by_unit.tcl RUN_LOG_NAME_STEM=cells_by_unit
 
 # ROUTE AND FINISH
-.PHONY: flow post-place post-grt clock-report handoff
+.PHONY: flow post-place post-grt clock-report
 
 flow:
 	$(ORFS) finish
@@ -74,17 +74,3 @@ first-pass:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-
-# HANDOFF
-# Each corner's Liberty is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output.
-HANDOFF = build/handoff
-
-handoff: flow
-	@mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/kawarau_mc_func.sdc constraints/kawarau_mc_shift.sdc constraints/kawarau_mc_mbist.sdc $(HANDOFF)/
-	for corner in slow fast; do \
-	  KMC_HANDOFF=$(CURDIR)/$(HANDOFF) KMC_CORNER=$$corner $(ORFS) CORNERS=$$corner run \
-	    RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done

@@ -5,7 +5,7 @@ SCAN_CHAINS ?= $(SCAN_REPORTS)/scan_chains.tsv
 SCAN_NETLIST = $(SCAN_WORK)/kawarau_mc_scan.v
 SCAN_THREADS ?= 3
 
-.PHONY: scan-stitch scan-netlist scan-shift bist-map
+.PHONY: scan-stitch scan-netlist scan-shift
 
 # STITCH A FINISHED GLOBAL PLACEMENT
 # The flow stitches in its POST_GLOBAL_PLACE_TCL hook. This target runs the same hook on a
@@ -23,8 +23,3 @@ scan-netlist:
 scan-shift: scan-netlist
 	scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_WORK) \
 	  --threads $(SCAN_THREADS)
-
-# BIST MAP
-bist-map: scan-netlist
-	tclsh scripts/bist_map.tcl --rtl rtl --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --out $(SCAN_WORK)/bist_map

@@ -1,5 +1,9 @@
+read_db $::env(KMC_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 proc fail {message} {
-  puts stderr "BIST MAP FAIL: $message"
+  puts "BIST MAP FAIL $message"
   exit 1
 }
 
@@ -12,18 +16,19 @@ proc read_text {path} {
   return $text
 }
 
-array set option {--rtl rtl --chains {} --netlist {} --out build/scan/bist_map}
-foreach {name value} $argv {
-  if {![info exists option($name)]} {
-    fail "unknown argument $name"
-  }
-  set option($name) $value
+proc um {value} {
+  upvar #0 dbu dbu
+  return [format %.3f [expr {$value / double($dbu)}]]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
 }
 
 # CONTROLLERS
-# Each controller's slice of the failure vector gives the BIST index of its first macro,
-# and the bus that it drives names its group.
-set mbist_text [read_text $option(--rtl)/kmc_mbist.sv]
+# Each controller's slice of the failure vector gives the BIST index of its first macro, and
+# the bus that it drives names its group.
+set mbist_text [read_text $::env(KMC_RTL)/kmc_mbist.sv]
 array set controller {}
 array set first_index {}
 array set group_size {}
@@ -39,59 +44,56 @@ foreach {match instance ports} [regexp -all -inline {kmc_mbist_controller\s*#\((
   set group_size($group) [expr {$high - $low + 1}]
 }
 if {[array size controller] == 0} {
-  fail "no controller found in $option(--rtl)/kmc_mbist.sv"
+  fail "no controller found in $::env(KMC_RTL)/kmc_mbist.sv"
 }
 
 # COLLARS
 # The top's generate loops place one collar a macro and name the group's error bus.
-set top_text [read_text $option(--rtl)/kawarau_mc.sv]
+set top_text [read_text $::env(KMC_RTL)/kawarau_mc.sv]
 if {![regexp {kmc_mbist\s+(u_\w+)\s*\(} $top_text -> mbist_instance]} {
   fail "no kmc_mbist instance in the top"
 }
 array set generate_block {}
-foreach {match block group} [regexp -all -inline {begin\s*:\s*(g_\w+)\s+kmc_mbist_collar\M[^;]*?\.bist_error\s*\((\w+)_bist_error\[\w+\]\)} $top_text] {
-  set generate_block($group) $block
+foreach {match loop group} [regexp -all -inline {begin\s*:\s*(g_\w+)\s+kmc_mbist_collar\M[^;]*?\.bist_error\s*\((\w+)_bist_error\[\w+\]\)} $top_text] {
+  set generate_block($group) $loop
 }
 
-# MACROS IN THE NETLIST
-set macros {}
-foreach {match master instance} [regexp -all -inline -line {^\s*(fakeram\w+)\s+\\?(\S+)\s*\(} [read_text $option(--netlist)]] {
-  dict set macros $instance $master
+# MACROS AND CONTROLLER REGISTERS IN THE DATABASE
+# A controller's place is the median of its registers. Its buffers are left out, because repair
+# spreads them along the test buses.
+set macros [dict create]
+array set controller_x {}
+array set controller_y {}
+foreach inst [$block getInsts] {
+  set name [plain [$inst getName]]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set macros $name $inst
+    continue
+  }
+  if {![string match SDF* [$master getName]] || ![regexp "^$mbist_instance/(u_\\w+)/" $name -> owner]} continue
+  set box [$inst getBBox]
+  lappend controller_x($owner) [$box xMin]
+  lappend controller_y($owner) [$box yMin]
 }
 if {[dict size $macros] == 0} {
-  fail "no macro found in $option(--netlist)"
+  fail "no macro in $::env(KMC_ODB)"
 }
 
-# CHAIN ORDER
-set order_text [string trimright [read_text $option(--chains)] \n]
-set order_lines [split $order_text \n]
-if {[lindex $order_lines 0] ne "chain\tposition\tinstance"} {
-  fail "$option(--chains) does not start with the header chain, position, instance"
+# REGISTERS ON THE CHAINS
+set place_of [dict create]
+set order_lines [split [string trimright [read_text $::env(KMC_CHAIN_ORDER)] \n] \n]
+set order_lines [lsearch -all -inline -not -glob $order_lines #*]
+if {[lindex $order_lines 0] ne "chain,position,flop,x_um,y_um"} {
+  fail "$::env(KMC_CHAIN_ORDER) does not start with the header chain, position, flop, x_um, y_um"
 }
-array set chain_length {}
-array set chain_first {}
-array set chain_last {}
-array set place_of {}
 foreach line [lrange $order_lines 1 end] {
-  set fields [split $line \t]
-  lassign $fields chain position instance
-  if {[llength $fields] != 3 || ![string is digit -strict $chain] || ![string is digit -strict $position]} {
-    fail "unparsed line in $option(--chains): $line"
+  set fields [split $line ,]
+  lassign $fields chain position flop
+  if {[llength $fields] != 5 || ![string is digit -strict $chain] || ![string is digit -strict $position]} {
+    fail "unparsed line in $::env(KMC_CHAIN_ORDER): $line"
   }
-  if {[string first , $instance] >= 0} {
-    fail "instance $instance has a comma"
-  }
-  if {![info exists chain_length($chain)]} {
-    set chain_length($chain) 0
-    set chain_first($chain) $instance
-  }
-  if {$position != $chain_length($chain)} {
-    fail "chain $chain position $position is out of order"
-  }
-  incr chain_length($chain)
-  set chain_last($chain) $instance
-  # module-by-module synthesis separates the kept modules with '/'
-  set place_of([string map {/ .} $instance]) [list $chain $position]
+  dict set place_of $flop [list $chain $position]
 }
 
 # MAP
@@ -101,46 +103,49 @@ foreach group [lsort [array names controller]] {
   if {![info exists generate_block($group)]} {
     fail "group $group has a controller but no collar loop in the top"
   }
+  set owner $controller($group)
+  if {![info exists controller_x($owner)]} {
+    fail "no register of $mbist_instance/$owner in the database"
+  }
+  set middle [expr {[llength $controller_x($owner)] / 2}]
+  set place_x [um [lindex [lsort -integer $controller_x($owner)] $middle]]
+  set place_y [um [lindex [lsort -integer $controller_y($owner)] $middle]]
   for {set slot 0} {$slot < $group_size($group)} {incr slot} {
-    set collar "$generate_block($group)\[$slot\].u_collar."
-    set found {}
-    dict for {instance master} $macros {
-      if {[string first $collar [string map {/ .} $instance]] == 0} {
-        lappend found $instance
-      }
-    }
+    set collar "$generate_block($group)\[$slot\].u_collar"
+    set found [lsearch -all -inline -glob [dict keys $macros] [string map {[ \\[ ] \\]} $collar]/*]
     if {[llength $found] != 1} {
-      fail "[llength $found] macros under $collar in the netlist"
+      fail "[llength $found] macros under $collar in the database"
     }
     set macro [lindex $found 0]
+    set inst [dict get $macros $macro]
     set index [expr {$first_index($group) + $slot}]
     lappend seen $macro
 
-    # Collar flops on the chains, and the error register that reports this macro.
-    set flops 0
-    set chains {}
-    set error_place {}
-    set pattern "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $collar]*"
-    foreach instance [array names place_of $pattern] {
-      incr flops
-      lappend chains [lindex $place_of($instance) 0]
-      if {[string first "${collar}bist_error" $instance] == 0} {
-        set error_place $place_of($instance)
-      }
+    set error_flops [lsearch -all -inline -glob [dict keys $place_of] [string map {[ \\[ ] \\]} $collar]/bist_error*]
+    if {[llength $error_flops] != 1} {
+      fail "[llength $error_flops] error registers of $collar on the chains"
     }
-    if {$error_place eq {}} {
-      fail "the error register of $collar is on no chain"
+    set error_flop [lindex $error_flops 0]
+
+    # The controller's sticky fail bit of this macro holds the result until rst_n.
+    set fail_flops [lsearch -all -inline -glob [dict keys $place_of] "$mbist_instance/$owner/fail\\\[$slot\\\]*"]
+    if {[llength $fail_flops] != 1} {
+      fail "[llength $fail_flops] fail bits of $collar on the chains"
     }
-    lappend rows [list $index $group $mbist_instance.$controller($group) $macro [dict get $macros $macro] \
-      $flops [join [lsort -integer -unique $chains] " "] {*}$error_place]
+    set fail_flop [lindex $fail_flops 0]
+
+    set box [$inst getBBox]
+    lappend rows [list $index [format %05b $index] $group $mbist_instance/$owner $place_x $place_y \
+      $macro [[$inst getMaster] getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]] \
+      [um [$box xMax]] [um [$box yMax]] $fail_flop {*}[dict get $place_of $fail_flop] \
+      $error_flop {*}[dict get $place_of $error_flop]]
   }
 }
 
 set rows [lsort -integer -index 0 $rows]
-set indices [lmap row $rows {lindex $row 0}]
 for {set index 0} {$index < [llength $rows]} {incr index} {
-  if {[lindex $indices $index] != $index} {
-    fail "BIST indices are not 0 to [expr {[llength $rows] - 1}]: $indices"
+  if {[lindex $rows $index 0] != $index} {
+    fail "BIST indices are not 0 to [expr {[llength $rows] - 1}]: [lmap row $rows {lindex $row 0}]"
   }
 }
 foreach macro [dict keys $macros] {
@@ -149,28 +154,12 @@ foreach macro [dict keys $macros] {
   }
 }
 
-# FILES
-file mkdir $option(--out)
-set out [open $option(--out)/macros.csv w]
-puts $out "bist_index,group,controller,macro,master,collar_scan_flops,collar_chains,error_register_chain,error_register_position"
+# CSV
+set out [open $::env(KMC_BIST_MAP) w]
+puts $out "# Generated by scripts/bist_map.tcl from $::env(KMC_SOURCE) and the RTL. Do not edit."
+puts $out "bist_index,mbist_fail_id,group,controller,controller_x_um,controller_y_um,macro,master,orientation,x0_um,y0_um,x1_um,y1_um,fail_register,fail_chain,fail_position,error_register,error_chain,error_position"
 foreach row $rows {
   puts $out [join $row ,]
 }
 close $out
-
-set out [open $option(--out)/chains.csv w]
-puts $out "chain,scan_in,scan_out,length,scan_out_inverted,first_stage,last_stage"
-foreach chain [lsort -integer [array names chain_length]] {
-  puts $out [join [list $chain "scan_in\[$chain\]" "scan_out\[$chain\]" $chain_length($chain) \
-    [expr {$chain_length($chain) % 2}] $chain_first($chain) $chain_last($chain)] ,]
-}
-close $out
-
-set out [open $option(--out)/chain_order.csv w]
-puts $out "chain,position,instance"
-foreach line [lrange $order_lines 1 end] {
-  puts $out [join [split $line \t] ,]
-}
-close $out
-
-puts "BIST map: [llength $rows] macros, [array size chain_length] chains, written to $option(--out)"
+puts "BIST MAP: [llength $rows] macros under [array size controller] controllers, written to $::env(KMC_BIST_MAP)"
