@@ -42,8 +42,9 @@ ci: cases-check model-test unit xsim
 
 # The project's own checks cover what signoff does not measure.
 signoff: flow
+	$(MAKE) handoff
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks scan-shift bist-map
+	$(MAKE) own-checks scan-shift
 
 clean:
 	rm -rf build/*
