@@ -27,7 +27,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# No flop is merged into a table's read port, so that every register of the RTL stays in the
+# netlist for sign-off's rtl check (flow/synth.tcl).
+export SYNTH_ARGS = -noabc -nordff
+export SYNTH_SCRIPT = flow/synth.tcl
 # Each module is mapped on its own. Mapped flat, the speed script lets every path grow to the
 # delay of the deepest one, which turned the pyramid's and the schedule's adders into ripple
 # chains (runs/placement_pipelined.rst).
@@ -136,6 +139,13 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # The router stops after 30 iterations, so that a run that does not converge still leaves a
 # database whose remaining violations can be read and repaired.
 export DETAILED_ROUTE_END_ITERATION = 30
+
+# ECO
+# The misses left after detailed routing are repaired on the routed database with extracted
+# parasitics (flow/eco.tcl). The margins are in ps.
+export KMC_ECO_SETUP_MARGIN = 5
+export KMC_ECO_HOLD_MARGIN = 5
+export KMC_ECO_SLEW_MARGIN = 10
 
 # FINISHING
 # The platform ships no metal fill rules and its deck has no density rule, so USE_FILL stays

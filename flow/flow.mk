@@ -44,13 +44,17 @@ cells-by-unit:
 .PHONY: flow post-place post-grt clock-report
 
 flow:
-	$(ORFS) finish
+	$(ORFS) route
+	$(MAKE) --no-print-directory eco
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # An existing 3_place.odb and 3_place.sdc in FLOW_WORK go on to the GDS by the do- targets,
 # which skip the date checks that would start again from synthesis.
 post-place:
 	$(ORFS) do-cts
 	$(ORFS) do-route
+	$(MAKE) --no-print-directory eco
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
@@ -59,8 +63,19 @@ post-place:
 .PHONY: post-grt
 post-grt:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory eco
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# ECO
+# The misses left after detailed routing are repaired on the routed database (flow/eco.tcl).
+# The router's database is kept as 5_route_routed.odb, every ECO starts again from it, and its
+# result takes the name 5_route.odb, from which the stock finishing steps go on.
+.PHONY: eco
+eco:
+	cp -n $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
+	cp $(FLOW_RESULTS)/5_route_routed.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # FIRST PASS WITH OVERFLOW
 # From an existing 4_cts.odb: global route with the overflow allowed, two router passes and no
