@@ -330,3 +330,96 @@ Not checked
   requirements allow M1.
 - The four-state run covers reset, idle and the start of one small frame,
   not the memory test or scan shifting.
+
+Clock-pin slew on n1
+--------------------
+
+The flow SDC now limits the slew on clock paths to 60 ps
+(``set_max_transition 60 -clock_path``), which replaces the earlier note
+that no SDC does. scripts/check_clock_slew.tcl takes the limit from that
+line of the flow SDC and reads the late slew, the worse of rise and fall, at
+every pin of the tree: the clk port, the input and output of every buffer
+and inverter, both clock pins of every gate, and the clock pin of every
+register and SRAM. ``make clock-slew`` (part of ``make own-checks``) runs it
+once per corner (SS, TT, FF), each in an OpenROAD session of its own at one
+thread, with that corner's LVT, RVT and SLVT Liberty and the three fakeram
+views. A session reads KMC_ODB, its SPEF (6_final.spef beside the database
+unless KMC_SPEF is given) and the three mode SDCs, with one scene for each
+mode. It fails when a pin is over the limit, when the SPEF is missing or
+names a pin or net that the database does not hold, when a tree pin has no
+slew or no parasitics, when no register clock pin is found, and when a
+register or SRAM clock pin is not reached by the clock. Each corner writes
+clock_slew_<corner>.txt under build/checks/reports with the figures by class
+and the worst 20 pins with their drivers.
+
+We ran it on n1's final database (6_final.odb) with its 6_final.spef. It
+failed at every corner. The three modes gave identical figures, because
+their case analysis holds only the scan and memory-test controls, which
+change no clock pin's slew. Every mode had 45,863 tree pins
+and 27,296 register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst tree pin
+     - tree pins over 60 ps
+     - register clock pins (worst, over)
+     - gate pins (worst, over)
+     - SRAM clock pins (worst)
+   * - SS
+     - 157.5 ps
+     - 275
+     - 118.9 ps, 54
+     - 135.1 ps, 3
+     - 29.7 ps
+   * - TT
+     - 153.3 ps
+     - 207
+     - 110.5 ps, 42
+     - 129.1 ps, 3
+     - 21.8 ps
+   * - FF
+     - 156.5 ps
+     - 169
+     - 108.5 ps, 33
+     - 128.0 ps, 3
+     - 17.9 ps
+
+The TT report reads:
+
+.. code-block:: none
+
+   buffer       15104      153.3    162  clkbuf_leaf_175_clk/A
+   register     27296      110.5     42  u_warp/u_warper/u_blend_q[8]$_DFF_P_/CLK
+   153.3  buffer  clkbuf_leaf_175_clk/A  BUFx12_ASAP7_75t_L  clkbuf_5_31_0_clk/Y (BUFx12_ASAP7_75t_L, fanout 19)
+   FAIL func: 207 tree pins over 60 ps, worst 153.3 ps
+   FAIL 146 SPEF warnings for names that the database does not hold, first: [WARNING STA-1650] ... net clonenet_1_u_warp/u_warper/h_clock not found.
+   FAIL func: 14 tree pins on 7 nets have no parasitics from the SPEF, first clonenet_1_u_aligner/write_clock_split31, ...
+   CLOCK SLEW CHECK FAILED at TT: 7
+
+The first 17 of the worst 20 pins at TT are leaf buffer inputs on the one
+net that clkbuf_5_31_0_clk drives, at 131.5 to 153.3 ps. The worst register
+clock pin at TT (u_blend_q[8] of the warper, 110.5 ps, 42 pins over) is the
+pin and figure that sign-off's clocks check reported on n1. The check also
+fails on the parasitics. All 146 SPEF warnings name the seven cloned clock
+gates (clone_1_*) or their output nets (clonenet_1_*), 118 for nets and 28
+for the gates' pins. The 14 tree pins on those seven nets therefore have no
+wire, and the gates' own clock inputs are missing from their parent nets, so
+the slews there are optimistic.
+
+The three corners took 16 minutes in all in one run and 20 minutes in a
+second one while the machine swapped, with at most 2.8 GB resident.
+
+Not checked:
+
+- The check has not yet passed on any database.
+- At the leaf buffer inputs FF reads higher than TT (156.5 against
+  153.3 ps). We have not traced why.
+- The 2,056 dummy loads of the tree (clkload cells) have no net on their
+  outputs. Those outputs are counted and left out, and their inputs are
+  measured.
+- A tree pin whose net has parasitics but which is itself missing from the
+  net's RC network is caught only by the SPEF warnings, not pin by pin.
+- The mode SDCs are read without clock_tree_built, so their port delays keep
+  the ideal clock edge. A slew does not depend on them.

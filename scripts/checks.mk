@@ -8,11 +8,11 @@ KMC_FUNC_SDC ?= constraints/kawarau_mc_func.sdc
 CHECK_THREADS ?= 3
 CHECK_WORK ?= build/checks
 
-.PHONY: own-checks macro-slack slvt-share layout-check xsim check-odb
+.PHONY: own-checks macro-slack clock-slew slvt-share layout-check xsim check-odb
 
 own-checks:
 	@status=0; \
-	for check in macro-slack slvt-share layout-check xsim; do \
+	for check in macro-slack clock-slew slvt-share layout-check xsim; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
@@ -30,6 +30,26 @@ macro-slack: check-odb
 	  KMC_ODB=$(abspath $(KMC_ODB)) KMC_SPEF=$(if $(KMC_SPEF),$(abspath $(KMC_SPEF))) \
 	  KMC_FUNC_SDC=$(KMC_FUNC_SDC) \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/check_macro_slack.tcl RUN_LOG_NAME_STEM=macro_slack
+
+# The slew limit is the flow SDC's set_max_transition -clock_path. Each corner is a session of
+# its own, with that corner's Liberty alone, and all three modes are read in it. The final SPEF
+# is required, since the clock nets must be measured with their extracted wires.
+KMC_MODE_SDCS ?= constraints/kawarau_mc_func.sdc constraints/kawarau_mc_shift.sdc \
+  constraints/kawarau_mc_mbist.sdc
+CLOCK_SLEW_SPEF ?= $(if $(KMC_SPEF),$(KMC_SPEF),$(dir $(KMC_ODB))6_final.spef)
+CLOCK_SLEW_CORNERS ?= SS TT FF
+
+clock-slew: check-odb
+	@status=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	    WORK_HOME=$(CHECK_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=1 \
+	    KMC_ODB=$(abspath $(KMC_ODB)) KMC_SPEF=$(abspath $(CLOCK_SLEW_SPEF)) \
+	    KMC_MODE_SDCS="$(KMC_MODE_SDCS)" KMC_CLOCK_CORNER=$$corner \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$$corner \
+	    || status=1; \
+	done; \
+	exit $$status
 
 slvt-share: check-odb
 	KMC_ODB=$(KMC_ODB) openroad -no_init -no_splash -threads 1 -exit scripts/check_slvt.tcl
