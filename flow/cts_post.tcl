@@ -50,6 +50,7 @@ check_placement -verbose
 source flow/global_connect.tcl
 estimate_parasitics -placement
 
+source flow/clone_names.tcl
 source flow/port_check.tcl
 
 set ::clock_report_file $::env(REPORTS_DIR)/4_clock.rpt

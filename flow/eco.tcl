@@ -82,6 +82,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
+source flow/clone_names.tcl
 source flow/port_check.tcl
 
 # PARASITICS AFTER

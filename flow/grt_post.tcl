@@ -17,4 +17,5 @@ report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+source flow/clone_names.tcl
 source flow/port_check.tcl
