@@ -179,3 +179,8 @@ terms add. The frame-count run starts its counters at 65,532 rather than
 running 65,532 frames. The four registers that it sets are the cluster's
 only frame counts, so the state is one that the cluster reaches after that
 many frames.
+
+The check was run again with the bench of 69d851d, which adds test=opposed
+and the new reset run, at one CPU (2,534 s). It caught 28 of 30 over all
+modules and 17 of 20 in control logic, one of each proved equivalent, and
+the same five survive, as the analysis above expects.
