@@ -6,7 +6,9 @@ reviewers who had no part in it. Each row below is a failing case that was
 shown, with its severity, the fix now in the specification and the test or
 run that covers it. Rows 16 to 21 come from our own reading of the
 specification while the model and RTL were written, and from a second
-reading of the plan. Bench runs are named by their plusargs (see design.json).
+reading of the plan. Rows C1 to C4 are the faults found in the closure plan
+after the first routed pass. Bench runs are named by their plusargs (see
+design.json).
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +158,10 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
        clamped flow is still short of band cycles and stalls the input.
      - test=clamps and the second stall run drive that region and match the
        model. The warper unit bench measures 5.6 cycles a pixel on random
-       per-point flow against 2.2 on smooth flow. Listed as open
+       per-point flow against 2.2 on smooth flow. test=opposed puts 690 of
+       936 neighbouring level-0 pairs at opposite clamps and measures 6,361
+       engine cycles per 1,000 pixels against 6,000 (signoff bench run on
+       443f160). Listed as open
    * - 21
      - At small widths the level work of engine 0 can fall inside the
        level-0 window (W = 80: 92% load with six-cycle slots).
@@ -233,3 +238,45 @@ reading of the plan. Bench runs are named by their plusargs (see design.json).
        placement, and p1 routed globally with no overflow. Detailed
        routing of the capped floorplan is still open.
      - runs/route_r.rst
+   * - C1
+     - A closure round does not fit in one session: global route with
+       repair took 80 minutes on p2, detailed routing about two hours on n1
+       at a 46 GB peak, and the whole sign-off run 256 minutes.
+     - serious
+     - A round spans two sessions, with the routed database kept under the
+       build folder and rebuilt from committed files if lost. The router
+       runs alone at a fixed thread count at the start of a session, and
+       the checks that do not read the layout run beside placement.
+     - each stage's time in the round records (runs/closure_q1.rst)
+   * - C2
+     - The tree had no 60 ps clock slew target: it and its repair worked
+       to the 320 ps Liberty limit, and the failing leaves were on M2 and
+       M3, where a rule on the trunks does not reach.
+     - serious
+     - The flow SDC limits clock-path slew to 60 ps, the tree is
+       characterized to 60 ps and 50 fF a leaf, SRAM clock buffers no
+       longer load distant leaves, and the main tree's trunks keep double
+       width and spacing through routing (flow/cts_pre.tcl,
+       flow/clock_ndr.tcl, flow/macro_clock.tcl).
+     - sign-off's clocks check, and scripts/check_clock_slew.tcl at every
+       corner and mode on the final layout
+   * - C3
+     - The SRAM input budget left out the 40 ps early clock. Band 4's
+       input from the warper's stream 6 request had 18.3 ps against 30,
+       and at FF the offset shrinks to about 24 ps against 58 ps of hold
+       need.
+     - serious
+     - After setup repair each SRAM's offset is cut where its input slack
+       is under 45 ps, as far as its output slack allows, and read back;
+       hold is repaired afterwards, on the offsets as they are at FF.
+     - scripts/check_macro_slack.tcl on the routed database in func and
+       mbist, and hold at FF in sign-off
+   * - C4
+     - Scan pins below every column cannot give every chain end a short
+       lead, since two columns lie over the south band row.
+     - minor
+     - A chain end may lie up to the band height plus one column from its
+       pin, about 115 um and 90 ps against the 500 ps output budget. The
+       pins stand below their columns (flow/scan_pins.tcl).
+     - setup to every scan_out port in func mode, in sign-off
+
