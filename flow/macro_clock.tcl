@@ -39,12 +39,13 @@ proc ::macro_clock_arrival {pin} {
 # The tree net whose predicted arrival at (x, y), plus a correction, is nearest the target;
 # a far net costs 0.2 ps a um more, so that near ones win a tie. Nets within the reach that
 # feed no other SRAM buffer are tried first, since a long wire or a second SRAM buffer on a
-# leaf slows the clock edge at its registers.
+# leaf slows the clock edge at its registers, then any net within twice and eight times the
+# reach.
 set ::macro_clock_used [dict create]
 proc ::macro_clock_choose {x y target correction {current ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($::macro_clock_reach * $dbu)}]
-  foreach strict {1 0} {
+  foreach {strict scale} {1 1 0 2 0 8} {
     set best ""
     foreach candidate $::macro_clock_candidates {
       lassign $candidate net time points
@@ -59,7 +60,7 @@ proc ::macro_clock_choose {x y target correction {current ""}} {
           set distance $d
         }
       }
-      if {$distance eq "" || $distance > ($strict ? 1 : 2) * $reach} {
+      if {$distance eq "" || $distance > $scale * $reach} {
         continue
       }
       set predicted [expr {$time + $::macro_clock_buffer_ps + $correction \
