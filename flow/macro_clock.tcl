@@ -58,6 +58,7 @@ proc ::macro_clock_choose {x y target correction {current ""}} {
         set d [expr {abs($px - $x) + abs($py - $y)}]
         if {$distance eq "" || $d < $distance} {
           set distance $d
+          set nearest $point
         }
       }
       if {$distance eq "" || $distance > $scale * $reach} {
@@ -71,6 +72,7 @@ proc ::macro_clock_choose {x y target correction {current ""}} {
         set best_cost $cost
         set best_predicted $predicted
         set best_distance $distance
+        set best_point $nearest
       }
     }
     if {$best ne "" && (!$strict || abs($best_predicted - $target) <= 10.0)} break
@@ -78,7 +80,18 @@ proc ::macro_clock_choose {x y target correction {current ""}} {
   if {$best eq ""} {
     utl::error FLW 942 "Macro clock: no tree net within reach of ($x, $y)"
   }
-  return [list $best $best_predicted $best_distance]
+  return [list $best $best_predicted $best_distance $best_point]
+}
+
+# A buffer far from its tree net stands at the net's nearest pin, so that it and not the tree
+# drives the long wire to the SRAM.
+proc ::macro_clock_place {buffer x y distance point} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$distance > $::macro_clock_reach * $dbu / 2} {
+    lassign $point x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 proc ::macro_clock_connect {buffer net} {
@@ -184,15 +197,14 @@ proc ::macro_clock_run {} {
     }
     set target [expr {[tcl::mathop::+ {*}$near] / double([llength $near]) - $::macro_clock_early}]
 
-    lassign [::macro_clock_choose $x $y $target 0.0] best best_predicted best_distance
+    lassign [::macro_clock_choose $x $y $target 0.0] best best_predicted best_distance best_point
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set macro_net [odb::dbNet_create $block clknet_macro_$index]
     $macro_net setSigType CLOCK
     ::macro_clock_connect $buffer $best
     [$buffer findITerm Y] connect $macro_net
     $clock_pin connect $macro_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    ::macro_clock_place $buffer $x $y $best_distance $best_point
     lappend ::macro_clock_targets [list $clock_pin $target [llength $near] $buffer $x $y $best_predicted]
     utl::report [format "%s clocked by clkbuf_macro_%d from %s, %.1f um away, target %.1f ps, predicted %.1f ps" \
       [[$clock_pin getInst] getName] $index [$best getName] [expr {$best_distance / double($dbu)}] \
@@ -221,8 +233,11 @@ proc ::macro_clock_readback {refine} {
       $name $time $off $count]
     if {$refine && abs($off) > 10.0} {
       lassign [::macro_clock_choose $x $y $target [expr {$time - $predicted}] \
-        [[$buffer findITerm A] getNet]] net predicted distance
-      incr moved [::macro_clock_connect $buffer $net]
+        [[$buffer findITerm A] getNet]] net predicted distance point
+      if {[::macro_clock_connect $buffer $net]} {
+        ::macro_clock_place $buffer $x $y $distance $point
+        incr moved
+      }
     }
     lappend targets [list $clock_pin $target $count $buffer $x $y $predicted]
   }
@@ -268,8 +283,11 @@ proc ::macro_clock_retarget {} {
     if {$offset - $new_offset > 5.0} {
       set target [expr {$target + $offset - $new_offset}]
       lassign [::macro_clock_choose $x $y $target [expr {$time - $predicted}] \
-        [[$buffer findITerm A] getNet]] net predicted distance
-      incr moved [::macro_clock_connect $buffer $net]
+        [[$buffer findITerm A] getNet]] net predicted distance point
+      if {[::macro_clock_connect $buffer $net]} {
+        ::macro_clock_place $buffer $x $y $distance $point
+        incr moved
+      }
     }
     lappend targets [list $clock_pin $target $count $buffer $x $y $predicted]
   }

@@ -1,0 +1,101 @@
+Closure round q1
+================
+
+Round q1 batches the fixes that need a new placement. It starts from n1's
+synthesis of the frozen RTL (443f160) with the flow of 8fd8ceb, at four threads
+beside the detailed route of p2. Its starting point was read on p2's global
+route (build/flow_p2, 5_1_grt.odb) with placement parasitics, in OpenROAD
+sessions of our own (build/ana, not committed), before any change.
+
+What p2 showed
+--------------
+
+Hold buffers. p2 holds 7,651 cells named by hold repair. Each was followed
+downstream, through other hold and port buffers, to the pins it feeds.
+
+.. list-table:: Hold buffers on p2 by what they feed
+   :header-rows: 1
+
+   * - feeds
+     - buffers
+   * - scan inputs only
+     - 4,400
+   * - scan inputs and functional logic on one net
+     - 1,286
+   * - flop data inputs
+     - 1,854
+   * - other logic
+     - 111
+
+So 74% of the hold buffers sit on shift paths. 3,134 scan links carry them:
+1,879 with one buffer and the rest with two to ten. Only 167 of those links
+join two flops on one leaf net. For the other 2,967 the capture leaf is within
+10 ps of the launch leaf in 1,754 cases (at FF), so the buffers are not paid
+for large skew. A link on one leaf reads +15.8 ps of hold slack at FF with no
+buffer (clock to QN 28.6 ps, 8 ps uncertainty, 4.6 ps hold), just over the
+15 ps repair margin. Across two leaves the clock paths part higher in the tree,
+the 5% derate on the uncommon part takes about 10 ps more, and the link falls
+under the margin. The cause is therefore every leaf change along a chain, and
+the fix is an order in which consecutive leaves share as much of the tree as
+possible, not a smaller margin. That reorder is not in q1.
+
+Clock slew. At SS with placement parasitics, 25,651 of 29,037 register and
+gate clock pins are under 20 ps, and 91 are at 60 ps or more. The worst, 459 ps at
+two clock gates of the flow stage, hang on one leaf (clkbuf_leaf_179_clk) that
+also fed four SRAM clock buffers 60 to 80 um away, which flow/macro_clock.tcl
+had put there for their arrival alone. The aligner's pack 6 lane registers
+(up to 173 ps) hang on a gated subtree whose buffer stands 80 um from them.
+Both are long leaf wires: the tree was characterized to the buffer's own
+Liberty limits, 320 ps.
+
+Port registers. At SS and FF the registers on port paths lie within 50 ps of
+the mean arrival except 43 of the aligner's beat registers (in_data, +61.1 ps
+at both corners), 9 behind out_ready, 4 each behind in_valid, in_sof and
+in_config, two behind scan_in and one before scan_out. The beat registers hang
+on clkbuf_leaf_1_clk_regs, whose delay alone is 124 ps at SS: an overloaded
+leaf.
+
+Ports. Every connected port of p2 meets one buffer, but only because repair put
+one on the scan ports. n1's final database has none on scan_in[2] and
+scan_out[5].
+
+Changes in q1
+-------------
+
+- Scan pins under their columns and column k to chain k in the stitch. The first
+  try placed the pins at floorplan time below columns of equal free area
+  (flow/scan_pins.tcl). After global placement the flops lay far denser in the
+  middle of the core: chain 0's flops ran from x 22 to 110 um against pins at
+  16 and 17 um, and the leads reached 215 um. That placement was stopped, and
+  the stitch now moves each chain's pins below its two ends, walking each column
+  from west to east (flow/scan_pin_place.tcl). The same global placement then
+  gave these leads:
+
+  .. list-table:: Scan leads on q1's global placement, pin to chain end (um)
+     :header-rows: 1
+
+     * - chains
+       - leads
+     * - 1 to 12, 14 (over or beside the south band row)
+       - 84 to 113 (chain 2's scan_out lead 20)
+     * - 0 (between the level macros)
+       - 125 and 121
+     * - 13
+       - 19 and 58
+     * - 15 (east strip)
+       - 97 and 157
+
+  Each end is the southern end of the column's first or last stripe. Where a
+  stripe starts high (between the level macros, or in the east strip above the
+  warped-tap macros) the lead passes the plan's bound of about 115 um (design
+  review C4). Chains 0 and 15 do so by 10 and 42 um.
+- A buffer on every scan port from the stitch, and flow/port_check.tcl, which
+  stops the flow after the tree and after global routing where a connected port
+  meets anything but one buffer. It failed on n1's final database (scan_in[2],
+  scan_out[5]) and passed on p2.
+- The tree characterized to 60 ps and 50 fF, and a 60 ps clock-path slew limit
+  in the flow SDC.
+- SRAM clock buffers on free nets within reach first.
+- SRAM offsets cut from the input slack after setup repair.
+- Double width and spacing kept on the main tree's 236 trunk nets (p2's
+  clock-tree database) on M4 to M7; leaves on the default rule.
