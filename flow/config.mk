@@ -27,10 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-# No flop is merged into a table's read port, so that every register of the RTL stays in the
-# netlist for sign-off's rtl check (flow/synth.tcl).
+# Every register of the RTL stays in the netlist as it is written, so that sign-off's rtl check
+# can pair it: no flop is merged into a table's read port (flow/synth.tcl), and none is merged,
+# tied off or removed (flow/synth_keep.tcl).
 export SYNTH_ARGS = -noabc -nordff
 export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
 # Each module is mapped on its own. Mapped flat, the speed script lets every path grow to the
 # delay of the deepest one, which turned the pyramid's and the schedule's adders into ripple
 # chains (runs/placement_pipelined.rst).
@@ -112,6 +114,9 @@ export KMC_MACRO_CLOCK_REACH = 40
 # the slow corner is under this goal (ps), as far as its output slack allows
 # (flow/macro_clock.tcl).
 export KMC_MACRO_SLACK_GOAL = 45
+# Registers on port paths clocked further than this (ps, slow corner) from the mean register
+# arrival are moved to a nearer tree net (flow/port_clock.tcl).
+export KMC_PORT_CLOCK_WINDOW = 35
 # Groups of leaves that each chain's reorder sorts by arrival (flow/scan_reorder.tcl).
 export KMC_SCAN_REORDER_WINDOW = 6
 export SKIP_CTS_REPAIR_TIMING = 1

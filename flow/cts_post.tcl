@@ -15,6 +15,9 @@ detailed_placement
 estimate_parasitics -placement
 ::macro_clock_readback 0
 
+# PORT REGISTER CLOCKS
+source flow/port_clock.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # SDC_FILE is unset at this stage, so the flow SDC comes in under its own name. Sourced again
 # after the tree, at_mean_arrival gives every port delay a reference pin.

@@ -40,13 +40,13 @@ proc ::macro_clock_arrival {pin} {
 # a far net costs 0.2 ps a um more, so that near ones win a tie. Nets within the reach that
 # feed no other SRAM buffer are tried first, since a long wire or a second SRAM buffer on a
 # leaf slows the clock edge at its registers, then any net within twice and eight times the
-# reach.
+# reach, until one is predicted within 10 ps.
 set ::macro_clock_used [dict create]
 proc ::macro_clock_choose {x y target correction {current ""}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($::macro_clock_reach * $dbu)}]
+  set best ""
   foreach {strict scale} {1 1 0 2 0 8} {
-    set best ""
     foreach candidate $::macro_clock_candidates {
       lassign $candidate net time points
       if {$strict && $net ne $current && [dict exists $::macro_clock_used [$net getName]]} {
@@ -75,7 +75,7 @@ proc ::macro_clock_choose {x y target correction {current ""}} {
         set best_point $nearest
       }
     }
-    if {$best ne "" && (!$strict || abs($best_predicted - $target) <= 10.0)} break
+    if {$best ne "" && abs($best_predicted - $target) <= 10.0} break
   }
   if {$best eq ""} {
     utl::error FLW 942 "Macro clock: no tree net within reach of ($x, $y)"
