@@ -28,8 +28,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 # Every register of the RTL stays in the netlist as it is written, so that sign-off's rtl check
-# can pair it: no flop is merged into a table's read port (flow/synth.tcl), and none is merged,
-# tied off or removed (flow/synth_keep.tcl).
+# can pair it: no flop is moved into a table's read port (flow/synth.tcl), and none is merged
+# or removed (flow/synth_keep.tcl).
 export SYNTH_ARGS = -noabc -nordff
 export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl
