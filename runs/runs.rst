@@ -130,6 +130,16 @@ Runs
      - 0
      - not run
      - 83,167 (synthesis)
+   * - synthesis with every flop kept, for the rtl check (runs/rtl_check.rst)
+     - 443f160, flow of 65e2692, one thread
+     - floorplan; rtl check on it: 3 RTL registers without a partner, 95 of
+       28,259 unproved
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 83,412 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
