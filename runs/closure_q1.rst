@@ -99,3 +99,70 @@ Changes in q1
 - SRAM offsets cut from the input slack after setup repair.
 - Double width and spacing kept on the main tree's 236 trunk nets (p2's
   clock-tree database) on M4 to M7; leaves on the default rule.
+- Port registers clocked more than 35 ps from the mean (slow corner) are moved
+  to the tree net nearest the mean within reach (flow/port_clock.tcl). Offline
+  on p2's tree it moved 80 of 281 port registers, and the worst went from
+  +89.4 to +40.0 ps (placement parasitics, slow corner).
+- Gate clones from repair get flat names (flow/clone_names.tcl). The flow's
+  SPEF of n1 named seven cloned clock gates with hierarchy separators in their
+  names, which no reader found.
+- The ECO stage on the routed database (flow/eco.tcl, make eco) now stands
+  between detailed routing and finishing. It has not been run.
+
+Detailed route of p2
+--------------------
+
+p2's global route (no overflow) went to the detailed router alone at 13
+threads at the start of the session, with q1's placement later beside it at
+four threads. It was stopped in its third iteration, because the tail of the
+router would not have ended in time for finishing and sign-off in this
+session.
+
+.. list-table:: Router iterations on p2 (n1 at 15 threads for comparison)
+   :header-rows: 1
+
+   * - iteration
+     - p2 violations
+     - p2 time
+     - n1 violations
+     - n1 time
+   * - 0
+     - 60,386
+     - 56 min (peak 40.6 GB)
+     - 60,121
+     - 49 min (peak 46.4 GB)
+   * - 1
+     - 9,341
+     - 75 min (peak 42.6 GB)
+     - 9,957
+     - 52 min (peak 47.8 GB)
+   * - 2
+     - about 6,500 at 80%
+     - stopped after 29 min
+     - not run
+     -
+
+The first two iterations left the same counts as n1's, though p2's global
+route had no overflow and n1's had 358. The router's report is written every
+fifth iteration, so where the violations lie was not seen. A round therefore
+needs the router for more than the two hours the plan gives it, and q1's route
+starts a session of its own.
+
+First clock stage of q1
+-----------------------
+
+The first pass through the clock stage (flow of 6255a3e) was stopped in hold
+repair:
+
+- Setup repair ended at -49.3 ps (TNS -2.9 ns) on the engine's iteration
+  registers after 700 passes.
+- The SRAM offsets were cut for band 2 (input slack 3.4 ps, offset 34 to 0
+  ps), band 4 (0.6 ps, 34 to 0 ps), band 5 (24.9 ps, 32 to 12 ps) and band 3
+  (43.9 ps, 38 to 37 ps). Every other SRAM kept its offset with at least 50 ps
+  of input slack.
+- Band 11 arrived 98 ps after its target and band 10 52 ps before.
+- Hold repair stalled at -146.9 ps on the aligner's beat registers, the input
+  registers behind in_data, which the tree clocked late against the mean
+  arrival that the input budgets count from.
+
+The port register moves and the wider SRAM search above came from this pass.
