@@ -106,6 +106,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set added [dict create]
+set first_place [dict create]
 set moved 0
 # A second pass reaches three times as far for the registers that the first left.
 foreach scale {1 3} {
@@ -154,6 +155,9 @@ foreach scale {1 3} {
       incr left
       continue
     }
+    if {![dict exists $first_place [$inst getName]]} {
+      dict set first_place [$inst getName] [list $net [expr {$time - $mean}]]
+    }
     $clock_pin disconnect
     $clock_pin connect $best
     dict incr added [$best getName]
@@ -166,6 +170,24 @@ foreach scale {1 3} {
 }
 
 # READ BACK
+# A moved register that reads further from the mean than before goes back to its first net.
+set restored 0
+dict for {name place} $first_place {
+  lassign $place net offset
+  set inst [$block findInst $name]
+  set time [::port_clock_arrival [get_pins "$name/CLK"]]
+  if {$time ne "" && abs($time - $mean) > max(abs($offset), $window)} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr restored
+  }
+}
+if {$restored} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 set worst 0.0
 foreach inst [dict values $registers] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -178,5 +200,5 @@ foreach inst [dict values $registers] {
     set worst [expr {$time - $mean}]
   }
 }
-utl::report [format "Port clocks: mean %.1f ps, %d port registers, %d moved, %d left outside %.0f ps, worst %+.1f ps" \
-  $mean [dict size $registers] $moved $left $window $worst]
+utl::report [format "Port clocks: mean %.1f ps, %d port registers, %d moved, %d moved back, %d left outside %.0f ps, worst %+.1f ps" \
+  $mean [dict size $registers] $moved $restored $left $window $worst]
