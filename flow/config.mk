@@ -117,6 +117,9 @@ export KMC_MACRO_SLACK_GOAL = 45
 # Registers on port paths clocked further than this (ps, slow corner) from the mean register
 # arrival are moved to a nearer tree net (flow/port_clock.tcl).
 export KMC_PORT_CLOCK_WINDOW = 35
+# Only register leaves whose nearest pin is this close (um) are taken, so that no long wire
+# slows their clock edge.
+export KMC_PORT_CLOCK_REACH = 30
 # Groups of leaves that each chain's reorder sorts by arrival (flow/scan_reorder.tcl).
 export KMC_SCAN_REORDER_WINDOW = 6
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -83,12 +83,15 @@ proc ::macro_clock_choose {x y target correction {current ""}} {
   return [list $best $best_predicted $best_distance $best_point]
 }
 
-# A buffer far from its tree net stands at the net's nearest pin, so that it and not the tree
-# drives the long wire to the SRAM.
+# A buffer far from its tree net stands halfway along the way, so that neither the tree net
+# nor the buffer drives the whole wire. At the tree net's end (q1b) the SRAM clock pins read
+# 250 ps of slew at the slow corner.
 proc ::macro_clock_place {buffer x y distance point} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   if {$distance > $::macro_clock_reach * $dbu / 2} {
-    lassign $point x y
+    lassign $point px py
+    set x [expr {($x + $px) / 2}]
+    set y [expr {($y + $py) / 2}]
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -7,7 +7,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set window $::env(KMC_PORT_CLOCK_WINDOW)
-set reach [expr {round(2 * $::env(KMC_MACRO_CLOCK_REACH) * $dbu)}]
+set reach [expr {round($::env(KMC_PORT_CLOCK_REACH) * $dbu)}]
 
 proc ::port_clock_arrival {pin} {
   set found ""
@@ -78,7 +78,8 @@ if {$count == 0} {
 set mean [expr {$total / $count}]
 
 # TREE NETS
-# Every net of the tree ahead of the clock gates, with the arrival at its buffer's output.
+# Every leaf of the tree ahead of the clock gates, with the arrival at its buffer's output. A
+# trunk net or a long wire would slow the clock edge at the registers on it.
 set candidates {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -91,6 +92,13 @@ while {[llength $nets]} {
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [string match clknet_macro_* [$output getName]]} continue
     lappend nets $output
+    set registers 0
+    foreach other [$output getITerms] {
+      if {[string match SDF* [[[$other getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} continue
     set time [::port_clock_arrival [get_pins "[$inst getName]/Y"]]
     if {$time eq ""} continue
     lappend candidates [list $output $time [lmap other [$output getITerms] {[$other getInst] getLocation}]]
@@ -108,8 +116,8 @@ foreach bterm [$block getBTerms] {
 set added [dict create]
 set first_place [dict create]
 set moved 0
-# A second pass reaches three times as far for the registers that the first left.
-foreach scale {1 3} {
+# A second pass reaches twice as far for the registers that the first left.
+foreach scale {1 2} {
   set left 0
   foreach inst [dict values $registers] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
