@@ -166,3 +166,68 @@ repair:
   arrival that the input budgets count from.
 
 The port register moves and the wider SRAM search above came from this pass.
+
+q1b: the clock stage and global route
+--------------------------------------
+
+q1b took q1's placement through the clock stage again with the port register
+moves and the wider SRAM search (flow of e22d387, eight threads), then through
+global routing with the stock repair there. Report lines from
+flow/clock_report.tcl and the global-route log:
+
+::
+
+    corner   registers      min     mean      max   spread
+    slow         27296    592.2    718.2    810.4    218.2
+    fast         27296    362.3    434.8    503.9    141.6
+    Cells added by hold repair  15612
+    Total         19315672       3807874           19.71%             0 /  0 /  0
+        final |  ... |  -29.044 |    -1873.3 | ...
+    [INFO RSZ-0046] Found 1106 endpoints with hold violations.
+
+.. list-table:: p1 and p2 against q1b
+   :header-rows: 1
+
+   * - figure
+     - p1 / p2
+     - q1b
+   * - insertion at SS, mean (spread)
+     - 635 ps (147 ps), p1
+     - 718 ps (218 ps)
+   * - SRAM clock pins against the register mean, SS
+     - -57.4 to -14.1 ps, p1
+     - -49.5 to +53.3 ps
+   * - setup after the tree (placement parasitics)
+     - -36.7 ps, p1
+     - -51.1 ps
+   * - cells added by hold repair after the tree
+     - 13,940, p1
+     - 15,612
+   * - global route overflow
+     - 0, p2
+     - 0
+   * - setup on global routes after repair
+     - -26.9 ps (TNS -0.22 ns), p2
+     - -29.0 ps (TNS -1.87 ns)
+   * - clock pins at 60 ps or more, SS, placement parasitics
+     - 91, p2
+     - 308
+
+The 60 ps characterization made the tree deeper, and its spread grew from 147
+to 218 ps, which costs setup (the engine's iteration registers, the aligner's
+lane gates) and hold buffers. The slew got worse where the round's own moves
+put long wires on the tree: SRAM buffers standing at a far tree net drove the
+whole wire (SRAM clock pins up to 255 ps), and port registers moved onto trunk
+nets up to 240 um away (up to 186 ps). Since 78e2b9a a far SRAM buffer stands
+halfway, and port registers take only register leaves within 30 um. On p2's
+tree that leaves the aligner's input registers at up to +80.2 ps from the
+mean, because every leaf near them is late, so port skew there needs a branch
+of the tree of its own. q1b's hold repair on global routes was still running
+when the session ended, and q1b was not routed in detail.
+
+q2 takes the whole flow of 78e2b9a on a new synthesis that keeps every flop
+(runs/rtl_check.rst). It reached placement (build/flow_q2, 3_place.odb) in
+this session.
+
+Not run in this round: the detailed route of q1 or q2, the ECO stage, sign-off
+and the own checks on a routed layout, and the chain order by tree position.

@@ -141,6 +141,25 @@ Runs
      - not run
      - 83,412 (synthesis)
 
+   * - p2 detailed route (runs/closure_q1.rst)
+     - 443f160, flow of b770ccd, 13 threads
+     - detailed route, stopped in iteration 2
+     - not read
+     - not read
+     - not read
+     - 0
+     - 9,341 router violations after iteration 1
+     - 83,167 (synthesis)
+   * - q1b, the q1 fixes on n1's synthesis (runs/closure_q1.rst)
+     - 443f160, flow of e22d387, eight threads
+     - global route (hold repair there unfinished)
+     - -51.1 after the tree; -29.0 on global routes after repair
+     - -1.87 on global routes
+     - -21.9 on global routes before repair (1,106 endpoints)
+     - 0
+     - not run
+     - 83,167 (synthesis)
+
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
 says otherwise.
