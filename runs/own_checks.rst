@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-Sign-off does not measure four of the block's targets: setup slack at the
-macro pins, the SLVT share, the keep-out on the routed layout and a
-four-state simulation after reset. We cover them with short scripts of our
+Sign-off does not measure five of the block's targets: setup slack at the
+macro pins, the SLVT share, the keep-out on the routed layout, a four-state
+simulation after reset, and the clock-path slew limit of the flow SDC at every
+pin of the tree, corner and mode. We cover them with short scripts of our
 own. Each one fails when it cannot run (a missing tool, file or report
 section, a crash) and ends with a PASSED or FAILED line.
 
@@ -31,8 +32,13 @@ section, a crash) and ends with a PASSED or FAILED line.
      - tests/xsim/run_xsim.sh
      - xsim
      - RTL, sim/ models
+   * - clock-pin slew at most 60 ps at every pin of the tree, SS, TT and FF,
+       in func, shift and mbist
+     - scripts/check_clock_slew.tcl
+     - clock-slew
+     - KMC_ODB, KMC_SPEF, the mode SDCs, the limit in the flow SDC
 
-``make own-checks`` runs all four and fails if any fails. KMC_ODB defaults to
+``make own-checks`` runs all five and fails if any fails. KMC_ODB defaults to
 the final database (6_final.odb). The targets are defined in scripts/checks.mk,
 which the top Makefile includes (until then, ``make -f scripts/checks.mk``).
 The macro-slack check loads the platform's libraries through the ORFS
