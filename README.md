@@ -141,11 +141,11 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
     make signoff        # flow, handoff, signoff run and own checks (not yet run through)
 
-CI took 61 minutes at the last landing, most of it in synthesis and global
-placement of about 190,000 cells, against an aim of 20. With the band
-channels capped, its placement path (synthesis, ci-place, floorplan-check
-and the early sign-off) took 72 minutes in a local run beside other work,
-and passed.
+CI took 66 minutes at the last landing (stop 9), most of it in synthesis and
+global placement of about 190,000 cells, against an aim of 20. The whole
+`.ci/run` at 7a86687 (the synthesis that keeps every flop, the scan pins
+moved by the stitch, the new unit checks and bench run) passed in a local
+worktree with an empty HOME in 81 minutes, beside other runs.
 
 `make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which fails on
