@@ -222,12 +222,28 @@ nets up to 240 um away (up to 186 ps). Since 78e2b9a a far SRAM buffer stands
 halfway, and port registers take only register leaves within 30 um. On p2's
 tree that leaves the aligner's input registers at up to +80.2 ps from the
 mean, because every leaf near them is late, so port skew there needs a branch
-of the tree of its own. q1b's hold repair on global routes was still running
-when the session ended, and q1b was not routed in detail.
+of the tree of its own. q1b's hold repair on global routes had brought the worst
+hold from -21.9 to +2.3 ps after 330 passes, adding about one buffer a pass
+towards the 15 ps margin, when it was stopped for the landing. q1b was not
+routed in detail, and its global-route database was not written.
 
 q2 takes the whole flow of 78e2b9a on a new synthesis that keeps every flop
-(runs/rtl_check.rst). It reached placement (build/flow_q2, 3_place.odb) in
-this session.
+(runs/rtl_check.rst). Its placement is saved (build/flow_q2, 3_place.odb). Its
+clock stage was stopped in hold repair for the landing, with these lines in
+its log:
+
+::
+
+    Port clocks: mean 694.0 ps, 280 port registers, 40 moved, 9 moved back, 27 left outside 35 ps, worst -50.7 ps
+        final |      13 |     595 |       30 |      1 |    13 |    +0.0% |    0.002 | ...
+    Macro clock: largest miss of the target +51.6 ps, 0 buffers moved to another net
+
+Setup repair after the tree ended at +0.002 ps there (placement parasitics).
+The SRAM readback that follows the offset cut made its largest miss worse,
+from +27.5 to +51.6 ps, so that refinement needs a check that keeps the
+better net. Hold repair stood at -84.4 ps on the aligner's input registers.
+Those registers need a branch of the tree of their own, clocked at the mean,
+rather than moves onto the late leaves around them.
 
 Not run in this round: the detailed route of q1 or q2, the ECO stage, sign-off
 and the own checks on a routed layout, and the chain order by tree position.

@@ -155,7 +155,8 @@ Runs
      - global route (hold repair there unfinished)
      - -51.1 after the tree; -29.0 on global routes after repair
      - -1.87 on global routes
-     - -21.9 on global routes before repair (1,106 endpoints)
+     - -21.9 on global routes before repair (1,106 endpoints), +2.3 when the
+       repair was stopped
      - 0
      - not run
      - 83,167 (synthesis)

@@ -51,7 +51,7 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
 | setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -51.1 ps after the tree, -29.0 ps (TNS -1.87 ns) on global routes after repair there | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst |
-| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: 1,106 endpoints under the 15 ps margin on global routes before their repair (worst -21.9 ps, the aligner's input registers); that repair was still running when the session ended | runs/signoff_n1.rst, runs/closure_q1.rst |
+| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: 1,106 endpoints under the 15 ps margin on global routes before their repair (worst -21.9 ps, the aligner's input registers); after 330 passes of that repair the worst read +2.3 ps, short of the margin, and the run was stopped | runs/signoff_n1.rst, runs/closure_q1.rst |
 | hold buffers | watched as the tree's cost | p2: 7,651, 74% on scan links; q1b: 15,612 added after the tree | runs/closure_q1.rst |
 | clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps, SRAMs between -49.5 and +53.3 ps of the register mean | runs/signoff_n1.rst, flow/clock_report.tcl |
 | clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
@@ -89,8 +89,8 @@ Open (each with its row in signoff/pending):
   start of a session, alone, and budgets the router by its passes.
 - Setup and hold: q1b reads -29.0 ps of setup (TNS -1.87 ns) on global routes
   after repair, on the engine's iteration registers, against p2's -26.9 ps;
-  the deeper tree costs setup. Hold on q1b's global routes was still being
-  repaired when the session ended. The last misses are for make eco on the
+  the deeper tree costs setup. Hold on q1b's global routes read +2.3 ps
+  (not negative, short of the 15 ps margin) when the repair was stopped. The last misses are for make eco on the
   routed database.
 - Clocks: the 60 ps characterization made the tree deeper (q1b: insertion
   718 ps, spread 218 ps against p1's 635 and 147), and slew at SS got worse on
