@@ -120,8 +120,6 @@ export KMC_PORT_CLOCK_WINDOW = 35
 # Only register leaves whose nearest pin is this close (um) are taken, so that no long wire
 # slows their clock edge.
 export KMC_PORT_CLOCK_REACH = 30
-# Groups of leaves that each chain's reorder sorts by arrival (flow/scan_reorder.tcl).
-export KMC_SCAN_REORDER_WINDOW = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Setup repair after the tree. On the pipelined placement it took the worst slack from
@@ -144,6 +142,7 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = flow/drt_pre.tcl
 # The router stops after 30 iterations, so that a run that does not converge still leaves a
 # database whose remaining violations can be read and repaired.
 export DETAILED_ROUTE_END_ITERATION = 30

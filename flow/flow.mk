@@ -41,10 +41,16 @@ cells-by-unit:
 	  $(ORFS) FLOW_VARIANT=hier run RUN_SCRIPT=$(CURDIR)/flow/cells_by_unit.tcl RUN_LOG_NAME_STEM=cells_by_unit
 
 # ROUTE AND FINISH
+# The router writes a snapshot after every pass (flow/drt_pre.tcl), and only the newest two are
+# kept while it runs.
+ROUTE = sh flow/snapshots.sh $(FLOW_RESULTS) $(ORFS)
+
 .PHONY: flow post-place post-grt clock-report
 
 flow:
-	$(ORFS) route
+	$(ORFS) grt
+	$(ROUTE) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory eco
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -52,8 +58,9 @@ flow:
 # An existing 3_place.odb and 3_place.sdc in FLOW_WORK go on to the GDS by the do- targets,
 # which skip the date checks that would start again from synthesis.
 post-place:
-	$(ORFS) do-cts
-	$(ORFS) do-route
+	$(ORFS) do-cts do-5_1_grt
+	$(ROUTE) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory eco
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -62,7 +69,19 @@ post-place:
 # route, fill, final report and GDS.
 .PHONY: post-grt
 post-grt:
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory eco
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# A detailed route cut short goes on from a complete snapshot, named by ROUTE_FROM
+# (drt_iterN.odb in the results folder), and then to the GDS as post-grt does.
+.PHONY: route-more
+route-more:
+	KMC_ROUTE_FROM=$(ROUTE_FROM) $(ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_more.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_more
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory eco
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -85,7 +104,7 @@ eco:
 first-pass:
 	KMC_GRT_ITERATIONS=10 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_congested.tcl \
 	  RUN_LOG_NAME_STEM=5_1_grt_congested
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	$(ROUTE) DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds

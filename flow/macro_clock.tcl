@@ -219,8 +219,38 @@ proc ::macro_clock_run {} {
 # Read back once the buffers are legalised and the parasitics estimated again. With refine,
 # a macro that misses its target by more than 10 ps is moved to the net that the miss, taken
 # as a correction to the prediction, points to; the caller then legalises and reads again.
+# A buffer that the last refinement moved and that now misses by more than before goes back
+# to its former net and place (on q2 one such move took band 9 from -25.2 to +51.6 ps).
+set ::macro_clock_before [dict create]
+proc ::macro_clock_restore {} {
+  set restored 0
+  dict for {name before} $::macro_clock_before {
+    lassign $before buffer net location miss
+    set time [::macro_clock_arrival [get_pins "$name/clk"]]
+    set target ""
+    foreach entry $::macro_clock_targets {
+      if {[[[lindex $entry 0] getInst] getName] eq $name} {
+        set target [lindex $entry 1]
+      }
+    }
+    if {abs($time - $target) > abs($miss)} {
+      ::macro_clock_connect $buffer $net
+      $buffer setLocation {*}$location
+      incr restored
+      utl::report [format "Macro clock %s: %+.1f ps after the move, back to %s (%+.1f ps)" \
+        $name [expr {$time - $target}] [$net getName] $miss]
+    }
+  }
+  set ::macro_clock_before [dict create]
+  if {$restored} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+}
+
 proc ::macro_clock_readback {refine} {
   sta::worst_slack_cmd max
+  ::macro_clock_restore
   set worst 0.0
   set moved 0
   set targets {}
@@ -235,9 +265,11 @@ proc ::macro_clock_readback {refine} {
     utl::report [format "Macro clock %s: %.1f ps, %+.1f ps against the target (%d leaves near)" \
       $name $time $off $count]
     if {$refine && abs($off) > 10.0} {
+      set before [list $buffer [[$buffer findITerm A] getNet] [$buffer getLocation] $off]
       lassign [::macro_clock_choose $x $y $target [expr {$time - $predicted}] \
         [[$buffer findITerm A] getNet]] net predicted distance point
       if {[::macro_clock_connect $buffer $net]} {
+        dict set ::macro_clock_before $name $before
         ::macro_clock_place $buffer $x $y $distance $point
         incr moved
       }

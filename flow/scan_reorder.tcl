@@ -4,20 +4,19 @@
 #
 # The chains were stitched by location after global placement (flow/scan_stitch.tcl), before
 # any tree existed. Neighbours on a chain then often hang on different leaves of the tree, and
-# where the capturing flop's leaf is later than the launching one's by more than the clock to
-# output delay, the link fails hold in shift mode. Each such link costs hold buffers.
+# a link between two leaves fails hold in shift mode where the capturing leaf is later, or
+# where the clock paths part high in the tree, since the derate then takes a few percent of
+# the whole uncommon path from the slack. Each such link costs hold buffers.
 #
 # Here each chain keeps its flops, its first and its last flop, and is put in a new order
-# inside: the flops of one leaf net are made consecutive, in the order in which the chain first
-# reached that leaf, and within each window of KMC_SCAN_REORDER_WINDOW such groups the
-# groups go from the latest leaf to the earliest, at the fast corner. Inside a group and inside
-# a window no link then goes from an early leaf to a later one; only the links between windows
-# can still need hold buffers. The walk grows by at most a leaf's diameter per group.
+# inside. The flops of one leaf net are made consecutive, in the order of the stitch, and the
+# leaves follow a depth-first walk of the tree, so that consecutive leaves share as much of the
+# clock path as the chain allows. At each branch the subtree that holds the first flop's leaf
+# comes first, the one that holds the last flop's leaf comes last, and the others go from the
+# latest arrival to the earliest at the fast corner.
 #
 # The new order is written to scan_chains.tsv in the reports folder, over the order of the
 # stitch, and is traced back from the database as the stitch does.
-
-set ::scan_reorder_window $::env(KMC_SCAN_REORDER_WINDOW)
 
 # Latest rising arrival at a pin at the fast corner, in ps (flow/clock_report.tcl has the
 # same reading for every corner).
@@ -41,11 +40,74 @@ proc ::scan_reorder_arrival {pin} {
   return $found
 }
 
-# Sorts leaf nets from the latest to the earliest.
-proc ::scan_reorder_later {a b} {
-  set ta [dict get $::scan_reorder_leaf_arrival $a]
-  set tb [dict get $::scan_reorder_leaf_arrival $b]
-  expr {$ta > $tb ? -1 : $ta < $tb ? 1 : 0}
+# The tree nets from the root down to a leaf net, through buffers, inverters and clock gates.
+proc ::scan_reorder_path {net} {
+  set path [list [$net getName]]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $path
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set input [$driver findITerm A]
+    } else {
+      return $path
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return $path
+    }
+    set path [linsert $path 0 [$net getName]]
+  }
+  utl::error FLW 936 "Scan reorder: the clock path above [lindex $path end] does not end"
+}
+
+# Depth-first walk of the subtree below a prefix of tree nets, over the leaves given. First and
+# last are the tree paths of the chain's end flops.
+proc ::scan_reorder_walk {leaves depth first last} {
+  if {[llength $leaves] == 1} {
+    return $leaves
+  }
+  set children [dict create]
+  set here {}
+  foreach leaf $leaves {
+    set path [dict get $::scan_reorder_leaf_path $leaf]
+    if {[llength $path] <= $depth + 1} {
+      lappend here $leaf
+    } else {
+      dict lappend children [lindex $path [expr {$depth + 1}]] $leaf
+    }
+  }
+  set keys {}
+  dict for {child members} $children {
+    set rank 0
+    if {$child eq [lindex $first [expr {$depth + 1}]]} {
+      set rank -1
+    } elseif {$child eq [lindex $last [expr {$depth + 1}]]} {
+      set rank 1
+    }
+    set total 0.0
+    foreach leaf $members {
+      set total [expr {$total + [dict get $::scan_reorder_leaf_arrival $leaf]}]
+    }
+    lappend keys [list $child $rank [expr {-$total / [llength $members]}]]
+  }
+  set keys [lsort -real -index 2 $keys]
+  set keys [lsort -integer -index 1 $keys]
+  set walk $here
+  foreach key $keys {
+    lappend walk {*}[::scan_reorder_walk [dict get $children [lindex $key 0]] [expr {$depth + 1}] \
+      $first $last]
+  }
+  return $walk
 }
 
 # The flop that drives a net, through buffers and inverters, or the port.
@@ -81,6 +143,18 @@ proc ::scan_reorder_source {net} {
   return [list none ""]
 }
 
+# Manhattan length of a chain's links, in um.
+proc ::scan_reorder_length {order} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    incr total [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  return [expr {$total / $dbu}]
+}
+
 # A buffer left without loads on a former scan link is removed, back to the flop.
 proc ::scan_reorder_drop {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -110,8 +184,8 @@ proc ::scan_reorder_drop {net} {
 
 proc ::scan_reorder_run {} {
   set block [ord::get_db_block]
-  set window $::scan_reorder_window
   set ::scan_reorder_removed 0
+  set ::scan_reorder_leaf_path [dict create]
 
   # CHAINS, traced from scan_out back to scan_in
   set chains {}
@@ -141,6 +215,8 @@ proc ::scan_reorder_run {} {
   set new_chains {}
   set risky_before 0
   set risky_after 0
+  set length_before 0
+  set length_after 0
   foreach order $chains {
     set leaves {}
     foreach flop $order {
@@ -170,13 +246,20 @@ proc ::scan_reorder_run {} {
       }
       dict lappend groups $leaf $flop
     }
-    set inner {}
-    for {set start 0} {$start < [llength $group_order]} {incr start $window} {
-      set part [lrange $group_order $start [expr {$start + $window - 1}]]
-      set part [lsort -command ::scan_reorder_later $part]
-      foreach leaf $part {
-        lappend inner {*}[dict get $groups $leaf]
+    foreach leaf [list {*}$group_order [lindex $leaves 0] [lindex $leaves end]] {
+      if {![dict exists $::scan_reorder_leaf_path $leaf]} {
+        dict set ::scan_reorder_leaf_path $leaf [::scan_reorder_path [$block findNet $leaf]]
       }
+    }
+    set walk [::scan_reorder_walk $group_order -1 \
+      [dict get $::scan_reorder_leaf_path [lindex $leaves 0]] \
+      [dict get $::scan_reorder_leaf_path [lindex $leaves end]]]
+    if {[llength $walk] != [llength $group_order]} {
+      utl::error FLW 937 "Scan reorder: the walk reached [llength $walk] of [llength $group_order] leaves"
+    }
+    set inner {}
+    foreach leaf $walk {
+      lappend inner {*}[dict get $groups $leaf]
     }
     set new_order [list $first {*}$inner $last]
     if {[llength $new_order] != [llength $order]} {
@@ -188,6 +271,8 @@ proc ::scan_reorder_run {} {
         incr risky_after
       }
     }
+    set length_before [expr {$length_before + [::scan_reorder_length $order]}]
+    set length_after [expr {$length_after + [::scan_reorder_length $new_order]}]
     lappend new_chains $new_order
   }
 
@@ -240,6 +325,7 @@ proc ::scan_reorder_run {} {
   close $report
   utl::report "Scan reorder: [llength $new_chains] chains, [dict size $leaf_arrival] leaves,\
     links from an earlier to a later leaf (over 5 ps): $risky_before before, $risky_after after"
+  utl::report "Scan reorder: link length $length_before um before, $length_after um after"
   utl::report "Scan reorder: $::scan_reorder_removed buffers left without loads were removed"
   utl::report "Scan reorder: order written to $report_path"
 }

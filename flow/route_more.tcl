@@ -1,0 +1,31 @@
+# DETAILED ROUTE FROM A SNAPSHOT
+# Run by make route-more on the router's last complete snapshot. Nets that already have wires
+# are kept through the first three passes, and the passes after them repair the violations
+# left, as in the stock stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(KMC_ROUTE_FROM) 5_1_grt.sdc
+source flow/drt_pre.tcl
+set_propagated_clock [all_clocks]
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1]
+log_cmd detailed_route {*}$route_args
+
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
+  set passes 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr passes
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
