@@ -162,10 +162,27 @@ the floorplan database leaves unstitched.
 Keeping every flop costs 197 flops and 260 um2 (0.3%) against the -nordff
 synthesis. Timing of the new synthesis has not been looked at.
 
+On q2's placement
+-----------------
+
+q2 is the first layout from the synthesis that keeps every flop. We ran the
+check on its placed database (3_place.odb, scan chains stitched), through a
+copy of signoff/kawarau_mc.toml whose files name q2's netlist and database,
+with ``--only rtl`` and two cores (signoff 1.6d, 38 minutes)::
+
+    PASS  rtl          7 of 7 items passed, 2269 s
+            note: compared only with scan_en = 0, scan_mode = 0
+            note: not a full proof: 837 of 87905 compare points rest on 20000 random cycles
+
+The random runs that the 3 GB limit had stopped now ran. The 837 points that
+rest on them are the engine's address and arithmetic registers. The check has
+still to pass on the routed database that sign-off reads.
+
 Open
 ----
 
-- The rtl check has not passed on the whole block. It needs a layout from the
-  new synthesis and the random runs, which take more than 3 GB.
+- The rtl check passes on q2's placement, but has not run on a routed
+  database of the new synthesis.
 - Three bits are still tied off with keep set, and rest on [[retimed]].
-- Placement, timing and the other checks of the new synthesis are not run.
+- Timing and the other checks of the new synthesis are recorded in
+  runs/closure_q2.rst.

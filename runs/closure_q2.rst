@@ -1,0 +1,156 @@
+Closure round q2
+================
+
+Round q2 takes the flow of q1 onto the synthesis that keeps every flop
+(runs/rtl_check.rst). Its placement is the one saved in the last session
+(build/flow_q2, 3_place.odb, flow of 78e2b9a). This session rebuilt the
+clock stage three times from that placement, at six threads each, and took
+the last one to global route. Figures are read from the stage logs and
+reports, or from OpenROAD sessions of our own on the saved databases
+(placement parasitics, flow SDC), which are not committed.
+
+A correction to the q1 record: q2's first clock stage was not stopped in hold
+repair. Its log shows the repair ending at +13.7 ps with 15,054 hold buffers;
+the run was stopped after the clock report, before the database was written.
+The -84.4 ps quoted there is a line from early in that repair.
+
+rtl check on the placement
+--------------------------
+
+``signoff run --only rtl`` on q2's placed database passed, 7 of 7 items, with
+837 of 87,905 compare points resting on 20,000 random cycles (38 minutes,
+runs/rtl_check.rst). The row in signoff/pending stays open until the routed
+database passes.
+
+Scan order on the tree
+----------------------
+
+The window order of q1 sorted groups of six leaves by arrival. Hold buffers on
+p2 had shown that most shift links fail because the two leaves part high in
+the tree, not because the capture leaf is late. flow/scan_reorder.tcl now
+walks the tree depth first: the flops of one leaf stay together, and the
+leaves follow the tree, the subtree of the chain's first flop first and the
+latest subtree next. On q1b's tree, with the old hold buffers taken off the
+links, the shift links under the 15 ps margin at FF were counted before
+repair:
+
+.. list-table:: Shift links on q1b's tree before hold repair
+   :header-rows: 1
+
+   * - order
+     - links under 15 ps
+     - sum of the shortfall
+   * - window of six leaves (q1)
+     - 3,306 of 27,296
+     - 55,568 ps
+   * - depth-first walk
+     - 1,558 of 27,296
+     - 7,861 ps
+
+On q2 the walk leaves 279 links from an earlier to a later leaf (3,340
+before). The chains grow from 48,227 to 128,993 um of link length, 5% of the
+block's wire. Hold buffers that feed scan inputs only fell to 1,462, from
+4,400 on p2.
+
+SRAM clocks
+-----------
+
+Every hold buffer of q2 was followed down to the pins that it feeds and up
+to what drives it:
+
+.. list-table:: Hold buffers after the tree
+   :header-rows: 1
+
+   * - feeds
+     - q2
+     - q2c
+   * - SRAM inputs (alone or with others)
+     - 7,230
+     - 7,090
+   * - flop data inputs
+     - 5,300
+     - 5,330
+   * - scan inputs only
+     - 1,477
+     - 1,495
+   * - from a port to a flop
+     - 467
+     - 517
+   * - all
+     - 14,778
+     - 14,693
+
+Half of them stand in front of SRAM inputs. A path into band 0 showed why:
+the write-data register in the aligner is clocked behind its clock gate at
+421 ps at FF, and the SRAM at 484 ps, 63 ps after it, although the SRAM
+was 40 ps early at SS against the free leaves around it. The gated registers
+that drive each SRAM are clocked up to 80 ps ahead of those leaves, and the
+free trunks that fed the SRAM buffers scale differently between the corners.
+flow/macro_clock.tcl now takes each SRAM's target from the registers that
+drive its inputs, at SS and at FF, and chooses the tree net that meets both.
+Run q2c is q2 with that change. At the end of its clock stage every SRAM lies
+within 46 ps of its target, and the per-SRAM count moved a long way: band 9
+from 853 to 60 buffers, bands 10 and 11 from about 440 to 55, while the three
+warper taps went from 1,124 to 2,220 and band 0 stayed at 1,440. The total
+did not move. Two causes were read in the logs:
+
+- the offset cut after setup repair took bands 0, 3, 4 and 11 back towards
+  the registers, since their input slack at SS was 10 to 29 ps against the
+  45 ps goal; band 0 went back to q2's own net;
+- the target is the mean arrival of the input registers, but hold binds on
+  the earliest of them with a short path, and the warper taps have 295 input
+  registers spread over the gated branches.
+
+The SRAM buffers on long trunk and delay nets also slow those nets: the
+latest register arrival at SS rose from 743.6 to 757.4 ps, and 47 port
+registers lie more than 35 ps from the mean (27 on q2). The next step is an
+offset set from each SRAM's own input hold slack at FF and input setup slack
+at SS together, and a cost for the load on the tree net, not the mean of its
+input registers.
+
+Other hold buffers
+------------------
+
+With the hold buffers taken out of q2, 3,717 flop data inputs read under the
+15 ps margin at FF. For 3,675 of them the launching or capturing flop hangs
+behind a clock gate (1,692 from one gated branch to another, 1,233 from a free
+leaf to a gated one, 750 the other way); only 42 join two free leaves. The
+capture flop is later than the launch by 0 to 40 ps in most of them. The tree
+builder takes the 1,752 gates as sinks of a tree of their own and balances the
+register tree against it by delay buffers, which leaves gated and free
+branches apart. ``clock_tree_synthesis -balance_levels``, which we tried for
+this, is obsolete in this OpenROAD and changed nothing.
+
+Timing after the tree
+---------------------
+
+.. list-table:: Clock stage, placement parasitics
+   :header-rows: 1
+
+   * - run
+     - setup after repair (SS)
+     - register arrivals at SS
+     - port registers outside 35 ps
+     - hold buffers
+   * - q2, first stage (window order)
+     - +0.002 ps
+     - not written
+     - 27, worst -50.7 ps
+     - 15,054
+   * - q2, second stage (tree order)
+     - -58.3 ps, 101 endpoints
+     - 573.4 to 743.6 ps
+     - 27, worst -50.7 ps
+     - 14,778
+   * - q2c (SRAM targets at both corners)
+     - -58.3 ps, 106 endpoints
+     - 573.4 to 757.4 ps
+     - 47, worst +66.5 ps
+     - 14,693
+
+Setup repair after the tree ends on the engine's clock gate enables and
+iteration products (u_row_gate split gates, product_x_high_q). The first
+stage's +0.002 ps came from the same placement, so the difference lies in
+the repair's path, not in the tree. On q2's global route the stock repair
+took setup to -16.2 ps (19 endpoints, the worst on a row-buffer gate enable),
+with no overflow, before that run was stopped to free its cores for q2c.
