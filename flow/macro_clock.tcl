@@ -350,13 +350,16 @@ proc ::macro_clock_readback {refine} {
 }
 
 # OFFSET FROM SLACK
-# Called after setup repair. The early offset is taken from each SRAM's input budget, so where
-# the worst input slack at the slow corner is under KMC_MACRO_SLACK_GOAL the offset is cut by
-# the shortfall, down to 0 ps, and never so far that the worst output slack falls under the
-# goal. The fast corner's target moves by the same share of its offset. The new target is then
-# met as in the readback.
-proc ::macro_clock_worst {args} {
-  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+# Called after setup repair and ahead of hold repair. Each SRAM's clock moves earlier by what
+# its worst input needs to reach the hold margin at the fast corner, as far as its worst input
+# setup slack at the slow corner stays above KMC_MACRO_SLACK_GOAL. Where the input setup slack
+# is already under the goal, the clock moves later by the shortfall, as far as the output slack
+# allows; hold repair then covers the inputs. A move is scaled between the corners by the
+# SRAM's own arrivals. On q2c an offset cut from the input setup slack alone put bands 0, 3, 4
+# and 11 back on the late registers, and the hold buffers in front of the SRAMs stayed at
+# 7,090.
+proc ::macro_clock_worst {delay corner args} {
+  set paths [find_timing_paths -path_delay $delay -corner $corner {*}$args]
   if {![llength $paths]} {
     return ""
   }
@@ -365,33 +368,35 @@ proc ::macro_clock_worst {args} {
 
 proc ::macro_clock_retarget {} {
   sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
   set goal $::env(KMC_MACRO_SLACK_GOAL)
+  set margin $::env(HOLD_SLACK_MARGIN)
   set moved 0
   set targets {}
   foreach entry $::macro_clock_targets {
     lassign $entry clock_pin target count buffer x y predicted
     set name [[$clock_pin getInst] getName]
     set times [::macro_clock_arrivals [get_pins "$name/clk"]]
-    set offset [expr {[dict get $target slow] + $::macro_clock_early - [dict get $times slow]}]
-    set input [::macro_clock_worst -to [get_cells $name]]
-    set output [::macro_clock_worst -from [get_cells $name]]
-    if {$input eq "" || $output eq ""} {
+    set input [::macro_clock_worst max slow -to [get_cells $name]]
+    set output [::macro_clock_worst max slow -from [get_cells $name]]
+    set hold [::macro_clock_worst min fast -to [get_cells $name]]
+    if {$input eq "" || $output eq "" || $hold eq ""} {
       utl::error FLW 943 "Macro clock: no timed path into or out of $name"
     }
-    set new_offset $offset
-    if {$input < $goal} {
-      set new_offset [expr {max(0.0, $offset - ($goal - $input), $offset - max(0.0, $output - $goal))}]
+    set ratio [expr {[dict get $times fast] / [dict get $times slow]}]
+    set need [expr {max(0.0, ($margin - $hold) / $ratio)}]
+    set shift [expr {min($need, $input - $goal)}]
+    if {$shift < 0.0} {
+      set shift [expr {max($shift, -max(0.0, $output - $goal))}]
     }
-    utl::report [format "Macro clock %s: input %.1f ps, output %.1f ps, offset %.1f ps, new offset %.1f ps" \
-      $name $input $output $offset $new_offset]
-    if {$offset - $new_offset > 5.0} {
-      set shift [expr {$offset - $new_offset}]
-      set new_target [dict create]
+    utl::report [format "Macro clock %s: input %.1f ps, output %.1f ps, input hold %.1f ps at FF,\
+      %.1f ps earlier" $name $input $output $hold $shift]
+    if {abs($shift) > 5.0} {
+      set target [dict create]
       foreach corner $::macro_clock_corners {
-        set scale [expr {[dict get $target $corner] / [dict get $target slow]}]
-        dict set new_target $corner [expr {[dict get $target $corner] + $shift * $scale}]
+        set time [dict get $times $corner]
+        dict set target $corner [expr {$time - $shift * $time / [dict get $times slow]}]
       }
-      set target $new_target
       set correction [dict create]
       foreach corner $::macro_clock_corners {
         dict set correction $corner [expr {[dict get $times $corner] - [dict get $predicted $corner]}]
