@@ -103,10 +103,63 @@ did not move. Two causes were read in the logs:
 
 The SRAM buffers on long trunk and delay nets also slow those nets: the
 latest register arrival at SS rose from 743.6 to 757.4 ps, and 47 port
-registers lie more than 35 ps from the mean (27 on q2). The next step is an
-offset set from each SRAM's own input hold slack at FF and input setup slack
-at SS together, and a cost for the load on the tree net, not the mean of its
-input registers.
+registers lie more than 35 ps from the mean (27 on q2).
+
+Offsets from each SRAM's own slack (q2e)
+----------------------------------------
+
+Review item C3 asks for each SRAM's offset to be set from its input and its
+output slack, with hold sized at FF. The offset cut after setup repair now
+does that (flow/macro_clock.tcl, ::macro_clock_retarget). Ahead of hold
+repair, each SRAM's clock moves earlier by what its worst input needs to
+reach the 15 ps hold margin at FF, scaled to SS by the SRAM's own arrivals,
+as far as its worst input setup slack at SS stays above the 45 ps goal. Where
+the input setup slack is already under the goal, the clock moves later by the
+shortfall, as far as the output slack allows. Tried first on q2c's database
+with its hold buffers taken out:
+
+.. list-table:: SRAM input pins on q2c's tree, before hold repair
+   :header-rows: 1
+
+   * - offsets
+     - pins under the 15 ps hold margin at FF
+     - sum of the shortfall
+     - worst SRAM input setup at SS
+   * - q2c's (input setup slack alone)
+     - 2,062 of 4,612
+     - 69,540 ps
+     - 67.1 ps
+   * - from input hold and setup slack
+     - 301 of 4,612
+     - 2,968 ps
+     - 47.4 ps
+
+Run q2e is q2 with both SRAM changes, from the same placement. In the flow
+the four bands whose input setup slack was 10 to 29 ps at SS (0, 3, 4 and 11)
+moved 16 to 35 ps later, and the others 8 to 106 ps earlier. Hold repair then
+added 8,256 buffers (14,693 on q2c), of which about 490 feed SRAM inputs
+(7,090 on q2c). The SRAMs now lie 13 to 128 ps ahead of the register mean at
+SS, which replaces the plan's fixed 40 ps. The buffer search still predicts
+far nets badly: after the moves the largest miss read back was +78.3 ps
+(level 1), and seven moves were undone by the check that keeps the better
+net. The latest register arrival at SS rose again, to 767.2 ps, where SRAM
+buffers hang on trunk and delay nets.
+
+.. list-table:: Hold buffers after the tree, q2e
+   :header-rows: 1
+
+   * - feeds
+     - buffers
+   * - flop data inputs
+     - 5,630
+   * - scan inputs only
+     - 1,571
+   * - from a port to a flop
+     - 491
+   * - SRAM inputs (alone or with others)
+     - about 490
+   * - all
+     - 8,256
 
 Other hold buffers
 ------------------
@@ -147,6 +200,11 @@ Timing after the tree
      - 573.4 to 757.4 ps
      - 47, worst +66.5 ps
      - 14,693
+   * - q2e (and SRAM offsets from slack)
+     - -58.3 ps, 106 endpoints
+     - 573.4 to 767.2 ps
+     - 47, worst +66.5 ps
+     - 8,256
 
 Setup repair after the tree ends on the engine's clock gate enables and
 iteration products (u_row_gate split gates, product_x_high_q). The first

@@ -136,6 +136,8 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make post-place     # clock tree to GDS from an existing 3_place.odb
     make first-pass     # from 4_cts.odb to GDS with the overflow allowed (n1)
     make post-grt       # detailed route, ECO and finishing from an existing 5_1_grt.odb
+    make route-more ROUTE_FROM=drt_iterN.odb
+                        # detailed route on from a router snapshot, then as post-grt
     make eco            # repairs on the routed database (flow/eco.tcl, not yet run)
     make handoff        # views, pin order and BIST map from the final database
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
