@@ -246,8 +246,11 @@ design.json).
      - A round spans two sessions, with the routed database kept under the
        build folder and rebuilt from committed files if lost. The router
        runs alone at a fixed thread count at the start of a session, and
-       the checks that do not read the layout run beside placement.
-     - each stage's time in the round records (runs/closure_q1.rst)
+       the checks that do not read the layout run beside placement. The
+       router writes its database after every pass, and make route-more
+       goes on from the last one in a later session.
+     - each stage's time in the round records (runs/closure_q1.rst,
+       runs/closure_q2.rst)
    * - C2
      - The tree had no 60 ps clock slew target: it and its repair worked
        to the 320 ps Liberty limit, and the failing leaves were on M2 and
@@ -266,11 +269,14 @@ design.json).
        and at FF the offset shrinks to about 24 ps against 58 ps of hold
        need.
      - serious
-     - After setup repair each SRAM's offset is cut where its input slack
-       is under 45 ps, as far as its output slack allows, and read back;
-       hold is repaired afterwards, on the offsets as they are at FF.
-     - scripts/check_macro_slack.tcl on the routed database in func and
-       mbist, and hold at FF in sign-off
+     - After setup repair and ahead of hold repair, each SRAM's clock
+       moves earlier by what its worst input needs for hold at FF, as far
+       as its input setup slack at SS stays above 45 ps, or later where
+       that slack is under 45 ps, as far as its output slack allows; the
+       arrival is read back at both corners. On q2e this left about 490
+       hold buffers in front of the SRAMs, against 7,090 on q2c.
+     - runs/closure_q2.rst; scripts/check_macro_slack.tcl on the routed
+       database in func and mbist, and hold at FF in sign-off
    * - C4
      - Scan pins below every column cannot give every chain end a short
        lead, since two columns lie over the south band row.
