@@ -368,7 +368,8 @@ Clock
 
 clk enters at the north edge on M5, at x = 229.836 um. It drives one tree of
 BUFx12 cells from the pin. The SRAM clock pins are hung on that tree early by
-design, by a few tens of ps against the registers around them. The block has
+design. Each SRAM's offset is set from its own input hold and setup slack, and
+on q2e it lies between 13 and 128 ps ahead of the register mean at SS. The block has
 no clock divider, mux or generated clock. Insertion from the pin, read from
 the Liberty views of n1 with an ideal edge at the pin:
 
@@ -612,12 +613,12 @@ the lengths differ by more than 5%.
 
 Once the clock tree is built, flow/scan_reorder.tcl puts each chain in a new
 order inside. A chain keeps its flops, its first and its last flop. The flops
-of one leaf net of the tree are made consecutive, and each window of six such
-groups runs from the latest leaf to the earliest at the fast corner, so that a
-link from an early leaf to a later one, which needs hold buffers in shift
-mode, is left only between windows. On the layout of the route_r run the links
-from an earlier to a later leaf fell from 3,293 to 713, and hold repair added
-12,936 buffers in place of 32,809.
+of one leaf net of the tree are made consecutive, and the leaves follow a
+depth-first walk of the tree, so that consecutive flops share as much of the
+clock path as the chain allows and a link rarely goes from an early leaf to a
+later one. On q2 the links from an earlier to a later leaf fell from 3,340 to
+279, and 1,462 hold buffers feed scan inputs alone (runs/closure_q2.rst). The
+order of a chain is therefore not its order along the column.
 
 The stitch's checks were seen to fail once each. A scratch copy of the hook
 that drops the last flop of chain 0 stopped with FLW-0920 ("1 of 25429 flops
