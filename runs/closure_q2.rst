@@ -212,3 +212,45 @@ stage's +0.002 ps came from the same placement, so the difference lies in
 the repair's path, not in the tree. On q2's global route the stock repair
 took setup to -16.2 ps (19 endpoints, the worst on a row-buffer gate enable),
 with no overflow, before that run was stopped to free its cores for q2c.
+
+Global route of q2e
+-------------------
+
+q2e's global route ran at ten threads beside the local CI run (70 minutes,
+7.3 GB peak). It ends without overflow on 208,908 nets (q2: 215,430), with
+19.6% of the tracks in use and 2.55 m of wire. From the stage log:
+
+::
+
+    final |  3 |  412 |  7 | 1 | 10 | +0.0% | -27.104 | -1214.4 | -135.7 | 18 | u_aligner/u_config_gate/u_icg/ENA
+    [INFO RSZ-0032] Inserted 451 hold buffers.
+    worst slack min 15.0
+    worst slack max -40.0
+    tns max -161.5
+
+The stock repair took setup to -27.1 ps (18 endpoints), and its hold pass
+then added 451 buffers and stopped on one SRAM input of level 1
+(wd_in[17], -6.8 ps), whose clock the readback had left 78 ps after its
+target. flow/grt_post.tcl added 7 more and ended with hold at +15.0 ps, the
+margin, but setup read -40.0 ps after the hold buffers (TNS -0.16 ns).
+
+Detailed route
+--------------
+
+q2e went to the detailed router alone at 13 threads (make post-grt,
+FLOW_WORK=build/flow_q2e) at 12:24, with the router's snapshots on. The
+session ends before the router does. The snapshot of each complete pass is
+kept in build/flow_q2e/results/asap7/kawarau_mc/base (drt_iterN.odb), and the
+next session goes on from the newest with make route-more. The route, the
+ECO stage, finishing and sign-off on q2e are not run.
+
+Not run in this round
+---------------------
+
+- The detailed route of q2e to its end, the ECO stage, finishing, and sign-off
+  and the own checks on a routed q2e.
+- Clock slew on q2e's tree (scripts/check_clock_slew.tcl needs the final
+  layout), and the port register arrivals at TT and FF.
+- The gated and free branches of the tree are still balanced only by the tree
+  builder's delay buffers; 5,630 of q2e's hold buffers feed flop data inputs
+  between them.

@@ -160,6 +160,38 @@ Runs
      - 0
      - not run
      - 83,167 (synthesis)
+   * - q2, q1's flow on the synthesis that keeps every flop, scan chains on
+       the tree (runs/closure_q2.rst)
+     - 443f160, placement of 78e2b9a, clock stage of fbd262c, six threads
+     - global route (stopped during hold repair there)
+     - -58.3 after the tree; -16.2 on global routes after setup repair
+     - -2.18 after the tree
+     - +15.0 after the tree (15 ps margin), 14,778 hold buffers
+     - 0
+     - not run
+     - 83,412 (synthesis)
+   * - q2c, SRAM targets from their input registers at SS and FF
+       (runs/closure_q2.rst)
+     - 443f160, clock stage of b87b022, six threads
+     - clock tree (global route stopped)
+     - -58.3 after the tree
+     - -2.21 after the tree
+     - +15.0 after the tree (15 ps margin), 14,693 hold buffers
+     - not run
+     - not run
+     - 83,412 (synthesis)
+   * - q2e, SRAM offsets from their own hold and setup slack
+       (runs/closure_q2.rst)
+     - 443f160, clock stage of 9d5e090, six threads; global route at ten
+     - global route; detailed route started at 13 threads
+     - -58.3 after the tree; -27.1 on global routes after setup repair,
+       -40.0 after hold repair there
+     - -0.16 on global routes
+     - +15.0 on global routes (flow SDC, 15 ps margin); 8,256 hold buffers
+       after the tree and 458 on global routes
+     - 0
+     - not read
+     - 83,412 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row

@@ -12,25 +12,29 @@ BIST and scan.
 
 The block is **not signed off**. The RTL is frozen at commit 443f160. The
 only whole sign-off run is still n1's (SIGNOFF FAIL, runs/signoff_n1.rst): a
-first pass routed over a global route with 358 overflows. Closure now goes by
-class (issue "Closure", runs/closure_q1.rst), each miss in signoff/pending.
+first pass routed over a global route with 358 overflows. Closure goes by
+class (issue "Closure", runs/closure_q1.rst and runs/closure_q2.rst), each
+miss in signoff/pending.
 
-In this round (q1) the fixes that need a new placement went in together and
-were judged at global route: scan pins below their chain ends, a buffer on
-every scan port, a clock tree characterized to 60 ps and 50 fF, SRAM clock
-offsets set from each SRAM's slack, port registers moved towards the mean
-clock arrival, and the main tree's trunks kept on double width and spacing.
-q1b, on n1's synthesis, routed globally without overflow. The detailed route
-of p2 was stopped in its third iteration, because the router needs more than
-the session's window (C1 in doc/design_review.rst). The rtl check's fault
-was traced to our own synthesis and fixed (runs/rtl_check.rst), so the next
-layout, q2, starts from a new synthesis that keeps every flop. The picture is
-q1b after the clock tree, with its placement density and the scan pins along
-the south edge (flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
+Round q2 takes the q1 flow onto the synthesis that keeps every flop, and its
+placed database passes sign-off's rtl check (runs/rtl_check.rst). Its clock
+stage was rebuilt three times from one placement. Scan chains now follow a
+depth-first walk of the clock tree, and each SRAM's clock offset is set from
+its own input hold slack at FF and input setup slack at SS (review item C3).
+Together they took the hold buffers after the tree from 15,054 to 8,256; those
+in front of SRAM inputs fell from about 7,100 to 490 and those on scan inputs
+alone to 1,571. q2e, the last of the three, routes globally without overflow.
+The detailed router now writes a snapshot after every pass, so that the route
+can go on in a later session (make route-more); q2e's detailed route was
+started in this session for that reason. The picture is q1b after the clock
+tree, with its placement density and the scan pins along the south edge
+(flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
-e22d387 on n1's synthesis (runs/closure_q1.rst).
+e22d387 on n1's synthesis (runs/closure_q1.rst). q2, q2c and q2e share the
+placement of the flow of 78e2b9a; their clock stages ran the flow of fbd262c,
+b87b022 and 9d5e090 (runs/closure_q2.rst).
 
 ## RTL freeze
 
@@ -50,13 +54,13 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
-| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -51.1 ps after the tree, -29.0 ps (TNS -1.87 ns) on global routes after repair there | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst |
-| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: 1,106 endpoints under the 15 ps margin on global routes before their repair (worst -21.9 ps, the aligner's input registers); after 330 passes of that repair the worst read +2.3 ps, short of the margin, and the run was stopped | runs/signoff_n1.rst, runs/closure_q1.rst |
-| hold buffers | watched as the tree's cost | p2: 7,651, 74% on scan links; q1b: 15,612 added after the tree | runs/closure_q1.rst |
-| clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps, SRAMs between -49.5 and +53.3 ps of the register mean | runs/signoff_n1.rst, flow/clock_report.tcl |
+| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -29.0 ps (TNS -1.87 ns) there; q2e: -58.3 ps after the tree, -27.1 ps after setup repair on global routes and -40.0 ps (TNS -0.16 ns) once hold was repaired there | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst |
+| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: +2.3 ps on global routes when its repair was stopped; q2e: +15.0 ps on global routes after repair (flow SDC with its 15 ps margin) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst |
+| hold buffers | watched as the tree's cost | p2: 7,651, 74% on scan links; q1b: 15,612 added after the tree; q2: 14,778; q2e: 8,256 after the tree (1,571 on scan inputs alone, about 490 before SRAM inputs) and 458 more on global routes | runs/closure_q1.rst, runs/closure_q2.rst |
+| clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps; q2e: registers 573.4 to 767.2 ps at SS (mean 675.8), SRAMs 13 to 128 ps ahead of the mean, 47 port registers more than 35 ps from the mean (worst +66.5 ps) | runs/signoff_n1.rst, runs/closure_q2.rst, flow/clock_report.tcl |
 | clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
-| global route | no overflow | n1: 358; p1, p2 and q1b: 0 | runs/route_r.rst, runs/closure_q1.rst |
-| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped | runs/signoff_n1.rst, runs/closure_q1.rst |
+| global route | no overflow | n1: 358; p1, p2, q1b, q2 and q2e: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst |
+| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: started at the end of this session, to go on from its snapshot | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst |
 | setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
 | bench and mutants | all runs pass, 85% and 70% caught | 11 of 11 runs; 28 of 30 and 17 of 20; the five survivors each fail a unit check | signoff runs at 69d851d, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
@@ -78,33 +82,33 @@ Closed at this commit:
 - coverage and mutants in CI; each surviving mutant fails a unit check;
 - the size row (locked size 350,000); the rtl row is no longer a tool row;
 - the flow through global routing without overflow, with the fixes listed
-  above, an ECO stage on the routed database (make eco, not yet run), and
-  make handoff (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlists, GDS, pin
+  above, a detailed route that can go on from its snapshots (make
+  route-more, tried on the platform's gcd design), an ECO stage on the routed
+  database (make eco, not yet run), and make handoff (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlists, GDS, pin
   order and BIST map; built from n1's database).
 
 Open (each with its row in signoff/pending):
 - Detailed routing, DRC and LVS. No layout since n1 has been routed in
-  detail. p2's router left 9,341 violations after two iterations, as n1's did
-  over an overflowing route, and was stopped. The next round routes q2 at the
-  start of a session, alone, and budgets the router by its passes.
-- Setup and hold: q1b reads -29.0 ps of setup (TNS -1.87 ns) on global routes
-  after repair, on the engine's iteration registers, against p2's -26.9 ps;
-  the deeper tree costs setup. Hold on q1b's global routes read +2.3 ps
-  (not negative, short of the 15 ps margin) when the repair was stopped. The last misses are for make eco on the
-  routed database.
-- Clocks: the 60 ps characterization made the tree deeper (q1b: insertion
-  718 ps, spread 218 ps against p1's 635 and 147), and slew at SS got worse on
-  placement parasitics (308 pins at 60 ps or more, against 91 on p2), mostly
-  where SRAM and port registers were moved onto far nets. Those moves are
-  now limited to short wires (78e2b9a), which q1b does not have. Port
-  registers: the aligner's input registers sit on leaves up to +80 ps from
-  the mean on p2's tree, since every leaf near them is late.
-- Hold buffers: 74% sit on scan links, one at nearly every change of leaf
-  along a chain (runs/closure_q1.rst). The chain order by tree position that
-  would cut them is not written.
+  detail. q2e's global route (build/flow_q2e, 5_1_grt.odb) went to the
+  router alone at 13 threads at the end of this session; the router writes
+  build/flow_q2e/results/.../drt_iterN.odb after each pass, and the next
+  session goes on with make route-more from the newest complete one.
+- Setup and hold: q2e reads -40.0 ps of setup (TNS -0.16 ns) on global
+  routes, on clock gate enables and the engine's iteration registers, and
+  meets hold with its 15 ps margin there. The last misses are for make eco on
+  the routed database.
+- Clocks: the 60 ps characterization made the tree deeper, and the SRAM
+  buffers that hang on trunk and delay nets slow them (latest register at
+  767.2 ps at SS on q2e, 743.6 on q2). 47 port registers lie more than 35 ps
+  from the mean, the worst +66.5 ps. The SRAM buffer search predicts far nets
+  badly (largest miss read back +78.3 ps). Clock slew has not been read on q2e.
+- Hold buffers: 5,630 of q2e's 8,256 feed flop data inputs, nearly all
+  between gated and free branches of the tree, which the tree builder
+  balances only by delay buffers (runs/closure_q2.rst).
 - Electrical, macro setup on the routed database, clock slew by the own
   check: not read on any layout since n1.
-- The rtl check on a layout with the new synthesis, and its random runs.
+- The rtl check passes on q2's placement; it has to pass again on the routed
+  database.
 - The rate with neighbouring grid points at opposite clamps, 6,361 against
   6,000 (review row 20).
 - IR drop rests on ideal supplies on every M9 pin shape; 1.09% is a lower
@@ -143,11 +147,11 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
     make signoff        # flow, handoff, signoff run and own checks (not yet run through)
 
-CI took 66 minutes at the last landing (stop 9), most of it in synthesis and
+CI took 69 minutes at the last landing (stop 13), most of it in synthesis and
 global placement of about 190,000 cells, against an aim of 20. The whole
-`.ci/run` at 7a86687 (the synthesis that keeps every flop, the scan pins
-moved by the stitch, the new unit checks and bench run) passed in a local
-worktree with an empty HOME in 81 minutes, beside other runs.
+`.ci/run` at 1699ed0 passed in a local worktree with an empty HOME in 76
+minutes, beside the clock and global-route stages of q2e; later commits
+change only records and documents.
 
 `make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which fails on
