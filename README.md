@@ -8,7 +8,7 @@ undo that motion, and gives phase, amplitude and a motion flag for both
 frequencies. It is one flat ASAP7 block at 1.0 GHz with 22 SRAM macros, memory
 BIST and scan.
 
-![q1b after the clock tree](runs/cts_q1b.png)
+![q2e after global route](runs/grt_q2e.png)
 
 The block is **not signed off**. The RTL is frozen at commit 443f160. The
 only whole sign-off run is still n1's (SIGNOFF FAIL, runs/signoff_n1.rst): a
@@ -26,9 +26,9 @@ in front of SRAM inputs fell from about 7,100 to 490 and those on scan inputs
 alone to 1,571. q2e, the last of the three, routes globally without overflow.
 The detailed router now writes a snapshot after every pass, so that the route
 can go on in a later session (make route-more); q2e's detailed route was
-started in this session for that reason. The picture is q1b after the clock
-tree, with its placement density and the scan pins along the south edge
-(flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
+started in this session for that reason. The picture is q2e after global
+route, with its placement density, the SRAMs and the scan pins along the south
+edge (flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
