@@ -234,6 +234,27 @@ then added 451 buffers and stopped on one SRAM input of level 1
 target. flow/grt_post.tcl added 7 more and ended with hold at +15.0 ps, the
 margin, but setup read -40.0 ps after the hold buffers (TNS -0.16 ns).
 
+We read the worst setup paths on q2e's global route in a session of our own
+(flow SDC, global-route parasitics, SS), which gives -26.4 ps and 262.7 ps of
+TNS where the stage log reads -40.0 ps; the difference was not traced. The
+worst 25 endpoints fall in three groups:
+
+- the memory-test and handshake outputs (mbist_fail, mbist_fail_id,
+  mbist_done, in_ready, -26.4 to -3.6 ps). Each is gated by reset_q in
+  kawarau_mc.sv, and reset_q stands by rst_n on the north edge while these
+  pins are on the south and west edges. The path crosses the die through
+  three buffers of reset_q's fanout tree and reaches the output 466 ps after
+  the clock edge, against the 500 ps output budget less uncertainty;
+- clock gate enables of the engine's row buffer 0 (u_row_gate split gates)
+  and the aligner's configuration gate, -11.1 to -2.7 ps;
+- the reference Hessian's sums and the iteration's error register, -7.6 to
+  -1.6 ps.
+
+The first group is new in q2e and has one cause, the place of reset_q
+against the output pins. It is for the ECO stage or the next placement: a
+reset register or a buffer branch of its own for the output gates near the
+south edge.
+
 Detailed route
 --------------
 
