@@ -250,8 +250,8 @@ worst 25 endpoints fall in three groups:
 - the reference Hessian's sums and the iteration's error register, -7.6 to
   -1.6 ps.
 
-The first group is new in q2e and has one cause, the place of reset_q
-against the output pins. It is for the ECO stage or the next placement: a
+The first group has one cause, the place of reset_q against the output
+pins. It is for the ECO stage or the next placement: a
 reset register or a buffer branch of its own for the output gates near the
 south edge.
 
