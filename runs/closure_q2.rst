@@ -259,10 +259,14 @@ Detailed route
 --------------
 
 q2e went to the detailed router alone at 13 threads (make post-grt,
-FLOW_WORK=build/flow_q2e) at 12:24, with the router's snapshots on. The
-session ends before the router does. The snapshot of each complete pass is
-kept in build/flow_q2e/results/asap7/kawarau_mc/base (drt_iterN.odb), and the
-next session goes on from the newest with make route-more. The route, the
+FLOW_WORK=build/flow_q2e) at 12:24, with the router's snapshots on. Pin
+access took 19 minutes. Iteration 0 had reached 80% with 48,316 violations
+after 55 minutes at a 40 GB peak (p2: 60,386 at its end after 56 minutes), and
+was still at 80% at the landing, 70 minutes in. The session ends before the
+router does. A snapshot of each complete pass would be kept in
+build/flow_q2e/results/asap7/kawarau_mc/base (drt_iterN.odb), and the next
+session goes on from the newest with make route-more, or starts the route
+again from 5_1_grt.odb if no pass was complete. The route, the
 ECO stage, finishing and sign-off on q2e are not run.
 
 Not run in this round
