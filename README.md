@@ -90,9 +90,11 @@ Closed at this commit:
 Open (each with its row in signoff/pending):
 - Detailed routing, DRC and LVS. No layout since n1 has been routed in
   detail. q2e's global route (build/flow_q2e, 5_1_grt.odb) went to the
-  router alone at 13 threads at the end of this session; the router writes
-  build/flow_q2e/results/.../drt_iterN.odb after each pass, and the next
-  session goes on with make route-more from the newest complete one.
+  router alone at 13 threads at the end of this session and reached 80% of
+  its first pass (48,316 violations) in 55 minutes. The router writes
+  build/flow_q2e/results/.../drt_iterN.odb after each complete pass; the next
+  session goes on from the newest with make route-more, or routes again from
+  5_1_grt.odb if none was written.
 - Setup and hold: q2e reads -40.0 ps of setup (TNS -0.16 ns) on global
   routes, on clock gate enables and the engine's iteration registers, and
   meets hold with its 15 ps margin there. The last misses are for make eco on
