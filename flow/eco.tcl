@@ -1,31 +1,70 @@
 # ECO ON THE ROUTED DATABASE
-# Run by make eco in the eco variant, on a copy of the routed 5_route.odb. Only the cells
-# that repair adds or resizes move, and only their nets are routed again.
+# Run by make eco on a copy of the routed 5_route.odb. Only the cells that repair adds or
+# resizes move, and only the nets that they change are routed again. Tried through on the
+# platform's gcd design (routed clean, two cells resized, seven nets routed again to no
+# violation); not yet run on kawarau_mc.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# No extraction runs in this session: extracted wires broke the detailed router's view of nets
+# that it had routed clean (flow/eco_timing.tcl).
 set block [ord::get_db_block]
 
-# PARASITICS FROM THE ROUTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
-read_spef -corner slow $::env(RESULTS_DIR)/eco_before.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_before.spef
-puts "ECO before:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-utl::report "ECO: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+# ASAP7 has one set of extraction rules, so every corner reads the same file.
+proc eco_read_spef {file} {
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $file
+    }
+  } else {
+    read_spef $file
+  }
+}
 
+# PARASITICS FROM THE ROUTED WIRES
+# Extracted by flow/eco_timing.tcl in a session of its own.
+eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
+
+# STATE BEFORE REPAIR
+# Each cell's master and place and each net's pins, to find the nets that repair changes:
+# new and resized cells, swapped pins, removed buffers and clones.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc eco_signal {net} {
+  expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[eco_signal $net]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
 }
 
 # REPAIR
+# Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
+# it changes on global routes. Tried on the platform's gcd design: the routes that
+# global_route -start_incremental takes from the database's guides broke that estimate
+# (RSZ-0074, a route that reached one of a net's two pins), and repair with no global routes
+# crashed in the global router (addDirtyNet). So the design is routed globally again first;
+# the detailed router took the new guides over gcd's routed wires without a new violation.
 remove_fillers
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
 global_route -start_incremental
 repair_design -slew_margin $::env(KMC_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(KMC_ECO_SETUP_MARGIN) -max_passes $::env(KMC_PLACE_REPAIR_PASSES)
@@ -38,7 +77,7 @@ set changed {}
 set ::eco_locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend ::eco_locked $inst
@@ -54,13 +93,25 @@ foreach inst $::eco_locked {
 }
 
 # NETS TO ROUTE AGAIN
+# A net is routed again when its pins changed or one of its cells changed master, place or
+# orientation.
 set nets [dict create]
-foreach inst $changed {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [list \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {[eco_signal $net]} {
       dict set nets [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {![eco_signal $net]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net]} {
+    dict set nets $name $net
   }
 }
 foreach net [dict values $nets] {
@@ -70,7 +121,7 @@ foreach net [dict values $nets] {
   }
 }
 utl::report "ECO: [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter \
   $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -85,15 +136,5 @@ global_connect
 source flow/clone_names.tcl
 source flow/port_check.tcl
 
-# PARASITICS AFTER
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_after.spef
-read_spef -corner slow $::env(RESULTS_DIR)/eco_after.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_after.spef
-puts "ECO after:"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-utl::report "ECO: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
-
+# The result's timing is read by flow/eco_timing.tcl in a session of its own.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

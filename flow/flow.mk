@@ -89,12 +89,15 @@ route-more:
 # ECO
 # The misses left after detailed routing are repaired on the routed database (flow/eco.tcl).
 # The router's database is kept as 5_route_routed.odb, every ECO starts again from it, and its
-# result takes the name 5_route.odb, from which the stock finishing steps go on.
+# result takes the name 5_route.odb, from which the stock finishing steps go on. Extraction and
+# timing before and after run in sessions of their own (flow/eco_timing.tcl).
 .PHONY: eco
 eco:
 	cp -n $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
 	cp $(FLOW_RESULTS)/5_route_routed.odb $(FLOW_RESULTS)/5_route.odb
+	KMC_ECO_LABEL=before $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 
 # FIRST PASS WITH OVERFLOW
 # From an existing 4_cts.odb: global route with the overflow allowed, two router passes and no
