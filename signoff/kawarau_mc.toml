@@ -3,10 +3,15 @@ design = "design.json"
 # About 240,000 instances after the tree: every tool gets four times its time-out.
 patience = 4
 
+# The flow's work folder; a round kept in a folder of its own is signed off with
+# -D flow=build/flow_NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/kawarau_mc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kawarau_mc/base/6_final.odb"
-gds = "build/flow/results/asap7/kawarau_mc/base/6_final.gds"
+synth = "$flow/results/asap7/kawarau_mc/base/1_2_yosys.v"
+odb = "$flow/results/asap7/kawarau_mc/base/6_final.odb"
+gds = "$flow/results/asap7/kawarau_mc/base/6_final.gds"
 
 [[mode]]
 name = "func"
