@@ -269,6 +269,37 @@ session goes on from the newest with make route-more, or starts the route
 again from 5_1_grt.odb if no pass was complete. The route, the
 ECO stage, finishing and sign-off on q2e are not run.
 
+ECO stage on gcd
+----------------
+
+flow/eco.tcl had never run. It was run through on the platform's gcd design,
+routed clean earlier (build/gcd_test), in the next session. Its first runs
+showed four faults, each fixed in the flow:
+
+- sta::max_fanout_violation_count crashed (segmentation fault in
+  CheckFanouts). The stage no longer reads the fanout count; sign-off judges
+  fanout.
+- repair_timing on the global routes that global_route -start_incremental
+  takes from the database's guides stopped with RSZ-0074 (a route that
+  reached one of a net's two pins); with no global routes at all, repair
+  crashed in the global router (addDirtyNet). The stage now routes the design
+  globally again before repair, and the detailed router takes the new guides
+  over the routed wires (gcd: the same 3 violations as the routed database
+  alone, in a plain router run of one pass).
+- Extraction in the same session broke the detailed router's view of routed
+  nets: after extract_parasitics alone, one router pass on gcd's clean
+  database left 5,977 violations and 30 nets with unvisited pins, and
+  crashed. Extraction and timing before and after the ECO now run in
+  sessions of their own (flow/eco_timing.tcl).
+- Nets to route again were taken from new and resized cells only, which
+  misses swapped pins and removed buffers. A net is now routed again when its
+  pin list changed or a cell on it changed master, place or orientation.
+
+On gcd the stage then ran through: setup repair resized two cells and
+swapped the pins of one, seven nets were routed again to no violation, and
+the timing read back in its own session (worst setup -243.2 ps against
+-243.5 before; gcd's own constraints are not met by its flow either).
+
 Not run in this round
 ---------------------
 
