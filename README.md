@@ -84,7 +84,8 @@ Closed at this commit:
 - the flow through global routing without overflow, with the fixes listed
   above, a detailed route that can go on from its snapshots (make
   route-more, tried on the platform's gcd design), an ECO stage on the routed
-  database (make eco, not yet run), and make handoff (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlists, GDS, pin
+  database (make eco, run through on the platform's gcd design, not yet on
+  kawarau_mc), and make handoff (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlists, GDS, pin
   order and BIST map; built from n1's database).
 
 Open (each with its row in signoff/pending):
@@ -144,10 +145,13 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make post-grt       # detailed route, ECO and finishing from an existing 5_1_grt.odb
     make route-more ROUTE_FROM=drt_iterN.odb
                         # detailed route on from a router snapshot, then as post-grt
-    make eco            # repairs on the routed database (flow/eco.tcl, not yet run)
+    make eco            # repairs on the routed database (flow/eco.tcl; tried on gcd only)
     make handoff        # views, pin order and BIST map from the final database
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
     make signoff        # flow, handoff, signoff run and own checks (not yet run through)
+
+A round kept in a folder of its own is signed off with `signoff run
+signoff/kawarau_mc.toml -D flow=build/flow_NAME`.
 
 CI took 69 minutes at the last landing (stop 13), most of it in synthesis and
 global placement of about 190,000 cells, against an aim of 20. The whole
