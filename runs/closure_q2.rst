@@ -269,6 +269,42 @@ session goes on from the newest with make route-more, or starts the route
 again from 5_1_grt.odb if no pass was complete. The route, the
 ECO stage, finishing and sign-off on q2e are not run.
 
+No pass had been complete, so the next session routed q2e again from
+5_1_grt.odb, alone at 13 threads from its start (build/q2er.sh, the same
+make post-grt). The router's own log gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - elapsed
+     - violations at its end
+     - memory peak
+   * - pin access
+     - 17 min
+     -
+     - 3.6 GB
+   * - track assignment and preparation
+     - 2 min
+     -
+     - 6.4 GB
+   * - iteration 0
+     - 89 min
+     - 77,340
+     - 44.3 GB
+   * - iteration 1
+     - 98 min
+     - 13,833
+     - 46.1 GB
+
+p2 had 60,386 violations after its iteration 0 (56 minutes at 13 threads)
+and 9,341 after iteration 1 (75 minutes), on n1's synthesis. The global
+route under q2e uses 20% of the derated resources (M2 33%, M3 30%, M4 25%),
+so the violations are local, not a shortage of tracks; their kinds and
+places are not read yet, since the router writes its violation report only
+every fifth pass and at its end, and a snapshot of gcd's route held no
+markers.
+
 ECO stage on gcd
 ----------------
 
