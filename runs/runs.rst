@@ -183,7 +183,8 @@ Runs
    * - q2e, SRAM offsets from their own hold and setup slack
        (runs/closure_q2.rst)
      - 443f160, clock stage of 9d5e090, six threads; global route at ten
-     - global route; detailed route started at 13 threads
+     - global route; detailed route at 13 threads to pass 2 (11,802
+       violations), going on from its snapshot
      - -58.3 after the tree; -27.1 on global routes after setup repair,
        -40.0 after hold repair there
      - -0.16 on global routes
