@@ -251,7 +251,7 @@ design.json).
        goes on from the last one in a later session.
      - each stage's time in the round records (runs/closure_q1.rst,
        runs/closure_q2.rst); q2e's detailed route took 17 minutes of pin
-       access and 89, 98 and 75 minutes for its first three passes at 13
+       access and 89, 98, 75 and 51 minutes for its first four passes at 13
        threads and a 46 GB peak, so the route alone spans two sessions
    * - C2
      - The tree had no 60 ps clock slew target: it and its repair worked

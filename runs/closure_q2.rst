@@ -300,6 +300,10 @@ make post-grt). The router's own log gives:
      - 75 min
      - 11,802
      - 46.1 GB
+   * - iteration 3
+     - 51 min
+     - 2,402
+     - 46.1 GB
 
 p2 had 60,386 violations after its iteration 0 (56 minutes at 13 threads)
 and 9,341 after iteration 1 (75 minutes), on n1's synthesis. The global
@@ -309,8 +313,8 @@ places are not read yet, since the router writes its violation report only
 every fifth pass and at its end, and a snapshot of gcd's route held no
 markers. Pass 2 took the count down by only 15%; the passes from 3 on rip up
 and route again only where violations are. The route was stopped by the
-landing in pass 3, and goes on from drt_iter2.odb (make route-more
-FLOW_WORK=build/flow_q2e ROUTE_FROM=drt_iter2.odb NUM_CORES=13).
+landing in pass 4, and goes on from drt_iter3.odb (make route-more
+FLOW_WORK=build/flow_q2e ROUTE_FROM=drt_iter3.odb NUM_CORES=13).
 
 ECO stage on gcd
 ----------------

@@ -183,7 +183,7 @@ Runs
    * - q2e, SRAM offsets from their own hold and setup slack
        (runs/closure_q2.rst)
      - 443f160, clock stage of 9d5e090, six threads; global route at ten
-     - global route; detailed route at 13 threads to pass 2 (11,802
+     - global route; detailed route at 13 threads to pass 3 (2,402
        violations), going on from its snapshot
      - -58.3 after the tree; -27.1 on global routes after setup repair,
        -40.0 after hold repair there

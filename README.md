@@ -27,8 +27,8 @@ alone to 1,571. q2e, the last of the three, routes globally without overflow.
 The detailed router now writes a snapshot after every pass, so that the route
 can go on in a later session (make route-more). q2e's detailed route ran
 alone at 13 threads: 77,340 violations after pass 0 (89 minutes),
-13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes); it goes on from its
-snapshot (drt_iter2.odb) in the next session. The picture is q2e after global
+13,833 after pass 1 (98 minutes), 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes); it goes on from its
+snapshot (drt_iter3.odb) in the next session. The picture is q2e after global
 route, with its placement density, the SRAMs and the scan pins along the south
 edge (flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
 
@@ -62,7 +62,7 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps; q2e: registers 573.4 to 767.2 ps at SS (mean 675.8), SRAMs 13 to 128 ps ahead of the mean, 47 port registers more than 35 ps from the mean (worst +66.5 ps) | runs/signoff_n1.rst, runs/closure_q2.rst, flow/clock_report.tcl |
 | clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
 | global route | no overflow | n1: 358; p1, p2, q1b, q2 and q2e: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst |
-| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes), to go on from its snapshot | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst |
+| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), to go on from its snapshot | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst |
 | setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
 | bench and mutants | all runs pass, 85% and 70% caught | 11 of 11 runs; 28 of 30 and 17 of 20; the five survivors each fail a unit check | signoff runs at 69d851d, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
@@ -94,9 +94,10 @@ Open (each with its row in signoff/pending):
 - Detailed routing, DRC and LVS. No layout since n1 has been routed in
   detail to its end. q2e's detailed route (build/flow_q2e) ran alone at 13
   threads from its global route: 77,340 violations after pass 0,
-  13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes). The router writes
+  13,833 after pass 1 (98 minutes), 11,802 after pass 2 (75 minutes) and
+  2,402 after pass 3 (51 minutes). The router writes
   build/flow_q2e/results/.../drt_iterN.odb after each complete pass; the next
-  session goes on from drt_iter2.odb with make route-more, then make eco,
+  session goes on from drt_iter3.odb with make route-more, then make eco,
   finishing and sign-off by groups.
 - Setup and hold: q2e reads -40.0 ps of setup (TNS -0.16 ns) on global
   routes, on clock gate enables and the engine's iteration registers, and
