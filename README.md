@@ -186,16 +186,16 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make handoff        # views, pin order and BIST map from the final database
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
     make signoff        # flow, handoff, signoff run and own checks (not yet run through)
+    make signoff-groups SO_FLOW=build/flow_NAME
+                        # sign-off by groups, two processes at a time, each with its
+                        # own --out under build/so_groups (no sign-off: --only)
 
 A round kept in a folder of its own is signed off with `signoff run
 signoff/kawarau_mc.toml -D flow=build/flow_NAME`.
 
-CI passed in 87 minutes at the last landing (stop 15), most of it in
-synthesis and global placement of about 190,000 cells, against an aim of 20.
-This session's padding changes the placement that CI checks; the CI steps
-after placement (flow/ci_checks.tcl, make floorplan-check and `signoff run
---early`) were run on q3p's placement, which has the same setting, and
-passed. The whole `.ci/run` was not run locally this session.
+CI passed in 57 minutes at the last landing (stop 16), with the padding,
+most of it in synthesis and global placement of about 190,000 cells, against
+an aim of 20.
 
 `make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which fails on
