@@ -132,6 +132,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter \
   $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
+# The ECO's detailed route is stepped (flow/stepped_route.tcl), since the stock schedule would
+# spend its first three passes on the nets that have no wires only.
+source flow/stepped_route.tcl
 # An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an access
 # point) on a net that the ECO did not touch ('signoff help closing', asap7). The pins that
 # the log names then lose their nets' wires too, and the route runs again, at most three times;
@@ -142,7 +145,7 @@ proc eco_detailed_route {route_args} {
   set log $::env(LOG_DIR)/5_4_eco.log
   set done {}
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
+    if {![catch {kmc_stepped_route $route_args} message]} {
       return
     }
     if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file readable $log]} {

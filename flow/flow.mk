@@ -76,7 +76,9 @@ post-grt:
 	$(ORFS) do-gds
 
 # A detailed route cut short goes on from a complete snapshot, named by ROUTE_FROM
-# (drt_iterN.odb in the results folder), and then to the GDS as post-grt does. With
+# (drt_iterN.odb in the results folder), and then to the GDS as post-grt does. The route is
+# stepped (flow/stepped_route.tcl): one incremental pass and then the router's repair passes,
+# for at most KMC_ROUTE_MINUTES when that is set, after which the wires are written. With
 # KMC_TRUNK_RULE_AGAIN=1 the snapshot's clock trunks first take the present trunk rule and are
 # routed again (flow/trunk_rule.tcl).
 .PHONY: route-more
