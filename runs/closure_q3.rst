@@ -322,3 +322,32 @@ on M6 and M7 are 67 and 4 (19 and 4 before); spacing on M4 rose from 515 to
 576 trunks were routed again in one pass. The route was still running at
 this commit; its later passes are for the next session to read from its
 snapshots and log (logs/.../5_2_route_more.log).
+
+The route resumed, and the router's idle passes
+-----------------------------------------------
+
+The next session went on from the snapshot of the trunk-rule run's first
+pass (8,635 violations; make route-more ROUTE_FROM=q3p_trunk_pass0.odb, a
+copy of that snapshot, 13 threads, alone). Its passes 0 and 1 took 47 and 41
+minutes and ended at 8,473 violations both, with the same wire length
+(2,398,448 um) and via count (2,364,378) to the last digit: pass 1 changed
+nothing. The router's source explains it: on a database whose nets already
+have wires, its schedule runs passes 0 to 2 in incremental mode, which
+routes only the nets that have no wires (after a snapshot, none but the
+trunks that flow/trunk_rule.tcl had cleared), and starts repairing at pass 3.
+The same was seen on the platform's gcd design, routed one pass to 63
+violations and then routed on: 49, 49 and 49 after passes 0 to 2, none after
+pass 3. Every resumption of q3p so far has therefore cost three passes of
+about 45 minutes each before its first repair.
+
+make route-more (and the ECO's route) now steps the router instead
+(flow/stepped_route.tcl, detailed_route -single_step_dr): one incremental
+pass, which routes the nets without wires and finds the violations, and then
+the router's own repair schedule from pass 3 on, with the same parameters,
+until no violation is left, the schedule ends, or KMC_ROUTE_MINUTES pass. In
+this mode the router writes no snapshot, so the minute limit is what keeps a
+session's work: the wires are written when it is reached. On gcd the stepped
+route read 49 violations after its incremental pass and none after its first
+repair pass, and with a limit of 0.0001 minutes it stopped before pass 3 and
+wrote the database. The run above was started before this change and goes on
+with the stock schedule.
