@@ -133,57 +133,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_e
   $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
 # The ECO's detailed route is stepped (flow/stepped_route.tcl), since the stock schedule would
-# spend its first three passes on the nets that have no wires only.
+# spend its first three passes on the nets that have no wires only; the stepped route also
+# handles a stop with DRT-1231.
 source flow/stepped_route.tcl
-# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without an access
-# point) on a net that the ECO did not touch ('signoff help closing', asap7). The pins that
-# the log names then lose their nets' wires too, and the route runs again, at most three times;
-# any other error, or a DRT-1231 whose pin is not found in the log or the database, stops the
-# stage.
-proc eco_detailed_route {route_args} {
-  set block [ord::get_db_block]
-  set log $::env(LOG_DIR)/5_4_eco.log
-  set done {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {kmc_stepped_route $route_args} message]} {
-      return
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file readable $log]} {
-      error "ECO: detailed route stopped: $message"
-    }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set nets {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      if {$pin in $done} continue
-      lappend done $pin
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: DRT-1231 names $pin, which is not in the database"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO: DRT-1231 names $pin, which has no net"
-      }
-      lappend nets [$iterm getNet]
-    }
-    if {$nets eq {}} {
-      error "ECO: detailed route stopped with DRT-1231 and the log names no new pin"
-    }
-    foreach net [lsort -unique $nets] {
-      utl::report "ECO: DRT-1231 on [$net getName]; its wires are removed and the route runs again"
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-}
-eco_detailed_route $route_args
+kmc_stepped_route $route_args
 if {[repair_antennas]} {
-  eco_detailed_route $route_args
+  kmc_stepped_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

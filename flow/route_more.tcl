@@ -19,6 +19,9 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 1 -verbose 1]
 kmc_stepped_route $route_args $minutes
+# The stepped route writes no router snapshot, so its result is kept before antenna repair,
+# whose own route takes another incremental pass.
+orfs_write_db $::env(RESULTS_DIR)/drt_stepped.odb
 
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
   set passes 1

@@ -37,11 +37,16 @@ set ::kmc_route_schedule {
   {7 -2 64 64 16 100 0.999 0} {7 -3 64 64 16 100 0.999 0} {7 -4 64 64 16 100 0.999 0}
   {7 -5 64 64 16 100 0.999 0} {7 -6 64 64 16 100 0.999 0}
 }
-proc kmc_stepped_route {route_args {minutes 0}} {
+# A pass can stop with DRT-1231 (a pin without an access point) on a net that the route did not
+# touch: q3p's resumed route stopped so in pass 2, on the scan input of
+# u_warp/u_warper/h_upper_right_q[13], and 'signoff help closing' (asap7) reports it for an
+# ECO's route. The passes done so far are then written to the database (drt::step_end), the
+# wires of the nets on the pins that the log names are removed, and the route starts again
+# with its incremental pass, at most three times; any other error, or a DRT-1231 whose pin the
+# log or the database does not give, stops the stage.
+proc kmc_route_steps {minutes start} {
   set shape_cost 8
   set marker_cost 32
-  set start [clock seconds]
-  detailed_route -single_step_dr {*}$route_args
   drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
   set drvs [drt::detailed_route_num_drvs]
   utl::report "Stepped route: [expr {([clock seconds] - $start) / 60}] minutes,\
@@ -61,6 +66,61 @@ proc kmc_stepped_route {route_args {minutes 0}} {
       $drvs violations after repair pass $pass"
     incr pass
   }
-  drt::step_end
   return $drvs
+}
+
+proc kmc_access_point_nets {log done_var} {
+  upvar $done_var done
+  set block [ord::get_db_block]
+  if {![file readable $log]} {
+    error "Stepped route: DRT-1231, and no log at $log to name its pin"
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin in $done} continue
+    lappend done $pin
+    # The log gives the database's name, brackets escaped as in the database.
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Stepped route: DRT-1231 names $pin, which is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "Stepped route: DRT-1231 names $pin, which has no net"
+    }
+    lappend nets [$iterm getNet]
+  }
+  if {$nets eq {}} {
+    error "Stepped route: DRT-1231, and the log names no new pin"
+  }
+  return [lsort -unique $nets]
+}
+
+proc kmc_stepped_route {route_args {minutes 0}} {
+  set start [clock seconds]
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set done {}
+  for {set attempt 1} {1} {incr attempt} {
+    detailed_route -single_step_dr {*}$route_args
+    set failed [catch {kmc_route_steps $minutes $start} result]
+    drt::step_end
+    if {!$failed} {
+      return $result
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $result]} {
+      error "Stepped route: stopped: $result"
+    }
+    foreach net [kmc_access_point_nets $log done] {
+      utl::report "Stepped route: DRT-1231 on [$net getName]; its wires are removed and the\
+        route starts again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
 }
