@@ -349,5 +349,17 @@ this mode the router writes no snapshot, so the minute limit is what keeps a
 session's work: the wires are written when it is reached. On gcd the stepped
 route read 49 violations after its incremental pass and none after its first
 repair pass, and with a limit of 0.0001 minutes it stopped before pass 3 and
-wrote the database. The run above was started before this change and goes on
-with the stock schedule.
+wrote the database.
+
+The run above, started before this change, stopped 8 minutes into its idle
+pass 2 with DRT-1231 (the scan input of
+u_warp/u_warper/h_upper_right_q[13], at (188.1, 92.6) um, just west of the
+southern channel mouths, "does not have access point"), the router trap that
+'signoff help closing' reports for an ECO's route on asap7. The stepped route
+now handles it: the passes done are written (drt::step_end), the wires of
+the nets on the pins that the log names are removed, and the route starts
+again, at most three times (tried on gcd with a mocked stop: it restarted and
+routed clean; another error stops the stage). The route went on, stepped,
+from the snapshot of that run's pass 1 (8,473 violations), alone at 13
+threads, with a limit of 140 minutes (make route-more
+ROUTE_FROM=q3p_s14_pass1.odb KMC_ROUTE_MINUTES=140).
