@@ -363,3 +363,51 @@ routed clean; another error stops the stage). The route went on, stepped,
 from the snapshot of that run's pass 1 (8,473 violations), alone at 13
 threads, with a limit of 140 minutes (make route-more
 ROUTE_FROM=q3p_s14_pass1.odb KMC_ROUTE_MINUTES=140).
+
+q3p routed
+----------
+
+The stepped route read 8,473 violations after its incremental pass (44
+minutes), 1,629 after repair pass 3 (45 minutes), 107 after pass 4, 36, 5,
+5, then 4 from pass 8 to pass 16, 9 after pass 17 and none after pass 18, 104
+minutes in all (13 threads, 45.2 GB peak). Antenna check after the route:
+0 net and 0 pin violations, so no repair ran. Wire length 2,398,836 um,
+2,366,943 vias. make route-more then placed the fill cells and wrote
+5_route.odb (build/flow_q3p, not committed). This is the first layout since
+n1 routed to its end, and the first ever with no router violation.
+
+First timing on the routed layout (make eco's first step,
+flow/eco_timing.tcl: OpenRCX extraction, the flow SDC, slow and fast
+corners, before any ECO): setup -57.4 ps, TNS -1.14 ns; hold -14.8 ps; 618
+slew violations and no capacitance violation (the flow's count over both
+corners). The global route's estimate had read -35.7 ps and +4.2 ps.
+
+- Worst setup: u_warp/u_warper/g_stream[0].lane[1] to
+  u_warp/u_warper/h_upper_left_q[10], whose clock arrives 98.7 ps before the
+  launching register's (633.5 against 534.8 ps, 34.5 ps of it given back as
+  common path), through 16 cells with buffers driving 26 to 32 fF at 70 to
+  120 ps of slew. The 40 worst endpoints are the warper's h_upper_left_q and
+  h_upper_right_q, the pyramid's g_group[1].source_q (from band SRAM read
+  data), the engine's u_hessian a_q and error_q, and one output-head clock
+  gate enable of the warper's stream 1.
+- Worst hold: scan_in[5] to a data_entry_q register of the warper's stream
+  0 at FF, -14.8 ps: the register is clocked 61.6 ps after the input's
+  budget reference (397.5 against 335.9 ps).
+
+Own checks on that database with the same extraction (make clock-slew and
+make macro-slack with KMC_ODB=5_route.odb and KMC_SPEF=eco_before.spef):
+
+- Clock-pin slew at SS: 358 of 46,695 tree pins over 60 ps in every mode,
+  worst 164.6 ps at u_pyramid/g_group[0].pixel_q[12]; by class, 84 buffer
+  inputs (worst 134.2 ps), 3 clock gates (78.6), 261 registers (164.6) and
+  10 SRAM clock pins (106.0).
+- Macro setup: three SRAMs below 30 ps on their inputs, all from the
+  warper's stream 1 request register: band 2 at 20.5 ps (addr_in[0]), band
+  3 at 29.2 ps (ce_in), band 5 at 23.4 ps; the worst output is band 3's
+  rd_out[117] at 53.9 ps. Every other macro has at least 43.1 ps in and
+  53.9 ps out.
+
+make eco was stopped after that first step: the session had no time for
+its repair and stepped route (an incremental pass of about 45 minutes on
+this block). It runs next on 5_route_routed.odb, which make eco keeps as
+the router's database.

@@ -8,10 +8,12 @@ undo that motion, and gives phase, amplitude and a motion flag for both
 frequencies. It is one flat ASAP7 block at 1.0 GHz with 22 SRAM macros, memory
 BIST and scan.
 
-![q3p after global route](runs/grt_q3p.png)
+![q3p routed](runs/route_q3p.png)
 
-The block is **not signed off**. The RTL is frozen at commit 443f160. The
-only whole sign-off run is still n1's (SIGNOFF FAIL, runs/signoff_n1.rst): a
+The block is **not signed off**. The RTL is frozen at commit 443f160. q3p
+is routed in detail with no router violation and no antenna violation (this
+session, runs/closure_q3.rst, "q3p routed"); its ECO, finishing and sign-off
+are the next steps. The only whole sign-off run is still n1's (SIGNOFF FAIL, runs/signoff_n1.rst): a
 first pass routed over a global route with 358 overflows. Closure goes by
 class (issue "Closure", runs/closure_q1.rst, runs/closure_q2.rst and
 runs/closure_q3.rst), each miss in signoff/pending.
@@ -44,14 +46,28 @@ there. The trunk rule now doubles the width on M6 and M7 only, for the next
 global route; a density cap at the channel mouths was tried in one global
 placement, cost 12% of wire, and is off (runs/closure_q3.rst). The picture is q3p after global route, with its
 placement density, the SRAMs and the scan pins along the south edge
-(flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8).
+(flow/floorplan_image.tcl, KMC_IMAGE_RESOLUTION=0.8); the picture above is
+q3p routed (5_route.odb, the same script), and runs/grt_q3p.png the same
+layout after global route.
+
+This session the detailed route went on from a router snapshot, stepped
+(flow/stepped_route.tcl): the router's own schedule spends three passes of
+about 45 minutes each on a database that already has wires before it
+repairs anything. From 8,473 violations the stepped route took 104 minutes
+to none (1,629 after its first repair pass, 107 after the second, 4 from
+the sixth to the fourteenth), with no antenna violation. On the routed,
+extracted layout the flow SDC reads -57.4 ps of setup (TNS -1.14 ns) and
+-14.8 ps of hold before any ECO; the own checks there read 358 clock pins
+over 60 ps at SS and three SRAM inputs below 30 ps (runs/closure_q3.rst).
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
 e22d387 on n1's synthesis (runs/closure_q1.rst). q2, q2c and q2e share the
 placement of the flow of 78e2b9a; their clock stages ran the flow of fbd262c,
 b87b022 and 9d5e090 (runs/closure_q2.rst). q3 ran the flow of 85eaec1, and
-q3p the same with the padding that f960fb1 commits (runs/closure_q3.rst).
+q3p the same with the padding that f960fb1 commits (runs/closure_q3.rst);
+q3p's detailed route went on from its snapshot with the stepped route of
+9ef2048, and its routed timing and own checks were read at that commit.
 
 ## RTL freeze
 
@@ -71,14 +87,14 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
-| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -29.0 ps (TNS -1.87 ns) there; q2e: -58.3 ps after the tree, -27.1 ps after setup repair on global routes and -40.0 ps (TNS -0.16 ns) once hold was repaired there; q3p: -27.2 ps after the tree, -35.7 ps (TNS -0.50 ns) at the end of global route | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
-| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: +2.3 ps on global routes when its repair was stopped; q2e: +15.0 ps on global routes after repair (flow SDC with its 15 ps margin); q3p: +4.2 ps there | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -29.0 ps (TNS -1.87 ns) there; q2e: -58.3 ps after the tree, -27.1 ps after setup repair on global routes and -40.0 ps (TNS -0.16 ns) once hold was repaired there; q3p: -27.2 ps after the tree, -35.7 ps (TNS -0.50 ns) at the end of global route, -57.4 ps (TNS -1.14 ns) routed and extracted before the ECO (flow SDC) | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: +2.3 ps on global routes when its repair was stopped; q2e: +15.0 ps on global routes after repair (flow SDC with its 15 ps margin); q3p: +4.2 ps there, -14.8 ps at FF routed and extracted before the ECO (scan_in[5]) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | hold buffers | watched as the tree's cost | p2: 7,651, 74% on scan links; q1b: 15,612 added after the tree; q2: 14,778; q2e: 8,256 after the tree (1,571 on scan inputs alone, about 490 before SRAM inputs) and 458 more on global routes; q3p: 7,259 after the tree and 1,441 on global routes | runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps; q2e: registers 573.4 to 767.2 ps at SS (mean 675.8), SRAMs 13 to 128 ps ahead of the mean, 47 port registers more than 35 ps from the mean (worst +66.5 ps); q3p: 599.5 to 738.5 ps at SS (spread 139.0), 16 port registers outside 35 ps (worst +40.2 ps), placement parasitics | runs/signoff_n1.rst, runs/closure_q2.rst, runs/closure_q3.rst, flow/clock_report.tcl |
-| clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
+| clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS; q3p routed, extracted, before the ECO: 358 of 46,695 tree pins over at SS (worst 164.6 ps), 273 at TT (worst 157.2 ps) | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
 | global route | no overflow | n1: 358; p1, p2, q1b, q2, q2e, q3 and q3p: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
-| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5 | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
-| setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
+| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations (sign-off's routing, drc and lvs checks not yet run on it) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut; q3p routed, extracted, before the ECO: bands 2, 3 and 5 in at 20.5, 29.2 and 23.4 ps, worst out 53.9 ps | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
 | bench and mutants | all runs pass, 85% and 70% caught | 11 of 11 runs; 28 of 30 and 17 of 20; the five survivors each fail a unit check | signoff runs at 69d851d, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
 | four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, at 443f160 |
@@ -106,43 +122,43 @@ Closed at this commit:
   order and BIST map; built from n1's database).
 
 Open (each with its row in signoff/pending):
-- Detailed routing, DRC and LVS. No layout since n1 has been routed in
-  detail to its end. q2e's route reached 2,402 violations after pass 3 and
-  its snapshots were lost with the machine. q3p's detailed route
-  (build/flow_q3p) runs alone at 13 threads from its global route: 75,059
-  violations after pass 0 (54 minutes, 44.3 GB peak), 13,510 after pass 1
-  (63 minutes) and 10,579 after pass 2 (41 minutes), most of them at the
-  mouths of the band channels; 2,880 of them are rectangle-only and spacing
-  markers on M4 and M5 on clock trunks that keep the old double-width rule,
-  which more passes are not expected to clear. The route went on from pass 2
-  with the trunks under the new rule (make route-more KMC_TRUNK_RULE_AGAIN=1,
-  flow/trunk_rule.tcl): 8,635 after its first pass (41 minutes), with no
-  rectangle-only marker left on M4 and M5; it was still running at this
-  commit; see
-  runs/closure_q3.rst for the passes reached at this commit. The router
-  writes build/flow_q3p/results/.../drt_iterN.odb after each complete pass;
-  the next session goes on from the newest snapshot of the trunk-rule run
-  with make route-more FLOW_WORK=build/flow_q3p ROUTE_FROM=drt_iterN.odb
-  NUM_CORES=13, which then runs make eco, finishing and GDS, and then
-  sign-off by groups. If build/ is lost, the block is placed and routed anew
-  with the padding and the new trunk rule.
-- Setup and hold: q3p reads -35.7 ps of setup (TNS -0.50 ns) on global
-  routes, on the engine's error_q registers, whose leaf is clocked about 90 ps
-  ahead of the mean, and on out_ready's paths to the clock gate enables of
-  the warper's output head; hold is met there (+4.2 ps). The last misses are
-  for make eco on the routed database. Useful skew was tried on q3's clock
-  stage and gained too little to keep on (runs/closure_q3.rst).
-- Clocks: on q3p's placement parasitics 16 port registers lie more than 35 ps
-  from the mean, the worst +40.2 ps, inside the 50 ps limit; the limit holds
-  on the routed layout only once it is read there. The tree is 22 buffers
-  deep at its latest leaves, with four delay buffers at the root. The SRAM
-  buffer search predicts far nets badly (largest miss read back +78.3 ps on
-  q2e). Clock slew has not been read on q3p.
+- The ECO, finishing and sign-off of q3p. q3p is routed with no router
+  violation (build/flow_q3p/results/.../5_route.odb with fill, and
+  5_route_routed.odb, kept uncommitted); make eco was stopped after its
+  first step, which read the timing below, for lack of session time. Next:
+  make eco FLOW_WORK=build/flow_q3p NUM_CORES=13 (its route is stepped too),
+  then finishing and GDS (the ORFS do-finish and do-gds steps that make
+  post-grt runs), sign-off by groups (make signoff-groups
+  SO_FLOW=build/flow_q3p), the own checks and the whole run with --record.
+  DRC on the GDS and LVS have not been run on it. If build/ is lost, the
+  block is placed and routed anew (make flow with a new FLOW_WORK), about
+  two hours to global route and two and a half for a first route.
+- Setup and hold on q3p routed and extracted, flow SDC, before the ECO:
+  setup -57.4 ps (TNS -1.14 ns), worst on the warper's h_upper_left_q and
+  h_upper_right_q, whose clock arrives up to 98.7 ps before their launching
+  stream registers', then the pyramid's source_q from band SRAM read data,
+  the engine's u_hessian a_q and error_q; hold -14.8 ps at FF from
+  scan_in[5], whose capture register is clocked 61.6 ps after the input's
+  budget reference. On global routes q3p had read -35.7 ps and +4.2 ps. The
+  misses are for make eco on the routed database. Useful skew was tried on
+  q3's clock stage and gained too little to keep on (runs/closure_q3.rst).
+- Clocks: on q3p routed and extracted, 358 of 46,695 tree pins read over 60
+  ps at SS (worst 164.6 ps at a pyramid pixel_q register; 261 registers, 84
+  buffer inputs, 10 SRAM clock pins, 3 clock gates) and 273 at TT (worst
+  157.2 ps). Port registers against the mean have not been
+  read on the routed layout (on placement parasitics 16 lay more than 35 ps
+  off, worst +40.2 ps). The tree is 22 buffers deep at its latest leaves,
+  with four delay buffers at the root. The SRAM buffer search predicts far
+  nets badly (largest miss read back +78.3 ps on q2e).
+- Macro setup on q3p routed and extracted, before the ECO: bands 2, 3 and 5
+  take 20.5, 29.2 and 23.4 ps on inputs from the warper's stream 1 request
+  register, against 30 (scripts/check_macro_slack.tcl).
 - Hold cells: about 8,700 on both q3 and q3p; on q2e 5,630 of them fed flop
   data inputs between gated and free branches of the tree, which the tree
   builder balances only by delay buffers (runs/closure_q2.rst).
-- Electrical, macro setup on the routed database, clock slew by the own
-  check: not read on any layout since n1.
+- Electrical: the flow counts 618 slew violations and no capacitance
+  violation over both corners on q3p routed, before the ECO; sign-off's
+  electrical check has not been run on a layout since n1.
 - The rtl check passes on q2's placement; it has to pass again on the routed
   database.
 - The rate with neighbouring grid points at opposite clamps, 6,361 against
