@@ -2,8 +2,9 @@
 # The port budgets count from the mean register arrival, so the registers on port paths must be
 # clocked within 50 ps of it at every corner. A port register that the tree clocks more than
 # KMC_PORT_CLOCK_WINDOW ps from the mean at the slow corner, and that hangs on a buffer of the
-# tree rather than behind a clock gate, is moved to the tree net within reach whose predicted
-# arrival is nearest the mean. Its arrival is then read back.
+# tree ahead of the clock gates (a net of the tree walked from clk through buffers only), is
+# moved to the tree net within reach whose predicted arrival is nearest the mean. Its arrival is
+# then read back.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set window $::env(KMC_PORT_CLOCK_WINDOW)
@@ -81,10 +82,12 @@ set mean [expr {$total / $count}]
 # Every leaf of the tree ahead of the clock gates, with the arrival at its buffer's output. A
 # trunk net or a long wire would slow the clock edge at the registers on it.
 set candidates {}
+set tree_nets [dict create]
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
+  dict set tree_nets [$net getName] 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
@@ -131,9 +134,14 @@ foreach scale {1 2} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    # Only a register on the tree ahead of the clock gates moves. One behind a gate hangs on a
+    # buffer too, which the tree builder put below the gate, and moving it off its gate changes
+    # what it stores (q3p: four registers, found by sign-off's equiv check).
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] \
+        || ![dict exists $tree_nets [$net getName]]} {
       utl::warn FLW 961 [format "Port clocks: %s at %+.1f ps hangs on %s, left" [$inst getName] \
-        [expr {$time - $mean}] [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]]
+        [expr {$time - $mean}] [expr {$driver eq "" ? "no driver" : \
+        ([dict exists $tree_nets [$net getName]] ? [[$driver getMaster] getName] : "a gated net")}]]
       incr left
       continue
     }

@@ -401,6 +401,14 @@ make macro-slack with KMC_ODB=5_route.odb and KMC_SPEF=eco_before.spef):
   worst 164.6 ps at u_pyramid/g_group[0].pixel_q[12]; by class, 84 buffer
   inputs (worst 134.2 ps), 3 clock gates (78.6), 261 registers (164.6) and
   10 SRAM clock pins (106.0).
+  At TT: 273 pins over, worst 157.2 ps at the same register. The worst
+  pins sit on two kinds of net: short subtrees behind clock gates whose one
+  BUFx12 drives a few far registers (u_pyramid's pixel_clock_split2, 6
+  loads, 144 to 165 ps at SS; the warper's u_clock_split5, 8 loads; the band
+  BIST's gated_clock, 7 loads), and trunk buffers with many leaf buffers on
+  one net (clkbuf_5_31_0_clk drives 17 leaf buffers, whose inputs read 127
+  to 134 ps). Both are the tree's structure, which the ECO's repair_design
+  does not touch on clock nets.
 - Macro setup: three SRAMs below 30 ps on their inputs, all from the
   warper's stream 1 request register: band 2 at 20.5 ps (addr_in[0]), band
   3 at 29.2 ps (ce_in), band 5 at 23.4 ps; the worst output is band 3's
@@ -411,3 +419,45 @@ make eco was stopped after that first step: the session had no time for
 its repair and stepped route (an incremental pass of about 45 minutes on
 this block). It runs next on 5_route_routed.odb, which make eco keeps as
 the router's database.
+
+Finishing and sign-off groups before the ECO
+--------------------------------------------
+
+So that sign-off could read the routed layout this session, q3p was
+finished without its ECO (the ORFS do-finish and do-gds steps on the routed
+5_route.odb, four threads, 6_final.odb and 6_final.gds in build/flow_q3p).
+The flow's final report reads setup -57.4 ps at the slow corner, hold -3.8
+ps there and -14.8 ps at the fast one, slew up to 448.3 ps against 320 at a
+band 2 collar input, and 11.44% of IR drop on VDD at the slow corner. That
+figure is the flow's own analysis with its own supply assumption, not
+sign-off's ir check, which has not been run on q3p. Sign-off ran by groups,
+each with its own --out (build/so_q3p), on that database and GDS:
+
+- placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (15 of 15);
+  antenna N/A (the kit has no antenna rules);
+- logic: size PASS, structure PASS, crossings PASS, frozen N/A; equiv FAIL:
+  4 of 27,489 registers' next states differ from the synthesized netlist,
+  g_band[2].u_collar.ce_q, g_band[3].u_collar.addr_q[7],
+  g_band[5].u_collar.addr_q[2] and u_warp.u_output.g_slot[2].entry_q[36];
+- lvs OPEN (its row in signoff/pending): no short, 2 of 210,629 nets open,
+  both clock trunk nets under the trunk rule (clknet_4_5_0_clk_regs,
+  clkbuf_macro_17/A not reaching clkbuf_5_11_0_clk_regs/A, and
+  clknet_1_1_3_clk, delaybuf_100_clk/A not reaching clkbuf_2_2_0_clk/A),
+  though the router called every net routed. Not yet read further.
+
+The equiv miss is a flow fault. The four registers are exactly those of the
+44 that flow/port_clock.tcl moved in q3p's clock stage ("Port clocks: ...
+from ... to clknet_9_320__leaf_clk_regs" and the like in 4_1_cts.log) which
+sat behind a clock gate: in the final netlist g_band[3].u_collar/addr_q[7]
+hangs on a free-running leaf (clknet_9_68__leaf_clk_regs) while addr_q[6]
+stays on the collar's gated clock. The script moved any port register whose
+clock driver was a buffer, and the tree builder puts buffers below the
+gates too. It now moves only registers on nets of the tree ahead of the
+gates (the tree walked from clk through buffers alone), and names the
+others as left on a gated net. That takes effect at the next clock stage
+and has not been run yet. q3p's four registers need their gated clocks back
+on the routed database by ECO: a leaf net under the same gate, near each
+register, with both nets routed again.
+
+The timing group and the decks' drc were still running or not started
+when this record was written; see the README for what was read.
