@@ -59,6 +59,12 @@ the sixth to the fourteenth), with no antenna violation. On the routed,
 extracted layout the flow SDC reads -57.4 ps of setup (TNS -1.14 ns) and
 -14.8 ps of hold before any ECO; the own checks there read 358 clock pins
 over 60 ps at SS and three SRAM inputs below 30 ps (runs/closure_q3.rst).
+Finished without its ECO and signed off by groups (build/so_q3p), q3p passes
+placement, grid, macros, size, structure and crossings; lvs finds no short
+and 2 open clock trunk nets; equiv fails on 4 of 27,489 registers, which
+flow/port_clock.tcl had moved off their clock gates onto free-running
+leaves in the clock stage. The script is fixed for the next clock stage,
+and q3p's four registers need their gated clocks back by ECO.
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
@@ -133,6 +139,16 @@ Open (each with its row in signoff/pending):
   DRC on the GDS and LVS have not been run on it. If build/ is lost, the
   block is placed and routed anew (make flow with a new FLOW_WORK), about
   two hours to global route and two and a half for a first route.
+- Equivalence: on q3p four registers (g_band[2].u_collar.ce_q,
+  g_band[3].u_collar.addr_q[7], g_band[5].u_collar.addr_q[2],
+  u_warp.u_output.g_slot[2].entry_q[36]) hang on free-running leaves where
+  the RTL gates their clock; flow/port_clock.tcl moved them in the clock
+  stage. The script now leaves gated registers alone (not yet run); q3p
+  needs an ECO step that gives the four their gated leaves back, with a
+  check that every register keeps the clock root it had before the tree.
+- LVS on q3p's GDS (finished without the ECO): 2 of 210,629 nets open, both
+  clock trunk nets under the trunk rule (clknet_4_5_0_clk_regs and
+  clknet_1_1_3_clk), though the router called every net routed; not yet read.
 - Setup and hold on q3p routed and extracted, flow SDC, before the ECO:
   setup -57.4 ps (TNS -1.14 ns), worst on the warper's h_upper_left_q and
   h_upper_right_q, whose clock arrives up to 98.7 ps before their launching
