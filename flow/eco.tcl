@@ -54,6 +54,14 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK ROOTS
+# A register that the clock stage moved off its clock gate's leaves goes back to the nearest
+# leaf of its root (flow/clock_roots.tcl), against the roots that make eco writes from the
+# placed database; the nets it left and joined are routed again below.
+set ::env(KMC_CLOCK_ROOTS_FIX) 1
+source flow/clock_roots.tcl
+unset ::env(KMC_CLOCK_ROOTS_FIX)
+
 # REPAIR
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
 # it changes on global routes. Tried on the platform's gcd design: the routes that

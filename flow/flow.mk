@@ -90,6 +90,15 @@ route-more:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# CLOCK ROOTS
+# Every register's clock root (the clock port, or the gate by its enables) on a database before
+# the clock tree, for the ECO and the own check (flow/clock_roots.tcl).
+.PHONY: clock-roots
+clock-roots:
+	@test -f $(KMC_CLOCK_ROOTS_FROM) || { echo "CLOCK ROOTS FAIL: no $(KMC_CLOCK_ROOTS_FROM)"; exit 1; }
+	printf 'read_db %s\nsource flow/clock_roots.tcl\n' $(KMC_CLOCK_ROOTS_FROM) > $(KMC_CLOCK_ROOTS).tcl
+	KMC_CLOCK_ROOTS_OUT=$(KMC_CLOCK_ROOTS) openroad -no_init -no_splash -threads 1 -exit $(KMC_CLOCK_ROOTS).tcl
+
 # ECO
 # The misses left after detailed routing are repaired on the routed database (flow/eco.tcl).
 # The router's database is kept as 5_route_routed.odb, every ECO starts again from it, and its
@@ -99,8 +108,11 @@ route-more:
 eco:
 	cp -n $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
 	cp $(FLOW_RESULTS)/5_route_routed.odb $(FLOW_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory clock-roots KMC_CLOCK_ROOTS_FROM=$(FLOW_RESULTS)/3_place.odb \
+	  KMC_CLOCK_ROOTS=$(FLOW_RESULTS)/clock_roots.tsv
 	KMC_ECO_LABEL=before $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	KMC_CLOCK_ROOTS_REF=$(abspath $(FLOW_RESULTS)/clock_roots.tsv) $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
 
 # FIRST PASS WITH OVERFLOW

@@ -8,11 +8,11 @@ KMC_FUNC_SDC ?= constraints/kawarau_mc_func.sdc
 CHECK_THREADS ?= 3
 CHECK_WORK ?= build/checks
 
-.PHONY: own-checks macro-slack clock-slew slvt-share layout-check xsim check-odb
+.PHONY: own-checks macro-slack clock-slew clock-roots-check slvt-share layout-check xsim check-odb
 
 own-checks:
 	@status=0; \
-	for check in macro-slack clock-slew slvt-share layout-check xsim; do \
+	for check in macro-slack clock-slew clock-roots-check slvt-share layout-check xsim; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
@@ -50,6 +50,17 @@ clock-slew: check-odb
 	    || status=1; \
 	done; \
 	exit $$status
+
+# Every register keeps the clock root that it had on the placed database (flow/clock_roots.tcl).
+KMC_PLACED_ODB ?= $(dir $(KMC_ODB))3_place.odb
+clock-roots-check: check-odb
+	@mkdir -p $(CHECK_WORK)
+	$(MAKE) --no-print-directory clock-roots KMC_CLOCK_ROOTS_FROM=$(KMC_PLACED_ODB) \
+	  KMC_CLOCK_ROOTS=$(CHECK_WORK)/clock_roots.tsv
+	printf 'read_db %s\nsource flow/clock_roots.tcl\nif {[llength $$::kmc_clock_roots_changed]} {puts "CLOCK ROOTS CHECK FAILED"; exit 1}\nputs "CLOCK ROOTS CHECK PASSED"\n' \
+	  $(KMC_ODB) > $(CHECK_WORK)/clock_roots_check.tcl
+	KMC_CLOCK_ROOTS_REF=$(CHECK_WORK)/clock_roots.tsv openroad -no_init -no_splash -threads 1 -exit \
+	  $(CHECK_WORK)/clock_roots_check.tcl
 
 slvt-share: check-odb
 	KMC_ODB=$(KMC_ODB) openroad -no_init -no_splash -threads 1 -exit scripts/check_slvt.tcl
