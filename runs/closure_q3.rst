@@ -459,5 +459,20 @@ and has not been run yet. q3p's four registers need their gated clocks back
 on the routed database by ECO: a leaf net under the same gate, near each
 register, with both nets routed again.
 
+flow/clock_roots.tcl does both. It names every register's clock root, the
+clock port or a clock gate by its enable and test-enable nets (traced back
+through buffers, since flow/clock_gate_split.tcl splits gates into copies
+with the same enables), writes them from the placed database and compares
+another database with them. make clock-roots-check (in make own-checks)
+fails on q3p's final database, naming exactly the four registers that equiv
+found (27,489 compared), and passes on the placed database itself. make eco
+now writes the roots from 3_place.odb and, before its repair, moves each
+register whose root changed to the nearest leaf of its root, so that its
+old and new clock nets are routed again with the ECO's other nets. In a
+session of our own on q3p's final database (no routing), the fix moved the
+four (band 2's ce_q to clknet_1_1__leaf_g_band[2].u_collar/gated_clock and
+so on) and a second comparison then found none changed. make eco itself has
+not been run with it.
+
 The timing group and the decks' drc were still running or not started
 when this record was written; see the README for what was read.

@@ -64,7 +64,7 @@ placement, grid, macros, size, structure and crossings; lvs finds no short
 and 2 open clock trunk nets; equiv fails on 4 of 27,489 registers, which
 flow/port_clock.tcl had moved off their clock gates onto free-running
 leaves in the clock stage. The script is fixed for the next clock stage,
-and q3p's four registers need their gated clocks back by ECO.
+and make eco now gives q3p's four registers their gated clocks back.
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
@@ -143,9 +143,12 @@ Open (each with its row in signoff/pending):
   g_band[3].u_collar.addr_q[7], g_band[5].u_collar.addr_q[2],
   u_warp.u_output.g_slot[2].entry_q[36]) hang on free-running leaves where
   the RTL gates their clock; flow/port_clock.tcl moved them in the clock
-  stage. The script now leaves gated registers alone (not yet run); q3p
-  needs an ECO step that gives the four their gated leaves back, with a
-  check that every register keeps the clock root it had before the tree.
+  stage. The script now leaves gated registers alone (not yet run). make
+  eco now gives such registers their gated leaves back (flow/clock_roots.tcl),
+  and make clock-roots-check, an own check, compares every register's clock
+  root with the placed database: it fails on q3p's final database with
+  exactly those four, and passes on the placed one. The ECO has not yet
+  been run with it.
 - LVS on q3p's GDS (finished without the ECO): 2 of 210,629 nets open, both
   clock trunk nets under the trunk rule (clknet_4_5_0_clk_regs and
   clknet_1_1_3_clk), though the router called every net routed; not yet read.
@@ -217,6 +220,8 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make eco            # repairs on the routed database (flow/eco.tcl; tried on gcd only)
     make handoff        # views, pin order and BIST map from the final database
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
+    make clock-roots-check
+                        # every register keeps the clock root of the placed database
     make signoff        # flow, handoff, signoff run and own checks (not yet run through)
     make signoff-groups SO_FLOW=build/flow_NAME
                         # sign-off by groups, two processes at a time, each with its
