@@ -210,14 +210,17 @@ Runs
        (runs/closure_q3.rst)
      - 443f160, flow of f960fb1 (padding given on the command line of
        85eaec1's flow), seven threads; detailed route at 13
-     - detailed route (see runs/closure_q3.rst)
-     - -27.2 after the tree; -35.7 on global routes after repair
-     - -0.21 after the tree, -0.50 on global routes
-     - +4.2 on global routes; 7,259 hold cells after the tree and 1,441 on
-       global routes
+     - routed with no router violation (stepped route of 9ef2048 from a
+       snapshot), finished without ECO, signed off by groups (build/so_q3p)
+     - -27.2 after the tree; -35.7 on global routes after repair; -57.4
+       routed and extracted (flow SDC, before the ECO)
+     - -0.21 after the tree, -0.50 on global routes, -1.14 routed
+     - +4.2 on global routes; -14.8 at FF routed; 7,259 hold cells after
+       the tree and 1,441 on global routes
      - 0
-     - see runs/closure_q3.rst
-     - 83,412 (synthesis)
+     - router 0, antenna 0; sign-off lvs: 2 open clock trunk nets; equiv: 4
+       registers moved off their clock gates
+     - 83,412 (synthesis); 89,205 placed and routed (55%)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
