@@ -474,5 +474,23 @@ four (band 2's ce_q to clknet_1_1__leaf_g_band[2].u_collar/gated_clock and
 so on) and a second comparison then found none changed. make eco itself has
 not been run with it.
 
-The timing group and the decks' drc were still running or not started
-when this record was written; see the README for what was read.
+The timing group had not ended when the session had to land and was
+stopped; its reports per mode and corner (build/so_q3p/timing/timing) were
+read as far as written. Worst slack on sign-off's own extraction, in ps:
+
+======  ===========  ===========  ===========
+mode    SS           TT           FF
+======  ===========  ===========  ===========
+func    setup -57.4  setup +145.3 setup +186.7
+        hold: none   hold -4.2    hold -8.7
+shift   setup +4409  setup +4565  setup +4646
+        hold +3.3    hold -4.2    hold -8.7
+mbist   setup -57.4  setup +144.0 (not written)
+        hold +3.3    hold -4.2
+======  ===========  ===========  ===========
+
+(func's hold at SS and mbist at FF had not been written.) The setup miss is
+the flow's -57.4 ps to the digit; hold reads -8.7 ps at FF and -4.2 ps at
+TT, where the flow's own SDC read -14.8 ps at its fast corner. The routing check (layout group) and the
+decks' drc were not run to their end, and gatesim, power and ir were not
+started.

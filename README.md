@@ -61,7 +61,9 @@ extracted layout the flow SDC reads -57.4 ps of setup (TNS -1.14 ns) and
 over 60 ps at SS and three SRAM inputs below 30 ps (runs/closure_q3.rst).
 Finished without its ECO and signed off by groups (build/so_q3p), q3p passes
 placement, grid, macros, size, structure and crossings; lvs finds no short
-and 2 open clock trunk nets; equiv fails on 4 of 27,489 registers, which
+and 2 open clock trunk nets; the timing group, stopped at the landing,
+had written setup -57.4 ps at SS in func and mbist and hold down to -8.7 ps
+at FF; equiv fails on 4 of 27,489 registers, which
 flow/port_clock.tcl had moved off their clock gates onto free-running
 leaves in the clock stage. The script is fixed for the next clock stage,
 and make eco now gives q3p's four registers their gated clocks back.
