@@ -439,6 +439,9 @@ each with its own --out (build/so_q3p), on that database and GDS:
   4 of 27,489 registers' next states differ from the synthesized netlist,
   g_band[2].u_collar.ce_q, g_band[3].u_collar.addr_q[7],
   g_band[5].u_collar.addr_q[2] and u_warp.u_output.g_slot[2].entry_q[36];
+- rtl OPEN: 99 of 28,265 registers' next states differ from the RTL, the
+  four below among them, then u_flow.u_schedule.retire_q[0] and [1] and 94
+  more, not yet read (q2's placement had passed this check);
 - lvs OPEN (its row in signoff/pending): no short, 2 of 210,629 nets open,
   both clock trunk nets under the trunk rule (clknet_4_5_0_clk_regs,
   clkbuf_macro_17/A not reaching clkbuf_5_11_0_clk_regs/A, and
@@ -475,22 +478,22 @@ so on) and a second comparison then found none changed. make eco itself has
 not been run with it.
 
 The timing group had not ended when the session had to land and was
-stopped; its reports per mode and corner (build/so_q3p/timing/timing) were
-read as far as written. Worst slack on sign-off's own extraction, in ps:
+stopped after its first checks had printed:
 
-======  ===========  ===========  ===========
-mode    SS           TT           FF
-======  ===========  ===========  ===========
-func    setup -57.4  setup +145.3 setup +186.7
-        hold: none   hold -4.2    hold -8.7
-shift   setup +4409  setup +4565  setup +4646
-        hold +3.3    hold -4.2    hold -8.7
-mbist   setup -57.4  setup +144.0 (not written)
-        hold +3.3    hold -4.2
-======  ===========  ===========  ===========
+- corners PASS (14 of 14);
+- slack OPEN: setup -57.4 ps at SS in func and mbist (56 of 60,936
+  endpoints, 1.144 ns in all, the warper path above), hold -4.2 ps at TT
+  (1 endpoint) and -8.7 ps at FF (3 endpoints, 12.4 ps in all), all from
+  scan_in[5], in func, shift and mbist; shift meets setup and meets hold at SS;
+- electrical OPEN: 603 pins over the 320 ps slew limit at SS, 351 at TT and
+  356 at FF, worst 448.3 ps at a band 2 collar input;
+- parasitics FAIL: the same two clock trunk nets that lvs finds open
+  (clknet_4_5_0_clk_regs, clknet_1_1_3_clk) have no or partial parasitics,
+  so their wires in the database are broken too, though the router called
+  every net routed;
+- clocks, sdc, constrained and exceptions had not printed.
 
-(func's hold at SS and mbist at FF had not been written.) The setup miss is
-the flow's -57.4 ps to the digit; hold reads -8.7 ps at FF and -4.2 ps at
-TT, where the flow's own SDC read -14.8 ps at its fast corner. The routing check (layout group) and the
-decks' drc were not run to their end, and gatesim, power and ir were not
-started.
+The setup miss is the flow's -57.4 ps to the digit; hold reads -8.7 ps at
+FF where the flow's own SDC read -14.8 ps at its fast corner. The routing
+check (layout group) and the decks' drc were not run to their end, and
+gatesim, power and ir were not started.

@@ -61,9 +61,10 @@ extracted layout the flow SDC reads -57.4 ps of setup (TNS -1.14 ns) and
 over 60 ps at SS and three SRAM inputs below 30 ps (runs/closure_q3.rst).
 Finished without its ECO and signed off by groups (build/so_q3p), q3p passes
 placement, grid, macros, size, structure and crossings; lvs finds no short
-and 2 open clock trunk nets; the timing group, stopped at the landing,
-had written setup -57.4 ps at SS in func and mbist and hold down to -8.7 ps
-at FF; equiv fails on 4 of 27,489 registers, which
+and 2 open clock trunk nets, which the parasitics check also finds
+without full parasitics; the timing group, stopped at the landing, read
+corners PASS, setup -57.4 ps at SS in func and mbist, hold -8.7 ps at FF
+(3 endpoints, from scan_in[5]) and 603 slew pins over 320 ps at SS; equiv fails on 4 of 27,489 registers, which
 flow/port_clock.tcl had moved off their clock gates onto free-running
 leaves in the clock stage. The script is fixed for the next clock stage,
 and make eco now gives q3p's four registers their gated clocks back.
@@ -180,8 +181,10 @@ Open (each with its row in signoff/pending):
 - Electrical: the flow counts 618 slew violations and no capacitance
   violation over both corners on q3p routed, before the ECO; sign-off's
   electrical check has not been run on a layout since n1.
-- The rtl check passes on q2's placement; it has to pass again on the routed
-  database.
+- The rtl check passed on q2's placement; on q3p finished without the ECO
+  it finds 99 of 28,265 registers whose next states differ from the RTL,
+  the four moved off their clock gates among them; the rest are not yet
+  read.
 - The rate with neighbouring grid points at opposite clamps, 6,361 against
   6,000 (review row 20).
 - IR drop rests on ideal supplies on every M9 pin shape; 1.09% is a lower
