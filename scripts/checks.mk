@@ -8,11 +8,11 @@ KMC_FUNC_SDC ?= constraints/kawarau_mc_func.sdc
 CHECK_THREADS ?= 3
 CHECK_WORK ?= build/checks
 
-.PHONY: own-checks macro-slack clock-slew clock-roots-check slvt-share layout-check xsim check-odb
+.PHONY: own-checks macro-slack clock-slew clock-roots-check wire-check slvt-share layout-check xsim check-odb
 
 own-checks:
 	@status=0; \
-	for check in macro-slack clock-slew clock-roots-check slvt-share layout-check xsim; do \
+	for check in macro-slack clock-slew clock-roots-check wire-check slvt-share layout-check xsim; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
@@ -61,6 +61,10 @@ clock-roots-check: check-odb
 	  $(KMC_ODB) > $(CHECK_WORK)/clock_roots_check.tcl
 	KMC_CLOCK_ROOTS_REF=$(CHECK_WORK)/clock_roots.tsv openroad -no_init -no_splash -threads 1 -exit \
 	  $(CHECK_WORK)/clock_roots_check.tcl
+
+# No net's wire may hold a path whose second end is gone (flow/wire_paths.tcl).
+wire-check: check-odb
+	KMC_ODB=$(KMC_ODB) openroad -no_init -no_splash -threads 1 -exit flow/wire_check.tcl
 
 slvt-share: check-odb
 	KMC_ODB=$(KMC_ODB) openroad -no_init -no_splash -threads 1 -exit scripts/check_slvt.tcl
