@@ -186,6 +186,13 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -v
 export KMC_ECO_SETUP_MARGIN = 5
 export KMC_ECO_HOLD_MARGIN = 5
 export KMC_ECO_SLEW_MARGIN = 10
+# Clock slew repair by repeaters (flow/clock_slew_eco.tcl): the target in ps at the clock
+# loads, the reach in um of a driver before a repeater, the size in um of a group of loads
+# behind one repeater, and the repeater (the tree's buffer).
+export KMC_ECO_CLOCK_SLEW_TARGET = 55
+export KMC_ECO_CLOCK_REACH = 40
+export KMC_ECO_CLOCK_GROUP = 20
+export KMC_ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # FINISHING
 # The platform ships no metal fill rules and its deck has no density rule, so USE_FILL stays

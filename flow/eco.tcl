@@ -62,6 +62,18 @@ set ::env(KMC_CLOCK_ROOTS_FIX) 1
 source flow/clock_roots.tcl
 unset ::env(KMC_CLOCK_ROOTS_FIX)
 
+# BROKEN WIRES
+# Nets whose wire holds a path with its second end gone (flow/wire_paths.tcl) are routed again:
+# on q3p these were the two clock trunk nets that lvs found open.
+source flow/wire_paths.tcl
+set ::eco_broken {}
+foreach item [kmc_broken_wire_nets $block] {
+  lassign $item net paths
+  utl::report "ECO: broken wire path on [$net getName]: [join $paths {; }]"
+  lappend ::eco_broken $net
+}
+utl::report "ECO: [llength $::eco_broken] nets with a broken wire path"
+
 # REPAIR
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
 # it changes on global routes. Tried on the platform's gcd design: the routes that
@@ -74,6 +86,9 @@ global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
 global_route -start_incremental
+# Clock pins over the clock-path slew limit get repeaters (flow/clock_slew_eco.tcl).
+source flow/clock_slew_eco.tcl
+kmc_clock_slew_repair
 repair_design -slew_margin $::env(KMC_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(KMC_ECO_SETUP_MARGIN) -max_passes $::env(KMC_PLACE_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(KMC_ECO_HOLD_MARGIN)
@@ -128,6 +143,9 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+foreach net $::eco_broken {
+  dict set nets [$net getName] $net
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -149,6 +167,12 @@ if {[repair_antennas]} {
   kmc_stepped_route $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+set broken [kmc_broken_wire_nets $block]
+foreach item $broken {
+  utl::warn FLW 901 "ECO: broken wire path after routing on [[lindex $item 0] getName]: [join [lindex $item 1] {; }]"
+}
+utl::report "ECO: [llength $broken] nets with a broken wire path after routing"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

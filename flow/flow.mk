@@ -103,14 +103,22 @@ clock-roots:
 # The misses left after detailed routing are repaired on the routed database (flow/eco.tcl).
 # The router's database is kept as 5_route_routed.odb, every ECO starts again from it, and its
 # result takes the name 5_route.odb, from which the stock finishing steps go on. Extraction and
-# timing before and after run in sessions of their own (flow/eco_timing.tcl).
+# timing before and after run in sessions of their own (flow/eco_timing.tcl); the extraction
+# before is kept while the routed database's checksum is the one it was made from.
 .PHONY: eco
 eco:
 	cp -n $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
 	cp $(FLOW_RESULTS)/5_route_routed.odb $(FLOW_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory clock-roots KMC_CLOCK_ROOTS_FROM=$(FLOW_RESULTS)/3_place.odb \
 	  KMC_CLOCK_ROOTS=$(FLOW_RESULTS)/clock_roots.tsv
-	KMC_ECO_LABEL=before $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before
+	@sum=$$(sha256sum < $(FLOW_RESULTS)/5_route_routed.odb | cut -c1-64); \
+	if [ -f $(FLOW_RESULTS)/eco_before.spef ] && [ "$$(cat $(FLOW_RESULTS)/eco_before.sum 2>/dev/null)" = "$$sum" ]; then \
+	  echo "eco_before.spef was extracted from this routed database (same checksum); not extracted again"; \
+	else \
+	  rm -f $(FLOW_RESULTS)/eco_before.sum; \
+	  KMC_ECO_LABEL=before $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	    && echo $$sum > $(FLOW_RESULTS)/eco_before.sum; \
+	fi
 	KMC_CLOCK_ROOTS_REF=$(abspath $(FLOW_RESULTS)/clock_roots.tsv) $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
