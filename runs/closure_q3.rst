@@ -497,3 +497,23 @@ The setup miss is the flow's -57.4 ps to the digit; hold reads -8.7 ps at
 FF where the flow's own SDC read -14.8 ps at its fast corner. The routing
 check (layout group) and the decks' drc were not run to their end, and
 gatesim, power and ir were not started.
+
+The two open trunk nets
+-----------------------
+
+Each of the two nets that lvs finds open holds, in the database, a path of
+one point on M6 that neither a via nor a second point follows: the M6
+segment of clknet_4_5_0_clk_regs that starts at (76.38, 259.344) um and
+should run east to the VIA67 at (82.192, 259.344) um, and one of
+clknet_1_1_3_clk at (318.06, 221.2) um. Both nets are under the trunk rule,
+which doubles the width on M6 and M7. The rest of each net is there, so the
+west end of the first (clkbuf_macro_17 and 18) hangs off the trunk. The
+router's own database (drt_stepped.odb, written straight after the stepped
+route) already has both paths, so they are lost between the router and the
+database, not in finishing. We read every net's wire in drt_stepped.odb and
+in 6_final.odb (210,626 nets each): these are the only two such paths.
+
+flow/wire_paths.tcl finds such paths, and make wire-check (in make
+own-checks) fails on any. On q3p's 6_final.odb it fails with exactly these
+two nets. make eco routes every such net again, and reads the wires once
+more after its route.
