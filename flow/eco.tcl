@@ -74,6 +74,13 @@ foreach item [kmc_broken_wire_nets $block] {
 }
 utl::report "ECO: [llength $::eco_broken] nets with a broken wire path"
 
+# CLOCK SLEW
+# Clock pins over the clock-path slew limit get repeaters (flow/clock_slew_eco.tcl). This comes
+# before remove_fillers: after it, insert_buffer's legalisation of the new buffer stopped with a
+# floating-point exception in the detailed placer (dpl::Opendp::pointOffMacro) on q3p.
+source flow/clock_slew_eco.tcl
+kmc_clock_slew_repair
+
 # REPAIR
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
 # it changes on global routes. Tried on the platform's gcd design: the routes that
@@ -86,9 +93,6 @@ global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
 global_route -start_incremental
-# Clock pins over the clock-path slew limit get repeaters (flow/clock_slew_eco.tcl).
-source flow/clock_slew_eco.tcl
-kmc_clock_slew_repair
 repair_design -slew_margin $::env(KMC_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(KMC_ECO_SETUP_MARGIN) -max_passes $::env(KMC_PLACE_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(KMC_ECO_HOLD_MARGIN)
