@@ -83,21 +83,23 @@ kmc_clock_slew_repair
 
 # REPAIR
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
-# it changes on global routes. Tried on the platform's gcd design: the routes that
-# global_route -start_incremental takes from the database's guides broke that estimate
-# (RSZ-0074, a route that reached one of a net's two pins), and repair with no global routes
-# crashed in the global router (addDirtyNet). So the design is routed globally again first;
-# the detailed router took the new guides over gcd's routed wires without a new violation.
+# it changes from their placement. Estimates on global routes stopped repair_design on q3p
+# (RSZ-0074, a route that reached one of a net's three pins), as the routes that
+# global_route -start_incremental takes from the database's guides had on the platform's gcd
+# design. The design is still routed globally again first, since the incremental route
+# after legalisation needs every net's route, and repair with no global routes crashed in the
+# global router on gcd (addDirtyNet).
 remove_fillers
 global_route -congestion_iterations 30 -allow_congestion
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
-global_route -start_incremental
 repair_design -slew_margin $::env(KMC_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(KMC_ECO_SETUP_MARGIN) -max_passes $::env(KMC_PLACE_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(KMC_ECO_HOLD_MARGIN)
 
 # LEGALISATION OF THE CHANGED CELLS
+# As in the stock global-route stage, the incremental global route starts only here.
+global_route -start_incremental
 # Every cell that kept its name and master is locked, so that only new and resized cells
 # move.
 set changed {}
