@@ -161,29 +161,6 @@ foreach net [dict values $nets] {
 utl::report "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter \
-  $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-
-# The ECO's detailed route is stepped (flow/stepped_route.tcl), since the stock schedule would
-# spend its first three passes on the nets that have no wires only; the stepped route also
-# handles a stop with DRT-1231.
-source flow/stepped_route.tcl
-kmc_stepped_route $route_args
-if {[repair_antennas]} {
-  kmc_stepped_route $route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-set broken [kmc_broken_wire_nets $block]
-foreach item $broken {
-  utl::warn FLW 901 "ECO: broken wire path after routing on [[lindex $item 0] getName]: [join [lindex $item 1] {; }]"
-}
-utl::report "ECO: [llength $broken] nets with a broken wire path after routing"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-source flow/clone_names.tcl
-source flow/port_check.tcl
-
-# The result's timing is read by flow/eco_timing.tcl in a session of its own.
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The placed and globally routed ECO is kept, and flow/eco_route.tcl routes it in sessions of
+# its own.
+orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb

@@ -105,8 +105,24 @@ clock-roots:
 # result takes the name 5_route.odb, from which the stock finishing steps go on. Extraction and
 # timing before and after run in sessions of their own (flow/eco_timing.tcl); the extraction
 # before is kept while the routed database's checksum is the one it was made from.
-.PHONY: eco
-eco:
+# The placed ECO (eco_placed.odb) is kept while its inputs are unchanged, and routed by
+# flow/eco_route.tcl, again from it after each DRT-1231 stop.
+ECO_PLACE_INPUTS = flow/eco.tcl flow/clock_slew_eco.tcl flow/clock_roots.tcl flow/wire_paths.tcl \
+  flow/config.mk $(FLOW_RESULTS)/clock_roots.tsv $(FLOW_RESULTS)/eco_before.spef
+ECO_ACCESS_NETS = $(FLOW_RESULTS)/eco_access_nets.txt
+.PHONY: eco eco-place
+eco: eco-place
+	@for attempt in 1 2 3 4; do \
+	  before=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  KMC_ECO_ACCESS_NETS=$(abspath $(ECO_ACCESS_NETS)) $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt && exit 0; \
+	  after=$$(cat $(ECO_ACCESS_NETS) 2>/dev/null | wc -l); \
+	  if [ "$$after" -le "$$before" ]; then echo "ECO FAIL: the route stopped without DRT-1231"; exit 1; fi; \
+	  echo "ECO: DRT-1231 in attempt $$attempt, route again with $$after nets named"; \
+	done; echo "ECO FAIL: DRT-1231 in four attempts"; exit 1
+	KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+
+eco-place:
 	cp -n $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
 	cp $(FLOW_RESULTS)/5_route_routed.odb $(FLOW_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory clock-roots KMC_CLOCK_ROOTS_FROM=$(FLOW_RESULTS)/3_place.odb \
@@ -119,9 +135,16 @@ eco:
 	  KMC_ECO_LABEL=before $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	    && echo $$sum > $(FLOW_RESULTS)/eco_before.sum; \
 	fi
-	KMC_CLOCK_ROOTS_REF=$(abspath $(FLOW_RESULTS)/clock_roots.tsv) $(ORFS) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	@sum=$$(cat $(FLOW_RESULTS)/5_route_routed.odb $(ECO_PLACE_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -f $(FLOW_RESULTS)/eco_placed.odb ] && [ "$$(cat $(FLOW_RESULTS)/eco_placed.sum 2>/dev/null)" = "$$sum" ]; then \
+	  echo "eco_placed.odb was made from these inputs (same checksum); not made again"; \
+	else \
+	  rm -f $(FLOW_RESULTS)/eco_placed.sum $(ECO_ACCESS_NETS); \
+	  KMC_CLOCK_ROOTS_REF=$(abspath $(FLOW_RESULTS)/clock_roots.tsv) $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  echo $$sum > $(FLOW_RESULTS)/eco_placed.sum; \
+	fi
+	@test -f $(FLOW_RESULTS)/eco_placed.sum || { echo "ECO FAIL: no placed ECO database"; exit 1; }
 
 # FIRST PASS WITH OVERFLOW
 # From an existing 4_cts.odb: global route with the overflow allowed, two router passes and no

@@ -114,6 +114,18 @@ proc kmc_stepped_route {route_args {minutes 0}} {
     if {$attempt > 3 || ![string match *DRT-1231* $result]} {
       error "Stepped route: stopped: $result"
     }
+    # With ::kmc_route_access_out set, the nets are written there and the session stops, so
+    # that the caller starts again from its own database.
+    if {[info exists ::kmc_route_access_out]} {
+      set channel [open $::kmc_route_access_out a]
+      foreach net [kmc_access_point_nets $log done] {
+        puts $channel [$net getName]
+        utl::report "Stepped route: DRT-1231 on [$net getName], written to $::kmc_route_access_out"
+      }
+      close $channel
+      utl::report "Stepped route: stopped for a new start (DRT-1231)"
+      exit 3
+    }
     foreach net [kmc_access_point_nets $log done] {
       utl::report "Stepped route: DRT-1231 on [$net getName]; its wires are removed and the\
         route starts again"
