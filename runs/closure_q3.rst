@@ -517,3 +517,67 @@ flow/wire_paths.tcl finds such paths, and make wire-check (in make
 own-checks) fails on any. On q3p's 6_final.odb it fails with exactly these
 two nets. make eco routes every such net again, and reads the wires once
 more after its route.
+
+The ECO on q3p, first runs
+--------------------------
+
+make eco ran on q3p's routed database (5_route_routed.odb) at 13 threads,
+three times before its route:
+
+- The first stopped in insert_buffer, on the first clock repeater, with a
+  floating-point exception in the detailed placer
+  (dpl::Opendp::pointOffMacro). remove_fillers had run before it. The same
+  insertions in a session of our own without remove_fillers had run
+  through, so the repeaters now come first.
+- The second stopped in repair_design with RSZ-0074 ("found route to 1
+  pins, expected 3") on a net of the iteration unit that nothing had
+  changed. Incremental global routing had been started ahead of repair,
+  which the stock global-route stage does only around legalisation. Repair
+  now estimates the nets it changes from placement, with the extracted
+  parasitics kept on all others, and the incremental global route starts
+  before legalisation.
+- The third ran its repair through. Its figures, read from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - before
+     - after
+   * - clock repeaters (flow/clock_slew_eco.tcl)
+     - 418 clock load pins over 55 ps on 67 nets (worst 164.6 ps), SRAM
+       pins left out
+     - 159 BUFx12 added
+   * - repair_design
+     - 259 slew violations
+     - 251 buffers, 7 cells resized, none left (estimated)
+   * - setup repair, flow SDC
+     - 36 endpoints, WNS -53.2 ps
+     - +6.0 ps (estimated), 7 buffers, 24 cells resized, 13 pin swaps
+   * - hold repair
+     - 183 endpoints, WNS -44.0 ps
+     - +5.0 ps (estimated), 206 hold buffers
+
+Hold read -44.0 ps there against -14.8 ps before the ECO. The worst endpoint
+was a warper stream's flight_source_q[1] scan input, whose clock the
+repeaters had delayed. In all 679 cells were added or resized, and 1,301
+nets lost their wires to be routed again (the ECO's nets, the four moved
+registers' clock nets and the two broken trunk nets).
+
+The route of that third run stopped too. Its incremental pass met DRT-1231
+at 90% (u_warp/u_warper/g_stream[4].u_stream/g_entry[0].data_entry_q[138]
+SE), and flow/stepped_route.tcl wrote the partial pass back, removed that
+net's wires and started the pass again in the same session. The second pass
+ended at 18,187 violations with DRT-0206: checkConnectivity found 468 nets
+broken, among them clock nets whose loads the repeaters had taken over. The
+session then stopped, and the two hours of the run gave no database.
+
+make eco is now two stages. eco-place writes eco_placed.odb after repair,
+legalisation and the incremental global route, and keeps it while its
+inputs' checksum is unchanged. flow/eco_route.tcl routes it in a session of
+its own, and after a DRT-1231 stop make starts it again from
+eco_placed.odb, with every net named so far unwired, up to four times.
+Before routing it checks that every net to route has guides in the
+database. eco-place was run again this session; the route is the next
+session's first run. Not yet known: whether DRT-0206 comes from the
+restart or from the incremental pass on this database itself.
