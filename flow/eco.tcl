@@ -93,13 +93,15 @@ remove_fillers
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -placement
 eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
+# Nets that repair adds get their global routes, and so their guides, only from an incremental
+# global route that is open while repair runs: opened after repair, it left 130 of q3p's new
+# nets without a guide.
+global_route -start_incremental
 repair_design -slew_margin $::env(KMC_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(KMC_ECO_SETUP_MARGIN) -max_passes $::env(KMC_PLACE_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(KMC_ECO_HOLD_MARGIN)
 
 # LEGALISATION OF THE CHANGED CELLS
-# As in the stock global-route stage, the incremental global route starts only here.
-global_route -start_incremental
 # Every cell that kept its name and master is locked, so that only new and resized cells
 # move.
 set changed {}
