@@ -178,11 +178,157 @@ The random runs that the 3 GB limit had stopped now ran. The 837 points that
 rest on them are the engine's address and arithmetic registers. The check has
 still to pass on the routed database that sign-off reads.
 
+Constant registers
+------------------
+
+Sign-off's rtl check on q3p's final database (signoff 1.6d, ``--only logic``,
+build/so_q3p) found three groups of differences besides the four registers
+that flow/port_clock.tcl moved off their clock gates::
+
+    OPEN  rtl          5 of 6 items passed, 1198 s
+            fail registers: 99 of 28265 registers' next states differ from the RTL: g_band[2].u_collar.ce_q, g_band[3].u_collar.addr_q[7], g_band[5].u_collar.addr_q[2], u_flow.u_schedule.retire_q[0], u_flow.u_schedule.retire_q[1] and 94 more
+            note: 1 registers of the RTL have no partner: u_flow.g_engine[0].u_engine.u_reference.row_distinct_q[19]
+
+points.txt names the rest: u_flow.u_schedule.retire_q[0] to [3] differ, all
+91 bits of the reference unit's g_staging[6].row_q are unmatched, and 758
+points are undecided.
+
+The reference unit loads row_distinct_q through its plan clock gate, with no
+reset. Row 6 of distinct is 3 or 6, so bit 1 of it (row_distinct_q[19]) is
+always 1 once loaded, and nine bits of rows 0 to 4 are always 0. Synthesis
+replaced all ten by constants, since a flop whose power-up value is unknown
+and whose next state is a constant may as well be that constant. The keep
+attribute that flow/synth_keep.tcl sets does not stop this. q3p's netlist
+holds 11 of the 21 bits. The check starts every register that no reset sets
+at 0 in both designs, as its own source states. A bit tied to 0 then passes as a register that never
+leaves its start value. The bit tied to 1 does leave it, so its RTL register
+has no partner and is left free, and g_staging[6]'s clock gate, whose enable
+compares lanes_row with row 6 of row_distinct_q, no longer matches.
+
+retire_q has the same cause. retire_early_q takes 79 - 6 * phase at each
+batch, with no reset, so bit 0 of both entries is always 1 and synthesis tied
+retire_early_q[0] and [7] high. retire_q loads when the timer equals
+retire_early_q. In the check the RTL's bit starts at 0 and is never loaded
+while the design is in reset. The report names neither bit as unpaired, so
+the check has most likely taken both to stay at 0, and then finds the timer
+compared with an early count that ends in 0 in the RTL and in 1 in the
+netlist.
+
+The three bits were already listed under [[retimed]], which did not help. In
+the check's source a listed register excuses unmatched points only when
+nothing differs outright, and retire_q and the four moved registers do. q2's placed database came from
+the same RTL and synthesis scripts and passed with the same list. We have not
+found why q2's run did not report retire_q as well. The check draws its
+guesses for unpaired registers from random runs of its own, and on q3p it
+also had the four moved registers to account for.
+
+Small case
+~~~~~~~~~~
+
+tests/cases/rtl_const holds the two patterns, synthesized with the block's
+settings and scan swap as in rtl_repro. A plan register behind a clock gate
+has one bit that is always 1 and one that is always 0, and each row of a
+two-row staging register is clocked through a gate whose enable compares an
+input with one of them. The plan is not loaded in reset, as in the engine. A
+retire timer in a kept submodule loads 79 - 6 * phase. ``make -f
+tests/cases/rtl_const/Makefile CONST_RUN=NAME`` builds it to the floorplan and
+runs ``--only rtl -j 1`` with its own output folder under
+build/rtl_const. ``CONST_SYNTH_REV=b510944`` takes flow/synth.tcl as q3p was
+synthesized with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - configuration
+     - result
+   * - q3p's (b510944)
+     - rtl_const.toml
+     - FAIL, 9 of 42 registers differ: retire_q and the 8 bits of the row
+       behind the bit tied to 1. The row behind the bit tied to 0 is proved.
+   * - q3p's (b510944)
+     - rtl_const_retimed.toml, the three tied bits listed
+     - FAIL, the same 9 registers
+   * - -keepdc (this flow)
+     - rtl_const.toml
+     - PASS, 47 of 47 registers, a full proof
+   * - -keepdc (this flow)
+     - rtl_const_retimed.toml
+     - PASS, 47 of 48 registers, row_distinct_q[4] on random runs
+
+The case fails as q3p does::
+
+    FAIL  rtl          3 of 5 items passed, 19 s
+            fail outputs: 4 of 20 outputs differ from the RTL: retire_out[0], retire_out[1], retire_out[2], retire_out[3]
+            fail registers: 9 of 42 registers' next states differ from the RTL: retire_q, high_row_out[0], high_row_out[1], high_row_out[2], high_row_out[3] and 4 more
+            note: 6 registers of the RTL have no partner: retire_q[2], retire_q[1], retire_q[0], u_retire.retire_early_q[0], row_distinct_q[1] and 1 more
+
+Here retire_early_q[0] is named as unpaired, and the check does not pair
+retire_q by name either, because its RTL register carries the name of the
+parent's wire. That part differs from the block, where retire_q was paired.
+With the flops kept the same design passes::
+
+    PASS  rtl          5 of 5 items passed, 18 s
+            pass registers: 47 of 47 registers' next states proved equal to the RTL
+
+Fix in the flow
+~~~~~~~~~~~~~~~
+
+Yosys keeps a flop with an unknown power-up value and a constant next state
+only when its opt passes run with -keepdc, and the stock synth command has no
+such option. flow/synth.tcl therefore replaces the stock script's synth calls
+with the same coarse and fine steps, each opt, opt_expr and wreduce with
+-keepdc, and runs the later opt -purge with -keepdc as well. The [[retimed]]
+entries are taken out of signoff/kawarau_mc.toml. The registers that they
+named are now in the netlist, and a listed register is left out of pairing by
+name, which cost the small case its full proof.
+
+We synthesized the block with the new script alone (``make -f flow/flow.mk
+synth``, build/flow_rtlfix, one yosys thread, 9 minutes and 0.8 GB) and
+compared its 1_2_yosys.v with q3p's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - area (um2)
+     - flops
+     - row_distinct_q bits
+     - retire_early_q bits
+     - retire_q bits
+   * - q3p
+     - 194,790
+     - 83,411.5
+     - 27,879
+     - 11 of 21
+     - 12 of 14
+     - 4 of 4
+   * - -keepdc
+     - 195,354
+     - 83,483.3
+     - 28,081
+     - 21 of 21
+     - 14 of 14
+     - 4 of 4
+
+Of the 205 flops that q3p's netlist lacks, 152 now take a tie-low cell on D
+(the solve's limit and floor registers, the CORDIC's z_q steps and gain, the
+warper's lane_pixel among them) and 9 a tie-high cell, row_distinct_q[19]
+among them. The other 44 are driven by logic, retire_early_q[0] and [7]
+through their load enable and bits of the CORDIC steps and the schedule. We
+have not read those one by one. Three flops of the schedule changed only
+their mapped type.
+
 Open
 ----
 
-- The rtl check passes on q2's placement, but has not run on a routed
-  database of the new synthesis.
-- Three bits are still tied off with keep set, and rest on [[retimed]].
-- Timing and the other checks of the new synthesis are recorded in
-  runs/closure_q2.rst.
+- The rtl check has not run on a layout of the -keepdc synthesis. We ran no
+  placement of it, and the whole block's check (about 20 minutes and over
+  3 GB) was not run on it.
+- q3p's own netlist still has the three tied bits, so its check will show the
+  retire_q and g_staging[6] groups until the next round is synthesized with
+  -keepdc. Its four moved registers need the ECO.
+- Timing of the -keepdc synthesis has not been looked at.
+- Timing and the other checks of q2's synthesis, which first kept every
+  flop, are recorded in runs/closure_q2.rst.

@@ -47,18 +47,3 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains to
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode is in the plan's south port list and is held by the shift SDC, but no logic needs it: every reset is synchronous, the clock gates take scan_en on their test enable, and there is no clock mux"
-# SYNTHESIS TIE-OFFS
-# The flow keeps every flop (flow/synth_keep.tcl), yet synthesis still ties off these three
-# bits, whose next state is a constant once they are loaded.
-[[retimed]]
-registers = [
-  "u_flow.u_schedule.retire_early_q[7]",
-  "u_flow.u_schedule.retire_early_q[0]",
-]
-reason = "Bit 0 of 79 - 6 * phase is always 1, so synthesis ties bit 0 of both retire_early_q entries high"
-
-[[retimed]]
-registers = [
-  "u_flow.g_engine[0].u_engine.u_reference.row_distinct_q[19]",
-]
-reason = "Row 6 of distinct is 3 or 6, so bit 1 of it is always set and synthesis ties row_distinct_q[19] high"
