@@ -74,6 +74,10 @@ foreach item [kmc_broken_wire_nets $block] {
 }
 utl::report "ECO: [llength $::eco_broken] nets with a broken wire path"
 
+# CLOCK TRUNK WIDTH
+# The trunk nets take triple width on M6 and M7 and are routed again (flow/trunk_width.tcl).
+source flow/trunk_width.tcl
+
 # CLOCK SLEW
 # Clock pins over the clock-path slew limit get repeaters (flow/clock_slew_eco.tcl). This comes
 # before remove_fillers: after it, insert_buffer's legalisation of the new buffer stopped with a
@@ -151,7 +155,7 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
-foreach net $::eco_broken {
+foreach net [concat $::eco_broken $::eco_trunk_nets] {
   dict set nets [$net getName] $net
 }
 foreach net [dict values $nets] {
