@@ -581,3 +581,24 @@ Before routing it checks that every net to route has guides in the
 database. eco-place was run again this session; the route is the next
 session's first run. Not yet known: whether DRT-0206 comes from the
 restart or from the incremental pass on this database itself.
+
+DRC on q3p's GDS before the ECO
+-------------------------------
+
+Sign-off's drc ran on q3p's GDS as finished without the ECO (``--only drc -j
+4``, build/so_q3p_drc, 49 minutes, after a first start at two cores was
+stopped to leave the router its memory). The deck ran on 339 of the die's
+1,692 windows::
+
+    OPEN  drc          3 of 5 items passed, 2947 s
+            fail rule/M6.W.3: 63 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (264.99, 113.42) in kawarau_mc, (265.07, 113.42) in kawarau_mc, (223.52, 129.49) in kawarau_mc and 60 more; stock blocks have none
+            fail rule/M7.W.3: 7 of 'M7 horizontal width may not be an even integer multiple of its minimum width' at (158.42, 252.85) in kawarau_mc, ...
+            note: 161817 markers lie in 17 rules that stock blocks break too, and are not judged
+
+Against n1's 12 rules, only these two are left. Both come from the clock
+trunk rule: its width on M6 and M7 is twice the minimum of 32 nm, and the
+deck flags every edge of 64 nm, which each trunk wire's end has.
+flow/clock_ndr.tcl now gives the trunks three times the minimum, 96 nm,
+which is an odd multiple and still fits within two tracks at double spacing.
+make eco moves q3p's 576 trunk nets to that width (flow/trunk_width.tcl) and
+routes them again with its other nets. Neither has been run through yet.
