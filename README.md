@@ -11,12 +11,13 @@ BIST and scan.
 ![q3p routed](runs/route_q3p.png)
 
 The block is **not signed off**. The RTL is frozen at commit 443f160. q3p
-is routed in detail with no router violation and no antenna violation (this
-session, runs/closure_q3.rst, "q3p routed"); its ECO, finishing and sign-off
-are the next steps. The only whole sign-off run is still n1's (SIGNOFF FAIL, runs/signoff_n1.rst): a
-first pass routed over a global route with 358 overflows. Closure goes by
-class (issue "Closure", runs/closure_q1.rst, runs/closure_q2.rst and
-runs/closure_q3.rst), each miss in signoff/pending.
+is routed in detail with no router violation and no antenna violation
+(runs/closure_q3.rst, "q3p routed"). Its ECO (make eco) now runs in two
+stages; the repair stage has run on q3p, and the ECO's route is the next
+run. The only whole sign-off run is still n1's (SIGNOFF FAIL,
+runs/signoff_n1.rst): a first pass routed over a global route with 358
+overflows. Closure goes by class (issue "Closure", runs/closure_q1.rst,
+runs/closure_q2.rst and runs/closure_q3.rst), each miss in signoff/pending.
 
 Round q2 took the q1 flow onto the synthesis that keeps every flop, and its
 placed database passes sign-off's rtl check (runs/rtl_check.rst). Scan chains
@@ -50,24 +51,34 @@ placement density, the SRAMs and the scan pins along the south edge
 q3p routed (5_route.odb, the same script), and runs/grt_q3p.png the same
 layout after global route.
 
-This session the detailed route went on from a router snapshot, stepped
+The detailed route went on from a router snapshot, stepped
 (flow/stepped_route.tcl): the router's own schedule spends three passes of
 about 45 minutes each on a database that already has wires before it
 repairs anything. From 8,473 violations the stepped route took 104 minutes
-to none (1,629 after its first repair pass, 107 after the second, 4 from
-the sixth to the fourteenth), with no antenna violation. On the routed,
-extracted layout the flow SDC reads -57.4 ps of setup (TNS -1.14 ns) and
--14.8 ps of hold before any ECO; the own checks there read 358 clock pins
-over 60 ps at SS and three SRAM inputs below 30 ps (runs/closure_q3.rst).
-Finished without its ECO and signed off by groups (build/so_q3p), q3p passes
-placement, grid, macros, size, structure and crossings; lvs finds no short
-and 2 open clock trunk nets, which the parasitics check also finds
-without full parasitics; the timing group, stopped at the landing, read
-corners PASS, setup -57.4 ps at SS in func and mbist, hold -8.7 ps at FF
-(3 endpoints, from scan_in[5]) and 603 slew pins over 320 ps at SS; equiv fails on 4 of 27,489 registers, which
-flow/port_clock.tcl had moved off their clock gates onto free-running
-leaves in the clock stage. The script is fixed for the next clock stage,
-and make eco now gives q3p's four registers their gated clocks back.
+to none, with no antenna violation. On the routed, extracted layout the
+flow SDC reads -57.4 ps of setup (TNS -1.14 ns) and -14.8 ps of hold before
+any ECO; the own checks there read 358 clock pins over 60 ps at SS and
+three SRAM inputs below 30 ps (runs/closure_q3.rst). Finished without its
+ECO and signed off by groups (build/so_q3p, build/so_q3p_drc), q3p passes
+placement, grid, macros, size, structure, crossings and corners. drc fails
+only M6.W.3 and M7.W.3 (70 markers in 339 windows), both from the clock
+trunks' double width on M6 and M7; lvs finds no short and 2 open clock
+trunk nets, whose wires hold an M6 path of one point written so by the
+router (make wire-check finds them); equiv fails on 4 registers that
+flow/port_clock.tcl had moved off their clock gates; rtl fails on those
+four and on registers fed by flops that synthesis tied to 1
+(runs/rtl_check.rst, "Constant registers"). Each cause is fixed in the
+flow: the trunks now take triple width, the synthesis keeps constant flops
+(-keepdc; the CI flow through global placement passes with it), and make
+eco moves the four registers back to their gates, routes the broken and
+the trunk nets again, and adds clock repeaters where clock loads lie beyond
+40 um of their driver. The ECO's repair stage on q3p read -53.2 ps of setup
+and -44.0 ps of hold before repair and +6.0 and +5.0 ps after it
+(estimated), with 159 clock repeaters, 251 slew buffers and 206 hold
+buffers. Its route stopped twice (DRT-1231 at 90% of the first pass, then
+DRT-0206 after a restart within the session), and each attempt now starts
+from the placed ECO database (runs/closure_q3.rst, "The ECO on q3p, first
+runs").
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
@@ -77,6 +88,8 @@ b87b022 and 9d5e090 (runs/closure_q2.rst). q3 ran the flow of 85eaec1, and
 q3p the same with the padding that f960fb1 commits (runs/closure_q3.rst);
 q3p's detailed route went on from its snapshot with the stepped route of
 9ef2048, and its routed timing and own checks were read at that commit.
+The ECO's repair figures come from make eco-place at c038833, and drc on
+q3p's GDS from signoff 1.6d on the GDS finished at b510944.
 
 ## RTL freeze
 
@@ -102,7 +115,7 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps; q2e: registers 573.4 to 767.2 ps at SS (mean 675.8), SRAMs 13 to 128 ps ahead of the mean, 47 port registers more than 35 ps from the mean (worst +66.5 ps); q3p: 599.5 to 738.5 ps at SS (spread 139.0), 16 port registers outside 35 ps (worst +40.2 ps), placement parasitics | runs/signoff_n1.rst, runs/closure_q2.rst, runs/closure_q3.rst, flow/clock_report.tcl |
 | clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS; q3p routed, extracted, before the ECO: 358 of 46,695 tree pins over at SS (worst 164.6 ps), 273 at TT (worst 157.2 ps) | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
 | global route | no overflow | n1: 358; p1, p2, q1b, q2, q2e, q3 and q3p: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
-| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations (sign-off's routing, drc and lvs checks not yet run on it) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations; finished without its ECO: drc fails M6.W.3 (63 markers) and M7.W.3 (7) in 339 of 1,692 windows, lvs 2 open trunk nets and no short (sign-off's routing check not yet run to its end) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut; q3p routed, extracted, before the ECO: bands 2, 3 and 5 in at 20.5, 29.2 and 23.4 ps, worst out 53.9 ps | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
 | bench and mutants | all runs pass, 85% and 70% caught | 11 of 11 runs; 28 of 30 and 17 of 20; the five survivors each fail a unit check | signoff runs at 69d851d, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
@@ -132,29 +145,33 @@ Closed at this commit:
 
 Open (each with its row in signoff/pending):
 - The ECO, finishing and sign-off of q3p. q3p is routed with no router
-  violation (build/flow_q3p/results/.../5_route.odb with fill, and
-  5_route_routed.odb, kept uncommitted); make eco was stopped after its
-  first step, which read the timing below, for lack of session time. Next:
-  make eco FLOW_WORK=build/flow_q3p NUM_CORES=13 (its route is stepped too),
-  then finishing and GDS (the ORFS do-finish and do-gds steps that make
-  post-grt runs), sign-off by groups (make signoff-groups
-  SO_FLOW=build/flow_q3p), the own checks and the whole run with --record.
-  DRC on the GDS and LVS have not been run on it. If build/ is lost, the
-  block is placed and routed anew (make flow with a new FLOW_WORK), about
-  two hours to global route and two and a half for a first route.
+  violation (build/flow_q3p/results/.../5_route_routed.odb, kept
+  uncommitted). make eco-place has run on it (eco_placed.odb, without the
+  trunk width, which came later); the ECO's route has not run to its end:
+  two starts stopped (DRT-1231, then DRT-0206), and a third, from the placed
+  ECO database, was stopped at the landing. Next: make eco
+  FLOW_WORK=build/flow_q3p NUM_CORES=13 (eco-place again, since its inputs
+  changed, then the route), finishing and GDS (the ORFS do-finish and do-gds
+  steps), the own checks and the whole run with --record. If build/ is
+  lost, the block is placed and routed anew (make flow with a new
+  FLOW_WORK), about two hours to global route and two and a half for a
+  first route.
 - Equivalence: on q3p four registers (g_band[2].u_collar.ce_q,
   g_band[3].u_collar.addr_q[7], g_band[5].u_collar.addr_q[2],
   u_warp.u_output.g_slot[2].entry_q[36]) hang on free-running leaves where
   the RTL gates their clock; flow/port_clock.tcl moved them in the clock
-  stage. The script now leaves gated registers alone (not yet run). make
-  eco now gives such registers their gated leaves back (flow/clock_roots.tcl),
-  and make clock-roots-check, an own check, compares every register's clock
-  root with the placed database: it fails on q3p's final database with
-  exactly those four, and passes on the placed one. The ECO has not yet
-  been run with it.
+  stage and now leaves gated registers alone (not yet run in a clock
+  stage). make eco-place moved the four back to leaves of their gates on
+  q3p (flow/clock_roots.tcl); make clock-roots-check fails on q3p's final
+  database with exactly those four. No database with the fix is finished.
 - LVS on q3p's GDS (finished without the ECO): 2 of 210,629 nets open, both
-  clock trunk nets under the trunk rule (clknet_4_5_0_clk_regs and
-  clknet_1_1_3_clk), though the router called every net routed; not yet read.
+  clock trunk nets, each with an M6 path of one point that the router wrote
+  (runs/closure_q3.rst, "The two open trunk nets"). make wire-check finds
+  them; make eco routes them again.
+- DRC on q3p's GDS (finished without the ECO): M6.W.3 and M7.W.3 fail, 70
+  markers in 339 of 1,692 windows, from the trunks' double width; the
+  trunks now take triple width, and make eco moves q3p's 576 trunk nets to
+  it. Not yet run through.
 - Setup and hold on q3p routed and extracted, flow SDC, before the ECO:
   setup -57.4 ps (TNS -1.14 ns), worst on the warper's h_upper_left_q and
   h_upper_right_q, whose clock arrives up to 98.7 ps before their launching
@@ -182,9 +199,12 @@ Open (each with its row in signoff/pending):
   violation over both corners on q3p routed, before the ECO; sign-off's
   electrical check has not been run on a layout since n1.
 - The rtl check passed on q2's placement; on q3p finished without the ECO
-  it finds 99 of 28,265 registers whose next states differ from the RTL,
-  the four moved off their clock gates among them; the rest are not yet
-  read.
+  it finds 99 of 28,265 registers whose next states differ from the RTL:
+  the four moved off their clock gates, and registers fed by flops that
+  synthesis tied to 1, which the check starts at 0. The synthesis now keeps
+  such flops (runs/rtl_check.rst, "Constant registers"); q3p's netlist is
+  from the synthesis before that, so its rtl check stays open until the
+  next round.
 - The rate with neighbouring grid points at opposite clamps, 6,361 against
   6,000 (review row 20).
 - IR drop rests on ideal supplies on every M9 pin shape; 1.09% is a lower
@@ -222,7 +242,9 @@ Icarus Verilog 13, Python 3.11 with NumPy.
                         # the present trunk rule (flow/trunk_rule.tcl)
     make drc-summary DRC_REPORT=...
                         # a router report by kind, layer and 20 um square
-    make eco            # repairs on the routed database (flow/eco.tcl; tried on gcd only)
+    make eco            # repairs and route on the routed database (eco-place, then
+                        # flow/eco_route.tcl; its route not yet run to its end on q3p)
+    make wire-check     # no wire path whose second end is gone
     make handoff        # views, pin order and BIST map from the final database
     make clock-slew     # clock-pin slew at every tree pin, corner and mode
     make clock-roots-check
