@@ -219,8 +219,21 @@ Runs
        the tree and 1,441 on global routes
      - 0
      - router 0, antenna 0; sign-off lvs: 2 open clock trunk nets; equiv: 4
-       registers moved off their clock gates
+       registers moved off their clock gates; drc: M6.W.3 and M7.W.3 (70
+       markers in 339 windows)
      - 83,412 (synthesis); 89,205 placed and routed (55%)
+   * - q3p ECO, make eco-place on q3p's routed database
+       (runs/closure_q3.rst, "The ECO on q3p, first runs")
+     - flow of c038833 at 13 threads
+     - repaired and legalised, eco_placed.odb; its route not yet run to its
+       end
+     - -53.2 before repair, +6.0 after it (flow SDC, extracted parasitics,
+       changed nets estimated)
+     - -1.30 before repair
+     - -44.0 before repair, +5.0 after it; 206 hold cells
+     - 0
+     - 159 clock repeaters, 251 slew buffers; 1,301 nets to route again
+     - not read
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
