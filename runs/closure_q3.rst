@@ -602,3 +602,22 @@ flow/clock_ndr.tcl now gives the trunks three times the minimum, 96 nm,
 which is an odd multiple and still fits within two tracks at double spacing.
 make eco moves q3p's 576 trunk nets to that width (flow/trunk_width.tcl) and
 routes them again with its other nets. Neither has been run through yet.
+
+Timing group on q3p before the ECO, run to its end
+--------------------------------------------------
+
+The timing group ran again on q3p's final database without the ECO
+(``--only timing -j 4``, build/so_q3p_timing, 74 minutes beside the ECO's
+repair and route) and this time to its end. The checks that the last
+session had not reached all pass except the clock slew:
+
+- sdc PASS (29 of 29), exceptions PASS (3 of 3), constrained PASS (26 of
+  26), corners PASS (14 of 14);
+- clocks OPEN, 12 of 15 items: the port registers' skew passes in every
+  mode and corner; slew fails at TT in func, shift and mbist alike, 211 of
+  27,489 register clock pins over 60 ps, worst 157.23 ps at
+  u_pyramid/g_group[0].pixel_q[12] (the pyramid net of the repeater table
+  above);
+- slack, electrical and parasitics as the first run read them (setup
+  -57.37 ps at SS, hold -8.69 ps at FF from scan_in[5], 603 slew pins at
+  SS, the two open trunk nets).

@@ -184,9 +184,11 @@ Open (each with its row in signoff/pending):
 - Clocks: on q3p routed and extracted, 358 of 46,695 tree pins read over 60
   ps at SS (worst 164.6 ps at a pyramid pixel_q register; 261 registers, 84
   buffer inputs, 10 SRAM clock pins, 3 clock gates) and 273 at TT (worst
-  157.2 ps). Port registers against the mean have not been
-  read on the routed layout (on placement parasitics 16 lay more than 35 ps
-  off, worst +40.2 ps). The tree is 22 buffers deep at its latest leaves,
+  157.2 ps). Sign-off's clocks check on that layout passes the port
+  registers' skew in every mode and corner and fails only the slew: 211 of
+  27,489 register clock pins over 60 ps at TT (build/so_q3p_timing). make
+  eco adds repeaters where clock loads lie beyond 40 um of their driver
+  (159 on q3p), not yet routed. The tree is 22 buffers deep at its latest leaves,
   with four delay buffers at the root. The SRAM buffer search predicts far
   nets badly (largest miss read back +78.3 ps on q2e).
 - Macro setup on q3p routed and extracted, before the ECO: bands 2, 3 and 5
