@@ -101,6 +101,17 @@ eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
 # global route that is open while repair runs: opened after repair, it left 130 of q3p's new
 # nets without a guide.
 global_route -start_incremental
+# Each port keeps exactly one buffer of its own (flow/port_check.tcl). Hold repair on q3p put
+# cells on four scan_in nets ahead of their port buffers, which the check found only after the
+# route, so the port nets are held while repair runs.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
 repair_design -slew_margin $::env(KMC_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(KMC_ECO_SETUP_MARGIN) -max_passes $::env(KMC_PLACE_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(KMC_ECO_HOLD_MARGIN)
@@ -132,6 +143,10 @@ detailed_placement
 foreach inst $::eco_locked {
   $inst setPlacementStatus PLACED
 }
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+source flow/port_check.tcl
 
 # NETS TO ROUTE AGAIN
 # A net is routed again when its pins changed or one of its cells changed master, place or

@@ -70,7 +70,8 @@ utl::report "ECO: [llength $broken] nets with a broken wire path after routing"
 filler_placement $::env(FILL_CELLS)
 global_connect
 source flow/clone_names.tcl
-source flow/port_check.tcl
 
-# The result's timing is read by flow/eco_timing.tcl in a session of its own.
+# The routed database is written ahead of the port check, so that a miss there does not cost
+# the route. The result's timing is read by flow/eco_timing.tcl in a session of its own.
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+source flow/port_check.tcl
