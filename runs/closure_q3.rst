@@ -621,3 +621,44 @@ session had not reached all pass except the clock slew:
 - slack, electrical and parasitics as the first run read them (setup
   -57.37 ps at SS, hold -8.69 ps at FF from scan_in[5], 603 slew pins at
   SS, the two open trunk nets).
+
+The ECO's route from the placed database
+----------------------------------------
+
+make eco then routed eco_placed.odb (made at c038833, before the trunk width
+change) in a session of its own at 13 threads, with the net that DRT-1231
+had named before (net41139, data_entry_q[138]'s SE) listed in
+eco_access_nets.txt by hand to save one start. The guide check found all
+1,304 nets to route with guides. The stepped route ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes from start
+     - violations
+   * - incremental pass
+     - 33
+     - 13,535
+   * - repair pass 3
+     - 73
+     - 7,211
+   * - repair pass 4
+     - 86
+     - 89
+   * - repair passes 5 and 6
+     - 90
+     - 2
+   * - repair pass 7
+     - 91
+     - 0
+
+No DRT-1231 and no DRT-0206 came up, and the wire read after the route found
+no broken path. The session then stopped in the port check before it wrote
+the database: "Ports without a buffer of their own: scan_in[1], scan_in[2],
+scan_in[5], scan_in[6]". The ECO's hold repair had put cells on those port
+nets ahead of their port buffers. eco-place now holds every port net
+(dont-touch) while repair runs and runs the port check before it writes
+eco_placed.odb, and eco_route writes the routed database before its own
+port check. The routed result was lost, so the route is to run again, now
+with the trunk nets at triple width as well.
