@@ -77,8 +77,12 @@ and -44.0 ps of hold before repair and +6.0 and +5.0 ps after it
 (estimated), with 159 clock repeaters, 251 slew buffers and 206 hold
 buffers. Its route stopped twice (DRT-1231 at 90% of the first pass, then
 DRT-0206 after a restart within the session), and each attempt now starts
-from the placed ECO database (runs/closure_q3.rst, "The ECO on q3p, first
-runs").
+from the placed ECO database. From there it routed to no violation in 91
+minutes, but the port check after it failed on four scan_in nets that
+hold repair had given cells ahead of their port buffers, and the database
+was not written; the port nets are now held during repair and checked
+before the route (runs/closure_q3.rst, "The ECO on q3p, first runs" and
+"The ECO's route from the placed database").
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
@@ -146,10 +150,9 @@ Closed at this commit:
 Open (each with its row in signoff/pending):
 - The ECO, finishing and sign-off of q3p. q3p is routed with no router
   violation (build/flow_q3p/results/.../5_route_routed.odb, kept
-  uncommitted). make eco-place has run on it (eco_placed.odb, without the
-  trunk width, which came later); the ECO's route has not run to its end:
-  two starts stopped (DRT-1231, then DRT-0206), and a third, from the placed
-  ECO database, was stopped at the landing. Next: make eco
+  uncommitted). The ECO's route has run to no violation once, from a placed
+  ECO database without the trunk width, and was lost to the port check
+  after it. Next: make eco
   FLOW_WORK=build/flow_q3p NUM_CORES=13 (eco-place again, since its inputs
   changed, then the route), finishing and GDS (the ORFS do-finish and do-gds
   steps), the own checks and the whole run with --record. If build/ is
