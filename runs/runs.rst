@@ -225,8 +225,9 @@ Runs
    * - q3p ECO, make eco-place on q3p's routed database
        (runs/closure_q3.rst, "The ECO on q3p, first runs")
      - flow of c038833 at 13 threads
-     - repaired and legalised, eco_placed.odb; its route not yet run to its
-       end
+     - repaired and legalised, eco_placed.odb; routed from it to 0
+       violations in 91 minutes, then lost to the port check (four scan_in
+       nets)
      - -53.2 before repair, +6.0 after it (flow SDC, extracted parasitics,
        changed nets estimated)
      - -1.30 before repair
