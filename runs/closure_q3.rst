@@ -662,3 +662,11 @@ nets ahead of their port buffers. eco-place now holds every port net
 eco_placed.odb, and eco_route writes the routed database before its own
 port check. The routed result was lost, so the route is to run again, now
 with the trunk nets at triple width as well.
+
+make eco-place then ran again with the trunk width and the held port nets
+(flow of this commit's parent). Its repair figures are those above to the
+digit, with the 206 hold cells now behind the port buffers ("Port buffers:
+every connected port meets one buffer"). 576 trunk nets took the triple
+width, and 1,866 nets lost their wires. A read of the written
+eco_placed.odb found all 1,868 nets without wires guided. Its route is the
+next run.
