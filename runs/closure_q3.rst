@@ -664,7 +664,7 @@ port check. The routed result was lost, so the route is to run again, now
 with the trunk nets at triple width as well.
 
 make eco-place then ran again with the trunk width and the held port nets
-(flow of this commit's parent). Its repair figures are those above to the
+(flow of 2f520af). Its repair figures are those above to the
 digit, with the 206 hold cells now behind the port buffers ("Port buffers:
 every connected port meets one buffer"). 576 trunk nets took the triple
 width, and 1,866 nets lost their wires. A read of the written
