@@ -152,9 +152,9 @@ Open (each with its row in signoff/pending):
   violation (build/flow_q3p/results/.../5_route_routed.odb, kept
   uncommitted). The ECO's route has run to no violation once, from a placed
   ECO database without the trunk width, and was lost to the port check
-  after it. Next: make eco
-  FLOW_WORK=build/flow_q3p NUM_CORES=13 (eco-place again, since its inputs
-  changed, then the route), finishing and GDS (the ORFS do-finish and do-gds
+  after it. eco-place has run again with the trunk width and the held port
+  nets (eco_placed.odb, uncommitted). Next: make eco
+  FLOW_WORK=build/flow_q3p NUM_CORES=13 (its route, about 90 minutes), finishing and GDS (the ORFS do-finish and do-gds
   steps), the own checks and the whole run with --record. If build/ is
   lost, the block is placed and routed anew (make flow with a new
   FLOW_WORK), about two hours to global route and two and a half for a
