@@ -1,10 +1,18 @@
 # ECO ON THE ROUTED DATABASE
-# Run by make eco on a copy of the routed 5_route.odb. Only the cells that repair adds or
-# resizes move, and only the nets that they change are routed again. Tried through on the
-# platform's gcd design (routed clean, two cells resized, seven nets routed again to no
-# violation); not yet run on kawarau_mc.
+# Run by make eco on a copy of the routed 5_route.odb, and by make eco-next on the result of an
+# earlier ECO (KMC_ECO_FROM, with its extraction KMC_ECO_SPEF and KMC_ECO_CLOCK=0: the clock
+# fixes below are then done already). Only the cells that repair adds or resizes move, and only
+# the nets that they change are routed again. Writes KMC_ECO_PLACED (eco_placed.odb).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+proc eco_setting {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+set eco_from [eco_setting KMC_ECO_FROM 5_route.odb]
+set eco_spef [eco_setting KMC_ECO_SPEF $::env(RESULTS_DIR)/eco_before.spef]
+set eco_clock [eco_setting KMC_ECO_CLOCK 1]
+set eco_placed [eco_setting KMC_ECO_PLACED eco_placed.odb]
+utl::report "ECO: from $eco_from with $eco_spef, clock fixes [expr {$eco_clock ? {on} : {off}}]"
+load_design $eco_from 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 # No extraction runs in this session: extracted wires broke the detailed router's view of nets
@@ -24,7 +32,7 @@ proc eco_read_spef {file} {
 
 # PARASITICS FROM THE ROUTED WIRES
 # Extracted by flow/eco_timing.tcl in a session of its own.
-eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
+eco_read_spef $eco_spef
 
 # STATE BEFORE REPAIR
 # Each cell's master and place and each net's pins, to find the nets that repair changes:
@@ -58,9 +66,11 @@ foreach net [$block getNets] {
 # A register that the clock stage moved off its clock gate's leaves goes back to the nearest
 # leaf of its root (flow/clock_roots.tcl), against the roots that make eco writes from the
 # placed database; the nets it left and joined are routed again below.
-set ::env(KMC_CLOCK_ROOTS_FIX) 1
-source flow/clock_roots.tcl
-unset ::env(KMC_CLOCK_ROOTS_FIX)
+if {$eco_clock} {
+  set ::env(KMC_CLOCK_ROOTS_FIX) 1
+  source flow/clock_roots.tcl
+  unset ::env(KMC_CLOCK_ROOTS_FIX)
+}
 
 # BROKEN WIRES
 # Nets whose wire holds a path with its second end gone (flow/wire_paths.tcl) are routed again:
@@ -76,14 +86,20 @@ utl::report "ECO: [llength $::eco_broken] nets with a broken wire path"
 
 # CLOCK TRUNK WIDTH
 # The trunk nets take triple width on M6 and M7 and are routed again (flow/trunk_width.tcl).
-source flow/trunk_width.tcl
+if {$eco_clock} {
+  source flow/trunk_width.tcl
+} else {
+  set ::eco_trunk_nets {}
+}
 
 # CLOCK SLEW
 # Clock pins over the clock-path slew limit get repeaters (flow/clock_slew_eco.tcl). This comes
 # before remove_fillers: after it, insert_buffer's legalisation of the new buffer stopped with a
 # floating-point exception in the detailed placer (dpl::Opendp::pointOffMacro) on q3p.
-source flow/clock_slew_eco.tcl
-kmc_clock_slew_repair
+if {$eco_clock} {
+  source flow/clock_slew_eco.tcl
+  kmc_clock_slew_repair
+}
 
 # REPAIR
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
@@ -96,7 +112,7 @@ kmc_clock_slew_repair
 remove_fillers
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -placement
-eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
+eco_read_spef $eco_spef
 # Nets that repair adds get their global routes, and so their guides, only from an incremental
 # global route that is open while repair runs: opened after repair, it left 130 of q3p's new
 # nets without a guide.
@@ -184,4 +200,4 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # The placed and globally routed ECO is kept, and flow/eco_route.tcl routes it in sessions of
 # its own.
-orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_placed

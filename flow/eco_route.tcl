@@ -1,11 +1,12 @@
 # ECO ROUTE
-# Run by make eco on eco_placed.odb, as often as DRT-1231 stops it. Each pin that DRT-1231
-# named in an earlier attempt is listed in KMC_ECO_ACCESS_NETS, and its net's wires are removed
+# Run by make eco on eco_placed.odb (make eco-next: KMC_ECO_PLACED), as often as DRT-1231 stops
+# it. Each pin that DRT-1231 named in an earlier attempt is listed in KMC_ECO_ACCESS_NETS, and its net's wires are removed
 # before the route. Restarted within one session on q3p, after a partial pass had been written
 # back, the stepped route ended its next pass with DRT-0206 (checkConnectivity) on 468 nets, so
 # each attempt now starts from the database that the router has not touched.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_placed.odb 5_route.sdc
+set eco_placed [expr {[info exists ::env(KMC_ECO_PLACED)] ? $::env(KMC_ECO_PLACED) : "eco_placed.odb"}]
+load_design $eco_placed 5_route.sdc
 source flow/stepped_route.tcl
 source flow/wire_paths.tcl
 set block [ord::get_db_block]

@@ -120,7 +120,55 @@ eco: eco-place
 	  if [ "$$after" -le "$$before" ]; then echo "ECO FAIL: the route stopped without DRT-1231"; exit 1; fi; \
 	  echo "ECO: DRT-1231 in attempt $$attempt, route again with $$after nets named"; \
 	done; echo "ECO FAIL: DRT-1231 in four attempts"; exit 1
-	KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+	$(ECO_AFTER)
+
+# The timing after an ECO, with the checksum of the database that it was extracted from.
+define ECO_AFTER
+rm -f $(FLOW_RESULTS)/eco_after.sum
+KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after
+sha256sum < $(FLOW_RESULTS)/5_route.odb | cut -c1-64 > $(FLOW_RESULTS)/eco_after.sum
+endef
+
+# NEXT ECO ROUND
+# make eco-next ECO_ROUND=N repairs the result of the earlier ECO (5_route.odb) again, with the
+# parasitics extracted from its routed wires (eco_after.spef, extracted again unless its checksum
+# is that database's). The clock fixes of the first round are done already and are left out
+# (KMC_ECO_CLOCK=0). Round N keeps its input as ecoN_from.odb and ecoN_from.spef, its placed
+# database as ecoN_placed.odb (kept while its inputs' checksum is unchanged), and is routed as the
+# first round is.
+ECO_ROUND ?= 2
+ECO_NEXT = $(FLOW_RESULTS)/eco$(ECO_ROUND)
+.PHONY: eco-next
+eco-next:
+	@test -f $(ECO_NEXT)_from.odb && echo "$(ECO_NEXT)_from.odb kept from an earlier start of round $(ECO_ROUND)" || { \
+	  sum=$$(sha256sum < $(FLOW_RESULTS)/5_route.odb | cut -c1-64); \
+	  if [ "$$(cat $(FLOW_RESULTS)/eco_after.sum 2>/dev/null)" != "$$sum" ]; then \
+	    rm -f $(FLOW_RESULTS)/eco_after.sum; \
+	    KMC_ECO_LABEL=after $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	      && echo $$sum > $(FLOW_RESULTS)/eco_after.sum || exit 1; \
+	  fi; \
+	  cp $(FLOW_RESULTS)/5_route.odb $(ECO_NEXT)_from.odb.tmp && cp $(FLOW_RESULTS)/eco_after.spef $(ECO_NEXT)_from.spef \
+	    && mv $(ECO_NEXT)_from.odb.tmp $(ECO_NEXT)_from.odb; }
+	@sum=$$(cat $(ECO_NEXT)_from.odb $(ECO_NEXT)_from.spef flow/eco.tcl flow/config.mk flow/port_check.tcl | sha256sum | cut -c1-64); \
+	if [ -f $(ECO_NEXT)_placed.odb ] && [ "$$(cat $(ECO_NEXT)_placed.sum 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(ECO_NEXT)_placed.odb was made from these inputs (same checksum); not made again"; \
+	else \
+	  rm -f $(ECO_NEXT)_placed.sum $(ECO_NEXT)_access_nets.txt; \
+	  KMC_ECO_FROM=$(notdir $(ECO_NEXT))_from.odb KMC_ECO_SPEF=$(abspath $(ECO_NEXT))_from.spef KMC_ECO_CLOCK=0 \
+	  KMC_ECO_PLACED=$(notdir $(ECO_NEXT))_placed.odb $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND) && \
+	  echo $$sum > $(ECO_NEXT)_placed.sum; \
+	fi
+	@test -f $(ECO_NEXT)_placed.sum || { echo "ECO FAIL: no placed database for round $(ECO_ROUND)"; exit 1; }
+	@for attempt in 1 2 3 4; do \
+	  before=$$(cat $(ECO_NEXT)_access_nets.txt 2>/dev/null | wc -l); \
+	  KMC_ECO_ACCESS_NETS=$(abspath $(ECO_NEXT))_access_nets.txt KMC_ECO_PLACED=$(notdir $(ECO_NEXT))_placed.odb $(ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND)_route_$$attempt && exit 0; \
+	  after=$$(cat $(ECO_NEXT)_access_nets.txt 2>/dev/null | wc -l); \
+	  if [ "$$after" -le "$$before" ]; then echo "ECO FAIL: the route stopped without DRT-1231"; exit 1; fi; \
+	  echo "ECO: DRT-1231 in attempt $$attempt, route again with $$after nets named"; \
+	done; echo "ECO FAIL: DRT-1231 in four attempts"; exit 1
+	$(ECO_AFTER)
 
 eco-place:
 	cp -n $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_routed.odb
