@@ -670,3 +670,85 @@ every connected port meets one buffer"). 576 trunk nets took the triple
 width, and 1,866 nets lost their wires. A read of the written
 eco_placed.odb found all 1,868 nets without wires guided. Its route is the
 next run.
+
+The first ECO routed and read back
+----------------------------------
+
+make eco FLOW_WORK=build/flow_q3p NUM_CORES=13 (flow of fd615f8) skipped
+eco-place by its checksums and routed eco_placed.odb in one attempt, with
+the one net that DRT-1231 had named before listed. All 1,869 nets to route
+had guides. The stepped route (log 5_4_eco_route_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes from start
+     - violations
+   * - incremental pass
+     - 26
+     - 14,492
+   * - repair pass 3
+     - 65
+     - 7,712
+   * - repair pass 4
+     - 77
+     - 158
+   * - repair passes 5 and 6
+     - 79
+     - 5
+   * - repair pass 7
+     - 80
+     - 0
+
+The router's peak was 46.8 GB. No DRT-1231 or DRT-0206 came up, the wire
+read after the route found no broken path, and the port check passed. make
+wire-check passes on the routed 5_route.odb. The extraction after the ECO
+(flow/eco_timing.tcl, flow SDC, slow and fast corners) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - repair's estimate
+     - routed and extracted
+   * - worst setup slack
+     - -57.4 ps
+     - +6.0 ps
+     - -35.9 ps (TNS -0.28 ns, 15 endpoints)
+   * - worst hold slack
+     - -14.8 ps
+     - +5.0 ps
+     - -58.0 ps (320 endpoints within the 5 ps margin)
+   * - slew violations (flow's count)
+     - 618
+     - 0
+     - 206
+
+The estimates missed on clock nets. The worst hold path,
+u_mbist/u_band/fail[2] (SI, from a g_lane[3].lane_q register), is clocked
+through three of the new clock repeaters in a row, 385 to 491 ps at FF,
+against 334 ps at its launching register. The three routed repeater nets add
+22.6, 17.0 and 16.1 ps of wire delay at FF, with 50 to 70 ps of slew at each
+repeater's input. The second, u_aligner/g_pack[6].pixel_q[26], is clocked
+at 454.5 ps against 335.3 ps. The worst setup path ends at
+g_stream[2].g_slot[1].g_lane[3].lane_q[12] in the engine. Its data runs
+through place29431, a BUFx2 that drives 39.3 fF at 264 ps of slew, then
+75 ps and 80 ps of wire to the next two buffers. These were read with
+report_checks on 5_route.odb and its extraction, in probe sessions that were
+not committed.
+
+The finished database (do-finish, do-gds at 8 threads, 15 minutes) was then
+read by sign-off in part and by the own checks:
+
+- signoff --only lvs,equiv (build/so_e1_lvs): lvs passes 7 of 8 items and
+  equiv 6 of 7. Each fails only because its pending row has nothing left to
+  cover. The two open trunk nets are routed, and the four registers are back
+  on their gates. Both rows are removed from signoff/pending.
+- make clock-roots-check passes: 0 of 27,489 registers changed root.
+- make clock-slew at TT: 75 of 47,013 tree pins over 60 ps (273 before the
+  ECO), worst 100.2 ps at g_band[11]'s SRAM clock pin. They are 35
+  registers, 30 buffers (the worst at repeater inputs, 100.0 ps) and the 10
+  SRAM clock pins, which the repeater script leaves out. At SS: 118 over
+  (358 before), worst 107.7 ps.
