@@ -752,3 +752,80 @@ read by sign-off in part and by the own checks:
   registers, 30 buffers (the worst at repeater inputs, 100.0 ps) and the 10
   SRAM clock pins, which the repeater script leaves out. At SS: 118 over
   (358 before), worst 107.7 ps.
+
+The second ECO round
+--------------------
+
+make eco-next (flow of 468c0ea) repairs the routed result of the first ECO
+again, with the parasitics extracted from its own wires and the clock fixes
+left out. eco_after.sum, the checksum that ties eco_after.spef to the
+5_route.odb that it was extracted from, was written by hand for this first
+use, since make eco of fd615f8 did not yet write it. The extraction had run
+in the same make eco, directly after the route that wrote that database.
+
+Its repair stage (log 5_4_eco2) read the first round's routed timing to the
+digit (setup -35.884 ps, 25 endpoints under the 5 ps margin; hold -57.953 ps,
+320 endpoints under it). It made these changes:
+
+- repair_design: 28 buffers and 1 resize on 131 slew violations;
+- setup: 28 resizes, 26 of them Vt swaps, and 1 buffer, to an estimated
+  +5.3 ps;
+- hold: 15 hold buffers, to an estimated +5.1 ps.
+
+318 cells were added or resized, the port check passed, and 654 nets lost
+their wires.
+
+The first route attempt stopped at 30% of the incremental pass with DRT-1231
+on net40599 (the SE pin of a g_buffer[2] rows_q register), a net that the ECO
+had not touched. make started the route again from eco2_placed.odb with that
+net's wires removed (log 5_4_eco2_route_2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes from start
+     - violations
+   * - incremental pass
+     - 35
+     - 1,980
+   * - repair pass 3
+     - 70
+     - 758
+   * - repair pass 4
+     - 74
+     - 17
+   * - repair passes 5 and 6
+     - 76
+     - 1
+   * - repair pass 7
+     - 76
+     - 0
+
+The router's peak was 45.5 GB. After the route the wire read found one
+broken path (FLW-0901): clknet_6_8_0_clk_regs, a trunk net that neither
+round had meant to route again, now holds an M6 path of one point at
+(246.492, 115.664) um. make wire-check fails on the routed 5_route.odb with
+exactly that net. This is the same fault as q3p's two open trunk nets: the
+router writes a one-point M6 path on a trunk net that it routes again while
+it repairs. eco_route.tcl only warns on such a net, so the database was
+written. A further round routes it again, since eco.tcl re-routes broken
+nets in every round.
+
+The extraction after the round (flow SDC, slow and fast corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after round 1
+     - after round 2
+   * - worst setup slack
+     - -35.9 ps (TNS -0.28 ns)
+     - -14.5 ps (TNS -0.07 ns)
+   * - worst hold slack
+     - -58.0 ps
+     - +4.1 ps
+   * - slew violations (flow's count)
+     - 206
+     - 211
