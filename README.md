@@ -11,13 +11,16 @@ BIST and scan.
 ![q3p routed](runs/route_q3p.png)
 
 The block is **not signed off**. The RTL is frozen at commit 443f160. q3p
-is routed in detail with no router violation and no antenna violation
-(runs/closure_q3.rst, "q3p routed"). Its ECO (make eco) now runs in two
-stages; the repair stage has run on q3p, and the ECO's route is the next
-run. The only whole sign-off run is still n1's (SIGNOFF FAIL,
-runs/signoff_n1.rst): a first pass routed over a global route with 358
-overflows. Closure goes by class (issue "Closure", runs/closure_q1.rst,
-runs/closure_q2.rst and runs/closure_q3.rst), each miss in signoff/pending.
+is routed in detail with no router violation, and two scripted ECO rounds on
+the routed database (make eco, then make eco-next) have brought it, routed
+and extracted, to -14.5 ps of setup (TNS -0.07 ns) and +4.1 ps of hold on
+the flow SDC, each round routed again to no router violation. Sign-off has
+been run on the result by group, not yet as one whole run with --record
+(runs/closure_q3.rst, "The second ECO round" and "Sign-off by group after
+the second ECO"). The only whole sign-off run is still n1's (SIGNOFF FAIL,
+runs/signoff_n1.rst). Closure goes by class (issue "Closure",
+runs/closure_q1.rst, runs/closure_q2.rst and runs/closure_q3.rst), each miss
+in signoff/pending.
 
 Round q2 took the q1 flow onto the synthesis that keeps every flop, and its
 placed database passes sign-off's rtl check (runs/rtl_check.rst). Scan chains
@@ -113,11 +116,11 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
-| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -29.0 ps (TNS -1.87 ns) there; q2e: -58.3 ps after the tree, -27.1 ps after setup repair on global routes and -40.0 ps (TNS -0.16 ns) once hold was repaired there; q3p: -27.2 ps after the tree, -35.7 ps (TNS -0.50 ns) at the end of global route, -57.4 ps (TNS -1.14 ns) routed and extracted before the ECO (flow SDC) | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
-| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: +2.3 ps on global routes when its repair was stopped; q2e: +15.0 ps on global routes after repair (flow SDC with its 15 ps margin); q3p: +4.2 ps there, -14.8 ps at FF routed and extracted before the ECO (scan_in[5]) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -29.0 ps (TNS -1.87 ns) there; q2e: -58.3 ps after the tree, -27.1 ps after setup repair on global routes and -40.0 ps (TNS -0.16 ns) once hold was repaired there; q3p: -27.2 ps after the tree, -35.7 ps (TNS -0.50 ns) at the end of global route, -57.4 ps (TNS -1.14 ns) routed and extracted before the ECO (flow SDC); q3p after the first ECO round: -35.9 ps (TNS -0.28 ns); after the second: -14.5 ps (TNS -0.07 ns), flow SDC, routed and extracted | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| hold | not negative at any corner | n1: -76.3 ps at FF in sign-off; q1b: +2.3 ps on global routes when its repair was stopped; q2e: +15.0 ps on global routes after repair (flow SDC with its 15 ps margin); q3p: +4.2 ps there, -14.8 ps at FF routed and extracted before the ECO (scan_in[5]); q3p after the first ECO round: -58.0 ps; after the second: +4.1 ps (flow SDC, routed and extracted) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | hold buffers | watched as the tree's cost | p2: 7,651, 74% on scan links; q1b: 15,612 added after the tree; q2: 14,778; q2e: 8,256 after the tree (1,571 on scan inputs alone, about 490 before SRAM inputs) and 458 more on global routes; q3p: 7,259 after the tree and 1,441 on global routes | runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps; q2e: registers 573.4 to 767.2 ps at SS (mean 675.8), SRAMs 13 to 128 ps ahead of the mean, 47 port registers more than 35 ps from the mean (worst +66.5 ps); q3p: 599.5 to 738.5 ps at SS (spread 139.0), 16 port registers outside 35 ps (worst +40.2 ps), placement parasitics | runs/signoff_n1.rst, runs/closure_q2.rst, runs/closure_q3.rst, flow/clock_report.tcl |
-| clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS; q3p routed, extracted, before the ECO: 358 of 46,695 tree pins over at SS (worst 164.6 ps), 273 at TT (worst 157.2 ps) | scripts/check_clock_slew.tcl, runs/closure_q1.rst |
+| clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS; q3p routed, extracted, before the ECO: 358 of 46,695 tree pins over at SS (worst 164.6 ps), 273 at TT (worst 157.2 ps); q3p after its ECO (159 clock repeaters): 75 of 47,013 tree pins over at TT (worst 100.2 ps), 118 at SS (worst 107.7 ps) | scripts/check_clock_slew.tcl, runs/closure_q1.rst, build/checks_e1 |
 | global route | no overflow | n1: 358; p1, p2, q1b, q2, q2e, q3 and q3p: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations; finished without its ECO: drc fails M6.W.3 (63 markers) and M7.W.3 (7) in 339 of 1,692 windows, lvs 2 open trunk nets and no short (sign-off's routing check not yet run to its end) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut; q3p routed, extracted, before the ECO: bands 2, 3 and 5 in at 20.5, 29.2 and 23.4 ps, worst out 53.9 ps | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
@@ -125,7 +128,7 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
 | four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, at 443f160 |
 | scan | 16 chains within 5%, shift simulation | 16 chains of 1,706; pins below the chain ends, leads 19 to 157 um on q1's placement; shift simulation passed on n1's global-route netlist | flow/scan_stitch.tcl, make scan-shift |
-| power, IR drop | drop at most 3% | n1: 212.1 mW at TT on the workload; 1.09% on VDD with ideal supplies on every M9 pin shape (a lower bound, no bump positions given) | runs/signoff_n1.rst |
+| power, IR drop | drop at most 3% | n1: 212.1 mW at TT on the workload; 1.09% on VDD with ideal supplies on every M9 pin shape (a lower bound, no bump positions given); q3p after its second ECO: 118.6 mW at TT on the workload (sign-off's power check, summed by scripts/power_by_unit.py); drop 0.78% on VDD and 1.00% on VSS, power and ir pass | runs/signoff_n1.rst, build/so_e2_layout |
 
 ## What is closed and what is open
 
@@ -140,60 +143,49 @@ Closed at this commit:
   testbench (tb/), the four-state run and the scan shift simulation;
 - coverage and mutants in CI; each surviving mutant fails a unit check;
 - the size row (locked size 350,000); the rtl row is no longer a tool row;
+- on q3p after its second ECO, sign-off's size, structure, equiv, crossings,
+  placement, grid, macros, power and ir checks (build/so_e2_logic,
+  build/so_e2_layout); the equiv row is closed;
 - the flow through global routing without overflow, with the fixes listed
   above, a detailed route that can go on from its snapshots (make
   route-more, tried on the platform's gcd design), an ECO stage on the routed
-  database (make eco, run through on the platform's gcd design, not yet on
-  kawarau_mc), and make handoff (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlists, GDS, pin
+  database in rounds (make eco, make eco-next; two rounds run through on
+  q3p), and make handoff (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlists, GDS, pin
   order and BIST map; built from n1's database).
 
 Open (each with its row in signoff/pending):
-- The ECO, finishing and sign-off of q3p. q3p is routed with no router
-  violation (build/flow_q3p/results/.../5_route_routed.odb, kept
-  uncommitted). The ECO's route has run to no violation once, from a placed
-  ECO database without the trunk width, and was lost to the port check
-  after it. eco-place has run again with the trunk width and the held port
-  nets (eco_placed.odb, uncommitted). Next: make eco
-  FLOW_WORK=build/flow_q3p NUM_CORES=13 (its route, about 90 minutes), finishing and GDS (the ORFS do-finish and do-gds
-  steps), the own checks and the whole run with --record. If build/ is
-  lost, the block is placed and routed anew (make flow with a new
-  FLOW_WORK), about two hours to global route and two and a half for a
-  first route.
-- Equivalence: on q3p four registers (g_band[2].u_collar.ce_q,
-  g_band[3].u_collar.addr_q[7], g_band[5].u_collar.addr_q[2],
-  u_warp.u_output.g_slot[2].entry_q[36]) hang on free-running leaves where
-  the RTL gates their clock; flow/port_clock.tcl moved them in the clock
-  stage and now leaves gated registers alone (not yet run in a clock
-  stage). make eco-place moved the four back to leaves of their gates on
-  q3p (flow/clock_roots.tcl); make clock-roots-check fails on q3p's final
-  database with exactly those four. No database with the fix is finished.
-- LVS on q3p's GDS (finished without the ECO): 2 of 210,629 nets open, both
-  clock trunk nets, each with an M6 path of one point that the router wrote
-  (runs/closure_q3.rst, "The two open trunk nets"). make wire-check finds
-  them; make eco routes them again.
-- DRC on q3p's GDS (finished without the ECO): M6.W.3 and M7.W.3 fail, 70
-  markers in 339 of 1,692 windows, from the trunks' double width; the
-  trunks now take triple width, and make eco moves q3p's 576 trunk nets to
-  it. Not yet run through.
-- Setup and hold on q3p routed and extracted, flow SDC, before the ECO:
-  setup -57.4 ps (TNS -1.14 ns), worst on the warper's h_upper_left_q and
-  h_upper_right_q, whose clock arrives up to 98.7 ps before their launching
-  stream registers', then the pyramid's source_q from band SRAM read data,
-  the engine's u_hessian a_q and error_q; hold -14.8 ps at FF from
-  scan_in[5], whose capture register is clocked 61.6 ps after the input's
-  budget reference. On global routes q3p had read -35.7 ps and +4.2 ps. The
-  misses are for make eco on the routed database. Useful skew was tried on
-  q3's clock stage and gained too little to keep on (runs/closure_q3.rst).
-- Clocks: on q3p routed and extracted, 358 of 46,695 tree pins read over 60
-  ps at SS (worst 164.6 ps at a pyramid pixel_q register; 261 registers, 84
-  buffer inputs, 10 SRAM clock pins, 3 clock gates) and 273 at TT (worst
-  157.2 ps). Sign-off's clocks check on that layout passes the port
-  registers' skew in every mode and corner and fails only the slew: 211 of
-  27,489 register clock pins over 60 ps at TT (build/so_q3p_timing). make
-  eco adds repeaters where clock loads lie beyond 40 um of their driver
-  (159 on q3p), not yet routed. The tree is 22 buffers deep at its latest leaves,
-  with four delay buffers at the root. The SRAM buffer search predicts far
-  nets badly (largest miss read back +78.3 ps on q2e).
+- The whole sign-off run of q3p with --record. q3p is routed
+  (build/flow_q3p, kept uncommitted): the router's database is
+  5_route_routed.odb, the first ECO's result eco2_from.odb, the second's
+  5_route.odb and 6_final.*. Next: make eco-next FLOW_WORK=build/flow_q3p
+  ECO_ROUND=3 NUM_CORES=13 (the one broken trunk net below, the last setup
+  misses and the slew violations; about 90 minutes), finishing and GDS, then
+  the whole run. If build/ is lost, the block is placed and routed anew
+  (make flow with a new FLOW_WORK), about two hours to global route and two
+  and a half for a first route.
+- LVS after the second ECO: 1 of 211,570 nets open, the clock trunk net
+  clknet_6_8_0_clk_regs. The second round's router rerouted it while it
+  repaired and wrote an M6 path of one point, the fault that had left two
+  other trunk nets open in q3p's first route. make wire-check finds it, and
+  the next ECO round routes it again. After the first ECO round lvs and
+  equiv passed (build/so_e1_lvs), and equiv passes after the second.
+- Setup and hold on q3p, flow SDC, routed and extracted: -57.4 ps of setup
+  and -14.8 ps of hold before the ECO; -35.9 and -58.0 ps after the first
+  round, whose repair had estimated +6.0 and +5.0 ps (the new clock
+  repeaters' routed nets delay some registers by up to 130 ps more than
+  estimated); -14.5 ps (TNS -0.07 ns, 10 endpoints) and +4.1 ps after the
+  second round. The worst setup path ends at the engine's
+  g_stream[2].g_slot[1].g_lane[3].lane_q[12] through place29431, a BUFx2
+  driving 39 fF at 226 ps of slew that repair left alone.
+- Clocks: on q3p before the ECO, 273 of 46,695 tree pins read over 60 ps at
+  TT (358 at SS), and sign-off's clocks check failed only on slew (211
+  register clock pins at TT; port skew passed everywhere). The first ECO
+  round added 159 clock repeaters where loads lay beyond 40 um of their
+  driver. After it the own check reads 75 of 47,013 pins over 60 ps at TT,
+  worst 100.2 ps (35 registers, 30 buffers, the 10 SRAM clock pins, which
+  the repeater script leaves out), and 118 at SS, worst 107.7 ps. The
+  second round left the tree alone. The tree is 22 buffers deep at its
+  latest leaves, with four delay buffers at the root.
 - Macro setup on q3p routed and extracted, before the ECO: bands 2, 3 and 5
   take 20.5, 29.2 and 23.4 ps on inputs from the warper's stream 1 request
   register, against 30 (scripts/check_macro_slack.tcl).
@@ -203,13 +195,12 @@ Open (each with its row in signoff/pending):
 - Electrical: the flow counts 618 slew violations and no capacitance
   violation over both corners on q3p routed, before the ECO; sign-off's
   electrical check has not been run on a layout since n1.
-- The rtl check passed on q2's placement; on q3p finished without the ECO
-  it finds 99 of 28,265 registers whose next states differ from the RTL:
-  the four moved off their clock gates, and registers fed by flops that
-  synthesis tied to 1, which the check starts at 0. The synthesis now keeps
-  such flops (runs/rtl_check.rst, "Constant registers"); q3p's netlist is
-  from the synthesis before that, so its rtl check stays open until the
-  next round.
+- The rtl check passed on q2's placement. On q3p after the second ECO it
+  finds 95 of 28,265 registers whose next states differ from the RTL, all
+  fed by flops that the old synthesis tied to 1, which the check starts at
+  0. The synthesis now keeps such flops (runs/rtl_check.rst, "Constant
+  registers"), and q3p's netlist is from before that, so the row stays open
+  until a round from the new synthesis is signed off.
 - The rate with neighbouring grid points at opposite clamps, 6,361 against
   6,000 (review row 20).
 - IR drop rests on ideal supplies on every M9 pin shape; 1.09% is a lower
