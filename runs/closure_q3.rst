@@ -829,3 +829,121 @@ The extraction after the round (flow SDC, slow and fast corners):
    * - slew violations (flow's count)
      - 206
      - 211
+
+Sign-off by group after the second ECO
+--------------------------------------
+
+The second round's database was finished (do-finish, do-gds at 6 threads,
+about 20 minutes, flow of 468c0ea). Sign-off (signoff 1.6d) then ran in four
+parallel --only runs on build/flow_q3p, each with its own --out. This was not
+a whole run and nothing was recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - build/so_e2_logic (-j 2)
+     - size, structure, equiv, crossings, frozen, rtl
+     - size, structure, equiv (6 of 6) and crossings pass; frozen N/A; rtl
+       open, 95 of 28,265 registers, all behind the old synthesis's tied
+       flops
+   * - build/so_e2_layout (-j 2)
+     - placement, macros, grid, routing, antenna, lvs, power, ir
+     - placement, grid, macros, power and ir pass; antenna N/A (the kit has
+       no antenna rules); lvs fails on 1 of 211,570 nets,
+       clknet_6_8_0_clk_regs; routing: see below
+   * - build/so_e2_drc (-j 4)
+     - drc
+     - no rule fails in the 339 of 1,692 windows that the deck ran (258
+       rules). The GDS holds every wire, via, pin and cell of the database.
+       The check fails only because its pending row has nothing left to
+       cover. The trunks' triple width removed M6.W.3 and M7.W.3, and the
+       row is removed.
+   * - build/so_e2_timing (-j 4)
+     - corners, parasitics, slack, clocks, electrical, sdc, constrained,
+       exceptions
+     - corners pass; slack 52 of 54 items, hold passing in every mode at
+       every corner, setup -14.45 ps at SS in func and mbist (10 of 60,936
+       endpoints, 66 ps in all); electrical: slew 209 pins over at SS, 158
+       at TT, 147 at FF, no capacitance or fanout miss; parasitics: the one
+       open trunk net; the rest see below
+
+Power on the workload at TT (sign-off's power check, 701,043 instances),
+summed by top-level unit with scripts/power_by_unit.py from
+build/so_e2_layout/power/instances.tsv, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - internal
+     - switching
+     - leakage
+     - total
+   * - g_band[*].u_collar (12 band SRAMs and collars)
+     - 32.37
+     - 1.04
+     - 1.56
+     - 34.97
+   * - clock tree (top-level tree buffers)
+     - 14.03
+     - 8.97
+     - 0.04
+     - 23.04
+   * - u_flow
+     - 14.35
+     - 8.11
+     - 0.27
+     - 22.73
+   * - g_level[*].u_collar
+     - 10.78
+     - 0.06
+     - 0.52
+     - 11.36
+   * - g_wtap[*].u_collar
+     - 8.10
+     - 0.03
+     - 0.39
+     - 8.52
+   * - g_gridflow[*].u_collar
+     - 8.08
+     - 0.01
+     - 0.39
+     - 8.48
+   * - u_warp
+     - 4.52
+     - 1.44
+     - 0.11
+     - 6.08
+   * - other top-level cells
+     - 0.54
+     - 1.29
+     - 0.02
+     - 1.85
+   * - u_pyramid
+     - 0.63
+     - 0.30
+     - 0.02
+     - 0.95
+   * - u_aligner, u_band_arbiter, u_mbist, u_control
+     - 0.45
+     - 0.10
+     - 0.02
+     - 0.59
+   * - all
+     - 93.87
+     - 21.36
+     - 3.33
+     - 118.56
+
+The ir check passes with 0.78% of drop on VDD and 1.00% on VSS, with
+sign-off's supplies on every M9 pin shape of the grid (ir/VDD.log,
+ir/VSS.log). That is a lower bound, since no bump positions are given.
+
+The next round, make eco-next ECO_ROUND=3, batches what is left: it routes
+the broken trunk net again, and it repairs the 10 setup endpoints and the
+slew pins from the second round's extraction. The router wrote a one-point
+M6 path on a rerouted trunk net in two of q3p's three routes so far, so the
+wire read after the route stays the first thing to look at.
