@@ -235,6 +235,30 @@ Runs
      - 0
      - 159 clock repeaters, 251 slew buffers; 1,301 nets to route again
      - not read
+   * - q3p ECO round 1, make eco (runs/closure_q3.rst, "The first ECO
+       routed and read back")
+     - flow of fd615f8 (eco-place of 2f520af) at 13 threads
+     - routed to 0 violations in 80 minutes, finished; lvs and equiv pass
+       (build/so_e1_lvs)
+     - -35.9 routed and extracted (flow SDC)
+     - -0.28
+     - -58.0 (clock repeater chains read later than estimated)
+     - 0
+     - clock pins over 60 ps: 75 at TT, 118 at SS (own check)
+     - not read
+   * - q3p ECO round 2, make eco-next (runs/closure_q3.rst, "The second
+       ECO round", "Sign-off by group after the second ECO")
+     - flow of 468c0ea at 13 threads
+     - 318 cells changed, routed to 0 violations in 76 minutes after one
+       DRT-1231 restart; finished; signed off by groups
+     - -14.5 routed and extracted (flow SDC); -14.45 in sign-off at SS
+     - -0.07 (sign-off: 10 endpoints, 66 ps)
+     - +4.1 (flow SDC); sign-off's hold passes in every mode and corner
+     - 0
+     - drc passes (339 windows); lvs and parasitics: 1 open trunk net (a
+       one-point M6 path that the router wrote); electrical: 209 slew pins
+       at SS; power 118.6 mW at TT, ir passes
+     - not read
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
