@@ -95,8 +95,11 @@ b87b022 and 9d5e090 (runs/closure_q2.rst). q3 ran the flow of 85eaec1, and
 q3p the same with the padding that f960fb1 commits (runs/closure_q3.rst);
 q3p's detailed route went on from its snapshot with the stepped route of
 9ef2048, and its routed timing and own checks were read at that commit.
-The ECO's repair figures come from make eco-place at c038833, and drc on
-q3p's GDS from signoff 1.6d on the GDS finished at b510944.
+The first ECO round's repair figures come from make eco-place at c038833
+(placed again at 2f520af) and its route from make eco at fd615f8; the second
+round ran make eco-next at 468c0ea, and its finished database was signed off
+by group with signoff 1.6d at 169e9ca (the flow unchanged since 468c0ea).
+drc before the ECO came from the GDS finished at b510944.
 
 ## RTL freeze
 
@@ -122,7 +125,7 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | clock tree | built from the north pin, macros early | n1: port skew 88.5 ps against 50, clock slew 110.5 ps against 60 at TT (sign-off); q1b: insertion 718 ps at SS, spread 218 ps; q2e: registers 573.4 to 767.2 ps at SS (mean 675.8), SRAMs 13 to 128 ps ahead of the mean, 47 port registers more than 35 ps from the mean (worst +66.5 ps); q3p: 599.5 to 738.5 ps at SS (spread 139.0), 16 port registers outside 35 ps (worst +40.2 ps), placement parasitics | runs/signoff_n1.rst, runs/closure_q2.rst, runs/closure_q3.rst, flow/clock_report.tcl |
 | clock-pin slew | at most 60 ps | n1 final: 275 pins over at SS, 207 at TT, 169 at FF (own check); q1b tree, placement parasitics: 308 pins at 60 ps or more at SS; q3p routed, extracted, before the ECO: 358 of 46,695 tree pins over at SS (worst 164.6 ps), 273 at TT (worst 157.2 ps); q3p after its ECO (159 clock repeaters): 75 of 47,013 tree pins over at TT (worst 100.2 ps), 118 at SS (worst 107.7 ps) | scripts/check_clock_slew.tcl, runs/closure_q1.rst, build/checks_e1 |
 | global route | no overflow | n1: 358; p1, p2, q1b, q2, q2e, q3 and q3p: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
-| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations; finished without its ECO: drc fails M6.W.3 (63 markers) and M7.W.3 (7) in 339 of 1,692 windows, lvs 2 open trunk nets and no short (sign-off's routing check not yet run to its end) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
+| detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations; finished without its ECO: drc fails M6.W.3 (63 markers) and M7.W.3 (7) in 339 of 1,692 windows, lvs 2 open trunk nets and no short (sign-off's routing check not yet run to its end); q3p after two ECO rounds, each routed to 0 router violations: drc passes, lvs 1 open trunk net (a one-point M6 path written by the router) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst, build/so_e2_drc, build/so_e2_layout |
 | setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut; q3p routed, extracted, before the ECO: bands 2, 3 and 5 in at 20.5, 29.2 and 23.4 ps, worst out 53.9 ps | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
 | bench and mutants | all runs pass, 85% and 70% caught | 11 of 11 runs; 28 of 30 and 17 of 20; the five survivors each fail a unit check | signoff runs at 69d851d, runs/mutants.rst |
 | coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
@@ -144,8 +147,9 @@ Closed at this commit:
 - coverage and mutants in CI; each surviving mutant fails a unit check;
 - the size row (locked size 350,000); the rtl row is no longer a tool row;
 - on q3p after its second ECO, sign-off's size, structure, equiv, crossings,
-  placement, grid, macros, power and ir checks (build/so_e2_logic,
-  build/so_e2_layout); the equiv row is closed;
+  placement, grid, macros, power, ir and drc checks (build/so_e2_logic,
+  build/so_e2_layout, build/so_e2_drc; drc in the 339 of 1,692 windows that
+  the deck runs); the equiv and drc rows are closed;
 - the flow through global routing without overflow, with the fixes listed
   above, a detailed route that can go on from its snapshots (make
   route-more, tried on the platform's gcd design), an ECO stage on the routed
