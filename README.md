@@ -75,17 +75,13 @@ flow: the trunks now take triple width, the synthesis keeps constant flops
 (-keepdc; the CI flow through global placement passes with it), and make
 eco moves the four registers back to their gates, routes the broken and
 the trunk nets again, and adds clock repeaters where clock loads lie beyond
-40 um of their driver. The ECO's repair stage on q3p read -53.2 ps of setup
-and -44.0 ps of hold before repair and +6.0 and +5.0 ps after it
-(estimated), with 159 clock repeaters, 251 slew buffers and 206 hold
-buffers. Its route stopped twice (DRT-1231 at 90% of the first pass, then
-DRT-0206 after a restart within the session), and each attempt now starts
-from the placed ECO database. From there it routed to no violation in 91
-minutes, but the port check after it failed on four scan_in nets that
-hold repair had given cells ahead of their port buffers, and the database
-was not written; the port nets are now held during repair and checked
-before the route (runs/closure_q3.rst, "The ECO on q3p, first runs" and
-"The ECO's route from the placed database").
+40 um of their driver. The first ECO round added 159 clock repeaters, 251 slew buffers and 206
+hold cells and routed to no violation in 80 minutes; routed and extracted it
+read -35.9 ps of setup and -58.0 ps of hold, against +6.0 and +5.0 ps
+estimated, since the repeaters' routed nets delay some registers more than
+estimated. The second round (make eco-next) repaired from that extraction
+and read -14.5 ps and +4.1 ps once routed (runs/closure_q3.rst, "The first
+ECO routed and read back" and "The second ECO round").
 
 Figures below name their run. n1's figures come from the RTL of 443f160 and
 the flow of f999ed7. p2 comes from the flow of b770ccd, q1b from the flow of
