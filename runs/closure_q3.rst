@@ -864,11 +864,12 @@ a whole run and nothing was recorded.
    * - build/so_e2_timing (-j 4)
      - corners, parasitics, slack, clocks, electrical, sdc, constrained,
        exceptions
-     - corners pass; slack 52 of 54 items, hold passing in every mode at
+     - corners, sdc (29 of 29), constrained (26 of 26) and exceptions (3
+       of 3) pass; slack 52 of 54 items, hold passing in every mode at
        every corner, setup -14.45 ps at SS in func and mbist (10 of 60,936
        endpoints, 66 ps in all); electrical: slew 209 pins over at SS, 158
        at TT, 147 at FF, no capacitance or fanout miss; parasitics: the one
-       open trunk net; the rest see below
+       open trunk net; clocks 8 of 15 items, below
 
 Power on the workload at TT (sign-off's power check, 701,043 instances),
 summed by top-level unit with scripts/power_by_unit.py from
@@ -941,6 +942,18 @@ build/so_e2_layout/power/instances.tsv, in mW:
 The ir check passes with 0.78% of drop on VDD and 1.00% on VSS, with
 sign-off's supplies on every M9 pin shape of the grid (ir/VDD.log,
 ir/VSS.log). That is a lower bound, since no bump positions are given.
+
+clocks fails on two kinds of item. Slew: 35 of 27,489 register clock pins
+are over 60 ps at TT (211 before the ECO), worst 89.25 ps at
+g_band[3].u_collar/addr_q[2]. Port skew, which had passed before the ECO,
+now fails in func and mbist: 66.5 ps at SS (32 of 251 port registers over
+50 ps) and 53.0 ps at TT (10), worst at the aligner's beat_data_q input
+registers, clocked 66.5 ps after the mean. It passes at FF and in shift. The
+first round's clock repeaters delay what lies behind them, and
+flow/clock_slew_eco.tcl takes no account of port registers or of the mean
+arrival. Sign-off's routing check had not ended when the session closed (18
+tiles read), and the function group (bench, coverage, mutants, gatesim) was
+not run.
 
 The next round, make eco-next ECO_ROUND=3, batches what is left: it routes
 the broken trunk net again, and it repairs the 10 setup endpoints and the
