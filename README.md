@@ -143,7 +143,8 @@ Closed at this commit:
 - coverage and mutants in CI; each surviving mutant fails a unit check;
 - the size row (locked size 350,000); the rtl row is no longer a tool row;
 - on q3p after its second ECO, sign-off's size, structure, equiv, crossings,
-  placement, grid, macros, power, ir and drc checks (build/so_e2_logic,
+  placement, grid, macros, power, ir, drc, corners, sdc, constrained and
+  exceptions checks (build/so_e2_logic, build/so_e2_timing,
   build/so_e2_layout, build/so_e2_drc; drc in the 339 of 1,692 windows that
   the deck runs); the equiv and drc rows are closed;
 - the flow through global routing without overflow, with the fixes listed
@@ -154,7 +155,9 @@ Closed at this commit:
   order and BIST map; built from n1's database).
 
 Open (each with its row in signoff/pending):
-- The whole sign-off run of q3p with --record. q3p is routed
+- The whole sign-off run of q3p with --record. Sign-off's routing check and
+  its function group (bench, coverage, mutants, gatesim) have not been run
+  on q3p. q3p is routed
   (build/flow_q3p, kept uncommitted): the router's database is
   5_route_routed.odb, the first ECO's result eco2_from.odb, the second's
   5_route.odb and 6_final.*. Next: make eco-next FLOW_WORK=build/flow_q3p
@@ -184,7 +187,12 @@ Open (each with its row in signoff/pending):
   driver. After it the own check reads 75 of 47,013 pins over 60 ps at TT,
   worst 100.2 ps (35 registers, 30 buffers, the 10 SRAM clock pins, which
   the repeater script leaves out), and 118 at SS, worst 107.7 ps. The
-  second round left the tree alone. The tree is 22 buffers deep at its
+  second round left the tree alone. Sign-off's clocks check after it
+  (build/so_e2_timing) reads slew over 60 ps at 35 of 27,489 register clock
+  pins at TT (worst 89.25 ps). Port skew had passed before the ECO and now
+  fails in func and mbist, 66.5 ps at SS and 53.0 ps at TT, on the aligner's
+  input registers behind the new repeaters, which the repeater script does
+  not balance against the mean arrival. The tree is 22 buffers deep at its
   latest leaves, with four delay buffers at the root.
 - Macro setup on q3p routed and extracted, before the ECO: bands 2, 3 and 5
   take 20.5, 29.2 and 23.4 ps on inputs from the warper's stream 1 request
