@@ -477,12 +477,16 @@ mbist mode:
 1. Hold scan_en and scan_mode low, run clk at 1.0 GHz, and reset the block.
 2. Raise mbist_start (a level). The block takes the request at the first edge
    after the release edge where it is high, finishes the open frame, drains
-   its output and then starts the test. in_ready stays low from the request
-   until the next reset. mbist_start is ignored once a test has been
+   its output and then starts the test. in_ready stays low from the end of
+   that frame, or from the request when no frame is open, until the next
+   reset. mbist_start is ignored once a test has been
    requested.
-3. Wait for mbist_done. On an idle block it rises 20,487 cycles after the
-   request (the testbench's measurement, the test itself taking 10 x 2,048 +
-   5 = 20,485 cycles), against a limit of 30,000.
+3. Wait for mbist_done. Cycles are numbered as in the memory BIST
+   specification, with the request high in cycle 0. On an idle block
+   mbist_done is high from cycle 20,487. On a busy block it is high from cycle
+   20,488 counted from the cycle in which the last output beat is taken, or
+   from cycle 20,487 after the request, whichever is later. The test itself
+   takes 10 x 2,048 + 5 = 20,485 cycles, against a limit of 30,000.
 4. Read mbist_fail and mbist_fail_id. They hold until rst_n.
 5. Reset the block before functional traffic. The macros hold test data.
 

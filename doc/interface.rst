@@ -184,7 +184,8 @@ Output beat
      - f2 motion flag
 
 Once out_valid is high, out_valid, out_data and out_sof hold until the beat is
-taken. The block never withdraws a beat, except by rst_n.
+taken. The block never withdraws a beat, except by rst_n. out_sof is low while
+out_valid is low.
 
 Reset
 -----
@@ -244,7 +245,8 @@ input is dropped until a pixel with in_sof.
 
 While in_ready is low every beat waits, configuration packets included.
 Besides reset and the memory test, in_ready is low while the band ring is
-full and while four frames are in flight.
+full and while four frames are in flight. A frame is in flight from the edge
+that accepts its first pixel until its last output beat is taken.
 
 Memory test
 -----------
@@ -254,8 +256,10 @@ mbist_start is high, after the release edge and with no memory test
 requested or run since reset. Once a request is taken:
 
 1. if a frame is open, the block goes on accepting its pixels (and
-   configuration packets) until the frame's last pixel has been accepted;
-2. in_ready then stays low until the next rst_n;
+   configuration packets) until the frame's last pixel has been accepted.
+   A frame that opens at the edge where the request is taken counts as open;
+2. in_ready is low from the cycle after that last pixel, or from the cycle
+   after the request when no frame is open, until the next rst_n;
 3. the block waits until every accepted frame has left through the output and
    no beat is pending;
 4. the test runs on all 22 macros, with out_valid low;

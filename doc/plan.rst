@@ -526,6 +526,12 @@ completes its word by two cycles, and g0_wr_row and level_flushed by three.
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 
+Rates are for back-to-back frames in steady state, with in_valid and
+out_ready held high: the cycles between the middle output beats of two
+consecutive frames, per 1,000 beats. Smooth flow here means scene motion that
+varies slowly over the frame, up to 8 pixels across and 1.2 rows between s1
+and s3.
+
 Per grid-row period (four input rows of W = 640 pixels, 15,360 / ENGINES
 cycles), in engine cycles:
 

@@ -110,7 +110,7 @@ um2 standard cells. The flow now synthesizes with every flop kept
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000 | 5,726 on the workload; 6,361 with neighbouring grid points at opposite clamps (open) | signoff bench runs at 443f160 (test=workload, test=opposed) |
+| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | 5,726 on the workload; 6,361 with neighbouring grid points at opposite clamps (open) | signoff bench runs at 443f160 (test=workload, test=opposed) |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff run on n1 |
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
