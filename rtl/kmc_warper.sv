@@ -620,7 +620,7 @@ module kmc_warper
       assign word_near[c] = x2_word_q + 6'(c - 2);
     end
 
-    assign geo_word[k] = left ? 6'd0 : right ? band_last_q : word_near[3'(carry + 3'sd2)];
+    assign geo_word[k] = left ? 6'd0 : right ? band_last_q : word_near[unsigned'(3'(carry + 3'sd2))];
     assign geo_lane[k] = left ? 4'd0 : right ? 4'd9 : lane;
     assign geo_pair[k] = ~left & ~right & (lane == 4'd9);
     assign geo_ax[k] = (left | right) ? 4'd0 : x2_fu_q[k][3:0];
