@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/kawarau_mc.toml
 
-.PHONY: all cases cases-check model-test unit bench early ci signoff clean
+.PHONY: all cases cases-check model-test unit engines bench early ci signoff clean
 
 all: bench
 
@@ -22,6 +22,11 @@ model-test:
 unit:
 	@set -e; for script in tests/unit/*/run*.sh; do echo "== $$script"; bash $$script; done
 
+# SECOND ENGINE
+# The bench at ENGINES = 2 on a copy of the RTL, since sign-off builds only the committed count.
+engines:
+	bash tests/engines/run_engines.sh
+
 # SIGN-OFF
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
@@ -34,7 +39,7 @@ include scripts/checks.mk
 early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-ci: cases-check model-test unit xsim drc-summary-test
+ci: cases-check model-test unit xsim engines drc-summary-test
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-place
 	$(MAKE) floorplan-check

@@ -69,6 +69,7 @@
    "+test=stalls +seed=2 +case=clamps",
    "+test=clamps",
    "+test=opposed",
+   "+test=narrow",
    "+test=smallest",
    "+test=reset +seed=3",
    "+test=mbist",

@@ -73,8 +73,17 @@ layout-check: check-odb
 	KMC_LAYOUT=final KMC_ODB=$(KMC_ODB) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
 	  scripts/check_floorplan.tcl
 
+# Each case gets its own output folder. clamps drives the flows to the clamps.
+XSIM_CASES ?= smallest clamps
+XSIM_WORK ?= build/xsim
 xsim:
-	bash tests/xsim/run_xsim.sh
+	@status=0; \
+	for name in $(XSIM_CASES); do \
+	  echo "== xsim $$name"; \
+	  XSIM_CASE=tests/cases/$$name/input.hex XSIM_OUT=$(XSIM_WORK)/$$name bash tests/xsim/run_xsim.sh \
+	    || { echo "FAIL xsim on $$name"; status=1; }; \
+	done; \
+	exit $$status
 
 # ROUTER REPORT SUMMARY
 # scripts/drc_summary.py reads a router violation report by kind, layer and place. Its test

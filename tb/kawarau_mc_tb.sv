@@ -571,7 +571,8 @@ module kawarau_mc_tb;
   endtask
 
   // Neighbouring grid points at the clamp with opposite flows, so the warper
-  // needs new band words at almost every pixel.
+  // needs new band words at almost every pixel. The rate is reported at any
+  // ENGINES and not judged, because the budget holds for smooth flow only.
   task automatic test_opposed();
     int first;
     int last;
@@ -579,6 +580,56 @@ module kawarau_mc_tb;
     reset_block(4);
     run_case("opposed", STEADY, STEADY);
     measure_rate("opposed_kpixel_cycles", first, last);
+    $display("opposed at ENGINES = %0d, frames 0 and 1, not judged", kmc_pkg::ENGINES);
+  endtask
+
+  // Output cycles per 1,000 pixels between the middle beats of each pair of
+  // consecutive frames, from frame 1 on, so the fill of frame 0 is left out.
+  task automatic measure_pairs(string figure, output int worst);
+    int     middle [64];
+    longint start;
+    longint span;
+    longint beats;
+    int     rate;
+
+    if (frames_accepted < 3 || frames_accepted > 64) begin
+      fatal($sformatf("%s holds %0d frames, the rate needs 3 to 64", case_label, frames_accepted));
+    end
+    start = 0;
+    for (int frame = 0; frame < frames_accepted; frame++) begin
+      middle[frame] = int'(start) + frame_sizes[frame] / 2;
+      start += longint'(frame_sizes[frame]);
+    end
+
+    worst = 0;
+    for (int frame = 1; frame + 1 < frames_accepted; frame++) begin
+      span = longint'(output_cycle[middle[frame + 1]]) - longint'(output_cycle[middle[frame]]);
+      beats = longint'(middle[frame + 1]) - longint'(middle[frame]);
+      rate = int'((span * 1000 + beats / 2) / beats);
+      $display("frames %0d and %0d: %0d cycles per 1,000 pixels", frame, frame + 1, rate);
+      if (rate > worst) begin
+        worst = rate;
+      end
+    end
+    $display("FIGURE %s %0d", figure, worst);
+  endtask
+
+  // Frames back to back with in_valid and out_ready high throughout. Every
+  // pair of frames must keep 6 / ENGINES cycles a pixel.
+  task automatic test_rate(string name);
+    int worst;
+    int limit;
+
+    reset_block(4);
+    run_case(name, STEADY, STEADY);
+    measure_pairs({name, "_kpixel_cycles"}, worst);
+    limit = 6000 / kmc_pkg::ENGINES;
+    $display("%s at ENGINES = %0d: worst pair %0d cycles per 1,000 pixels, limit %0d", name,
+             kmc_pkg::ENGINES, worst, limit);
+    if (worst > limit) begin
+      error($sformatf("%s takes %0d cycles per 1,000 pixels, more than %0d at ENGINES = %0d", name,
+                      worst, limit, kmc_pkg::ENGINES));
+    end
   endtask
 
   task automatic test_stalls();
@@ -855,6 +906,9 @@ module kawarau_mc_tb;
     case (test_name)
       "workload":      test_workload();
       "opposed":       test_opposed();
+      "rate":          test_rate("rate");
+      "narrow":        test_rate("narrow");
+      "wide":          test_rate("wide");
       "frames": begin
         reset_block(4);
         run_case("frames", STEADY, STEADY);

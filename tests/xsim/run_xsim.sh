@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/xsim"
+out="${XSIM_OUT:-build/xsim}"
 rtl="${XSIM_RTL:-rtl}"
 case_file="${XSIM_CASE:-tests/cases/smallest/input.hex}"
 cell_model="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
