@@ -48,7 +48,9 @@ module kawarau_mc
   row_t                         band_wr_row;
   logic [5:0]                   band_wr_words;
   row_t                         eng_band_need;
+  logic [5:0]                   eng_band_words;
   row_t                         wrp_band_need;
+  logic [5:0]                   wrp_band_words;
   row_t                         pyr_band_need;
   logic [ENGINES-1:0][2:0]      eng_band_valid;
   logic [ENGINES-1:0][2:0][1:0] eng_band_group;
@@ -190,7 +192,9 @@ module kawarau_mc
     .band_wr_row      (band_wr_row),
     .band_wr_words    (band_wr_words),
     .eng_band_need    (eng_band_need),
+    .eng_band_words   (eng_band_words),
     .wrp_band_need    (wrp_band_need),
+    .wrp_band_words   (wrp_band_words),
     .pyr_band_need    (pyr_band_need)
   );
 
@@ -260,6 +264,7 @@ module kawarau_mc
     .band_wr_row    (band_wr_row),
     .band_wr_words  (band_wr_words),
     .eng_band_need  (eng_band_need),
+    .eng_band_words (eng_band_words),
     .lvl_rd_valid   (lvl_rd_valid),
     .lvl_rd_addr    (lvl_rd_addr),
     .level_rdata    (level_rdata),
@@ -296,6 +301,7 @@ module kawarau_mc
     .band_wr_row    (band_wr_row),
     .band_wr_words  ({1'b0, band_wr_words}),
     .wrp_band_need  (wrp_band_need),
+    .wrp_band_words (wrp_band_words),
     .wrp_gf_req     (wrp_gf_req),
     .wrp_gf_addr    (wrp_gf_addr),
     .wrp_gf_grant   (wrp_gf_grant),

@@ -33,7 +33,9 @@ module kmc_aligner
   output row_t                band_wr_row,
   output logic [5:0]          band_wr_words,
   input  row_t                eng_band_need,
+  input  logic [5:0]          eng_band_words,   // words of eng_band_need no longer read
   input  row_t                wrp_band_need,
+  input  logic [5:0]          wrp_band_words,
   input  row_t                pyr_band_need
 );
 
@@ -385,9 +387,24 @@ module kmc_aligner
   // a cycle ahead. A need only grows, so a late one can only hold the input.
   // Two row ends are at least 80 beats apart, so after a row end the row
   // after it is the only one in question.
-  row_t eng_need_q;
-  row_t wrp_need_q;
-  row_t pyr_need_q;
+  // The engines and the warper also release the words of their oldest row
+  // from the left, and the row twelve below it may be written over those
+  // words. The word is judged one ahead of the accept position, since up to
+  // two beats are taken before a judgement reaches in_ready.
+  function automatic logic ring_free(input row_t row, input logic [6:0] word, input row_t need,
+                                     input logic [5:0] words);
+    row_t distance;
+
+    distance = row - need;
+    return ($signed(distance) < $signed(16'(BAND_ROWS)))
+         | ((distance == 16'(BAND_ROWS)) & (word < {1'b0, words}));
+  endfunction
+
+  row_t       eng_need_q;
+  logic [5:0] eng_words_q;
+  row_t       wrp_need_q;
+  logic [5:0] wrp_words_q;
+  row_t       pyr_need_q;
   row_t row_after;
   logic ring_same_q;
   logic ring_next_q;
@@ -405,11 +422,15 @@ module kmc_aligner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eng_need_q <= '0;
+      eng_words_q <= '0;
       wrp_need_q <= '0;
+      wrp_words_q <= '0;
       pyr_need_q <= '0;
     end else begin
       eng_need_q <= eng_band_need;
+      eng_words_q <= eng_band_words;
       wrp_need_q <= wrp_band_need;
+      wrp_words_q <= wrp_band_words;
       pyr_need_q <= pyr_band_need;
     end
   end
@@ -420,11 +441,11 @@ module kmc_aligner
       ring_next_q <= 1'b1;
       row_moved_q <= 1'b0;
     end else begin
-      ring_same_q <= ($signed(accept_row_q - eng_need_q) < $signed(16'(BAND_ROWS)))
-                   & ($signed(accept_row_q - wrp_need_q) < $signed(16'(BAND_ROWS)))
+      ring_same_q <= ring_free(accept_row_q, {1'b0, word_q} + 7'd1, eng_need_q, eng_words_q)
+                   & ring_free(accept_row_q, {1'b0, word_q} + 7'd1, wrp_need_q, wrp_words_q)
                    & ($signed(accept_row_q - pyr_need_q) < $signed(16'(BAND_ROWS)));
-      ring_next_q <= ($signed(row_after - eng_need_q) < $signed(16'(BAND_ROWS)))
-                   & ($signed(row_after - wrp_need_q) < $signed(16'(BAND_ROWS)))
+      ring_next_q <= ring_free(row_after, 7'd1, eng_need_q, eng_words_q)
+                   & ring_free(row_after, 7'd1, wrp_need_q, wrp_words_q)
                    & ($signed(row_after - pyr_need_q) < $signed(16'(BAND_ROWS)));
       row_moved_q <= take & row_end;
     end
@@ -508,7 +529,8 @@ module kmc_aligner
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !count_check_q)
-    ($signed(eng_band_need - eng_need_q) >= 0) && ($signed(wrp_band_need - wrp_need_q) >= 0)
+    ($signed(eng_band_need - eng_need_q) > 0 || (eng_band_need == eng_need_q && eng_band_words >= eng_words_q))
+    && ($signed(wrp_band_need - wrp_need_q) > 0 || (wrp_band_need == wrp_need_q && wrp_band_words >= wrp_words_q))
     && ($signed(pyr_band_need - pyr_need_q) >= 0) && ($signed(frames_out - frames_out_q) >= 0))
     else $error("a band need or frames_out fell");
 

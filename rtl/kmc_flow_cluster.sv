@@ -21,6 +21,7 @@ module kmc_flow_cluster
   input  row_t                                    band_wr_row,
   input  logic [5:0]                              band_wr_words,
   output row_t                                    eng_band_need,
+  output logic [5:0]                              eng_band_words,
 
   // LEVEL READS
   output logic [3:0]                              lvl_rd_valid,
@@ -92,6 +93,7 @@ module kmc_flow_cluster
     .l2_done_rows     (l2_done_rows),
     .wrp_g0_need      (wrp_g0_need),
     .eng_band_need    (eng_band_need),
+    .eng_band_words   (eng_band_words),
     .eng_l1_need      (eng_l1_need),
     .eng_l2_need      (eng_l2_need),
     .ready_q          (ready_q),

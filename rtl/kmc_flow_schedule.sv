@@ -21,6 +21,7 @@ module kmc_flow_schedule
 
   // RING NEEDS
   output row_t                      eng_band_need,
+  output logic [5:0]                eng_band_words,    // words of eng_band_need no longer read
   output row_t                      eng_l1_need,
   output row_t                      eng_l2_need,
 
@@ -527,6 +528,13 @@ module kmc_flow_schedule
   logic       level2_q;
 
   assign decide = (mode_q == RUN) & (slot_cycle == 3'd0) & (slots_left_q == 4'd0);
+
+  // A level row holds level 0 until it ends, so it starts only while level 0
+  // waits for its rows or its frame. A wait for the engines' point buffers
+  // ends within two slots.
+  logic level_room;
+
+  assign level_room = ~next_known_q | ~cand_settled_q[SETTLE-1] | ~band_ok | ~g0_ring_ok | ~coarse_ok;
   assign advance = decide & batch_ok;
 
   always_ff @(posedge clk) begin
@@ -546,7 +554,7 @@ module kmc_flow_schedule
       end
       case (mode_q)
         RUN: begin
-          if (decide && !batch_ok && (l1_ok || l2_ok)) begin
+          if (decide && level_room && (l1_ok || l2_ok)) begin
             mode_q <= DRAIN;
             level2_q <= l2_ok;
           end
@@ -689,13 +697,56 @@ module kmc_flow_schedule
     end
   end
 
+  // The first source row of a grid row from gy = 1 on is read by no later
+  // grid row, so its words are released from the left as the batches pass.
+  // A batch reads from four times its first grid column less 18 (window,
+  // clamp and bilinear column). Two batches can be reading, so the release
+  // follows the earlier one while it reads. The need and its words are
+  // registered together a cycle late, after the division by ten.
+  logic [7:0] batch_p_q;
+  logic [7:0] earlier_p_q;     // first point of the batch before, on the same row
+  logic       batch_top_q;
+  logic [7:0] release_p;
+  logic       release_none;
+  row_t       need_early_q;
+  logic [9:0] release_column_q;
+
+  assign release_p = (read_hold_q != 7'd0) ? earlier_p_q : next_p_q;
+  assign release_none = (read_hold_q != 7'd0) ? batch_top_q : (next_gy_q == 7'd0);
+
   always_ff @(posedge clk) begin
+    if (advance) begin
+      batch_p_q <= next_p_q;
+      earlier_p_q <= (next_p_q == 8'd0) ? 8'd0 : (read_hold_q != 7'd0) ? batch_p_q : next_p_q;
+      batch_top_q <= next_gy_q == 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [11:0] column;
+
+    column = 12'({release_p, 2'b00} * ENGINES);
+    if (!rst_n) begin
+      need_early_q <= '0;
+      release_column_q <= '0;
+    end else begin
+      need_early_q <= (read_hold_q != 7'd0) ? batch_need_q : cand_need_q;
+      release_column_q <= (release_none | (column < 12'd20)) ? 10'd0 : 10'(column - 12'd20);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [19:0] scaled;
+
+    scaled = 20'(release_column_q) * 20'd205;
     if (!rst_n) begin
       eng_band_need <= '0;
+      eng_band_words <= '0;
       eng_l1_need <= '0;
       eng_l2_need <= '0;
     end else begin
-      eng_band_need <= (read_hold_q != 7'd0) ? batch_need_q : cand_need_q;
+      eng_band_need <= need_early_q;
+      eng_band_words <= 6'(scaled >> 11);
       eng_l1_need <= l1_base_q + 16'((l1_gy_q == 6'd0) ? 9'd0 : {1'b0, l1_gy_q, 2'b00} - 9'd3);
       eng_l2_need <= l2_base_q + 16'((l2_gy_q == 5'd0) ? 9'd0 : {2'b00, l2_gy_q, 2'b00} - 9'd3);
     end

@@ -21,6 +21,7 @@ module kmc_warp_cluster
   input  row_t                  band_wr_row,
   input  logic [6:0]            band_wr_words,
   output row_t                  wrp_band_need,
+  output logic [5:0]            wrp_band_words,
 
   // GRID FLOW READS
   output logic [2:0]            wrp_gf_req,
@@ -88,6 +89,7 @@ module kmc_warp_cluster
     .band_wr_row    (band_wr_row),
     .band_wr_words  (band_wr_words),
     .wrp_band_need  (wrp_band_need),
+    .wrp_band_words (wrp_band_words),
     .wrp_gf_req     (wrp_gf_req),
     .wrp_gf_addr    (wrp_gf_addr),
     .wrp_gf_grant   (wrp_gf_grant),

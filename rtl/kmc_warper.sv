@@ -19,6 +19,7 @@ module kmc_warper
   input  row_t                  band_wr_row,
   input  logic [6:0]            band_wr_words,
   output row_t                  wrp_band_need,
+  output logic [5:0]            wrp_band_words,  // words of wrp_band_need no longer read
 
   // GRID FLOW READS
   output logic [2:0]            wrp_gf_req,
@@ -412,6 +413,24 @@ module kmc_warper
       column_word_q <= (column_lane_q == 4'd9) ? column_word_q + 6'd1 : column_word_q;
       column_lane_q <= (column_lane_q == 4'd9) ? 4'd0 : column_lane_q + 4'd1;
       issued_q <= x_q == width_q - 10'd1;
+    end
+  end
+
+  // WORDS RELEASED
+  // A pixel reads two words either side of its own, and the pipeline holds
+  // pixels at most one word behind the counter, so words below the counter's
+  // word less three of row y - 2 are read by no later pixel or row. The
+  // counter's word wraps after the last pixel of a 640-pixel row, so the
+  // release holds once the row is issued.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wrp_band_words <= '0;
+    end else if (running_q & (y_q > 9'd1) & issued_q) begin
+      wrp_band_words <= wrp_band_words;
+    end else if (running_q & (y_q > 9'd1) & (column_word_q > 6'd3)) begin
+      wrp_band_words <= column_word_q - 6'd3;
+    end else begin
+      wrp_band_words <= '0;
     end
   end
 

@@ -24,6 +24,7 @@ module tb_flow_cluster;
   row_t                           band_wr_row;
   logic [5:0]                     band_wr_words;
   row_t                           eng_band_need;
+  logic [5:0]                     eng_band_words;
   logic [3:0]                     lvl_rd_valid;
   logic [3:0][10:0]               lvl_rd_addr;
   logic [3:0][38:0]               level_rdata;
@@ -57,6 +58,7 @@ module tb_flow_cluster;
     .band_wr_row    (band_wr_row),
     .band_wr_words  (band_wr_words),
     .eng_band_need  (eng_band_need),
+    .eng_band_words (eng_band_words),
     .lvl_rd_valid   (lvl_rd_valid),
     .lvl_rd_addr    (lvl_rd_addr),
     .level_rdata    (level_rdata),
@@ -183,11 +185,17 @@ module tb_flow_cluster;
         int slot;
         row = base_row + y;
         slot = row % 12;
-        while ($signed(16'(row) - eng_band_need) >= 12) begin
+        while ($signed(16'(row) - eng_band_need) > 12) begin
           @(negedge clk);
         end
         for (int w = 0; w < width / 10; w++) begin
           repeat (write_gap) @(negedge clk);
+
+          // A word of the row twelve past the need goes in once it is released.
+          while ($signed(16'(row) - eng_band_need) > 12
+                 || (16'(row) - eng_band_need == 16'd12 && w >= int'(eng_band_words))) begin
+            @(negedge clk);
+          end
           for (int s = 0; s < 4; s++) begin
             logic [255:0] word;
             word = '0;

@@ -37,6 +37,8 @@ module kmc_input_tb;
   logic [5:0]        band_wr_words;
   row_t              eng_band_need;
   row_t              wrp_band_need;
+  logic [5:0]        eng_band_words;
+  logic [5:0]        wrp_band_words;
   row_t              pyr_band_need;
 
   logic [ENGINES-1:0][2:0]      eng_band_valid;
@@ -105,7 +107,9 @@ module kmc_input_tb;
     .band_wr_row      (band_wr_row),
     .band_wr_words    (band_wr_words),
     .eng_band_need    (eng_band_need),
+    .eng_band_words   (eng_band_words),
     .wrp_band_need    (wrp_band_need),
+    .wrp_band_words   (wrp_band_words),
     .pyr_band_need    (pyr_band_need)
   );
 
@@ -221,6 +225,14 @@ module kmc_input_tb;
   int mode_starve;
   int mode_between;               // the memory test is requested between frames
   int errors = 0;
+  int released_writes = 0;        // words written over a released part of a needed row
+
+  // A row twelve past a need may be written only on the words released from it.
+  function automatic logic beyond(row_t row, logic [5:0] word, row_t need, logic [5:0] words);
+    row_t distance;
+    distance = row - need;
+    return $signed(distance) > 16'sd12 || (distance == 16'd12 && word >= words);
+  endfunction
 
   function automatic logic [95:0] config_word(int width, int height, int threshold);
     logic [95:0] word;
@@ -465,20 +477,29 @@ module kmc_input_tb;
 
   // RELEASE
   // Consumers trail their producers and move at random, and each of them
-  // stops for a while, so every ring fills and stalls.
+  // stops for a while, so every ring fills and stalls. The engines and the
+  // warper also release the words of their oldest row from the left.
   always @(posedge clk) begin
     if (!rst_n) begin
       eng_band_need <= '0;
       wrp_band_need <= '0;
+      eng_band_words <= '0;
+      wrp_band_words <= '0;
       eng_l1_need <= '0;
       eng_l2_need <= '0;
     end else begin
       if ($signed(band_wr_row - 16'd6 - eng_band_need) > 0 && $urandom_range(0, 99) < 2
           && (cycle < 8000 || cycle >= 10000)) begin
         eng_band_need <= eng_band_need + 16'd1;
+        eng_band_words <= '0;
+      end else if (eng_band_words < 6'd63 && $urandom_range(0, 99) < 3) begin
+        eng_band_words <= eng_band_words + 6'd1;
       end
       if ($signed(band_wr_row - 16'd9 - wrp_band_need) > 0 && $urandom_range(0, 99) < 2) begin
         wrp_band_need <= wrp_band_need + 16'd1;
+        wrp_band_words <= '0;
+      end else if (wrp_band_words < 6'd63 && $urandom_range(0, 99) < 3) begin
+        wrp_band_words <= wrp_band_words + 6'd1;
       end
       if ($signed(l1_done_rows - 16'd4 - eng_l1_need) > 0 && $urandom_range(0, 99) < 1
           && (cycle < 12000 || cycle >= 20000)) begin
@@ -582,11 +603,16 @@ module kmc_input_tb;
                        (entry.data == band_wdata[macro]) ? "equal" : "differs");
               errors++;
             end
-            if ($signed(entry.row - eng_band_need) >= 12 || $signed(entry.row - wrp_band_need) >= 12
+            if (beyond(entry.row, entry.addr[5:0], eng_band_need, eng_band_words)
+                || beyond(entry.row, entry.addr[5:0], wrp_band_need, wrp_band_words)
                 || $signed(entry.row - pyr_band_need) >= 12) begin
-              $display("ERROR cycle %0d: band row %0d written beyond the ring (needs %0d %0d %0d)",
-                       cycle, entry.row, eng_band_need, wrp_band_need, pyr_band_need);
+              $display("ERROR cycle %0d: band row %0d word %0d written beyond the ring (needs %0d/%0d %0d/%0d %0d)",
+                       cycle, entry.row, entry.addr[5:0], eng_band_need, eng_band_words, wrp_band_need,
+                       wrp_band_words, pyr_band_need);
               errors++;
+            end
+            if (entry.row - eng_band_need == 16'd12 || entry.row - wrp_band_need == 16'd12) begin
+              released_writes++;
             end
             band_written[group]++;
           end
@@ -889,6 +915,11 @@ module kmc_input_tb;
     $display("INFO beats refused inside a frame %0d, longest aligner wait %0d, level writes behind engine 0 %0d, table full %0d cycles",
              refused_cycles, longest_wait, level_waits, table_full_cycles);
     $display("INFO level-1 ring full %0d cycles, level-2 ring full %0d cycles", level1_blocked, level2_blocked);
+    $display("INFO band words written on released words %0d", released_writes);
+    if (!mode_clash && !mode_starve && released_writes == 0) begin
+      $display("ERROR: no band word was written on a released part of a needed row");
+      errors++;
+    end
     if (errors == 0 && timeout > 0) begin
       $display("BENCH PASS");
     end else begin

@@ -55,6 +55,7 @@ module kmc_warp_tb;
   row_t                 band_wr_row;
   logic [6:0]           band_wr_words;
   row_t                 wrp_band_need;
+  logic [5:0]           wrp_band_words;
   logic [2:0]           wrp_gf_req;
   logic [2:0][7:0]      wrp_gf_addr;
   logic [2:0]           wrp_gf_grant;
@@ -88,6 +89,7 @@ module kmc_warp_tb;
     .band_wr_row    (band_wr_row),
     .band_wr_words  (band_wr_words),
     .wrp_band_need  (wrp_band_need),
+    .wrp_band_words (wrp_band_words),
     .wrp_gf_req     (wrp_gf_req),
     .wrp_gf_addr    (wrp_gf_addr),
     .wrp_gf_grant   (wrp_gf_grant),
@@ -126,6 +128,8 @@ module kmc_warp_tb;
   end
 
   // FRAME STARTS AND BAND WRITER
+  // The writer goes over the words that the warper releases in the very cycle
+  // they are released, later than which the aligner always writes.
   int   write_frame;      // frame being written
   int   write_y;
   int   write_word;
@@ -137,7 +141,8 @@ module kmc_warp_tb;
 
   assign started = write_frame < int'(frames_started);
   assign write_now = rst_n && started && (write_frame < frames)
-                   && ($signed(write_row - wrp_band_need) < 16'sd12)
+                   && (($signed(write_row - wrp_band_need) < 16'sd12)
+                       || ((write_row - wrp_band_need == 16'd12) && (write_word < int'(wrp_band_words))))
                    && !band_taken[3 * 0 + write_row % 3] && !band_taken[3 * 1 + write_row % 3]
                    && !band_taken[3 * 2 + write_row % 3] && !band_taken[3 * 3 + write_row % 3];
 
