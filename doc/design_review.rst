@@ -7,8 +7,9 @@ shown, with its severity, the fix now in the specification and the test or
 run that covers it. Rows 16 to 21 come from our own reading of the
 specification while the model and RTL were written, and from a second
 reading of the plan. Rows C1 to C4 are the faults found in the closure plan
-after the first routed pass. Bench runs are named by their plusargs (see
-design.json).
+after the first routed pass. Row 30 is a fault of the built RTL's rate,
+found by measuring it at one and two engines. Bench runs are named by their
+plusargs (see design.json).
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +160,17 @@ design.json).
      - test=clamps and the second stall run drive that region and match the
        model. The warper unit bench measures 5.6 cycles a pixel on random
        per-point flow against 2.2 on smooth flow. test=opposed puts 690 of
-       936 neighbouring level-0 pairs at opposite clamps and measures 6,361
-       engine cycles per 1,000 pixels against 6,000 (signoff bench run on
-       443f160). Listed as open
+       936 neighbouring level-0 pairs at opposite clamps and measures 5,331
+       engine cycles per 1,000 pixels at one engine and 4,556 at two (make
+       engines on 226913a)
    * - 21
      - At small widths the level work of engine 0 can fall inside the
        level-0 window (W = 80: 92% load with six-cycle slots).
      - minor
      - None beyond the engine-0 priority for level-0 batches; small frames
        may run slower than 3 cycles a pixel.
-     - test=smallest records the rate
+     - test=narrow measures six 80 x 32 frames (5,277 cycles per 1,000
+       pixels at one engine, 3,838 at two, on 226913a)
    * - 22
      - Flat synthesis maps every adder to the delay of the deepest path in
        the block, so units whose own stages meet the clock with margin miss
@@ -238,6 +240,24 @@ design.json).
        placement, and p1 routed globally with no overflow. Detailed
        routing of the capped floorplan is still open.
      - runs/route_r.rst
+   * - 30
+     - The warper held its oldest source row whole until its next row, and
+       the engines their first row until the grid row ended, so a level-0
+       grid row could start only as the warper began the row that needs it
+       next. Level 0 and the warper took turns, and a level row started
+       while level 0 waited only for its point buffers held both engines
+       in mid grid row. Six 80 x 32 frames took 6,147 cycles per 1,000
+       pixels at one engine, and 160 x 48 frames 4,176 at two.
+     - serious
+     - The warper and the engines release the words of their oldest row
+       from the left, the aligner writes the row twelve below over them,
+       and a level row starts only while level 0 waits for its rows, ring,
+       coarse row or frame (Band window). At two engines the lockstep
+       level-0 and level work fill 95% of the period, and the rate of 3
+       cycles a pixel is still missed (open).
+     - test=narrow in the sign-off bench; make engines (rate, narrow, wide
+       and opposed at ENGINES = 2); the input, warp and flow-cluster unit
+       benches check the released words
    * - C1
      - A closure round does not fit in one session: global route with
        repair took 80 minutes on p2, detailed routing about two hours on n1

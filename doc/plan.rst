@@ -476,22 +476,47 @@ return the new flow in cycle 36. While engine 0 runs level work, the other
 engine waits.
 
 Engine 0 takes level work at batch boundaries, when a level-1 or level-2 row
-can run and no level-0 batch can start. A level-0 row that needs a coarse row
+can run and level 0 waits for band rows, its grid-flow ring, its coarse row
+or its frame. A wait for the engines' point buffers ends within two slots and
+does not start level work, because a level row holds level 0 until it ends. A level-0 row that needs a coarse row
 that is not finished cannot start, so engine 0 then runs the coarse row.
 
 Band window
 ~~~~~~~~~~~
 
-The band holds twelve rows and every consumer works left to right behind the
+The band holds twelve rows, and every consumer works left to right behind the
 aligner.
 
-- Level 0 at grid row Y needs rows Y-4 to Y+5.
-- The warper at output row y needs source rows y-2 to y+3 and the grid rows
-  above and below y.
-- Point (gx, Y) can start once row Y+5 is written past column 4gx+19, and
-  must be finished before the warper reaches row Y-3 near column 4gx. The
-  warper trails the aligner by ten rows less 17 columns, so a grid row has
-  about 3W - 44 pixel times.
+- Level 0 at grid row Y needs rows Y-4 to Y+5. A batch reads columns 4gx-18
+  to 4gx+19 of its points (window, clamp and bilinear column).
+- The warper at output row y needs source rows y-2 to y+3, columns x-16 to
+  x+17 for pixel x, and the grid rows above and below y. On a grid row the
+  lower grid row has zero weight and is not waited for.
+- The pyramid builder needs rows 2k and 2k+1 for level-1 row k.
+
+Each reader gives the aligner the oldest row it needs. The engines and the
+warper also give the number of words of that row, counted from the left,
+that they will not read again:
+
+- the warper releases the words below its pixel counter's word less three
+  (two words either side of a pixel, and at most one word of pixels in its
+  pipeline), from output row 2 of a frame on;
+- the engines release the words left of four times the first grid column of
+  the earliest batch still reading, less 20 columns, from grid row 1 on,
+  since grid rows 0 and 1 share their first row.
+
+The aligner takes a pixel of row r and word w when r is less than twelve
+rows past every need, or exactly twelve rows past the need of the engines or
+the warper and w + 1 is below the words that reader has released.
+
+In steady state this gives the loop that sets the rate. Point (gx, Y) can
+start once row Y+5 is written past column 4gx+19. Row Y+5 takes the slot of
+row Y-7, which the warper releases as output row Y-5 passes and the engines
+once grid row Y-4 has ended. The warper needs grid row Y from output row Y-3
+on and trails level 0 point by point there. Grid row Y+4 waits in turn for
+the warper to pass along output row Y-1. Each grid-row period therefore
+holds the level-0 work of one grid row and then the warper's output rows Y-2
+and Y-1, during which level 0 waits and the level rows run.
 
 Schedule registers
 ~~~~~~~~~~~~~~~~~~
@@ -532,8 +557,7 @@ consecutive frames, per 1,000 beats. Smooth flow here means scene motion that
 varies slowly over the frame, up to 8 pixels across and 1.2 rows between s1
 and s3.
 
-Per grid-row period (four input rows of W = 640 pixels, 15,360 / ENGINES
-cycles), in engine cycles:
+Per grid-row period at W = 640, in cycles:
 
 .. list-table::
    :header-rows: 1
@@ -541,46 +565,75 @@ cycles), in engine cycles:
    * - work
      - ENGINES = 1
      - ENGINES = 2
-   * - level 0: 160 points x 3 flows x 3 iterations x 6
-     - 8,640
-     - 8,640
-   * - levels 1 and 2 on engine 0: 50 points x 3 iterations x 18
-     - 2,700
-     - 2,700
-   * - engine 0 time outside the level-0 window
-     - 4,104
-     - 2,052
-   * - level work inside the window (both engines wait)
-     - 0
-     - 648
-   * - level-0 window, 6 x (3 x 640 - 44)
-     - 11,256
-     - 11,256
-   * - window load
+   * - level 0: 160 / ENGINES points an engine at about 56 cycles (a batch
+       is twelve six-cycle slots for 4/3 points, with one or two slots more
+       after a batch of two points)
+     - 9,000
+     - 4,500
+   * - levels 1 and 2 on engine 0, any other engine waiting: half a level-1
+       row of 80 points (4,440) and a quarter of a level-2 row of 40 points
+       (2,280)
+     - 2,790
+     - 2,790
+   * - the warper's output rows Y-2 and Y-1, 2 x 1,406
+     - 2,812
+     - 2,812
+   * - period: level 0 and the larger of the two rows above
+     - 11,812
+     - 7,312
+   * - budget: four rows at 6 / ENGINES cycles a pixel
+     - 15,360
+     - 7,680
+   * - load
      - 77%
-     - 88%
+     - 95%
 
 Reference reads need on average 4.8 cycles a point (three of the seven rows
 share a macro, and three of five grid columns straddle two words), and a batch
 brings at most two new points, so the twelve reference cycles of a batch
-suffice. At W = 80 the window is 1,176 engine cycles against 1,080 of level-0
-work (92%). A frame at two engines is 921,600 cycles of input, and the drain
-overlaps the next frame.
+suffice. Each grid row also starts about 50 columns behind the warper's
+release and ends a point's latency later, which weighs more on narrow frames.
+
+The rates measured by the testbench (make engines at ENGINES 1 and 2, on
+the RTL of 226913a) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - frames
+     - ENGINES = 1
+     - ENGINES = 2
+   * - narrow
+     - six 80 x 32
+     - 5,277
+     - 3,838
+   * - rate
+     - five 160 x 48
+     - 5,014
+     - 3,391
+   * - wide
+     - three 640 x 64
+     - 4,750
+     - 3,087
+   * - opposed
+     - two 160 x 32, neighbouring grid points at opposite clamps
+     - 5,331
+     - 4,556
+
+At one engine the block keeps 6 cycles a pixel at every width. At two engines
+level 0 and the level rows alone take 95% of the period, and the block misses
+3 cycles a pixel at every width. This is open. Meeting it needs engine 1 to
+take level-0 points while engine 0 runs a level row, which the lockstep
+schedule does not do.
 
 The engines' work does not depend on the pixels, but the tap warper's does.
 With smooth flow each of its six streams needs a new band word about every
-ten pixels, and at one engine the block takes 5,726 engine cycles per 1,000
-pixels (test=workload, 160 x 48). Where neighbouring grid points have flows
-at the clamps in opposite directions (16 pixels and 2 rows, changing sign
-from one grid column to the next), the streams need new words at almost
-every pixel, and they wait for the band cycles that the engines leave free.
-The block then takes 6,361 engine cycles per 1,000 pixels in test=opposed
-(two 160 x 32 frames, 690 of 936 pairs of neighbouring level-0 points at
-opposite clamps), and 6,583 and 6,167 in the same test on 160 x 48 and
-640 x 32 frames made by the same generator, all on the RTL of 443f160. The
-worst clamped flow is therefore up to 10% slower than 6 / ENGINES cycles a
-pixel at one engine. This is open, and the block meets its rate for smooth
-flow only.
+ten pixels. Where neighbouring grid points have flows at the clamps in
+opposite directions (16 pixels and 2 rows, changing sign from one grid column
+to the next), the streams need new words at almost every pixel and wait for
+the band cycles that the engines leave free. test=opposed has 690 of 936
+pairs of neighbouring level-0 points at opposite clamps.
 
 Test
 ----

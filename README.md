@@ -10,8 +10,16 @@ BIST and scan.
 
 ![q3p routed](runs/route_q3p.png)
 
-The block is **not signed off**. The RTL is frozen at commit 443f160. q3p
-is routed in detail with no router violation, and two scripted ECO rounds on
+The block is **not signed off**. The RTL was frozen at commit 443f160 and
+has since changed twice: the warper's band word index is unsigned (8edf713),
+and the band ring is released word by word with level rows only while level 0
+waits for rows (226913a), which brings one engine inside 6 cycles a pixel at
+every width. Two engines still miss 3 cycles a pixel (open). The layout
+figures below for q3p, n1 and the rounds between come from the RTL of
+443f160. The machine was replaced before this session and q3p's build
+folder is gone; s1, a layout of the RTL of 226913a from the flow of that
+commit, is being built (build/flow_s1, synthesis to placement first). q3p
+was routed in detail with no router violation, and two scripted ECO rounds on
 the routed database (make eco, then make eco-next) have brought it, routed
 and extracted, to -14.5 ps of setup (TNS -0.07 ns) and +4.1 ps of hold on
 the flow SDC, each round routed again to no router violation. Sign-off has
@@ -99,18 +107,21 @@ drc before the ECO came from the GDS finished at b510944.
 
 ## RTL freeze
 
-The RTL is frozen at 443f160. Synthesized module by module (the flow's
-synthesis, as run by CI on that commit), it has 193,553 standard cells and 22
+The RTL was frozen at 443f160. Synthesized module by module (the flow's
+synthesis, as run by CI on that commit), it had 193,553 standard cells and 22
 SRAM macros, 83,167 um2 in all, of which 59,656 um2 are the macros and 23,511
 um2 standard cells. The flow now synthesizes with every flop kept
 (-nordff, flow/synth_keep.tcl), which adds 197 flops and 260 um2
-(runs/rtl_check.rst). Later RTL changes are ECOs.
+(runs/rtl_check.rst). The RTL changed at 8edf713 and 226913a to mend a
+four-state unknown and the rate (doc/design_review.rst rows 30 and 20),
+small changes to the aligner, warper and schedule; every layout from s1 on
+is built from it, and s1's synthesis gives its cell count.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | 5,726 on the workload; 6,361 with neighbouring grid points at opposite clamps (open) | signoff bench runs at 443f160 (test=workload, test=opposed) |
+| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | one engine: 5,277, 5,014 and 4,750 on 80, 160 and 640 pixel wide frames (test=narrow, rate, wide), 4,996 on the workload, 5,331 with neighbouring grid points at opposite clamps; two engines (at most 3,000): 3,838, 3,391 and 3,087 (open), 4,556 at opposite clamps | signoff bench and make engines at 226913a |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff run on n1 |
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
@@ -123,9 +134,9 @@ um2 standard cells. The flow now synthesizes with every flop kept
 | global route | no overflow | n1: 358; p1, p2, q1b, q2, q2e, q3 and q3p: 0 | runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst |
 | detailed route, DRC, LVS | clean | n1: 9,957 router violations, 453 LVS shorts; p2: 9,341 after two router iterations, stopped; q2e: 77,340 after pass 0, 13,833 after pass 1 (98 minutes) and 11,802 after pass 2 (75 minutes) and 2,402 after pass 3 (51 minutes), snapshots lost with the machine; q3p: 75,059 after pass 0 (54 minutes), 13,510 after pass 1 (63 minutes), 10,579 after pass 2 (41 minutes), most at the band channels' mouths and 27% on the clock trunks' double width on M4 and M5; q3p with the trunks under the new rule, stepped from 8,473: 0 router violations after 104 minutes, 0 antenna violations; finished without its ECO: drc fails M6.W.3 (63 markers) and M7.W.3 (7) in 339 of 1,692 windows, lvs 2 open trunk nets and no short (sign-off's routing check not yet run to its end); q3p after two ECO rounds, each routed to 0 router violations: drc passes, lvs 1 open trunk net (a one-point M6 path written by the router) | runs/signoff_n1.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst, build/so_e2_drc, build/so_e2_layout |
 | setup slack into and out of macros | at least 30 ps | n1 final: band 5 in at 5.8 ps; q1b after the tree (placement parasitics): every SRAM input at least 37 ps once bands 2, 4 and 5 had their offsets cut; q3p routed, extracted, before the ECO: bands 2, 3 and 5 in at 20.5, 29.2 and 23.4 ps, worst out 53.9 ps | scripts/check_macro_slack.tcl, runs/closure_q1.rst |
-| bench and mutants | all runs pass, 85% and 70% caught | 11 of 11 runs; 28 of 30 and 17 of 20; the five survivors each fail a unit check | signoff runs at 69d851d, runs/mutants.rst |
-| coverage | 90% of lines and branches | 99.93% of lines, 99.07% of branches | signoff run on n1, and in CI |
-| four-state run, control outputs after reset | none unknown | none unknown, traffic flows | tests/xsim, at 443f160 |
+| bench and mutants | all runs pass, 85% and 70% caught | 12 of 12 runs; 29 of 30 and 17 of 20; the four survivors each fail a unit check | signoff --only lock,design,bench,coverage,mutants at 226913a, runs/mutants.rst |
+| coverage | 90% of lines and branches | 99.93% of lines, 99.19% of branches | the same run, and in CI |
+| four-state run, control outputs after reset | none unknown | none unknown, traffic flows, on tests/cases/smallest and tests/cases/clamps (flows to +16 pixels) | make xsim at 226913a |
 | scan | 16 chains within 5%, shift simulation | 16 chains of 1,706; pins below the chain ends, leads 19 to 157 um on q1's placement; shift simulation passed on n1's global-route netlist | flow/scan_stitch.tcl, make scan-shift |
 | power, IR drop | drop at most 3% | n1: 212.1 mW at TT on the workload; 1.09% on VDD with ideal supplies on every M9 pin shape (a lower bound, no bump positions given); q3p after its second ECO: 118.6 mW at TT on the workload (sign-off's power check, summed by scripts/power_by_unit.py); drop 0.78% on VDD and 1.00% on VSS, power and ir pass | runs/signoff_n1.rst, build/so_e2_layout |
 
@@ -138,8 +149,11 @@ Closed at this commit:
   chains generated from n1's database (doc/integration.rst) and the review
   table with rows C1 to C4 (doc/design_review.rst);
 - the bit-exact reference model (model/) and the generated cases
-  (tests/cases/), the RTL frozen at 443f160, the unit benches, the top-level
-  testbench (tb/), the four-state run and the scan shift simulation;
+  (tests/cases/), the RTL of 226913a, the unit benches, the top-level
+  testbench (tb/) with its rate tests at one and two engines (make engines),
+  the four-state run on two cases and the scan shift simulation;
+- the rate at one engine, at every width tested (80, 160 and 640) and with
+  neighbouring grid points at opposite clamps;
 - coverage and mutants in CI; each surviving mutant fails a unit check;
 - the size row (locked size 350,000); the rtl row is no longer a tool row;
 - on q3p after its second ECO, sign-off's size, structure, equiv, crossings,
@@ -155,6 +169,14 @@ Closed at this commit:
   order and BIST map; built from n1's database).
 
 Open (each with its row in signoff/pending):
+- A layout of the present RTL. s1 (build/flow_s1) was started this session
+  from synthesis; q3p's figures below are of the RTL of 443f160, and its
+  build folder was lost with the machine, so its next ECO round cannot run.
+- The rate at two engines: 3,838, 3,391 and 3,087 cycles per 1,000 pixels
+  on 80, 160 and 640 pixel wide frames against 3,000 (engines2_rate, _narrow,
+  _wide). The lockstep engines' level-0 and level work take 95% of the
+  period; meeting it needs engine 1 to take level-0 points while engine 0
+  runs a level row (doc/plan.rst, "Throughput budget").
 - The whole sign-off run of q3p with --record. Sign-off's routing check and
   its function group (bench, coverage, mutants, gatesim) have not been run
   on q3p. q3p is routed
@@ -209,8 +231,6 @@ Open (each with its row in signoff/pending):
   0. The synthesis now keeps such flops (runs/rtl_check.rst, "Constant
   registers"), and q3p's netlist is from before that, so the row stays open
   until a round from the new synthesis is signed off.
-- The rate with neighbouring grid points at opposite clamps, 6,361 against
-  6,000 (review row 20).
 - IR drop rests on ideal supplies on every M9 pin shape; 1.09% is a lower
   bound.
 - Sign-off's lef check does not apply to an ASAP7 block; the LEF is judged
@@ -231,6 +251,9 @@ Icarus Verilog 13, Python 3.11 with NumPy.
     make bench          # lock, design and bench checks of signoff
     make cases-check    # regenerates the cases and compares
     make unit           # unit benches
+    make engines        # the bench at ENGINES = 2 on a copy of the RTL (rate, narrow,
+                        # wide, opposed); a rate miss listed in signoff/pending reads OPEN
+    make xsim           # four-state run on tests/cases/smallest and clamps
     make synth          # ORFS synthesis into build/flow
     make ci-place       # through global placement, with the CI checks
     make floorplan-check
@@ -261,11 +284,12 @@ Icarus Verilog 13, Python 3.11 with NumPy.
 A round kept in a folder of its own is signed off with `signoff run
 signoff/kawarau_mc.toml -D flow=build/flow_NAME`.
 
-CI passed in 57 minutes at the last landing (stop 16), with the padding,
+CI passed in 51 minutes at the last landing (stop 19), with the padding,
 most of it in synthesis and global placement of about 190,000 cells, against
 an aim of 20.
 
-`make ci` runs the model checks, the unit benches, the four-state run, `signoff run --only
+`make ci` runs the model checks, the unit benches, the four-state run on two
+cases, the bench at two engines (make engines), `signoff run --only
 lock,design,bench,coverage,mutants`, the flow through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), the floorplan check and `signoff run
