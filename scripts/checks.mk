@@ -2,6 +2,7 @@
 # Targets that signoff does not measure, run on the final database unless KMC_ODB names
 # another. KMC_SPEF is read where given; otherwise parasitics come from the routing.
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KMC_ODB ?= build/flow/results/asap7/kawarau_mc/base/6_final.odb
 KMC_SPEF ?=
 KMC_FUNC_SDC ?= constraints/kawarau_mc_func.sdc
