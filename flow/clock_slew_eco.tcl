@@ -7,7 +7,10 @@
 # there, so sizing the driver up does little. Here each such net's far loads are grouped, and a
 # buffer is put on the way to each group, no further than KMC_ECO_CLOCK_REACH um from the
 # driver; the new net is treated the same way until every load lies within reach. SRAM clock
-# pins are left alone, since their arrival is set on purpose (flow/macro_clock.tcl).
+# pins are left alone, since their arrival is set on purpose (flow/macro_clock.tcl), and so
+# are the registers on port paths: a repeater would delay them by a buffer stage against the
+# mean arrival that the port budgets count from, and on q3p the first ECO's repeaters put 32 of
+# the aligner's input registers 66.5 ps late at SS.
 #
 # Each added buffer delays its loads' clock by one buffer stage; timing repair in the same ECO
 # session then sees the new arrivals. The slews are read at every scene that the session
@@ -20,6 +23,17 @@ set ::kmc_cs_group [expr {round($::env(KMC_ECO_CLOCK_GROUP) * 1000)}]
 set ::kmc_cs_buffer $::env(KMC_ECO_CLOCK_BUFFER)
 set ::kmc_cs_count 0
 set ::kmc_cs_report {}
+set ::kmc_cs_port_kept 0
+
+source flow/port_registers.tcl
+
+set ::kmc_cs_port_registers [dict create]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] in {clk scan_en scan_mode}} continue
+  foreach inst [::port_clock_cone $bterm] {
+    dict set ::kmc_cs_port_registers [$inst getName] 1
+  }
+}
 
 proc kmc_cs_connected {pin} {
   set pins {}
@@ -104,9 +118,12 @@ proc kmc_cs_split {net depth} {
   foreach load $loads {
     lassign $load pin iterm
     set place [kmc_cs_center [$iterm getInst]]
-    if {[kmc_cs_distance $origin $place] > $::kmc_cs_reach} {
-      lappend far [list $pin $place [kmc_cs_distance $origin $place]]
+    if {[kmc_cs_distance $origin $place] <= $::kmc_cs_reach} continue
+    if {[dict exists $::kmc_cs_port_registers [[$iterm getInst] getName]]} {
+      incr ::kmc_cs_port_kept
+      continue
     }
+    lappend far [list $pin $place [kmc_cs_distance $origin $place]]
   }
   set far [lsort -real -decreasing -index 2 $far]
   while {[llength $far]} {
@@ -185,5 +202,7 @@ proc kmc_clock_slew_repair {} {
   foreach line $::kmc_cs_report {
     utl::report "Clock slew repair: $line"
   }
+  utl::report [format "Clock slew repair: %d port registers, %d of their clock pins beyond reach left on their nets" \
+    [dict size $::kmc_cs_port_registers] $::kmc_cs_port_kept]
   utl::report "Clock slew repair: $::kmc_cs_count buffers added"
 }
