@@ -107,7 +107,7 @@ clock-roots:
 # before is kept while the routed database's checksum is the one it was made from.
 # The placed ECO (eco_placed.odb) is kept while its inputs are unchanged, and routed by
 # flow/eco_route.tcl, again from it after each DRT-1231 stop.
-ECO_PLACE_INPUTS = flow/eco.tcl flow/clock_slew_eco.tcl flow/clock_roots.tcl flow/wire_paths.tcl flow/trunk_width.tcl \
+ECO_PLACE_INPUTS = flow/eco.tcl flow/clock_slew_eco.tcl flow/port_registers.tcl flow/clock_roots.tcl flow/wire_paths.tcl flow/trunk_width.tcl \
   flow/config.mk $(FLOW_RESULTS)/clock_roots.tsv $(FLOW_RESULTS)/eco_before.spef
 ECO_ACCESS_NETS = $(FLOW_RESULTS)/eco_access_nets.txt
 .PHONY: eco eco-place
