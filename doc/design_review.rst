@@ -155,8 +155,8 @@ plusargs (see design.json).
        all six band words are new at every pixel.
      - serious
      - Six warper streams (one per moving subframe and bilinear row), each
-       keeping its last two words. This covers smooth flow. The worst
-       clamped flow is still short of band cycles and stalls the input.
+       keeping its last two words. The worst clamped flow stalls the input,
+       and one engine keeps its rate there.
      - test=clamps and the second stall run drive that region and match the
        model. The warper unit bench measures 5.6 cycles a pixel on random
        per-point flow against 2.2 on smooth flow. test=opposed puts 690 of

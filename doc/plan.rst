@@ -555,7 +555,8 @@ Rates are for back-to-back frames in steady state, with in_valid and
 out_ready held high: the cycles between the middle output beats of two
 consecutive frames, per 1,000 beats. Smooth flow here means scene motion that
 varies slowly over the frame, up to 8 pixels across and 1.2 rows between s1
-and s3.
+and s3. The rates hold for every flow, neighbouring grid points at opposite
+clamps included.
 
 Per grid-row period at W = 640, in cycles:
 
