@@ -544,7 +544,7 @@ module kawarau_mc_tb;
   // TESTS
   // Output cycles per 1,000 pixels in steady state, from the middle of the
   // first frame to the middle of the second.
-  task automatic measure_rate(string figure, output int first, output int last);
+  task automatic measure_rate(string figure, output int first, output int last, output int rate);
     longint span;
     longint beats;
 
@@ -555,32 +555,42 @@ module kawarau_mc_tb;
     last = frame_sizes[0] + frame_sizes[1] / 2;
     span = longint'(output_cycle[last]) - longint'(output_cycle[first]);
     beats = longint'(last) - longint'(first);
-    $display("FIGURE %s %0d", figure, (span * 1000 + beats / 2) / beats);
+    rate = int'((span * 1000 + beats / 2) / beats);
+    $display("FIGURE %s %0d", figure, rate);
   endtask
 
   task automatic test_workload();
     int first;
     int last;
+    int rate;
 
     reset_block(4);
     run_case("workload", STEADY, STEADY);
-    measure_rate("kpixel_cycles", first, last);
+    measure_rate("kpixel_cycles", first, last, rate);
     $display("FIGURE engines %0d", kmc_pkg::ENGINES);
     $display("FIGURE steady_from_ns %0d", longint'(output_time[first]));
     $display("FIGURE steady_to_ns %0d", longint'(output_time[last]));
   endtask
 
   // Neighbouring grid points at the clamp with opposite flows, so the warper
-  // needs new band words at almost every pixel. The rate is reported at any
-  // ENGINES and not judged, because the budget holds for smooth flow only.
+  // needs new band words at almost every pixel. From the middle of frame 0 to
+  // the middle of frame 1 the block must keep 6 / ENGINES cycles a pixel.
   task automatic test_opposed();
     int first;
     int last;
+    int rate;
+    int limit;
 
     reset_block(4);
     run_case("opposed", STEADY, STEADY);
-    measure_rate("opposed_kpixel_cycles", first, last);
-    $display("opposed at ENGINES = %0d, frames 0 and 1, not judged", kmc_pkg::ENGINES);
+    measure_rate("opposed_kpixel_cycles", first, last, rate);
+    limit = 6000 / kmc_pkg::ENGINES;
+    $display("opposed at ENGINES = %0d: frames 0 and 1, %0d cycles per 1,000 pixels, limit %0d",
+             kmc_pkg::ENGINES, rate, limit);
+    if (rate > limit) begin
+      error($sformatf("opposed takes %0d cycles per 1,000 pixels, more than %0d at ENGINES = %0d",
+                      rate, limit, kmc_pkg::ENGINES));
+    end
   endtask
 
   // Output cycles per 1,000 pixels between the middle beats of each pair of

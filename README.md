@@ -173,8 +173,9 @@ Open (each with its row in signoff/pending):
   from synthesis; q3p's figures below are of the RTL of 443f160, and its
   build folder was lost with the machine, so its next ECO round cannot run.
 - The rate at two engines: 3,838, 3,391 and 3,087 cycles per 1,000 pixels
-  on 80, 160 and 640 pixel wide frames against 3,000 (engines2_rate, _narrow,
-  _wide). The lockstep engines' level-0 and level work take 95% of the
+  on 80, 160 and 640 pixel wide frames and 4,556 with neighbouring grid
+  points at opposite clamps, against 3,000 (engines2_rate, _narrow, _wide,
+  _opposed). The lockstep engines' level-0 and level work take 95% of the
   period; meeting it needs engine 1 to take level-0 points while engine 0
   runs a level row (doc/plan.rst, "Throughput budget").
 - The whole sign-off run of q3p with --record. Sign-off's routing check and
