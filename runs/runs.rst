@@ -259,6 +259,17 @@ Runs
        one-point M6 path that the router wrote); electrical: 209 slew pins
        at SS; power 118.6 mW at TT, ir passes
      - not read
+   * - s1, the present RTL from synthesis (runs/closure_s1.rst)
+     - 226913a, flow of 226913a at eight threads; route and ECO with the
+       flow of 31125ae at 13
+     - global route; detailed route running
+     - -42.4 after the tree; -30.8 on global routes after repair
+     - -0.30 on global routes
+     - +15.0 on global routes (15 ps margin); 7,464 hold cells after the
+       tree and 597 on global routes
+     - 0
+     - not run
+     - 83,607 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row

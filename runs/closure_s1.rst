@@ -1,0 +1,71 @@
+Closure round s1
+================
+
+s1 is the first layout of the RTL of 226913a, which holds both mends of the
+RTL since the freeze: the warper's unsigned band word index and the band ring
+released word by word. It runs the flow of 226913a from synthesis, with q3p's
+settings (one site of padding each side, the trunk rule on M6 and M7 at triple
+width, constant flops kept), at eight threads to global route and 13 in the
+detailed router. The flow's ECO scripts changed after that commit
+(efc7bd3 and 31125ae: the clock slew ECO leaves the registers on port paths
+on their nets), and they run after the route, so s1 goes on with the flow of
+31125ae. Figures are read from the stage logs and the clock report
+(flow/clock_report.tcl), flow SDC, slow corner unless stated.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 196,438 cells and 83,606.7 um2 (8,208 um2 sequential), against
+q3p's 83,412 um2 on the RTL of 443f160. make place took 26 minutes. The CI
+checks on its placement pass: ci_checks, the floorplan check (16 scan chains
+of 1,734 and 1,735 flops) and signoff --early (exceptions, constrained, sdc).
+
+Clock tree and global route
+---------------------------
+
+The clock stage and global route (do-cts do-5_1_grt) took 46 minutes.
+
+.. list-table:: s1 against q3p after the clock stage and global route
+   :header-rows: 1
+
+   * - figure
+     - q3p (443f160)
+     - s1 (226913a)
+   * - setup after the tree and repair
+     - -27.2 ps
+     - -42.4 ps, 111 endpoints (-318 ps before repair, at the warper's
+       u_h_tap_gate enables)
+   * - hold cells after the tree
+     - 7,259
+     - 7,464
+   * - register arrivals at SS
+     - 599.5 to 738.5 ps (spread 139.0)
+     - 620.6 to 755.7 ps (spread 135.1, mean 697.1)
+   * - register arrivals at FF
+     - 366.6 to 443.1 ps (spread 76.5)
+     - 377.0 to 462.2 ps (spread 85.2)
+   * - port registers outside 35 ps of the mean
+     - 16, worst +40.2 ps
+     - 35, worst +46.0 ps
+   * - global route overflow
+     - 0
+     - 0 after four extra iterations, 2,761,901 um of wire
+   * - setup on global routes, after repair
+     - -35.7 ps (TNS -0.50 ns)
+     - -30.8 ps (TNS -0.30 ns); 597 hold cells added
+   * - hold on global routes
+     - +4.2 ps
+     - +15.0 ps
+
+The worst setup paths after the tree end at the warper's clock gate enables,
+as in q3p, and the slack after repair on global routes is close to q3p's.
+More port registers lie outside 35 ps of the mean than in q3p. The clock
+slew ECO of the flow of 31125ae no longer puts repeaters in front of port
+registers, and the port skew is judged by sign-off after the ECO.
+
+Detailed route
+--------------
+
+make post-grt FLOW_WORK=build/flow_s1 NUM_CORES=13 started from 5_1_grt.odb
+at 15:33 on 2026-12-28: the stock detailed route with a snapshot after each
+pass, then fill, the ECO (make eco), finishing and GDS.
