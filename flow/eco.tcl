@@ -119,11 +119,12 @@ eco_read_spef $eco_spef
 global_route -start_incremental
 # Each port keeps exactly one buffer of its own (flow/port_check.tcl). Hold repair on q3p put
 # cells on four scan_in nets ahead of their port buffers, which the check found only after the
-# route, so the port nets are held while repair runs.
+# route, so the port nets are held while repair runs. The supply nets are left out: held, they
+# stopped repair on s1 when it removed a buffer and had to disconnect its VSS pin (ODB-0372).
 set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isDoNotTouch]} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend port_nets $net
   }

@@ -66,6 +66,35 @@ registers, and the port skew is judged by sign-off after the ECO.
 Detailed route
 --------------
 
-make post-grt FLOW_WORK=build/flow_s1 NUM_CORES=13 started from 5_1_grt.odb
-at 15:33 on 2026-12-28: the stock detailed route with a snapshot after each
-pass, then fill, the ECO (make eco), finishing and GDS.
+make post-grt FLOW_WORK=build/flow_s1 NUM_CORES=13 ran the stock detailed
+route from 5_1_grt.odb, then fill, the ECO (make eco), finishing and GDS.
+The router's schedule reached no violation in its fifth pass, 97 minutes in
+all, with no antenna violation after it and a peak of 47.4 GB:
+
+.. list-table:: Detailed route passes, s1 against q3p
+   :header-rows: 1
+
+   * - pass
+     - q3p violations (minutes)
+     - s1 violations (minutes)
+   * - 0
+     - 75,059 (54)
+     - 64,396 (28)
+   * - 1
+     - 13,510 (63)
+     - 8,515 (37)
+   * - 2
+     - 10,579 (41)
+     - 6,202 (18)
+   * - 3
+     - stopped; stepped route from a snapshot, 8,473 to 0 in 104 minutes
+     - 113 (9)
+   * - 4
+     - 
+     - 0 (1.5)
+
+The wire is 2,370,406 um. s1 is the first route from global route with the
+present trunk rule (triple width on M6 and M7, none on M4 and M5). In q3p 27%
+of the violations after pass 2 were on the trunks' double width on M4 and M5,
+which is the likely cause of most of the difference, but s1's router reports
+were not read by kind (scripts/drc_summary.py), so this is not shown.
