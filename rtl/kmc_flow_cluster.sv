@@ -61,8 +61,9 @@ module kmc_flow_cluster
   logic                     batch_go;
   batch_t                   batch;
   logic [3:0]               retire_q;
-  logic                     prefetch_hold;
+  logic [ENGINES-1:0]       prefetch_hold;
   point_position_t          resume_point;
+  logic                     solo;
   logic                     start_valid;
   logic                     start_read;
   logic [7:0]               start_base;
@@ -79,6 +80,7 @@ module kmc_flow_cluster
   logic [4:0]               level_words;
   logic                     level_done;
   logic                     level_flushed;
+  logic [4:0]               level_written;
 
   kmc_flow_schedule u_schedule (
     .clk              (clk),
@@ -104,6 +106,7 @@ module kmc_flow_cluster
     .retire_q         (retire_q),
     .prefetch_hold    (prefetch_hold),
     .resume_point     (resume_point),
+    .solo             (solo),
     .start_valid      (start_valid),
     .start_read       (start_read),
     .start_base       (start_base),
@@ -119,7 +122,8 @@ module kmc_flow_cluster
     .level_write_base (level_write_base),
     .level_words      (level_words),
     .level_done       (level_done),
-    .level_flushed    (level_flushed)
+    .level_flushed    (level_flushed),
+    .level_written    (level_written)
   );
 
   // LEVEL-0 START FLOWS
@@ -133,6 +137,7 @@ module kmc_flow_cluster
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .batch_go    (batch_go),
+    .solo        (solo),
     .start_valid (start_valid),
     .start_read  (start_read),
     .start_base  (start_base),
@@ -170,12 +175,13 @@ module kmc_flow_cluster
       .frame_table      (frame_table),
       .frames_known     (frames_known),
       .slot_cycle       (slot_cycle),
-      .batch_go         (batch_go),
+      .batch_go         (batch_go & ~((e == 0) & solo)),
       .batch            (batch),
       .batch_start_flow (start_flow[e]),
       .retire_q         (retire_q),
-      .prefetch_hold    (prefetch_hold),
+      .prefetch_hold    (prefetch_hold[e]),
       .resume_point     (resume_point),
+      .solo             (solo),
       .ready_q          (ready_q[e]),
       .idle             (engine_idle[e]),
       .band_valid       (eng_band_valid[e]),
@@ -230,6 +236,7 @@ module kmc_flow_cluster
     .level_points     (level_row.points),
     .level_words      (level_words),
     .level_flushed    (level_flushed),
+    .level_written    (level_written),
     .write_valid      (write_valid),
     .write_addr       (write_addr),
     .write_data       (write_data)
@@ -258,7 +265,7 @@ module kmc_flow_cluster
   );
 
   // CHECKS
-  // Engines in lockstep read different groups in every slot.
+  // Engines in lockstep read different groups in every slot, and engine 0 reads none while engine 1 runs alone.
   if (ENGINES > 1) begin : g_lockstep
     for (genvar m = 0; m < 3; m++) begin : g_stream
       assert property (@(posedge clk) disable iff (!rst_n)

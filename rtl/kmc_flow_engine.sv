@@ -21,6 +21,7 @@ module kmc_flow_engine
   input  logic [3:0]              retire_q,         // oldest running point still in use
   input  logic                    prefetch_hold,    // level-0 prefetch waits, then restarts at resume_point
   input  point_position_t         resume_point,
+  input  logic                    solo,             // batches and the walk take every point of the row
   output logic [3:0]              ready_q,          // first running point not ready
   output logic                    idle,             // no level-0 work in the pipeline or the reference unit
 
@@ -51,6 +52,11 @@ module kmc_flow_engine
 );
 
   localparam logic [2:0] REFERENCE_CYCLE = 3'(3 + ENGINE);   // issue cycle of the reference reads
+
+  // Only engine 1 of two ever runs alone.
+  logic alone;
+
+  assign alone = (ENGINES > 1) & (ENGINE != 0) & solo;
 
   // BATCH TABLE
   logic           batch_clock;
@@ -102,11 +108,11 @@ module kmc_flow_engine
     logic [5:0] word;
     logic [3:0] pixel;
     logic [4:0] next_pixel;
-    gx = 8'(batch_q.p_first * ENGINES + ENGINE);
+    gx = alone ? batch_q.p_first : 8'(batch_q.p_first * ENGINES + ENGINE);
     x = {gx, 2'b00};
     word = div10(x);
     pixel = 4'(x - 10'(word) * 10'd10);
-    next_pixel = 5'(pixel) + 5'(4 * ENGINES);
+    next_pixel = 5'(pixel) + (alone ? 5'd4 : 5'(4 * ENGINES));
     for (int c = 0; c < 4; c++) begin
       logic [2:0] position;
       logic [2:0] order;
@@ -114,7 +120,7 @@ module kmc_flow_engine
       position = 3'(batch_q.phase) + 3'(c);
       second = position >= 3'd3;
       context_valid_q[c] <= batch_q.p_first + 8'(second) < batch_q.points;
-      context_gx_q[c] <= gx + 8'(second ? ENGINES : 0);
+      context_gx_q[c] <= gx + 8'(second ? (alone ? 1 : ENGINES) : 0);
       if (!second) begin
         context_word_q[c] <= word;
         context_pixel_q[c] <= pixel;
@@ -125,7 +131,7 @@ module kmc_flow_engine
         context_word_q[c] <= word;
         context_pixel_q[c] <= 4'(next_pixel);
       end
-      order = 3'(ENGINE) + (second ? position - 3'd3 : position);
+      order = (alone ? 3'd0 : 3'(ENGINE)) + (second ? position - 3'd3 : position);
       context_k_q[c] <= (order >= 3'd3) ? 2'(order - 3'd3) : order[1:0];
       context_buffer_q[c] <= 2'(batch_q.q_first + 4'(second));
     end
@@ -742,6 +748,12 @@ module kmc_flow_engine
   );
 
   // LEVEL-0 PREFETCH WALK
+  // With two engines a walk can restart while its reference unit still works
+  // on a point of the old order. The hold lasts until that point is out, and
+  // two cycles longer, since the parameters are written two cycles after the
+  // unit stops reporting busy.
+  logic            walk_hold;
+
   logic            walk_clock;
   point_position_t walk_point_q;
   logic            walk_loaded_q;      // frame values below belong to walk_point_q.frame
@@ -771,7 +783,7 @@ module kmc_flow_engine
   assign walk_band_ready = ($signed(walk_need_row_q - band_wr_row) < 0)
                          | ((walk_need_row_q == band_wr_row) & (band_wr_words > walk_need_word_q));
   assign prefetch_valid = walk_loaded_q & walk_fresh_q & walk_sized_q & walk_free & walk_band_ready
-                        & ~prefetch_hold;
+                        & ~walk_hold;
 
   // The point needs row Y + 3 written past column X + 3. Both are registered
   // from the walk position, so a step of the walk waits one cycle for them.
@@ -781,8 +793,8 @@ module kmc_flow_engine
       walk_fresh_q <= 1'b0;
       walk_sized_q <= 1'b0;
     end else begin
-      walk_fresh_q <= ~(prefetch_hold | walk_take | (~walk_loaded_q & walk_frame_known));
-      walk_sized_q <= walk_loaded_q & ~prefetch_hold & (walk_sized_q | walk_fresh_q);
+      walk_fresh_q <= ~(walk_hold | walk_take | (~walk_loaded_q & walk_frame_known));
+      walk_sized_q <= walk_loaded_q & ~walk_hold & (walk_sized_q | walk_fresh_q);
     end
   end
 
@@ -792,7 +804,41 @@ module kmc_flow_engine
     walk_sizes_q <= frame_sizes(walk_width_q, walk_height_q);
   end
   assign walk_take = prefetch_valid & reference_request_ready & ~level_active;
-  assign walk_row_end = walk_point_q.p + 8'd1 == walk_sizes_q.points0 / 8'(ENGINES);
+
+  if (ENGINES > 1) begin : g_walk_hold
+    logic stretch_q;
+    logic busy_q;
+    logic taken_q;     // a request of the new order is out
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stretch_q <= 1'b0;
+        busy_q <= 1'b0;
+      end else begin
+        stretch_q <= (prefetch_hold | stretch_q) & (reference_busy | busy_q);
+        busy_q <= reference_busy;
+      end
+    end
+
+    assign walk_hold = prefetch_hold | stretch_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || walk_hold) begin
+        taken_q <= 1'b0;
+      end else if (walk_take) begin
+        taken_q <= 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     buffer_params_write & ~level_active & ~walk_hold |-> taken_q)
+      else $error("engine %0d: a point of the old order was counted after its walk restarted", ENGINE);
+  end else begin : g_walk_hold_direct
+    assign walk_hold = prefetch_hold;
+  end
+
+  assign walk_row_end = walk_point_q.p + 8'd1
+                      == (alone ? walk_sizes_q.points0 : walk_sizes_q.points0 / 8'(ENGINES));
   assign walk_frame_end = walk_point_q.gy + 7'd1 == walk_sizes_q.rows0;
 
   assign prefetch_request.level_source = 1'b0;
@@ -807,7 +853,7 @@ module kmc_flow_engine
 
   kmc_clock_gate u_walk_gate (
     .clk         (clk),
-    .enable      (prefetch_hold | walk_take | (~walk_loaded_q & walk_frame_known) | ~rst_n),
+    .enable      (walk_hold | walk_take | (~walk_loaded_q & walk_frame_known) | ~rst_n),
     .test_enable (scan_en),
     .gated_clock (walk_clock)
   );
@@ -816,7 +862,7 @@ module kmc_flow_engine
     if (!rst_n) begin
       walk_point_q <= '0;
       walk_loaded_q <= 1'b0;
-    end else if (prefetch_hold) begin
+    end else if (walk_hold) begin
       walk_point_q <= resume_point;
       walk_loaded_q <= 1'b0;
     end else if (!walk_loaded_q) begin
@@ -843,7 +889,7 @@ module kmc_flow_engine
   always_ff @(posedge walk_clock) begin
     logic [9:0] x;
     if (!walk_loaded_q) begin
-      x = 10'({walk_point_q.p, 2'b00} * ENGINES + 4 * ENGINE);
+      x = alone ? 10'({walk_point_q.p, 2'b00}) : 10'({walk_point_q.p, 2'b00} * ENGINES + 4 * ENGINE);
       walk_height_q <= walk_next_frame.height;
       walk_width_q <= walk_next_frame.width;
       walk_word_q <= div10(x);
@@ -851,10 +897,10 @@ module kmc_flow_engine
       walk_slot_q <= slot_add(walk_point_q.base_slot, 6'(mod12({walk_point_q.gy, 2'b00})));
     end else if (walk_row_end) begin
       walk_word_q <= 6'd0;
-      walk_pixel_q <= 4'(4 * ENGINE);
+      walk_pixel_q <= alone ? 4'd0 : 4'(4 * ENGINE);
       walk_slot_q <= slot_add(walk_slot_q, 6'sd4);
     end else begin
-      x = 10'(walk_pixel_q) + 10'(4 * ENGINES);
+      x = 10'(walk_pixel_q) + (alone ? 10'd4 : 10'(4 * ENGINES));
       walk_word_q <= walk_word_q + 6'(x >= 10'd10);
       walk_pixel_q <= (x >= 10'd10) ? 4'(x - 10'd10) : 4'(x);
     end
@@ -864,7 +910,7 @@ module kmc_flow_engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= '0;
-    end else if (prefetch_hold) begin
+    end else if (walk_hold) begin
       ready_q <= resume_point.q;
     end else if (buffer_params_write & ~level_active) begin
       ready_q <= ready_q + 4'd1;

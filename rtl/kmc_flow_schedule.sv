@@ -32,8 +32,9 @@ module kmc_flow_schedule
   output logic                      batch_go,
   output batch_t                    batch,
   output logic [3:0]                retire_q,
-  output logic                      prefetch_hold,
+  output logic [ENGINES-1:0]        prefetch_hold,
   output point_position_t           resume_point,
+  output logic                      solo,              // engine 1 alone takes every point of the row
 
   // LEVEL-0 START FLOWS
   output logic                      start_valid,       // candidate batch known and its coarse row done
@@ -55,7 +56,8 @@ module kmc_flow_schedule
   output logic [7:0]                level_write_base,
   output logic [4:0]                level_words,
   input  logic                      level_done,
-  input  logic                      level_flushed
+  input  logic                      level_flushed,
+  input  logic [4:0]                level_written      // words of the running level row written
 );
 
   // FRAMES KNOWN
@@ -129,6 +131,15 @@ module kmc_flow_schedule
     last_column.pixel = (pair >= 3'd6) ? 2'(pair - 3'd6) : (pair >= 3'd3) ? 2'(pair - 3'd3) : pair[1:0];
   endfunction
 
+  // SOLO
+  // With two engines, engine 1 takes the level-0 batches alone while engine 0
+  // runs a level row. A solo candidate walks every point of the row in the
+  // order of a single engine. The candidate changes between the two orders
+  // only at a point boundary (phase 0), where pair point p is solo point 2p.
+  logic       solo_q;
+  logic       solo_switch;      // the candidate changes order at this decision
+  logic [2:0] switch_hold_q;    // the walks restart while resume_point follows
+
   // LEVEL-0 CANDIDATE
   // The next batch to start, walked batch by batch, row by row and frame by frame.
   logic         next_known_q;
@@ -151,9 +162,11 @@ module kmc_flow_schedule
   logic [6:0]   next_coarse;         // cy = gy / 2 - 1 when gy >= 2
   logic         next_coarse_exists;
   logic [7:0]   next_last_p;
+  logic [7:0]   next_gx;             // first grid column of the candidate
 
   assign next_entry = frame_table[next_frame_q[1:0]];
-  assign next_points = next_sizes_q.points0 / 8'(ENGINES);
+  assign next_points = solo_q ? next_sizes_q.points0 : next_sizes_q.points0 / 8'(ENGINES);
+  assign next_gx = solo_q ? next_p_q : 8'(next_p_q * ENGINES);
   assign next_p_after = next_p_q + 8'd1 + 8'(next_phase_q == 2'd2);
   assign next_coarse_exists = next_gy_q >= 7'd2;
   assign next_coarse = 7'((next_gy_q >> 1) - 7'd1);
@@ -204,7 +217,8 @@ module kmc_flow_schedule
     cand_frame_end_q <= next_gy_q + 7'd1 == next_sizes_q.rows0;
     cand_q_first_q <= next_q_row_q + 4'(next_p_q);
     cand_more_q <= next_p_q + 8'd1 < next_points;
-    cand_last_x_q <= 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
+    cand_last_x_q <= solo_q ? 10'({next_last_p, 2'b00} + 19)
+                            : 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19);
     cand_g0_row_q <= offset_add(next_base_g0_q, 10'(next_gy_q));
     cand_coarse_row_q <= offset_add(next_base_g1_q, 10'(next_coarse));
     cand_g1_limit_q <= offset_add(next_base_g1_q, 10'(next_coarse_exists ? next_coarse : 7'd0) + 10'd4);
@@ -282,6 +296,9 @@ module kmc_flow_schedule
           next_slot_y_q <= slot_add(next_slot_y_q, 6'sd4);
         end
       end
+    end else if (solo_switch) begin
+      next_p_q <= solo_q ? next_p_q >> 1 : next_p_q << 1;
+      next_q_row_q <= solo_q ? next_q_row_q + 4'(next_p_q >> 1) : next_q_row_q - 4'(next_p_q);
     end
   end
 
@@ -480,12 +497,14 @@ module kmc_flow_schedule
   assign band_ok = behind(cand_band_row_q, band_wr_row)
                  | ((cand_band_row_q == band_wr_row) & (band_wr_words > cand_band_word_q));
   assign g0_ring_ok = behind(cand_g0_ring_q, wrp_g0_need);
-  assign coarse_ok = ~next_coarse_exists | behind(cand_coarse_row_q, g1_done_q);
+  logic coarse_running;   // the coarse row is the running level row, written past the batch's start flows
+
+  assign coarse_ok = ~next_coarse_exists | behind(cand_coarse_row_q, g1_done_q) | coarse_running;
 
   always_comb begin
     engines_ok = 1'b1;
     for (int e = 0; e < ENGINES; e++) begin
-      if (4'(ready_q[e] - cand_q_first_q) <= 4'(cand_more_q)) begin
+      if (!(e == 0 && solo_q) && 4'(ready_q[e] - cand_q_first_q) <= 4'(cand_more_q)) begin
         engines_ok = 1'b0;
       end
     end
@@ -527,15 +546,69 @@ module kmc_flow_schedule
   logic       decide;
   logic       level2_q;
 
-  assign decide = (mode_q == RUN) & (slot_cycle == 3'd0) & (slots_left_q == 4'd0);
+  assign decide = ((mode_q == RUN) | solo_q) & (slot_cycle == 3'd0) & (slots_left_q == 4'd0);
 
   // A level row holds level 0 until it ends, so it starts only while level 0
   // waits for its rows or its frame. A wait for the engines' point buffers
-  // ends within two slots.
+  // ends within two slots. With two engines, engine 1 goes on alone when the
+  // row starts at a point boundary, and engine 0 then takes level rows as they
+  // come and joins again at a boundary when none is ready.
   logic level_room;
+  logic level_start;
 
   assign level_room = ~next_known_q | ~cand_settled_q[SETTLE-1] | ~band_ok | ~g0_ring_ok | ~coarse_ok;
-  assign advance = decide & batch_ok;
+
+  if (ENGINES > 1) begin : g_solo
+    logic boundary;
+
+    assign boundary = next_phase_q == 2'd0;
+    assign level_start = decide & (mode_q == RUN) & (l1_ok | l2_ok) & (level_room | solo_q);
+    assign solo_switch = decide & (mode_q == RUN) & boundary
+                       & (solo_q ? ~(l1_ok | l2_ok) : (l1_ok | l2_ok) & level_room);
+    assign advance = decide & batch_ok & ~solo_switch & ~(level_start & ~solo_q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        solo_q <= 1'b0;
+        switch_hold_q <= '0;
+      end else begin
+        solo_q <= solo_q ^ solo_switch;
+        switch_hold_q <= {switch_hold_q[1:0], solo_switch};
+      end
+    end
+
+    // While engine 0 runs the level-1 row that the candidate starts from, engine 1
+    // may start points whose coarse words are written. The start-flow unit reads
+    // the words of cx and cx + 1, so cx + 1 is compared.
+    logic [5:0] coarse_word_q;
+
+    always_ff @(posedge clk) begin
+      coarse_word_q <= 6'(split7(8'(next_gx >> 1) + 8'd1) >> 3);
+    end
+
+    // The progress count still holds the row before in the cycle of level_go.
+    assign coarse_running = ((mode_q == LEVEL) | (mode_q == FLUSH)) & ~level_go & ~level2_q
+                          & (cand_coarse_row_q == g1_done_q) & (6'(level_written) > coarse_word_q);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     decide & coarse_running
+                     |-> coarse_word_q == 6'(div7(8'(next_gx >> 1) + 8'd1)))
+      else $error("coarse word of the candidate is stale at a decision");
+
+    // Engine 0 restarts its walk when it joins again, engine 1 at every change of order.
+    assign prefetch_hold[0] = (mode_q != RUN) | solo_q | (|switch_hold_q);
+    assign prefetch_hold[1] = ((mode_q != RUN) & ~solo_q) | (|switch_hold_q);
+  end else begin : g_pair
+    assign level_start = decide & level_room & (l1_ok | l2_ok);
+    assign solo_switch = 1'b0;
+    assign advance = decide & batch_ok;
+    assign solo_q = 1'b0;
+    assign switch_hold_q = '0;
+    assign coarse_running = 1'b0;
+    assign prefetch_hold[0] = mode_q != RUN;
+  end
+
+  assign solo = solo_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -554,13 +627,13 @@ module kmc_flow_schedule
       end
       case (mode_q)
         RUN: begin
-          if (decide && level_room && (l1_ok || l2_ok)) begin
+          if (level_start) begin
             mode_q <= DRAIN;
             level2_q <= l2_ok;
           end
         end
         DRAIN: begin
-          if (&engine_idle) begin
+          if (solo_q ? engine_idle[0] : &engine_idle) begin
             mode_q <= LEVEL;
             level_go <= 1'b1;
           end
@@ -581,7 +654,6 @@ module kmc_flow_schedule
 
   assign l1_advance = (mode_q == FLUSH) & level_flushed & ~level2_q;
   assign l2_advance = (mode_q == FLUSH) & level_flushed & level2_q;
-  assign prefetch_hold = mode_q != RUN;
 
   // BATCH AND LEVEL DESCRIPTORS
   always_ff @(posedge clk) begin
@@ -703,21 +775,21 @@ module kmc_flow_schedule
   // clamp and bilinear column). Two batches can be reading, so the release
   // follows the earlier one while it reads. The need and its words are
   // registered together a cycle late, after the division by ten.
-  logic [7:0] batch_p_q;
-  logic [7:0] earlier_p_q;     // first point of the batch before, on the same row
+  logic [7:0] batch_p_q;       // first grid column of the last batch
+  logic [7:0] earlier_p_q;     // first grid column of the batch before, on the same row
   logic       batch_top_q;
   logic [7:0] release_p;
   logic       release_none;
   row_t       need_early_q;
   logic [9:0] release_column_q;
 
-  assign release_p = (read_hold_q != 7'd0) ? earlier_p_q : next_p_q;
+  assign release_p = (read_hold_q != 7'd0) ? earlier_p_q : next_gx;
   assign release_none = (read_hold_q != 7'd0) ? batch_top_q : (next_gy_q == 7'd0);
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      batch_p_q <= next_p_q;
-      earlier_p_q <= (next_p_q == 8'd0) ? 8'd0 : (read_hold_q != 7'd0) ? batch_p_q : next_p_q;
+      batch_p_q <= next_gx;
+      earlier_p_q <= (next_p_q == 8'd0) ? 8'd0 : (read_hold_q != 7'd0) ? batch_p_q : next_gx;
       batch_top_q <= next_gy_q == 7'd0;
     end
   end
@@ -725,7 +797,7 @@ module kmc_flow_schedule
   always_ff @(posedge clk) begin
     logic [11:0] column;
 
-    column = 12'({release_p, 2'b00} * ENGINES);
+    column = 12'({release_p, 2'b00});
     if (!rst_n) begin
       need_early_q <= '0;
       release_column_q <= '0;
@@ -759,7 +831,8 @@ module kmc_flow_schedule
                    |-> (cand_band_row_q == next_base_row_q + 16'((next_gy_q + 7'd1 == next_sizes_q.rows0)
                                                                  ? {next_gy_q, 2'b11} : {next_gy_q, 2'b00} + 9'd5))
                        & (cand_band_word_q == div10((cand_last_x_q >= next_width_q) ? next_width_q - 10'd1 : cand_last_x_q))
-                       & (cand_last_x_q == 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19))
+                       & (cand_last_x_q == (solo_q ? 10'({next_last_p, 2'b00} + 19)
+                                                  : 10'({next_last_p, 2'b00} * ENGINES + 4 * (ENGINES - 1) + 19)))
                        & (cand_g0_ring_q == next_base_g0_q + 16'(next_gy_q) - 16'd4)
                        & (cand_need_q == next_base_row_q + 16'((next_gy_q == 7'd0) ? 9'd0 : {next_gy_q, 2'b00} - 9'd4))
                        & (cand_row_words_q == 5'(div7(next_sizes_q.points0 + 8'd6)))

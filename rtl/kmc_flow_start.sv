@@ -9,6 +9,7 @@ module kmc_flow_start
 
   // CANDIDATE BATCH
   input  logic                          batch_go,      // the candidate moves on after this cycle
+  input  logic                          solo,          // engine 1 alone takes every point of the row
   input  logic                          start_valid,
   input  logic                          start_read,
   input  logic [7:0]                    start_base,
@@ -57,7 +58,11 @@ module kmc_flow_start
   logic [ENGINES-1:0][3:0]      context_low_q;     // cx is in the low word
   logic [ENGINES-1:0][3:0]      context_high_q;
 
-  assign cx_low = 7'((p_first * ENGINES) >> 1);
+  logic alone;
+  logic restart;    // the candidate moved on
+
+  assign alone = (ENGINES > 1) & solo;
+  assign cx_low = alone ? 7'(p_first >> 1) : 7'((p_first * ENGINES) >> 1);
   assign word_low = 6'(split7({1'b0, cx_low}) >> 3);
   assign word_high = 6'(split7({1'b0, cx_low} + 8'd1) >> 3);
 
@@ -75,8 +80,8 @@ module kmc_flow_start
         logic [2:0] point;
         position = 3'(phase) + 3'(c);
         p = p_first + 8'(position >= 3'd3);
-        gx = 8'(p * ENGINES + e);
-        order = 3'(e) + ((position >= 3'd3) ? position - 3'd3 : position);
+        gx = alone ? p : 8'(p * ENGINES + e);
+        order = (alone ? 3'd0 : 3'(e)) + ((position >= 3'd3) ? position - 3'd3 : position);
         k = (order >= 3'd3) ? 2'(order - 3'd3) : order[1:0];
         {word, point} = split7({1'b0, gx[7:1]});
         context_valid_q[e][c] <= p < points;
@@ -106,6 +111,23 @@ module kmc_flow_start
 
   assign fetch = start_valid & start_read;
 
+  // A change between pair and solo order moves the candidate without a batch.
+  if (ENGINES > 1) begin : g_solo
+    logic solo_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        solo_q <= 1'b0;
+      end else begin
+        solo_q <= solo;
+      end
+    end
+
+    assign restart = batch_go | (solo != solo_q);
+  end else begin : g_pair
+    assign restart = batch_go;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= WAIT;
@@ -115,7 +137,7 @@ module kmc_flow_start
     end else begin
       arrive_q <= pending_q & read_grant;
       arrive_high_q <= state_q == HIGH;
-      if (batch_go) begin
+      if (restart) begin
         state_q <= WAIT;
         pending_q <= '0;
       end else begin

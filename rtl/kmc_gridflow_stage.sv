@@ -25,6 +25,7 @@ module kmc_gridflow_stage
   input  logic [6:0]                  level_points,
   input  logic [4:0]                  level_words,
   output logic                        level_flushed,
+  output logic [4:0]                  level_written,     // words of the level row in all three macros
 
   // WRITES, ALWAYS SERVED
   output logic [2:0]                  write_valid,
@@ -69,19 +70,47 @@ module kmc_gridflow_stage
   // FINAL FLOW CAPTURE
   // Finals from the engines are registered before any decoding, so the
   // staging runs one cycle behind them.
-  logic [ENGINES-1:0]        final_valid_q;
-  final_flow_t [ENGINES-1:0] final_flow_q;
+  localparam int SOURCES = (ENGINES > 1) ? ENGINES + 1 : ENGINES;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      final_valid_q <= '0;
-    end else begin
-      final_valid_q <= final_valid;
+  logic [SOURCES-1:0]        final_valid_q;
+  final_flow_t [SOURCES-1:0] final_flow_q;
+
+  if (ENGINES > 1) begin : g_defer
+    // A level final of engine 0 can meet a level-0 final of engine 1 on one
+    // subframe while engine 1 runs alone. It then waits a cycle in a third
+    // source, since level finals of one subframe are at least three cycles apart.
+    logic        collide;
+    logic        deferred_valid_q;
+    final_flow_t deferred_q;
+
+    assign collide = final_valid[0] & final_valid[1] & (final_flow[0].k == final_flow[1].k);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        final_valid_q <= '0;
+        deferred_valid_q <= 1'b0;
+      end else begin
+        final_valid_q <= {deferred_valid_q, final_valid[ENGINES-1:1], final_valid[0] & ~collide};
+        deferred_valid_q <= collide;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    final_flow_q <= final_flow;
+    always_ff @(posedge clk) begin
+      final_flow_q <= {deferred_q, final_flow};
+      deferred_q <= final_flow[0];
+    end
+  end else begin : g_direct
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        final_valid_q <= '0;
+      end else begin
+        final_valid_q <= final_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      final_flow_q <= final_flow;
+    end
   end
 
   // ROW SIZES BY RUNNING ROW MOD 4
@@ -143,7 +172,7 @@ module kmc_gridflow_stage
     always_comb begin
       hit = 1'b0;
       take = final_flow_q[0];
-      for (int e = 0; e < ENGINES; e++) begin
+      for (int e = 0; e < SOURCES; e++) begin
         if (final_valid_q[e] && final_flow_q[e].k == k) begin
           hit = 1'b1;
           take = final_flow_q[e];
@@ -177,6 +206,8 @@ module kmc_gridflow_stage
     logic [1:0]            drain;
     logic                  drain_bank;
     logic                  complete;
+    logic                  level_complete;
+    logic                  level_first;      // a level word takes the write port this cycle
 
     assign last_word = size_last_q[row_q[k][1:0]];
     assign tail_mask = size_tail_q[row_q[k][1:0]];
@@ -194,8 +225,12 @@ module kmc_gridflow_stage
       // Every full pattern has point 0, which keeps an empty bank from matching
       // the size registers before their first row.
       assign full[b] = mask_q[b][0] & (mask_q[b] == ((bank_word_q[b] == last_word) ? tail_mask : 7'h7f));
-      assign drain[b] = full[b] & (bank_word_q[b] == words_q[k]);
+      assign drain[b] = full[b] & (bank_word_q[b] == words_q[k]) & ~level_first;
     end
+
+    // While engine 1 runs alone a level word and a level-0 word can complete
+    // together. The level word goes first and the full bank drains a cycle later.
+    assign level_first = (ENGINES > 1) & level_complete;
 
     // A draining bank holds the next word of the row, so its parity names it.
     assign drain_bank = words_q[k][0];
@@ -238,7 +273,6 @@ module kmc_gridflow_stage
     // level words, one bank, points arrive in order
     logic [6:0][17:0] level_bank_q;
     logic [6:0][17:0] level_next;
-    logic             level_complete;
     logic             level_bank_clock;
     logic [6:0]       level_last;
 
@@ -345,6 +379,29 @@ module kmc_gridflow_stage
     end
   end
 
+  // LEVEL ROW PROGRESS
+  // Only two engines use it, to start level-0 points behind a coarse row that is still running.
+  if (ENGINES > 1) begin : g_level_progress
+    always_ff @(posedge clk) begin
+      logic [4:0] low;
+      low = (level_written_q[1] < level_written_q[0]) ? level_written_q[1] : level_written_q[0];
+      low = (level_written_q[2] < low) ? level_written_q[2] : low;
+      if (!rst_n || level_go) begin
+        level_written <= '0;
+      end else begin
+        level_written <= low;
+      end
+    end
+
+    // The count of a new row starts from zero, never from the row before.
+    for (genvar k = 0; k < 3; k++) begin : g_check
+      assert property (@(posedge clk) disable iff (!rst_n) level_written <= level_written_q[k])
+        else $error("level row progress ahead of grid-flow macro %0d", k);
+    end
+  end else begin : g_no_level_progress
+    assign level_written = '0;
+  end
+
   // LEVEL-0 PROGRESS
   // Rows are reported complete only when all three macros have them.
   logic [2:0] at_low;       // macro is on the lowest row
@@ -393,6 +450,18 @@ module kmc_gridflow_stage
   end
 
   // CHECKS
+  // At most one final of each subframe a cycle.
+  for (genvar k = 0; k < 3; k++) begin : g_one_final
+    logic [SOURCES-1:0] match;
+
+    for (genvar e = 0; e < SOURCES; e++) begin : g_source
+      assign match[e] = final_valid_q[e] & (final_flow_q[e].k == k);
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (match & (match - 1'b1)) == '0)
+      else $error("two grid-flow finals of subframe %0d in one cycle", k);
+  end
+
   // A final never lands in a bank whose word is still waiting for its turn.
   for (genvar k = 0; k < 3; k++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
