@@ -571,16 +571,26 @@ module kawarau_mc_tb;
   endtask
 
   // Neighbouring grid points at the clamp with opposite flows, so the warper
-  // needs new band words at almost every pixel. The rate is reported at any
-  // ENGINES and not judged, because the budget holds for smooth flow only.
+  // needs new band words at almost every pixel. The rate from the middle of
+  // frame 0 to the middle of frame 1 must keep 6 / ENGINES cycles a pixel.
   task automatic test_opposed();
     int first;
     int last;
+    int rate;
+    int limit;
 
     reset_block(4);
     run_case("opposed", STEADY, STEADY);
     measure_rate("opposed_kpixel_cycles", first, last);
-    $display("opposed at ENGINES = %0d, frames 0 and 1, not judged", kmc_pkg::ENGINES);
+    rate = int'(((longint'(output_cycle[last]) - longint'(output_cycle[first])) * 1000 + (last - first) / 2)
+                / (last - first));
+    limit = 6000 / kmc_pkg::ENGINES;
+    $display("opposed at ENGINES = %0d: frames 0 and 1, %0d cycles per 1,000 pixels, limit %0d",
+             kmc_pkg::ENGINES, rate, limit);
+    if (rate > limit) begin
+      error($sformatf("opposed takes %0d cycles per 1,000 pixels, more than %0d at ENGINES = %0d", rate,
+                      limit, kmc_pkg::ENGINES));
+    end
   endtask
 
   // Output cycles per 1,000 pixels between the middle beats of each pair of
