@@ -345,6 +345,17 @@ module tb_flow_cluster;
   // LEVEL-1 AND LEVEL-2 WORDS AS THEY ARE WRITTEN
   int level_words_checked = 0;
 
+  // ENGINE 1 ALONE
+  // With two engines, engine 1 must read the band for level-0 points while
+  // engine 0 reads the level macros for a level row.
+  int overlap_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && ENGINES > 1 && (|eng_band_valid[ENGINES - 1]) && (|lvl_rd_valid)) begin
+      overlap_cycles++;
+    end
+  end
+
   for (genvar level = 1; level < 3; level++) begin : g_monitor
     for (genvar k = 0; k < 3; k++) begin : g_macro
       int frame = 0;
@@ -497,7 +508,12 @@ module tb_flow_cluster;
 
     $display("cluster: ENGINES %0d, %0d frames from running frame %0d, %0d level-0 rows and %0d level-1/2 words checked, %0d cycles",
              ENGINES, frame_count, frame_base, rows_checked, level_words_checked, cycles);
-    if (errors == 0 && rows_checked == total && level_words_checked > 0) begin
+    $display("cluster: engine 1 read the band in %0d cycles of level-row reads", overlap_cycles);
+    if (ENGINES > 1 && overlap_cycles == 0) begin
+      $display("engine 1 never took level-0 points while engine 0 ran a level row");
+    end
+    if (errors == 0 && rows_checked == total && level_words_checked > 0
+        && (ENGINES == 1 || overlap_cycles > 0)) begin
       $display("UNIT PASS");
     end else begin
       $display("%0d mismatches", errors);
