@@ -7,8 +7,8 @@ shown, with its severity, the fix now in the specification and the test or
 run that covers it. Rows 16 to 21 come from our own reading of the
 specification while the model and RTL were written, and from a second
 reading of the plan. Rows C1 to C4 are the faults found in the closure plan
-after the first routed pass. Row 30 is a fault of the built RTL's rate,
-found by measuring it at one and two engines. Bench runs are named by their
+after the first routed pass. Rows 30 and 31 are faults of the built RTL's
+rate, found by measuring it at one and two engines. Bench runs are named by their
 plusargs (see design.json).
 
 .. list-table::
@@ -161,8 +161,8 @@ plusargs (see design.json).
        model. The warper unit bench measures 5.6 cycles a pixel on random
        per-point flow against 2.2 on smooth flow. test=opposed puts 690 of
        936 neighbouring level-0 pairs at opposite clamps and measures 5,331
-       engine cycles per 1,000 pixels at one engine and 4,556 at two (make
-       engines on 226913a)
+       engine cycles per 1,000 pixels at one engine and 4,557 at two against
+       3,000 (make engines on 1971276, open)
    * - 21
      - At small widths the level work of engine 0 can fall inside the
        level-0 window (W = 80: 92% load with six-cycle slots).
@@ -170,7 +170,7 @@ plusargs (see design.json).
      - None beyond the engine-0 priority for level-0 batches; small frames
        may run slower than 3 cycles a pixel.
      - test=narrow measures six 80 x 32 frames (5,277 cycles per 1,000
-       pixels at one engine, 3,838 at two, on 226913a)
+       pixels at one engine, 3,834 at two against 3,000, on 1971276, open)
    * - 22
      - Flat synthesis maps every adder to the delay of the deepest path in
        the block, so units whose own stages meet the clock with margin miss
@@ -252,12 +252,32 @@ plusargs (see design.json).
      - The warper and the engines release the words of their oldest row
        from the left, the aligner writes the row twelve below over them,
        and a level row starts only while level 0 waits for its rows, ring,
-       coarse row or frame (Band window). At two engines the lockstep
-       level-0 and level work fill 95% of the period, and the rate of 3
-       cycles a pixel is still missed (open).
+       coarse row or frame (Band window). The rate at two engines is row 31.
      - test=narrow in the sign-off bench; make engines (rate, narrow, wide
        and opposed at ENGINES = 2); the input, warp and flow-cluster unit
        benches check the released words
+   * - 31
+     - At two engines the engines ran in lockstep, so engine 1 stood idle
+       through every level row, and a level-0 row that needed a running
+       level-1 row waited for all of it. Three 640 x 64 frames took 3,087
+       cycles per 1,000 pixels, five 160 x 48 frames 3,391 and six 80 x 32
+       frames 3,838, against 3,000.
+     - serious
+     - Engine 1 takes level-0 points alone, in a solo order over every point
+       of the row, while engine 0 runs level rows. The order changes at point
+       boundaries, the prefetch walks restart there, and level 0 may start
+       behind a running level-1 row once the coarse words it reads are
+       written (Levels 1 and 2). Wide frames now take 2,851. The rest is
+       bound by the chain of level 0, the warper and the band wait, which
+       alone exceeds the period at 80 pixels (3,834), and at 160 pixels the
+       level rows outlast the wait (3,262). Both stay open, and so does
+       test=opposed (4,557).
+     - make engines (rate, narrow, wide and opposed at ENGINES = 2, each
+       judged at 3,000); the flow-cluster unit bench requires engine 1 to
+       read the band during level rows; RTL assertions on the walk restart,
+       the staging's finals and the coarse-row progress; at ENGINES = 1 the
+       bench's figures of the RTL before and a yosys equivalence of each
+       changed module against it (runs/throughput.rst)
    * - C1
      - A closure round does not fit in one session: global route with
        repair took 80 minutes on p2, detailed routing about two hours on n1

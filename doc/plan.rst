@@ -432,7 +432,8 @@ moving subframes of each point in the order k = e, e+1, e+2 (mod 3), and
 context c of batch b runs the flow 4b + c of the engine's sequence. A batch
 never spans two grid rows. The engines share slot boundaries and stall
 together, so in every slot they read different groups, and no two engines
-ever address one macro in the same cycle.
+ever address one macro in the same cycle. While engine 0 runs a level row,
+engine 1 can take every point of the row alone (see "Levels 1 and 2").
 
 The round is spent as below, counted from the context's offset step in slot
 cycle 3 of the slot before its reads. Each step ends in registers, and the
@@ -472,14 +473,57 @@ contexts), so one point's reads cover the other's solve, and a level
 iteration loop is at most 36 cycles. A flow's offset step comes one cycle
 after the phase counters pick it, its reads run in cycles 3 to 20 and its
 window rows in cycles 11, 14, 17, 20 and 23, so the shared datapath and solve
-return the new flow in cycle 36. While engine 0 runs level work, the other
-engine waits.
+return the new flow in cycle 36.
 
-Engine 0 takes level work at batch boundaries, when a level-1 or level-2 row
-can run and level 0 waits for band rows, its grid-flow ring, its coarse row
-or its frame. A wait for the engines' point buffers ends within two slots and
-does not start level work, because a level row holds level 0 until it ends. A level-0 row that needs a coarse row
-that is not finished cannot start, so engine 0 then runs the coarse row.
+Engine 0 takes a level row at a batch decision when the row can run and level
+0 waits for band rows, its grid-flow ring, its coarse row or its frame. A wait
+for the engines' point buffers ends within two slots and does not start level
+work. A level-0 row that needs a coarse row that is not finished cannot
+start, so engine 0 then runs the coarse row. With one engine, level 0 waits
+until the level row ends.
+
+With two engines, engine 1 goes on with level 0 alone while engine 0 runs
+level rows. The level-0 candidate then has two orders:
+
+- In the pair order, engine e takes the points 2p + e of the row, as under
+  "Level 0", and both engines get every batch.
+- In the solo order, engine 1 takes every point of the row (p = gx) with the
+  subframe order k = 0, 1, 2 of a single engine, and only engine 1 gets the
+  batch.
+
+The order changes only at a point boundary (phase 0), where pair point p is
+solo point 2p, so no point is split between the orders:
+
+- A level row that starts at a boundary turns the candidate to the solo
+  order. Engine 0 drains its last batch, and engine 1 goes on meanwhile.
+- A level row that starts between boundaries holds both engines until it
+  ends, as with one engine.
+- In the solo order, a free engine 0 takes every further level row as soon
+  as it can run. When none can, the candidate returns to the pair order at
+  the next boundary.
+
+A change of order moves the candidate without a batch, and restarts the
+prefetch walks at the candidate: engine 1's at every change, engine 0's when
+it joins again. A walk's hold lasts while its reference unit still works on a
+point of the old order, and two cycles longer, because the parameters are
+written two cycles after the unit stops reporting busy. An assertion checks
+that no point of the old order is counted after a walk restarts.
+
+While engine 0 runs the level-1 row that the candidate starts from, engine 1
+need not wait for the whole row. A batch can go once the grid-flow words of
+cx and cx + 1 of its first point are written in all three grid-flow macros.
+The staging reports the words written of the running level row, cleared at
+level_go, and the schedule ignores the count in the cycle of level_go, when
+it still holds the row before. An assertion checks that the count never runs
+ahead of any macro.
+
+A level final of engine 0 and a level-0 final of engine 1 can reach the
+staging on one subframe in one cycle. The level final then waits one cycle in
+a third staging source, which is safe because level finals of one subframe
+are at least three cycles apart. A level word and a level-0 word that
+complete on one macro in one cycle are written in that order, and the full
+level-0 bank drains a cycle later. An assertion checks that the staging never
+takes two finals of one subframe in a cycle.
 
 Band window
 ~~~~~~~~~~~
@@ -503,7 +547,9 @@ that they will not read again:
   pipeline), from output row 2 of a frame on;
 - the engines release the words left of four times the first grid column of
   the earliest batch still reading, less 20 columns, from grid row 1 on,
-  since grid rows 0 and 1 share their first row.
+  since grid rows 0 and 1 share their first row. The schedule keeps each
+  batch's first grid column (2p in the pair order, p in the solo order), so
+  the release stays right across a change of order.
 
 The aligner takes a pixel of row r and word w when r is less than twelve
 rows past every need, or exactly twelve rows past the need of the engines or
@@ -534,6 +580,15 @@ wait: after the last batch of a frame the next decision is twelve slots away,
 and a frame that had to be waited for has no band rows written yet. An
 assertion checks this.
 
+A change between the pair and solo orders is taken at a decision without a
+batch, so the next decision comes one slot (six cycles) later. The longest
+chain of registered candidate values (last column, clamped column, its two
+parts, band word) settles in five cycles, and the same assertion checks
+these values at every decision. The coarse word that a batch needs from a
+running level-1 row is registered from the candidate one cycle behind it and
+is checked at every decision that uses it. The start-flow unit restarts its
+reads when the order changes, as it does after batch_go.
+
 A level row can be taken in the cycle after its pointer advances, so the
 level-1 and level-2 pointers keep the rows they compare (last image row read,
 coarse row, grid rows done) as registers that step with the pointer. Every
@@ -557,36 +612,65 @@ consecutive frames, per 1,000 beats. Smooth flow here means scene motion that
 varies slowly over the frame, up to 8 pixels across and 1.2 rows between s1
 and s3.
 
-Per grid-row period at W = 640, in cycles:
+A grid-row period is set by a chain through the band. Level 0 of grid row
+Y+4 needs band row Y+9, which takes the slot of row Y-3, and the warper
+releases that row only as it passes output row Y-1. The warper needs grid row
+Y for output rows Y-3 to Y-1. Each period therefore holds the level-0 work of
+one grid row and then a band wait, while the warper finishes the output rows
+behind it and the aligner refills the slots, in which level 0 cannot go. Level
+rows run in that wait. A level-1 row can run only once the level-0 row before
+the one that needs it can start, so it cannot be taken further ahead.
+
+Per grid-row period at two engines, in cycles. Level 0 and the level rows
+follow from the batch and level-row timing, and the band wait is as measured
+on grid rows without level work:
 
 .. list-table::
    :header-rows: 1
 
    * - work
-     - ENGINES = 1
-     - ENGINES = 2
-   * - level 0: 160 / ENGINES points an engine at about 56 cycles (a batch
-       is twelve six-cycle slots for 4/3 points, with one or two slots more
-       after a batch of two points)
-     - 9,000
+     - W = 80
+     - W = 160
+     - W = 640
+   * - level 0 of one grid row on both engines, about 56 cycles a point an
+       engine (a batch is twelve six-cycle slots for 4/3 points, with one or
+       two slots more after a batch of two points)
+     - 600
+     - 1,130
      - 4,500
-   * - levels 1 and 2 on engine 0, any other engine waiting: half a level-1
-       row of 80 points (4,440) and a quarter of a level-2 row of 40 points
-       (2,280)
+   * - band wait without level work
+     - about 550
+     - about 700
+     - about 1,800
+   * - period without level work
+     - 1,150
+     - 1,830
+     - 6,300
+   * - level rows on engine 0, on average (half a level-1 row and a quarter
+       of a level-2 row)
+     - about 410
+     - about 780
      - 2,790
-     - 2,790
-   * - the warper's output rows Y-2 and Y-1, 2 x 1,406
-     - 2,812
-     - 2,812
-   * - period: level 0 and the larger of the two rows above
-     - 11,812
-     - 7,312
-   * - budget: four rows at 6 / ENGINES cycles a pixel
-     - 15,360
+   * - budget, four rows at 3 cycles a pixel
+     - 960
+     - 1,920
      - 7,680
-   * - load
-     - 77%
-     - 95%
+
+At one engine level 0 takes twice as long, the budget doubles, and level 0
+waits while a level row runs, which the budget covers at every width. At two
+engines a level row that starts at a point boundary turns engine 1 to the solo
+order (see "Levels 1 and 2"). The level row then fills the band wait, and
+engine 1 takes the level-0 points alone for the part that outlasts it,
+starting behind a running level-1 row. Each return of engine 0 to the pair
+order costs about 190 cycles while both prefetch walks restart.
+
+- At W = 640 the level rows outlast the wait by about 1,000 cycles, of which
+  engine 1 covers half, and the period meets the budget.
+- At W = 160 the period without level work is 95% of the budget, and the
+  level rows take longer than the wait, so the rate misses 3 cycles a pixel.
+- At W = 80 the period without level work alone exceeds the budget. No engine
+  schedule meets it. That needs a shorter chain between level 0, the warper
+  and the aligner.
 
 Reference reads need on average 4.8 cycles a point (three of the seven rows
 share a macro, and three of five grid columns straddle two words), and a batch
@@ -594,8 +678,8 @@ brings at most two new points, so the twelve reference cycles of a batch
 suffice. Each grid row also starts about 50 columns behind the warper's
 release and ends a point's latency later, which weighs more on narrow frames.
 
-The rates measured by the testbench (make engines at ENGINES 1 and 2, on
-the RTL of 226913a) are:
+The rates measured by the testbench (make engines at ENGINES 1 and 2, on the
+RTL of 1971276) are:
 
 .. list-table::
    :header-rows: 1
@@ -607,25 +691,28 @@ the RTL of 226913a) are:
    * - narrow
      - six 80 x 32
      - 5,277
-     - 3,838
+     - 3,834
    * - rate
      - five 160 x 48
      - 5,014
-     - 3,391
+     - 3,262
    * - wide
      - three 640 x 64
      - 4,750
-     - 3,087
+     - 2,851
+   * - workload
+     - 160 x 48, frames 0 and 1
+     - 4,996
+     - 3,181
    * - opposed
-     - two 160 x 32, neighbouring grid points at opposite clamps
+     - two 160 x 32, neighbouring grid points at opposite clamps, frames 0
+       and 1
      - 5,331
-     - 4,556
+     - 4,557
 
-At one engine the block keeps 6 cycles a pixel at every width. At two engines
-level 0 and the level rows alone take 95% of the period, and the block misses
-3 cycles a pixel at every width. This is open. Meeting it needs engine 1 to
-take level-0 points while engine 0 runs a level row, which the lockstep
-schedule does not do.
+At one engine the block keeps 6 cycles a pixel in every test. At two engines
+the 640-pixel frames keep 3 cycles a pixel, and the 80- and 160-pixel frames
+and the opposite clamps miss it. This is open.
 
 The engines' work does not depend on the pixels, but the tap warper's does.
 With smooth flow each of its six streams needs a new band word about every
@@ -633,7 +720,8 @@ ten pixels. Where neighbouring grid points have flows at the clamps in
 opposite directions (16 pixels and 2 rows, changing sign from one grid column
 to the next), the streams need new words at almost every pixel and wait for
 the band cycles that the engines leave free. test=opposed has 690 of 936
-pairs of neighbouring level-0 points at opposite clamps.
+pairs of neighbouring level-0 points at opposite clamps, and is held to
+6,000 / ENGINES cycles per 1,000 pixels like the other rate tests.
 
 Test
 ----

@@ -84,21 +84,96 @@ Cycles per 1,000 pixels, worst pair of consecutive frames from frame 1 on
 The release of words alone (before the level-row change) read 5,401 on the
 workload at one engine and 3,778 at two.
 
+Engine 1 alone
+--------------
+
+After 226913a two engines still missed 3,000 at every width. The engines
+ran in lockstep, a level row on engine 0 held engine 1 idle, and a level-0
+row that started from a level-1 row still running waited for the whole row.
+In a traced copy of the RTL (outside the repository) on test=wide at two
+engines, grid row 4 of each frame waited 4,516 cycles for its level-1 row,
+while grid rows without level work waited about 1,800 for the band.
+
+1971276 lets engine 1 take level-0 points alone while engine 0 runs level
+rows. The level-0 candidate gets a solo order over every point of the row
+besides the pair order, and changes between the two at point boundaries. A
+level row that starts at a boundary turns the candidate to solo, and engine 0
+rejoins at a boundary once no level row can run. Level 0 may start behind a
+running level-1 row once the grid-flow words of cx and cx + 1 are written.
+Two faults were found on the way, each now held by an assertion:
+
+- The prefetch walk of engine 1 restarted while its reference unit still
+  worked on a point of the old order. The unit writes its parameters two
+  cycles after it stops reporting busy, so that point was counted as the
+  first point of the new order, and the flow of grid point 33 of s0 in frame
+  0 came out as u = -34, v = -12 instead of -18, -9. The hold now lasts two
+  cycles longer.
+- The staging's count of level words written still held the previous level
+  row in the cycle of level_go, so the start-flow unit read coarse words
+  before they were written, and test=rate stopped at its error limit from
+  output beat 2,080 on. The count is cleared by level_go, and the schedule
+  ignores it in that cycle.
+
+We also tried starting level rows at every point boundary while engine 1
+went on alone (the rate test then took 3,516, worse than before) and only
+level-1 rows that way (3,516 as well). Slowing the level-0 row that the
+warper trails costs more than it saves.
+
+Before and after, in cycles per 1,000 pixels at ENGINES = 2 (make engines,
+with the workload and opposed from frames 0 to 1 and the rest the worst pair
+from frame 1 on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - 226913a
+     - 1971276
+   * - narrow, six 80 x 32
+     - 3,838
+     - 3,834
+   * - rate, five 160 x 48
+     - 3,391
+     - 3,262
+   * - wide, three 640 x 64
+     - 3,087
+     - 2,851
+   * - workload
+     - 3,340
+     - 3,181
+   * - opposed
+     - 4,556
+     - 4,557
+
+At ENGINES = 1 the bench gives the same figures as before in every run
+(narrow 5,277, rate 5,014, wide 4,750, workload 4,996, opposed 5,331, and
+the same FIGURE cycles in all twelve sign-off runs and test=rate and
+test=wide). Yosys (read_slang, equiv_make, equiv_simple -seq 2,
+equiv_induct -seq 2, equiv_status -assert) proves kmc_flow_schedule,
+kmc_flow_engine, kmc_flow_start, kmc_gridflow_stage and kmc_flow_cluster
+equivalent to the RTL of 226913a at ENGINES = 1, with both sides read
+with the clock gate as an AND of clock and enables and the new ports tied
+to their one-engine values. A copy with one next_gx term changed fails the
+schedule's proof. At ENGINES = 2 with Verilator assertions on, workload,
+frames, stalls (seeds 1 and 2), clamps, smallest, reset (seed 3),
+mbist_traffic (seed 4) and wide pass, and rate, narrow and opposed match
+the model beat for beat and fail only on their rate.
+
 Open
 ----
 
-Two engines miss 3,000 at every width (signoff/pending engines2_rate,
-engines2_narrow, engines2_wide). Per grid-row period at W = 640 the block
-spends about 4,500 cycles on level 0, and level rows (2,790 on average) run
-while the warper does the two output rows (2,812) that grid row Y+4 waits
-for, so a period is about 7,300 cycles against 7,680 before the lags of
-each grid row's start and last point. A level-1 row of 4,440 cycles
-outlasts that wait and cannot be split, which costs about 800 cycles a
-period on average. Level work is bound by the level macros' reads (54
-cycles a point), so it cannot be shared between engines. Meeting 3,000
-needs engine 1 to take level-0 points while engine 0 runs a level row, which
-changes the batch, start-flow, reference and staging units and has not been
-started.
+Two engines miss 3,000 on 80 and 160 pixel wide frames and at opposite
+clamps (signoff/pending engines2_narrow, engines2_rate, engines2_opposed).
+On grid rows without level work the period is level 0 on both engines and
+then a band wait behind the warper's output rows: 600 + 550 cycles at
+W = 80 against 960, and 1,130 + 700 at W = 160 against 1,920. At 80 pixels
+no engine schedule meets the rate, and the chain between level 0, the
+warper and the aligner has to shorten. At 160 pixels the level rows (about 780
+cycles a period) outlast the wait, and each return of engine 0 to the pair
+order costs about 190 cycles while both walks restart. Prefetching engine
+0's rejoin point before the change would save most of that, which we have
+not built. The opposite clamps are bound by the warper's band reads.
 
 Rates at widths other than 80, 160 and 640, and with a width change between
-frames, were not measured.
+frames, were not measured. Gate-level runs, coverage and mutants were not
+run on this RTL.

@@ -121,7 +121,7 @@ is built from it, and s1's synthesis gives its cell count.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | one engine: 5,277, 5,014 and 4,750 on 80, 160 and 640 pixel wide frames (test=narrow, rate, wide), 4,996 on the workload, 5,331 with neighbouring grid points at opposite clamps; two engines (at most 3,000): 3,838, 3,391 and 3,087 (open), 4,556 at opposite clamps | signoff bench and make engines at 226913a |
+| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | one engine: 5,277, 5,014 and 4,750 on 80, 160 and 640 pixel wide frames (test=narrow, rate, wide), 4,996 on the workload, 5,331 with neighbouring grid points at opposite clamps; two engines (at most 3,000): 3,834 and 3,262 (open) and 2,851, 3,181 on the workload, 4,557 at opposite clamps (open) | signoff bench and make engines at 1971276 |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff run on n1 |
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
@@ -172,11 +172,12 @@ Open (each with its row in signoff/pending):
 - A layout of the present RTL. s1 (build/flow_s1) was started this session
   from synthesis; q3p's figures below are of the RTL of 443f160, and its
   build folder was lost with the machine, so its next ECO round cannot run.
-- The rate at two engines: 3,838, 3,391 and 3,087 cycles per 1,000 pixels
-  on 80, 160 and 640 pixel wide frames against 3,000 (engines2_rate, _narrow,
-  _wide). The lockstep engines' level-0 and level work take 95% of the
-  period; meeting it needs engine 1 to take level-0 points while engine 0
-  runs a level row (doc/plan.rst, "Throughput budget").
+- The rate at two engines: 3,834 and 3,262 cycles per 1,000 pixels on 80
+  and 160 pixel wide frames and 4,557 at opposite clamps, against 3,000
+  (engines2_narrow, _rate, _opposed). The 640-pixel frames meet it (2,851)
+  now that engine 1 takes level-0 points alone while engine 0 runs a level
+  row. At 80 pixels the level-0 work and the band wait behind the warper
+  alone exceed the period (doc/plan.rst, "Throughput budget").
 - The whole sign-off run of q3p with --record. Sign-off's routing check and
   its function group (bench, coverage, mutants, gatesim) have not been run
   on q3p. q3p is routed
