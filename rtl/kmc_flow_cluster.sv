@@ -265,7 +265,7 @@ module kmc_flow_cluster
   );
 
   // CHECKS
-  // Engines in lockstep read different groups in every slot, and engine 0 reads none while engine 1 runs alone.
+  // Engines read different groups in every slot, in lockstep and while engine 1 runs alone.
   if (ENGINES > 1) begin : g_lockstep
     for (genvar m = 0; m < 3; m++) begin : g_stream
       assert property (@(posedge clk) disable iff (!rst_n)
