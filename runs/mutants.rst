@@ -184,3 +184,10 @@ The check was run again with the bench of 69d851d, which adds test=opposed
 and the new reset run, at one CPU (2,534 s). It caught 28 of 30 over all
 modules and 17 of 20 in control logic, one of each proved equivalent, and
 the same five survive, as the analysis above expects.
+
+At 21aa714, with the two-engine solo order merged, the check (signoff run
+--only lock,design,bench,coverage,mutants -j 2, build/so_ci_m, 930 s for
+mutants) caught 29 of 30 over all modules and 17 of 20 in control logic,
+with the same four survivors. The engine's is now kmc_flow_engine.sv:861,
+the same walk_point_q bit. Coverage read 99.93% of lines and 99.19% of
+branches.
