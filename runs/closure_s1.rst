@@ -98,3 +98,46 @@ present trunk rule (triple width on M6 and M7, none on M4 and M5). In q3p 27%
 of the violations after pass 2 were on the trunks' double width on M4 and M5,
 which is the likely cause of most of the difference, but s1's router reports
 were not read by kind (scripts/drc_summary.py), so this is not shown.
+
+First ECO round
+---------------
+
+make eco on the routed database (flow of e2e2153, 13 threads). Its first
+start stopped in repair_timing with ODB-0372 (a buffer's VSS pin could not
+be disconnected, since eco.tcl held every port's net, the supplies among
+them); the supply nets are now left out. On the routed and extracted
+database before the ECO the flow SDC read -75.6 ps of setup (TNS -0.65 ns,
+47 endpoints, worst at the warper's h_upper_right_q[11]) and -9.1 ps of
+hold.
+
+- The clock slew repair found 283 clock load pins over 55 ps (worst 170.0
+  ps) on 45 nets and added 96 repeaters. 16 clock pins of the 281 port
+  registers lay beyond reach and were left on their nets.
+- repair_design added 130 buffers on 111 nets with slew violations.
+  repair_timing estimated +1.7 ps of setup after it and left -15.4 ps of
+  hold at the grid-flow staging's write data; 66 hold cells were added.
+- 2,469 nets were routed again. One DRT-1231 (an SE pin of the warper's
+  output stage) restarted the route once. The stepped route took 72
+  minutes, from 10,124 violations after its incremental pass through 5,165
+  after pass 3 to 0 after pass 7, with no antenna violation and no broken
+  wire path.
+
+Routed and extracted, the flow SDC then read -131.5 ps of setup (TNS -1.45
+ns) and -64.4 ps of hold, with 42 slew violations. Clock paths of the two
+worst endpoints, read with full_clock_expanded:
+
+- The worst hold paths end at band 3's write data (wd_in[148], -64.4 ps at
+  FF). The macro's clock now passes one of the new repeaters, which adds
+  87.8 ps at FF on a long net to clkbuf_macro_5, so the macro clock arrives
+  at 455.9 ps against 349.9 ps at the aligner's launching register, and the
+  macro's hold time is 50 ps.
+- The worst setup paths end at the pyramid's g_group[0].pixel_q registers
+  (-131.5 ps at SS). Their clock passes a new repeater too (28.3 ps) and
+  arrives at 555.7 ps against 685.7 ps at the launching lane_q register,
+  and the data path runs through four BUFx12f repeaters of about 100 ps
+  each. How much of the loss against the database before the ECO comes from
+  the clock and how much from the data path was not traced.
+
+The clock slew repair places repeaters by slew and distance alone and
+balances no register or macro that talks to the loads it moves. q3p's first
+round showed the same pattern (-35.9 and -58.0 ps), here larger.
