@@ -141,3 +141,20 @@ worst endpoints, read with full_clock_expanded:
 The clock slew repair places repeaters by slew and distance alone and
 balances no register or macro that talks to the loads it moves. q3p's first
 round showed the same pattern (-35.9 and -58.0 ps), here larger.
+
+Sign-off's logic group after the first ECO round
+------------------------------------------------
+
+signoff run --only logic -j 2 (signoff 1.6d) ran on a copy of the first
+round's finished files (1_2_yosys.v, 6_final.*, in build/flow_s1e1, output
+build/so_s1e1_logic), against the RTL of 21aa714:
+
+- size, structure (7 of 7), equiv (6 of 6) and crossings (4 of 4) pass;
+  frozen is not applicable. equiv compared with scan_en and scan_mode at 0.
+  So the layout of 226913a's RTL is equivalent to the present RTL at one
+  engine, as the module proofs said.
+- rtl passes 7 of 8 items. Its only failure is that nothing fails under
+  the pending row kawarau_mc:rtl:registers, which was written for q3p's
+  synthesis without the constant flops kept; the row is removed. 41 of
+  87,928 compare points rest on 20,000 random cycles rather than a proof
+  (the iteration unit's row_x_q bits and others), as the check notes.
