@@ -17,8 +17,8 @@ e2e2153. The RTL has changed once since then, at 21aa714, where engine 1 takes
 level-0 points alone while engine 0 runs a level row. That change is guarded
 by ENGINES > 1, and yosys proves the five changed modules equivalent to
 226913a's at ENGINES = 1 (runs/throughput.rst), so s1 stands for the present
-RTL. Sign-off's equiv check on s1 against it is the check that settles this
-(see below).
+RTL. Sign-off's logic group on s1 after its first ECO round passes against
+the RTL of 21aa714 (size, structure, equiv, crossings and rtl, build/so_s1e1_logic).
 
 s1's detailed route reached no router violation in 97 minutes at 13
 threads, in the router's own schedule, with no antenna violation. Routed and
@@ -94,7 +94,8 @@ Closed at this commit:
   neighbouring grid points at opposite clamps, each judged at 6,000; at two
   engines the 640-pixel frames (2,851 against 3,000);
 - coverage and mutants in CI; each surviving mutant fails a unit check;
-- the size row (locked size 350,000);
+- the size row (locked size 350,000) and the rtl row (s1 passes sign-off's
+  rtl check);
 - s1, the layout of the present RTL, placed, clock-tree built, routed
   globally without overflow and in detail without router or antenna
   violation, and routed again after its first ECO round without violation;
@@ -116,11 +117,10 @@ Open (each with its row in signoff/pending):
   places repeaters by slew and distance alone and balances no register or
   macro that talks to the loads it moves. That is the next change to make in
   the flow, since q3p showed the same pattern.
-- The whole sign-off run of s1 with --record. Sign-off's logic group on s1
-  after its first ECO round is in runs/closure_s1.rst where it finished; the
-  timing, layout, decks and function groups have not been run on s1. The
-  rows for slack, clocks, electrical, lvs, parasitics, routing and rtl still
-  quote q3p, the last layout signed off by group.
+- The whole sign-off run of s1 with --record. Only the logic group has run
+  on s1; the timing, layout, decks and function groups have not. The rows
+  for slack, clocks, electrical, lvs, parasitics and routing still quote
+  q3p, the last layout signed off by group.
 - The rate at two engines: 3,834 and 3,262 cycles per 1,000 pixels on 80
   and 160 pixel wide frames and 4,557 at opposite clamps, against 3,000
   (engines2_narrow, _rate, _opposed). At 80 pixels the level-0 work and the
