@@ -158,3 +158,19 @@ build/so_s1e1_logic), against the RTL of 21aa714:
   synthesis without the constant flops kept; the row is removed. 41 of
   87,928 compare points rest on 20,000 random cycles rather than a proof
   (the iteration unit's row_x_q bits and others), as the check notes.
+
+Sign-off's layout group after the first ECO round
+-------------------------------------------------
+
+signoff run --only layout -j 2 on the same copy (build/so_s1e1_layout):
+placement (4 of 4), power, grid (7 of 7), ir and macros (15 of 15) pass;
+antenna is not applicable (the kit has no antenna rules). Power reads
+216.7 mW, 159.2 mW of it in the macros, and static IR drop 1.457% with
+ideal supplies on the 22 M9 pin shapes of each net. Both rest on the
+macros' Liberty power, so they are estimates.
+
+The routing check did not finish: the kernel's OOM killer ended one of its
+tile runs (openroad, 7.4 GB) while the second ECO round's router held 41 GB
+of the 47 GB. The signoff run had been started with a raised OOM score so
+that the router would be kept. The routing check gives no result for s1
+yet, and its pending row stays.
