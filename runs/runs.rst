@@ -262,13 +262,18 @@ Runs
    * - s1, the present RTL from synthesis (runs/closure_s1.rst)
      - 226913a, flow of 226913a at eight threads; route and ECO with the
        flow of 31125ae at 13
-     - global route; detailed route running
-     - -42.4 after the tree; -30.8 on global routes after repair
-     - -0.30 on global routes
-     - +15.0 on global routes (15 ps margin); 7,464 hold cells after the
-       tree and 597 on global routes
+     - routed with no router or antenna violation (97 minutes); first ECO
+       round routed to no violation (72 minutes) and finished; sign-off's
+       logic group passes, layout group passes but for routing (not
+       finished)
+     - -42.4 after the tree; -30.8 on global routes after repair; -75.6
+       routed and extracted; -131.5 after the first ECO round (flow SDC)
+     - -0.30 on global routes; -0.65 routed; -1.45 after the first ECO
+     - +15.0 on global routes (15 ps margin); -9.1 routed; -64.4 after the
+       first ECO (band 3 write data); 7,464 hold cells after the tree, 597
+       on global routes, 66 in the ECO
      - 0
-     - not run
+     - router 0, antenna 0, before and after the first ECO
      - 83,607 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
