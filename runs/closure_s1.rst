@@ -174,3 +174,20 @@ tile runs (openroad, 7.4 GB) while the second ECO round's router held 41 GB
 of the 47 GB. The signoff run had been started with a raised OOM score so
 that the router would be kept. The routing check gives no result for s1
 yet, and its pending row stays.
+
+Second ECO round, started
+-------------------------
+
+make eco-next ECO_ROUND=2 (12 threads) repaired from the first round's
+extraction with the clock fixes off: 10 buffers on 15 nets with slew
+violations, 50 cells resized and 2 buffers for setup (estimated +1.5 ps
+from -131.5 ps, which leans on placement estimates for the changed nets as
+the first round's +1.7 did), and 17 hold buffers (estimated +5.1 ps from 372
+endpoints), 482 cells in all and 1,013 nets to route again. The route
+stopped twice on DRT-1231, each at a scan-enable pin without an access
+point (the aligner's aln_wr_data[391] and the reference unit's
+g_staging[5].row_q[87]), and the third start reached 2,305 violations
+after its incremental pass (30 minutes). It was stopped during
+repair pass 3 at the end of the session. eco2_placed.odb and its checksum
+are kept, so make eco-next FLOW_WORK=build/flow_s1 ECO_ROUND=2 goes
+straight to its route again.

@@ -27,8 +27,9 @@ first ECO round (make eco) added 96 clock repeaters, 130 slew buffers and 66
 hold cells and routed again to no violation in 72 minutes, and then read
 -131.5 ps and -64.4 ps, since its clock repeaters move the clock of the
 registers and macros behind them without balancing those that talk to them.
-The second round (make eco-next) repairs from that extraction, as it did on
-q3p. Each miss stands in signoff/pending.
+The second round (make eco-next) was repaired and placed from that
+extraction, and its route was stopped at the end of the session
+(runs/closure_s1.rst). Each miss stands in signoff/pending.
 
 Earlier rounds were built from the RTL of 443f160: n1 (the only whole
 sign-off run, SIGNOFF FAIL, runs/signoff_n1.rst), p2, q1b, q2 to q2e and
@@ -61,7 +62,7 @@ modules are proved equivalent to those of 226913a.
 |---|---|---|---|
 | throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | one engine: 5,277, 5,014 and 4,750 on 80, 160 and 640 pixel wide frames (test=narrow, rate, wide), 4,996 on the workload, 5,331 with neighbouring grid points at opposite clamps; two engines (at most 3,000): 3,834 and 3,262 (open) and 2,851, 3,181 on the workload, 4,557 at opposite clamps (open) | signoff bench and make engines at 1971276 |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff run on n1 |
-| cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160; signoff's size check counts 175,098 and passes | signoff --only size on n1's synthesis, this session |
+| cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160, 196,438 at 226913a (s1); signoff's size check passes on s1 | signoff --only size on n1's synthesis; build/so_s1e1_logic on s1 |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
 | SLVT share | at most 28% | 15.16% of 209,394 cells (n1 final database) | scripts/check_slvt.tcl |
 | setup slack at SS | not negative after extraction | n1: -93.4 ps in sign-off; p2: -26.9 ps on global routes after repair; q1b: -29.0 ps (TNS -1.87 ns) there; q2e: -58.3 ps after the tree, -27.1 ps after setup repair on global routes and -40.0 ps (TNS -0.16 ns) once hold was repaired there; q3p: -27.2 ps after the tree, -35.7 ps (TNS -0.50 ns) at the end of global route, -57.4 ps (TNS -1.14 ns) routed and extracted before the ECO (flow SDC); q3p after the first ECO round: -35.9 ps (TNS -0.28 ns); after the second: -14.5 ps (TNS -0.07 ns), flow SDC, routed and extracted; s1: -42.4 ps after the tree, -30.8 ps (TNS -0.30 ns) on global routes, -75.6 ps routed and extracted, -131.5 ps (TNS -1.45 ns) after the first ECO round (flow SDC) | runs/signoff_n1.rst, runs/route_r.rst, runs/closure_q1.rst, runs/closure_q2.rst, runs/closure_q3.rst, runs/closure_s1.rst |
@@ -112,8 +113,9 @@ Open (each with its row in signoff/pending):
 - Timing of s1. After its first ECO round, routed and extracted, the flow
   SDC reads -131.5 ps of setup (TNS -1.45 ns) and -64.4 ps of hold. The
   clock slew ECO's repeaters cause the worst of both (runs/closure_s1.rst,
-  "First ECO round"). The second round (make eco-next FLOW_WORK=build/flow_s1
-  ECO_ROUND=2) repairs from that extraction. The clock repeater script
+  "First ECO round"). The second round's placed database is kept (build/
+  flow_s1, eco2_placed.odb), and make eco-next FLOW_WORK=build/flow_s1
+  ECO_ROUND=2 NUM_CORES=13 routes it again. The clock repeater script
   places repeaters by slew and distance alone and balances no register or
   macro that talks to the loads it moves. That is the next change to make in
   the flow, since q3p showed the same pattern.
