@@ -184,10 +184,13 @@ violations, 50 cells resized and 2 buffers for setup (estimated +1.5 ps
 from -131.5 ps, which leans on placement estimates for the changed nets as
 the first round's +1.7 did), and 17 hold buffers (estimated +5.1 ps from 372
 endpoints), 482 cells in all and 1,013 nets to route again. The route
-stopped twice on DRT-1231, each at a scan-enable pin without an access
-point (the aligner's aln_wr_data[391] and the reference unit's
-g_staging[5].row_q[87]), and the third start reached 2,305 violations
-after its incremental pass (30 minutes). It was stopped during
-repair pass 3 at the end of the session. eco2_placed.odb and its checksum
-are kept, so make eco-next FLOW_WORK=build/flow_s1 ECO_ROUND=2 goes
-straight to its route again.
+stopped three times on DRT-1231, each at a scan-enable pin without an
+access point (the aligner's aln_wr_data[391], the reference unit's
+g_staging[5].row_q[87] and the point buffer's g_buffer[3].rows_q[477]). The
+third start reached 2,305 violations after its incremental pass (30
+minutes) and 1,064 at 90% of repair pass 3 before its DRT-1231 stop. The
+fourth start was stopped by hand at the end of the session. eco2_placed.odb,
+its checksum and the three named nets are kept, so make eco-next
+FLOW_WORK=build/flow_s1 ECO_ROUND=2 goes straight to its route again. The
+repeated DRT-1231 stops on scan-enable pins cost about ten to thirty minutes
+each and are not yet understood.
