@@ -154,23 +154,26 @@ plusargs (see design.json).
        neighbouring grid points have flows of opposite sign, since nearly
        all six band words are new at every pixel.
      - serious
-     - Six warper streams (one per moving subframe and bilinear row), each
-       keeping its last two words. The worst clamped flow stalls the input,
-       and one engine keeps its rate there.
+     - Six warper streams (one per moving subframe and bilinear row). At one
+       engine each keeps its last two words, and at two engines each keeps
+       four words and reads in every cycle (row 33). The worst clamped flow
+       stalls the input, and both engine counts keep their rate there.
      - test=clamps and the second stall run drive that region and match the
        model. The warper unit bench measures 5.6 cycles a pixel on random
        per-point flow against 2.2 on smooth flow. test=opposed puts 690 of
        936 neighbouring level-0 pairs at opposite clamps and measures 5,331
-       engine cycles per 1,000 pixels at one engine and 4,557 at two against
-       3,000 (make engines on 1971276, open)
+       engine cycles per 1,000 pixels at one engine against 6,000 (the
+       bench), and 2,769 at two against 3,000 (make engines), both on 0183f1b
    * - 21
      - At small widths the level work of engine 0 can fall inside the
        level-0 window (W = 80: 92% load with six-cycle slots).
      - minor
-     - None beyond the engine-0 priority for level-0 batches; small frames
-       may run slower than 3 cycles a pixel.
-     - test=narrow measures six 80 x 32 frames (5,277 cycles per 1,000
-       pixels at one engine, 3,834 at two against 3,000, on 1971276, open)
+     - Engine 0 takes level-0 batches first. At two engines engine 1 runs
+       level 0 alone during level rows, and the warper and the schedule
+       keep pace as rows 31 to 33 describe.
+     - test=narrow measures six 80 x 32 frames: 5,277 cycles per 1,000
+       pixels at one engine against 6,000 (the bench), and 2,979 at two
+       against 3,000 (make engines), both on 0183f1b
    * - 22
      - Flat synthesis maps every adder to the delay of the deepest path in
        the block, so units whose own stages meet the clock with margin miss
