@@ -193,6 +193,11 @@ export KMC_ECO_CLOCK_SLEW_TARGET = 55
 export KMC_ECO_CLOCK_REACH = 40
 export KMC_ECO_CLOCK_GROUP = 20
 export KMC_ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# Useful skew by delay chains (flow/eco_skew.tcl): the margin in ps kept on the need, the
+# launched paths and the hold checks, the chain's buffer and its most stages.
+export KMC_ECO_SKEW_MARGIN = 5
+export KMC_ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_R
+export KMC_ECO_SKEW_STAGES = 6
 
 # FINISHING
 # The platform ships no metal fill rules and its deck has no density rule, so USE_FILL stays

@@ -11,7 +11,9 @@ set eco_from [eco_setting KMC_ECO_FROM 5_route.odb]
 set eco_spef [eco_setting KMC_ECO_SPEF $::env(RESULTS_DIR)/eco_before.spef]
 set eco_clock [eco_setting KMC_ECO_CLOCK 1]
 set eco_placed [eco_setting KMC_ECO_PLACED eco_placed.odb]
-utl::report "ECO: from $eco_from with $eco_spef, clock fixes [expr {$eco_clock ? {on} : {off}}]"
+set eco_skew [eco_setting KMC_ECO_SKEW 0]
+utl::report "ECO: from $eco_from with $eco_spef, clock fixes [expr {$eco_clock ? {on} : {off}}],\
+  useful skew [expr {$eco_skew ? {on} : {off}}]"
 load_design $eco_from 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -99,6 +101,13 @@ if {$eco_clock} {
 if {$eco_clock} {
   source flow/clock_slew_eco.tcl
   kmc_clock_slew_repair
+}
+
+# USEFUL SKEW
+# Registers that fail setup at their data input get their clock through a delay chain
+# (flow/eco_skew.tcl), before remove_fillers for the same reason as the repeaters above.
+if {$eco_skew} {
+  source flow/eco_skew.tcl
 }
 
 # REPAIR

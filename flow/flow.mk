@@ -107,9 +107,12 @@ clock-roots:
 # before is kept while the routed database's checksum is the one it was made from.
 # The placed ECO (eco_placed.odb) is kept while its inputs are unchanged, and routed by
 # flow/eco_route.tcl, again from it after each DRT-1231 stop. make eco ECO_CLOCK=0 leaves out the
-# clock slew repeaters (flow/clock_slew_eco.tcl); the switch enters the placed database's checksum.
+# clock slew repeaters (flow/clock_slew_eco.tcl), and make eco ECO_SKEW=1 puts delay chains on the
+# clock of registers that fail setup (flow/eco_skew.tcl); both switches enter the placed
+# database's checksum.
 ECO_CLOCK ?= 1
-ECO_PLACE_INPUTS = flow/eco.tcl flow/clock_slew_eco.tcl flow/port_registers.tcl flow/clock_roots.tcl flow/wire_paths.tcl flow/trunk_width.tcl \
+ECO_SKEW ?= 0
+ECO_PLACE_INPUTS = flow/eco.tcl flow/eco_skew.tcl flow/clock_slew_eco.tcl flow/port_registers.tcl flow/clock_roots.tcl flow/wire_paths.tcl flow/trunk_width.tcl \
   flow/config.mk $(FLOW_RESULTS)/clock_roots.tsv $(FLOW_RESULTS)/eco_before.spef
 ECO_ACCESS_NETS = $(FLOW_RESULTS)/eco_access_nets.txt
 .PHONY: eco eco-place
@@ -137,7 +140,8 @@ endef
 # is that database's). The clock fixes of the first round are done already and are left out
 # (KMC_ECO_CLOCK=0). Round N keeps its input as ecoN_from.odb and ecoN_from.spef, its placed
 # database as ecoN_placed.odb (kept while its inputs' checksum is unchanged), and is routed as the
-# first round is.
+# first round is. make eco-next ECO_SKEW=1 puts delay chains on the clock of registers that fail
+# setup (flow/eco_skew.tcl); the switch enters the placed database's checksum.
 ECO_ROUND ?= 2
 ECO_NEXT = $(FLOW_RESULTS)/eco$(ECO_ROUND)
 .PHONY: eco-next
@@ -151,12 +155,13 @@ eco-next:
 	  fi; \
 	  cp $(FLOW_RESULTS)/5_route.odb $(ECO_NEXT)_from.odb.tmp && cp $(FLOW_RESULTS)/eco_after.spef $(ECO_NEXT)_from.spef \
 	    && mv $(ECO_NEXT)_from.odb.tmp $(ECO_NEXT)_from.odb; }
-	@sum=$$(cat $(ECO_NEXT)_from.odb $(ECO_NEXT)_from.spef flow/eco.tcl flow/config.mk flow/port_check.tcl | sha256sum | cut -c1-64); \
+	@sum=$$( { cat $(ECO_NEXT)_from.odb $(ECO_NEXT)_from.spef flow/eco.tcl flow/eco_skew.tcl flow/config.mk flow/port_check.tcl; \
+	  echo "ECO_SKEW=$(ECO_SKEW)"; } | sha256sum | cut -c1-64); \
 	if [ -f $(ECO_NEXT)_placed.odb ] && [ "$$(cat $(ECO_NEXT)_placed.sum 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(ECO_NEXT)_placed.odb was made from these inputs (same checksum); not made again"; \
 	else \
 	  rm -f $(ECO_NEXT)_placed.sum $(ECO_NEXT)_access_nets.txt; \
-	  KMC_ECO_FROM=$(notdir $(ECO_NEXT))_from.odb KMC_ECO_SPEF=$(abspath $(ECO_NEXT))_from.spef KMC_ECO_CLOCK=0 \
+	  KMC_ECO_FROM=$(notdir $(ECO_NEXT))_from.odb KMC_ECO_SPEF=$(abspath $(ECO_NEXT))_from.spef KMC_ECO_CLOCK=0 KMC_ECO_SKEW=$(ECO_SKEW) \
 	  KMC_ECO_PLACED=$(notdir $(ECO_NEXT))_placed.odb $(ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(ECO_ROUND) && \
 	  echo $$sum > $(ECO_NEXT)_placed.sum; \
@@ -185,12 +190,12 @@ eco-place:
 	  KMC_ECO_LABEL=before $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	    && echo $$sum > $(FLOW_RESULTS)/eco_before.sum; \
 	fi
-	@sum=$$( { cat $(FLOW_RESULTS)/5_route_routed.odb $(ECO_PLACE_INPUTS); echo "ECO_CLOCK=$(ECO_CLOCK)"; } | sha256sum | cut -c1-64); \
+	@sum=$$( { cat $(FLOW_RESULTS)/5_route_routed.odb $(ECO_PLACE_INPUTS); echo "ECO_CLOCK=$(ECO_CLOCK) ECO_SKEW=$(ECO_SKEW)"; } | sha256sum | cut -c1-64); \
 	if [ -f $(FLOW_RESULTS)/eco_placed.odb ] && [ "$$(cat $(FLOW_RESULTS)/eco_placed.sum 2>/dev/null)" = "$$sum" ]; then \
 	  echo "eco_placed.odb was made from these inputs (same checksum); not made again"; \
 	else \
 	  rm -f $(FLOW_RESULTS)/eco_placed.sum $(ECO_ACCESS_NETS); \
-	  KMC_CLOCK_ROOTS_REF=$(abspath $(FLOW_RESULTS)/clock_roots.tsv) KMC_ECO_CLOCK=$(ECO_CLOCK) $(ORFS) run \
+	  KMC_CLOCK_ROOTS_REF=$(abspath $(FLOW_RESULTS)/clock_roots.tsv) KMC_ECO_CLOCK=$(ECO_CLOCK) KMC_ECO_SKEW=$(ECO_SKEW) $(ORFS) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  echo $$sum > $(FLOW_RESULTS)/eco_placed.sum; \
 	fi
