@@ -198,6 +198,9 @@ export KMC_ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export KMC_ECO_SKEW_MARGIN = 5
 export KMC_ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 export KMC_ECO_SKEW_STAGES = 6
+# Delay buffers ahead of register data pins that fail hold (flow/eco_hold.tcl).
+export KMC_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export KMC_ECO_HOLD_STAGES = 4
 
 # FINISHING
 # The platform ships no metal fill rules and its deck has no density rule, so USE_FILL stays

@@ -110,6 +110,11 @@ if {$eco_skew} {
   source flow/eco_skew.tcl
 }
 
+# HOLD AT THE LOAD
+# Register data pins that fail hold get delay buffers of their own (flow/eco_hold.tcl), before
+# remove_fillers for the same reason.
+source flow/eco_hold.tcl
+
 # REPAIR
 # Repair keeps the extracted parasitics of every net that it leaves alone and estimates those
 # it changes from their placement. Estimates on global routes stopped repair_design on q3p

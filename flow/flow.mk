@@ -112,7 +112,7 @@ clock-roots:
 # database's checksum.
 ECO_CLOCK ?= 1
 ECO_SKEW ?= 0
-ECO_PLACE_INPUTS = flow/eco.tcl flow/eco_skew.tcl flow/clock_slew_eco.tcl flow/port_registers.tcl flow/clock_roots.tcl flow/wire_paths.tcl flow/trunk_width.tcl \
+ECO_PLACE_INPUTS = flow/eco.tcl flow/eco_skew.tcl flow/eco_hold.tcl flow/clock_slew_eco.tcl flow/port_registers.tcl flow/clock_roots.tcl flow/wire_paths.tcl flow/trunk_width.tcl \
   flow/config.mk $(FLOW_RESULTS)/clock_roots.tsv $(FLOW_RESULTS)/eco_before.spef
 ECO_ACCESS_NETS = $(FLOW_RESULTS)/eco_access_nets.txt
 .PHONY: eco eco-place
@@ -155,7 +155,7 @@ eco-next:
 	  fi; \
 	  cp $(FLOW_RESULTS)/5_route.odb $(ECO_NEXT)_from.odb.tmp && cp $(FLOW_RESULTS)/eco_after.spef $(ECO_NEXT)_from.spef \
 	    && mv $(ECO_NEXT)_from.odb.tmp $(ECO_NEXT)_from.odb; }
-	@sum=$$( { cat $(ECO_NEXT)_from.odb $(ECO_NEXT)_from.spef flow/eco.tcl flow/eco_skew.tcl flow/config.mk flow/port_check.tcl; \
+	@sum=$$( { cat $(ECO_NEXT)_from.odb $(ECO_NEXT)_from.spef flow/eco.tcl flow/eco_skew.tcl flow/eco_hold.tcl flow/config.mk flow/port_check.tcl; \
 	  echo "ECO_SKEW=$(ECO_SKEW)"; } | sha256sum | cut -c1-64); \
 	if [ -f $(ECO_NEXT)_placed.odb ] && [ "$$(cat $(ECO_NEXT)_placed.sum 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(ECO_NEXT)_placed.odb was made from these inputs (same checksum); not made again"; \
