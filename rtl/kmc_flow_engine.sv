@@ -1027,4 +1027,75 @@ module kmc_flow_engine
       else $error("engine %0d: level-0 loop of context %0d took %0d cycles", ENGINE, c, since_q);
   end
 
+  // POINT BUFFER ORDER
+  // With two engines a walk fills buffers in the pair or the solo order. A
+  // context must find the point it takes, in its batch's order, and no fill
+  // may touch that buffer before the context's last launch.
+  if (ENGINES > 1) begin : g_buffer_check
+    logic [3:0][8:0]  taken_point_q;    // {solo order, gx} of each buffer's last request
+    logic [3:0][8:0]  filled_point_q;
+    logic [3:0]       filled_valid_q;   // the buffer holds a level-0 point
+    logic [3:0][7:0]  fill_count_q;     // writes and fill rotations of each buffer
+    logic [3:0][7:0]  context_count_q;
+    logic [3:0][7:0]  token_count_q;
+    logic [7:0]       walk_gx;
+
+    assign walk_gx = walk_alone ? walk_point_q.p : 8'(walk_point_q.p * ENGINES + ENGINE);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        filled_valid_q <= '0;
+        fill_count_q <= '0;
+      end else begin
+        if (walk_take) begin
+          taken_point_q[walk_point_q.q[1:0]] <= {walk_alone, walk_gx};
+        end
+        if (buffer_params_write) begin
+          filled_valid_q[buffer_params_index] <= ~level_active;
+          filled_point_q[buffer_params_index] <= taken_point_q[buffer_params_index];
+        end
+        for (int b = 0; b < 4; b++) begin
+          if ((buffer_row_write & (buffer_row_index == b)) | (reference_rotate & (reference_rotate_buffer == b))
+              | (buffer_params_write & (buffer_params_index == b))) begin
+            fill_count_q[b] <= fill_count_q[b] + 8'd1;
+          end
+        end
+      end
+    end
+
+    // Each context takes its buffer as the contexts load, one cycle after batch_go.
+    for (genvar c = 0; c < 4; c++) begin : g_context
+      logic       second;
+      logic [1:0] buffer;
+      logic [7:0] gx;
+
+      assign second = 3'(batch_q.phase) + 3'(c) >= 3'd3;
+      assign buffer = 2'(batch_q.q_first + 4'(second));
+      assign gx = (alone ? batch_q.p_first : 8'(batch_q.p_first * ENGINES + ENGINE))
+                + 8'(second ? (alone ? 1 : ENGINES) : 0);
+
+      always_ff @(posedge clk) begin
+        if (context_load_q) begin
+          context_count_q[c] <= fill_count_q[buffer];
+        end
+        if (walk_step & (walk_context == c)) begin
+          token_count_q[c] <= context_count_q[c];
+        end
+      end
+
+      assert property (@(posedge clk) disable iff (!rst_n)
+                       context_load_q & (batch_q.p_first + 8'(second) < batch_q.points)
+                       |-> filled_valid_q[buffer] & (filled_point_q[buffer] == {alone, gx}))
+        else $error("engine %0d: context %0d takes buffer %0d holding point %0d of the %s order, not point %0d of the %s order",
+                    ENGINE, c, buffer, filled_point_q[buffer][7:0], filled_point_q[buffer][8] ? "solo" : "pair",
+                    gx, alone ? "solo" : "pair");
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     sum_valid & ~level_active
+                     |-> fill_count_q[token_buffer_q[sum_tag[1:0]]] == token_count_q[sum_tag[1:0]])
+      else $error("engine %0d: buffer %0d was filled again while context %0d still read it",
+                  ENGINE, token_buffer_q[sum_tag[1:0]], sum_tag[1:0]);
+  end
+
 endmodule

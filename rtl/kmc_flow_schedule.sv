@@ -143,6 +143,8 @@ module kmc_flow_schedule
   logic       rejoin_q;         // the walks already follow the pair order from rejoin_p_q
   logic [7:0] rejoin_p_q;
   logic [3:0] rejoin_point_q;
+  logic [7:0] resume_p;         // where a restarted walk begins
+  logic [3:0] resume_q;
 
   // LEVEL-0 CANDIDATE
   // The next batch to start, walked batch by batch, row by row and frame by frame.
@@ -592,7 +594,9 @@ module kmc_flow_schedule
                        & (((l1_ok | l2_ok) & (level_room | solo_q)) | (l1_urgent & boundary));
     assign solo_switch = decide & (mode_q == RUN) & boundary
                        & (solo_q ? ~(l1_ok | l2_ok) : ((l1_ok | l2_ok) & level_room) | l1_urgent);
-    assign advance = decide & batch_ok & ~solo_switch & ~(level_start & ~solo_q);
+    // From the rejoin point on, engine 1's buffers hold pair points, so no solo
+    // batch goes there, even when a level row cancels the rejoin at that decision.
+    assign advance = decide & batch_ok & ~solo_switch & ~(level_start & ~solo_q) & ~(rejoin_q & boundary);
     assign level2_pick = l2_ok & ~l1_urgent;
 
     // EARLY REJOIN
@@ -600,7 +604,8 @@ module kmc_flow_schedule
     // candidate returns to the pair order at its next boundary. Both walks
     // restart at that point as soon as engine 1 has every point before it, so
     // that the first pair batch need not wait for them. A level row that
-    // becomes ready first cancels this, and engine 1 restarts in the solo order.
+    // becomes ready first, or at the decision on the rejoin point, cancels
+    // this, and engine 1 restarts at that point in the solo order.
     logic [7:0] rejoin_solo_p;   // next boundary of the solo candidate
     logic [3:0] rejoin_point;
     logic       rejoin_start;
@@ -612,6 +617,12 @@ module kmc_flow_schedule
                         & ~(l1_ok | l2_ok) & next_known_q & (rejoin_solo_p < next_points)
                         & (4'(ready_q[1] - rejoin_point) < 4'd8);
     assign rejoin_cancel = rejoin_q & level_start;
+
+    // In the solo order a walk restarts at the candidate's next boundary. The
+    // points before it are in their buffers in the solo order, and a running
+    // batch may still read them, so they are not fetched again.
+    assign resume_p = rejoin_q ? rejoin_p_q : solo_q ? rejoin_solo_p : next_p_q;
+    assign resume_q = rejoin_q ? rejoin_point_q : solo_q ? rejoin_point : next_q_row_q + 4'(next_p_q);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -669,6 +680,8 @@ module kmc_flow_schedule
     assign rejoin_q = 1'b0;
     assign rejoin_p_q = '0;
     assign rejoin_point_q = '0;
+    assign resume_p = next_p_q;
+    assign resume_q = next_q_row_q + 4'(next_p_q);
     assign coarse_running = 1'b0;
     assign prefetch_hold[0] = mode_q != RUN;
   end
@@ -743,8 +756,8 @@ module kmc_flow_schedule
     resume_point.base_row <= next_base_row_q;
     resume_point.base_slot <= next_base_slot_q;
     resume_point.gy <= next_gy_q;
-    resume_point.p <= rejoin_q ? rejoin_p_q : next_p_q;
-    resume_point.q <= rejoin_q ? rejoin_point_q : next_q_row_q + 4'(next_p_q);
+    resume_point.p <= resume_p;
+    resume_point.q <= resume_q;
   end
 
   always_ff @(posedge clk) begin
