@@ -8,8 +8,9 @@ run that covers it. Rows 16 to 21 come from our own reading of the
 specification while the model and RTL were written, and from a second
 reading of the plan. Rows C1 to C4 are the faults found in the closure plan
 after the first routed pass. Rows 30 to 33 are faults of the built RTL's
-rate, found by measuring it at one and two engines. Bench runs are named by their
-plusargs (see design.json).
+rate, found by measuring it at one and two engines. Row 34 is a fault of the
+two-engine schedule that random input timing found. Bench runs are named by
+their plusargs (see design.json).
 
 .. list-table::
    :header-rows: 1
@@ -326,6 +327,23 @@ plusargs (see design.json).
        assertions on the rejoin point; at ENGINES = 1 the bench's figures of
        the RTL before and a yosys equivalence of each changed module against
        it (runs/throughput.rst)
+   * - 34
+     - At two engines a level row that became ready at the decision on the
+       early-rejoin point cancelled the rejoin, but engine 1's solo batch at
+       that point still went and read buffers that its walk had filled with
+       pair points, so grid flows came out wrong. A cancel at a phase-1
+       decision restarted the walk at the candidate, which fetched again a
+       point that the batch there had just taken.
+     - serious
+     - No solo batch goes at the rejoin point, and after a cancel engine 1's
+       walk restarts at the rejoin point in the solo order, so no point
+       before it is fetched again (Levels 1 and 2). make engines gives the
+       rates and cycle counts of the RTL before. One engine is unchanged.
+     - RTL assertion that every context finds its point in its batch's order
+       and no fill touches its buffer before its last launch, in every run
+       at ENGINES = 2 with assertions on; make engines; at ENGINES = 1 a
+       yosys equivalence of each changed module against the RTL before
+       (runs/throughput.rst)
    * - C1
      - A closure round does not fit in one session: global route with
        repair took 80 minutes on p2, detailed routing about two hours on n1

@@ -542,8 +542,15 @@ until the boundary, and its walk follows the pair order from the restart
 (walk_solo low). The change of order at the boundary then restarts no walk,
 and the first pair batch finds its points ready. A level row that becomes
 ready before the boundary cancels the early restart, and engine 1's walk
-restarts at the solo candidate. An assertion checks that the order changes
-at the point where the walks restarted.
+restarts at the rejoin point in the solo order. The points before it were
+fetched in the solo order, and a batch that has gone may still read them, so
+they are not fetched again. A level row that becomes ready at the decision on
+the rejoin point itself cancels the restart in the same way, and no batch goes
+at that decision, since engine 1's buffers from the rejoin point on hold pair
+points. The solo batch there waits for the walk. An assertion checks that the
+order changes at the point where the walks restarted, and another that every
+context finds in its buffer the point it takes, in its batch's order, with no
+fill of that buffer before the context's last launch.
 
 While engine 0 runs the level-1 row that the candidate starts from, engine 1
 need not wait for the whole row. A batch can go once the grid-flow words of
@@ -736,8 +743,11 @@ brings at most two new points, so the twelve reference cycles of a batch
 suffice. Each grid row also ends a point's latency after its last batch goes,
 which weighs more on narrow frames.
 
-The rates measured by the testbench (make engines at ENGINES 1 and 2, and the
-bench at ENGINES 1 and 2 for the workload, on the RTL of 8e28dc5) are:
+The rates measured by the testbench are below. At ENGINES = 1 they come from
+make engines and the bench on the RTL of 8e28dc5, which the later changes
+leave equivalent at one engine. At ENGINES = 2 they come from make engines on
+the RTL of 9f997ba, and the workload from the same copy of the bench built
+with assertions on:
 
 .. list-table::
    :header-rows: 1

@@ -449,3 +449,131 @@ Open: the two-engine warper and schedule were not synthesized or timed. The
 streams now choose their next read from the geometry of the pixel two
 stages behind the band stage in the same cycle, a longer path than before.
 Gate-level runs, coverage and mutants were not run on this RTL.
+
+A cancelled rejoin at two engines
+---------------------------------
+
+At two engines, a level row that became ready at the batch decision on the
+early-rejoin point itself cancelled the rejoin, yet engine 1's solo batch at
+that point still went. The walk had already filled engine 1's buffers from
+that point on with pair points, and the running point index is the same in
+both orders at a boundary, so the batch passed its ready check and read the
+windows of other grid columns. The walk restart that the cancel starts came
+only after the batch had gone. It was first seen in the output beats of a
+top-level run with changing in_valid timing, which is not in the repository.
+
+We reached it in a copy of the flow-cluster unit bench (outside the
+repository) with random pauses in the band writes: in each cycle of the write
+gap a 0.4% chance (0.8% in a second sweep) of a wait of 300 to 1,500 cycles,
+over four sets of frames from 80 x 32 to 200 x 80 and many seeds. It also
+showed a second fault. At a cancel on a phase-1 decision the batch there went,
+rightly, but the walk restarted at the candidate that followed it, which that
+batch had just taken, and wrote its rows while the contexts rotated them. The
+bench's lines on the RTL of 36be417:
+
+.. code-block:: text
+
+   EVENT cancel at cycle 94163: gy 3 p 8 phase 0 advance 1
+   MISMATCH frame 3 level 0 row 3 k 0 gx 8: u 47 v 3 flag 0, expected -20 5 0
+   MISMATCH frame 3 level 0 row 3 k 0 gx 9: u -56 v 32 flag 1, expected -18 4 0
+   EVENT cancel at cycle 53357: gy 3 p 1 phase 1 advance 1
+   MISMATCH frame 2 level 0 row 3 k 1 gx 2: u -8 v -26 flag 0, expected -10 -20 0
+
+9f997ba holds the advance while rejoin_q is high at a boundary, which can
+only be the rejoin point, and a walk in the solo order restarts at the
+candidate's next boundary. After a cancel that is the rejoin point. Every
+point before it was fetched in the solo order (the rejoin starts only once
+engine 1 has them ready), and the pair walk never overwrites a buffer that
+is still to be used, so nothing is fetched again. An engine assertion, at two
+engines only, checks that every context finds in its buffer the point it
+takes in its batch's order, and that no fill touches that buffer before the
+context's last launch. On 36be417 with only the engine's assertion added it
+fails in both cases:
+
+.. code-block:: text
+
+   engine 1: context 0 takes buffer 1 holding point 9 of the pair order, not point 8 of the solo order
+   engine 1: buffer 2 was filled again while context 2 still read it
+
+The one-term change offered with the fault (hold the advance at every
+cancel) passes seeds 1 to 30 of the same bench with the engine assertion, 120
+runs. It loses the batch at phase-1 and phase-2 cancels as well, and after a
+phase-1 cancel its walk still fetches again the point that the previous
+batch read last. By our reading that is safe only because the fetch writes
+its first row after that batch's last launch, which is a matter of timing.
+We did not keep it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - 36be417
+     - 9f997ba
+   * - flow-cluster bench with pauses, seeds 31 to 70, four frame sets
+     - 16 of 160 fail: all 11 runs with a batch at a cancelled rejoin point,
+       7 of the 8 runs with a phase-1 cancel
+     - 160 pass
+   * - the same bench, seeds 1 to 30 at 0.4% and 1 to 20 at 0.8%, with
+       assertions
+     - seeds 7 to 30 at 0.4% without assertions: 13 of 96 fail
+     - 200 pass
+   * - make engines: narrow, rate, wide, opposed
+     - 2,979, 2,755, 2,699, 2,769
+     - 2,979, 2,755, 2,699, 2,769
+   * - make engines, FIGURE cycles
+     - 48,155, 109,736, 342,043, 32,055
+     - the same
+   * - workload at two engines (bench copy with --assert)
+     - 2,746 (engine assertion added)
+     - 2,746
+
+Over the 360 runs on 9f997ba the rejoin was cancelled 65 times at the rejoin
+point, 14 times at a phase-1 decision and 92 times at a phase-2 decision.
+
+Checks on 9f997ba:
+
+- make unit passes (flow benches at ENGINES = 2, with --assert), and so does
+  the flow unit script with FLOW_ENGINES=1.
+- make engines passes at ENGINES = 2 (figures above) and, with ENGINES=1,
+  gives rate 5,014, wide 4,750, narrow 5,277 and opposed 5,331 again.
+- A copy of the top-level bench at ENGINES = 2 built with --assert (as make
+  engines builds it) passes the runs of design.json other than mbist and
+  mbist_fault, stalls with seeds 11 to 15 (14 and 15 on clamps), reset with
+  seeds 16 and 17, mbist_traffic with seed 18, and rate, narrow, wide and
+  opposed, every output beat matching the model and no assertion failing.
+  36be417 with the engine assertion added passes the same runs, so the
+  top-level runs reach neither fault.
+
+Yosys proves kmc_flow_schedule, kmc_flow_engine (ENGINE = 0) and
+kmc_flow_cluster of 9f997ba equivalent to 36be417 at ENGINES = 1. Both sides
+are read alike: every block on a gated clock is moved to clk under the gate's
+enable or test enable, then read_slang --ignore-assertions, proc, flatten,
+memory, opt_clean, equiv_make, async2sync, equiv_simple -seq 2, equiv_induct
+-seq 2 and equiv_status -assert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - $equiv cells
+     - result
+   * - kmc_flow_schedule
+     - 1,596
+     - all proven
+   * - kmc_flow_engine
+     - 29,470
+     - all proven
+   * - kmc_flow_cluster
+     - 45,110
+     - all proven
+   * - kmc_flow_schedule, pair branch given the solo resume rule
+     - 1,596
+     - 12 unproven (resume_point), fails
+   * - kmc_flow_engine, walk hold loading resume_point.q + 1 into ready_q
+     - 29,470
+     - 4 unproven (ready_q), fails
+
+Not run: sign-off (its bench, coverage, mutants and its own equiv check
+against the laid-out netlist), gate-level runs, and the fault's own case (an
+80 x 480 frame with changing in_valid timing), which is not in the
+repository. The two-engine schedule was not synthesized or timed.

@@ -13,17 +13,21 @@ BIST and scan.
 The block is **not signed off**. The layout of the present RTL is s1
 (runs/closure_s1.rst). It was built from synthesis with the RTL of 226913a
 and the flow of that commit, and routed and repaired with the flow of
-519ce3f. The RTL has changed three times since then, for two engines only.
+519ce3f. The RTL has changed four times since then, for two engines only.
 At 21aa714 engine 1 takes level-0 points alone while engine 0 runs a level
 row. At 1f033a9 the warper takes a pixel in each cycle and releases band
 words sooner, and the aligner takes a word's pixels before the word is
 released. At 8e28dc5 the warper's band streams read ahead, the next grid
 row's level-1 row is taken early, and the walks restart before engine 0
-returns to the pair order. All three changes are guarded by ENGINES > 1, and
+returns to the pair order. At 9f997ba engine 1 no longer takes points that
+its walk fetched in the pair order when a level row cancels the early
+restart at the rejoin point. All four changes are guarded by ENGINES > 1, and
 yosys proves the changed modules equivalent to the RTL before each change at
 ENGINES = 1 (runs/throughput.rst), so s1 stands for the present RTL.
 Sign-off's logic group (size, structure, equiv, crossings and rtl) passes on
-s1b against the RTL of 0183f1b, which holds all three (build/so_s1b_logic2).
+s1b against the RTL of 0183f1b, which holds the first three
+(build/so_s1b_logic2). Sign-off's equiv check has not been run against the
+RTL of 9f997ba.
 
 s1's detailed route reached no router violation in 97 minutes at 13
 threads, in the router's own schedule, with no antenna violation. Routed and
@@ -69,16 +73,16 @@ um2 standard cells. The flow now synthesizes with every flop kept
 (runs/rtl_check.rst). The RTL changed at 8edf713 and 226913a to mend a
 four-state unknown and the rate (doc/design_review.rst rows 30 and 20),
 small changes to the aligner, warper and schedule. s1 is built from it and
-its synthesis gives 196,438 cells and 83,607 um2. At 21aa714, 1f033a9 and
-8e28dc5 the RTL changed again for two engines only (rows 31 to 33), and at
-ENGINES = 1 the changed modules are proved equivalent to those before each
-change.
+its synthesis gives 196,438 cells and 83,607 um2. At 21aa714, 1f033a9,
+8e28dc5 and 9f997ba the RTL changed again for two engines only (rows 31 to
+34), and at ENGINES = 1 the changed modules are proved equivalent to those
+before each change.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | one engine: 5,277, 5,014 and 4,750 on 80, 160 and 640 pixel wide frames (test=narrow, rate, wide), 4,996 on the workload, 5,331 with neighbouring grid points at opposite clamps; two engines (at most 3,000): 2,979, 2,755 and 2,699, 2,746 on the workload, 2,769 at opposite clamps | signoff bench and make engines at 8e28dc5 |
+| throughput, engine cycles per 1,000 pixels | at most 6,000, for back-to-back frames in steady state with in_valid and out_ready high (cycles between the middle output beats of two consecutive frames, per 1,000 beats) | one engine: 5,277, 5,014 and 4,750 on 80, 160 and 640 pixel wide frames (test=narrow, rate, wide), 4,996 on the workload, 5,331 with neighbouring grid points at opposite clamps; two engines (at most 3,000): 2,979, 2,755 and 2,699, 2,746 on the workload, 2,769 at opposite clamps | one engine: signoff bench and make engines at 8e28dc5; two engines: make engines at 9f997ba, the workload from the same bench copy with assertions on |
 | memory test length | at most 30,000 cycles | 20,487 from request | signoff run on n1 |
 | cells | about 50,000 (missed, listed); locked size 350,000 | 193,553 cells and 22 macros synthesized at 443f160, 196,438 at 226913a (s1); signoff's size check passes on s1 | signoff --only size on n1's synthesis; build/so_s1e1_logic on s1 |
 | die area | 157,000 to 166,500 um2 | 163,400 um2 (460.566 x 354.780 um) | flow/outline.tcl, every run since n1 |
@@ -106,7 +110,7 @@ Closed at this commit:
   chains generated from n1's database (doc/integration.rst) and the review
   table with rows C1 to C4 (doc/design_review.rst);
 - the bit-exact reference model (model/) and the generated cases
-  (tests/cases/), the RTL of 8e28dc5, the unit benches, the top-level
+  (tests/cases/), the RTL of 9f997ba, the unit benches, the top-level
   testbench (tb/) with its rate tests at one and two engines (make engines),
   the four-state run on two cases and the scan shift simulation;
 - the rate at one and two engines, at every width tested (80, 160 and 640)
