@@ -95,6 +95,9 @@ module tb_flow_cluster;
   int          seed = 1;
   int          frame_base = 0;     // running frame number of the first frame
   int          frame_gap = -1;     // idle cycles after a frame's grid rows are out, -1 for none
+  int          band_pause = 0;     // chance in percent of a pause before a band word
+  int          band_pause_min = 300;
+  int          band_pause_max = 1500;
   int          rows_checked = 0;   // level-0 grid rows read back by the warper
 
   function automatic int amplitude(int frame, int x, int y, int s);
@@ -190,6 +193,9 @@ module tb_flow_cluster;
         end
         for (int w = 0; w < width / 10; w++) begin
           repeat (write_gap) @(negedge clk);
+          if (band_pause > 0 && $urandom_range(99, 0) < band_pause) begin
+            repeat ($urandom_range(band_pause_max, band_pause_min)) @(negedge clk);
+          end
 
           // A word of the row twelve past the need goes in once it is released.
           while ($signed(16'(row) - eng_band_need) > 12
@@ -412,6 +418,128 @@ module tb_flow_cluster;
     end
   end
 
+  // EARLY REJOIN CANCELLED
+  // A level row that becomes ready while both walks already follow the pair
+  // order cancels the rejoin. At the decision on the rejoin point itself
+  // (phase 0) a solo batch must not take the buffers that the pair walk has
+  // filled. The counts show whether a run reached that decision at all.
+  int rejoin_cancels [3] = '{0, 0, 0};   // by phase of the decision
+  int rejoin_point_ready = 0;            // the candidate batch was ready at a cancel on the rejoin point
+  int rejoin_point_batches = 0;          // and went
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_schedule.decide && dut.u_schedule.level_start
+        && dut.u_schedule.solo && !dut.u_schedule.walk_solo) begin
+      rejoin_cancels[dut.u_schedule.next_phase_q]++;
+      if (dut.u_schedule.next_phase_q == 2'd0 && dut.u_schedule.batch_ok) begin
+        rejoin_point_ready++;
+      end
+      if (dut.u_schedule.next_phase_q == 2'd0 && dut.u_schedule.advance) begin
+        rejoin_point_batches++;
+      end
+      if (row_times != 0) begin
+        $display("rejoin cancelled at cycle %0d: frame %0d grid row %0d point %0d phase %0d, batch %0d",
+                 cycle_count, dut.u_schedule.next_frame_q, dut.u_schedule.next_gy_q, dut.u_schedule.next_p_q,
+                 dut.u_schedule.next_phase_q, dut.u_schedule.advance);
+      end
+    end
+  end
+
+  // POINT BUFFERS
+  // Each buffer is tracked from the walk step that takes it to the
+  // parameter write that completes it. Every context of a batch must find
+  // its own grid point there, and no row may be written into a buffer from
+  // then until the batch has turned its last row.
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] frame;
+    logic [6:0]  gy;
+    logic [7:0]  gx;
+  } buffer_point_t;
+
+  logic [15:0] batch_frame;
+  logic [6:0]  batch_gy;
+  int          buffer_errors = 0;
+  int          contexts_checked = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_schedule.advance) begin
+      batch_frame <= dut.u_schedule.next_frame_q;
+      batch_gy <= dut.u_schedule.next_gy_q;
+    end
+  end
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_buffers
+    buffer_point_t taken [4];
+    buffer_point_t held [4];
+    int            rows_written [4];   // since the last parameter write
+    logic          loaded = 1'b0;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        for (int b = 0; b < 4; b++) begin
+          taken[b] = '0;
+          held[b] = '0;
+          rows_written[b] = 0;
+        end
+        loaded <= 1'b0;
+      end else begin
+        if (dut.g_engine[e].u_engine.buffer_row_write) begin
+          rows_written[dut.g_engine[e].u_engine.buffer_row_index]++;
+        end
+        if (dut.g_engine[e].u_engine.h_rotate_q && !dut.g_engine[e].u_engine.level_active) begin
+          logic [1:0] b;
+          b = dut.g_engine[e].u_engine.h_buffer_q;
+          if (rows_written[b] != 0) begin
+            buffer_errors++;
+            if (buffer_errors < 40) begin
+              $display("BUFFER engine %0d at cycle %0d: a batch turns buffer %0d of frame %0d grid row %0d gx %0d while %0d rows of frame %0d grid row %0d gx %0d are written into it",
+                       e, cycle_count, b, held[b].frame, held[b].gy, held[b].gx, rows_written[b],
+                       taken[b].frame, taken[b].gy, taken[b].gx);
+            end
+          end
+        end
+        if (dut.g_engine[e].u_engine.walk_take) begin
+          logic [1:0] b;
+          b = dut.g_engine[e].u_engine.walk_point_q.q[1:0];
+          taken[b].valid = 1'b1;
+          taken[b].frame = dut.g_engine[e].u_engine.walk_point_q.frame;
+          taken[b].gy = dut.g_engine[e].u_engine.walk_point_q.gy;
+          taken[b].gx = dut.g_engine[e].u_engine.walk_alone ? dut.g_engine[e].u_engine.walk_point_q.p
+                                                            : 8'(dut.g_engine[e].u_engine.walk_point_q.p * ENGINES + e);
+        end
+        if (dut.g_engine[e].u_engine.buffer_params_write) begin
+          logic [1:0] b;
+          b = dut.g_engine[e].u_engine.buffer_params_index;
+          held[b] = dut.g_engine[e].u_engine.level_active ? '0 : taken[b];
+          rows_written[b] = 0;
+        end
+
+        // the contexts were loaded at the edge before
+        if (loaded) begin
+          for (int c = 0; c < 4; c++) begin
+            if (dut.g_engine[e].u_engine.context_valid_q[c]) begin
+              buffer_point_t want;
+              buffer_point_t have;
+              want = {1'b1, batch_frame, batch_gy, dut.g_engine[e].u_engine.context_gx_q[c]};
+              have = held[dut.g_engine[e].u_engine.context_buffer_q[c]];
+              contexts_checked++;
+              if (have !== want) begin
+                buffer_errors++;
+                if (buffer_errors < 40) begin
+                  $display("BUFFER engine %0d context %0d at cycle %0d: frame %0d grid row %0d gx %0d reads buffer %0d, which holds frame %0d grid row %0d gx %0d%s",
+                           e, c, cycle_count, want.frame, want.gy, want.gx, dut.g_engine[e].u_engine.context_buffer_q[c],
+                           have.frame, have.gy, have.gx, have.valid ? "" : " of a level row");
+                end
+              end
+            end
+          end
+        end
+        loaded <= dut.g_engine[e].u_engine.context_load_q;
+      end
+    end
+  end
+
   // RUN
   logic running = 1'b0;
 
@@ -445,6 +573,9 @@ module tb_flow_cluster;
     void'($value$plusargs("row_times=%d", row_times));
     void'($value$plusargs("frame_base=%d", frame_base));
     void'($value$plusargs("frame_gap=%d", frame_gap));
+    void'($value$plusargs("band_pause=%d", band_pause));
+    void'($value$plusargs("band_pause_min=%d", band_pause_min));
+    void'($value$plusargs("band_pause_max=%d", band_pause_max));
     void'($urandom(seed));
     $readmemh({folder, "/frames.hex"}, beats);
     $readmemh({folder, "/g0.hex"}, expected0);
@@ -509,14 +640,17 @@ module tb_flow_cluster;
     $display("cluster: ENGINES %0d, %0d frames from running frame %0d, %0d level-0 rows and %0d level-1/2 words checked, %0d cycles",
              ENGINES, frame_count, frame_base, rows_checked, level_words_checked, cycles);
     $display("cluster: engine 1 read the band in %0d cycles of level-row reads", overlap_cycles);
+    $display("cluster: rejoin cancelled at %0d decisions on the rejoin point (%0d with the batch ready, %0d with a batch), %0d at phase 1, %0d at phase 2",
+             rejoin_cancels[0], rejoin_point_ready, rejoin_point_batches, rejoin_cancels[1], rejoin_cancels[2]);
+    $display("cluster: %0d batch contexts checked against their point buffers, %0d point-buffer errors", contexts_checked, buffer_errors);
     if (ENGINES > 1 && overlap_cycles == 0) begin
       $display("engine 1 never took level-0 points while engine 0 ran a level row");
     end
-    if (errors == 0 && rows_checked == total && level_words_checked > 0
+    if (errors == 0 && buffer_errors == 0 && contexts_checked > 0 && rows_checked == total && level_words_checked > 0
         && (ENGINES == 1 || overlap_cycles > 0)) begin
       $display("UNIT PASS");
     end else begin
-      $display("%0d mismatches", errors);
+      $display("%0d mismatches, %0d point-buffer errors", errors, buffer_errors);
       $display("UNIT FAIL");
     end
     $finish;
