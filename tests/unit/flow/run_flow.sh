@@ -15,9 +15,11 @@ python3 tests/unit/flow/gen_vectors.py "$out/vectors" "${FLOW_VECTORS:-400}" "${
 python3 tests/unit/flow/gen_cluster.py "$out/cluster" "${FLOW_SEED:-1}" ${FLOW_FRAMES:-80x32 120x48 80x32}
 python3 tests/unit/flow/gen_cluster.py "$out/cluster_wrap" "${FLOW_SEED:-1}" 80x32 120x32 80x48 80x32 120x32 80x32
 
+# FLOW_RTL names another copy of rtl/, for a trial change outside the tree
+rtl=${FLOW_RTL:-rtl}
 engines=${FLOW_ENGINES:-2}
 package="$out/kmc_pkg_$engines.sv"
-sed "s/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $engines;/" rtl/kmc_pkg.sv > "$package"
+sed "s/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $engines;/" "$rtl/kmc_pkg.sv" > "$package"
 
 check() {
   grep -v '^- ' "$1" | tail -n 2
@@ -33,8 +35,8 @@ for bench in $benches; do
   rm -rf "$build"
   verilator --binary --timing --assert -j 2 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     $FLOW_VFLAGS --top-module "$bench" -Mdir "$build" -o "$bench" \
-    "$package" rtl/kmc_flow_pkg.sv $(sed -n 's@^// rtl: @@p' "tests/unit/flow/$bench.sv") \
-    rtl/kmc_clock_gate.sv "$cell_model" "tests/unit/flow/$bench.sv" \
+    "$package" "$rtl/kmc_flow_pkg.sv" $(sed -n "s@^// rtl: @@p" "tests/unit/flow/$bench.sv" | sed "s@rtl/@$rtl/@g") \
+    "$rtl/kmc_clock_gate.sv" "$cell_model" "tests/unit/flow/$bench.sv" \
     > "$build.build.log" 2>&1 || { echo "$bench: build failed, see $build.build.log"; status=1; continue; }
   timeout 600 "$build/$bench" +vectors="$out/vectors" +vectors_cluster="$out/cluster" $FLOW_PLUSARGS \
     > "$build.log" 2>&1 || true
