@@ -49,5 +49,35 @@ for bench in $benches; do
       $FLOW_PLUSARGS > "$build.wrap.log" 2>&1 || true
     check "$build.wrap.log"
   fi
+
+  # Pauses in the band writes move the level rows against the early rejoin.
+  # Some run must see a level row cancel the rejoin at the decision on the
+  # rejoin point itself, or these runs have not tested that decision.
+  if [ "$bench" = tb_flow_cluster ] && [ "$engines" -gt 1 ]; then
+    seeds=${FLOW_PAUSE_SEEDS:-64}
+    passed=0
+    rm -f "$build".pause_*.log
+    for seed in $(seq 1 "$seeds"); do
+      log="$build.pause_$seed.log"
+      timeout 600 "$build/$bench" +vectors_cluster="$out/cluster" +band_pause=4 +seed="$seed" \
+        $FLOW_PLUSARGS > "$log" 2>&1 || true
+      if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "UNIT PASS" ]; then
+        passed=$((passed + 1))
+      else
+        echo "band pauses, seed $seed: $(grep -v '^- ' "$log" | tail -n 2 | head -n 1), see $log"
+        grep '^cluster: rejoin' "$log"
+        status=1
+      fi
+    done
+    totals=$(sed -n 's/^cluster: rejoin cancelled at \([0-9]*\) decisions.* (\([0-9]*\) with the batch ready, \([0-9]*\) with a batch), \([0-9]*\) at phase 1, \([0-9]*\) at phase 2$/\1 \2 \3 \4 \5/p' \
+      "$build".pause_*.log | awk '{ for (i = 1; i <= 5; i++) sum[i] += $i } END { printf "%d %d %d %d %d", sum[1], sum[2], sum[3], sum[4], sum[5] }')
+    set -- $totals
+    echo "band pauses: $passed of $seeds runs pass"
+    echo "band pauses: rejoin cancelled at $1 decisions on the rejoin point ($2 with the batch ready, $3 with a batch), $4 at phase 1, $5 at phase 2"
+    if [ "$1" -eq 0 ]; then
+      echo "FAIL: no band-pause run cancelled a rejoin at the decision on its rejoin point"
+      status=1
+    fi
+  fi
 done
 exit $status
