@@ -20,7 +20,7 @@ model-test:
 
 # UNIT BENCHES
 unit:
-	@set -e; for script in tests/unit/*/run*.sh; do echo "== $$script"; bash $$script; done
+	@status=0; for script in tests/unit/*/run*.sh; do echo "== $$script"; bash $$script || status=1; done; exit $$status
 
 # SECOND ENGINE
 # The bench at ENGINES = 2 on a copy of the RTL, since sign-off builds only the committed count.
