@@ -526,10 +526,13 @@ module tb_flow_cluster;
               contexts_checked++;
               if (have !== want) begin
                 buffer_errors++;
-                if (buffer_errors < 40) begin
-                  $display("BUFFER engine %0d context %0d at cycle %0d: frame %0d grid row %0d gx %0d reads buffer %0d, which holds frame %0d grid row %0d gx %0d%s",
+                if (buffer_errors < 40 && !have.valid) begin
+                  $display("BUFFER engine %0d context %0d at cycle %0d: frame %0d grid row %0d gx %0d reads buffer %0d, which holds no level-0 point",
+                           e, c, cycle_count, want.frame, want.gy, want.gx, dut.g_engine[e].u_engine.context_buffer_q[c]);
+                end else if (buffer_errors < 40) begin
+                  $display("BUFFER engine %0d context %0d at cycle %0d: frame %0d grid row %0d gx %0d reads buffer %0d, which holds frame %0d grid row %0d gx %0d",
                            e, c, cycle_count, want.frame, want.gy, want.gx, dut.g_engine[e].u_engine.context_buffer_q[c],
-                           have.frame, have.gy, have.gx, have.valid ? "" : " of a level row");
+                           have.frame, have.gy, have.gx);
                 end
               end
             end
