@@ -339,11 +339,15 @@ their plusargs (see design.json).
        walk restarts at the rejoin point in the solo order, so no point
        before it is fetched again (Levels 1 and 2). make engines gives the
        rates and cycle counts of the RTL before. One engine is unchanged.
-     - RTL assertion that every context finds its point in its batch's order
-       and no fill touches its buffer before its last launch, in every run
-       at ENGINES = 2 with assertions on; make engines; at ENGINES = 1 a
-       yosys equivalence of each changed module against the RTL before
-       (runs/throughput.rst)
+     - the flow-cluster unit bench at ENGINES = 2 with random pauses in the
+       band writes (64 runs in make unit), which compares every flow with
+       the reference, checks each point buffer's contents against the point
+       a batch takes and fails unless a rejoin is cancelled at the decision
+       on its rejoin point in some run; RTL assertion that every context
+       finds its point in its batch's order and no fill touches its buffer
+       before its last launch, in every run at ENGINES = 2 with assertions
+       on; make engines; at ENGINES = 1 a yosys equivalence of each changed
+       module against the RTL before (runs/throughput.rst)
    * - C1
      - A closure round does not fit in one session: global route with
        repair took 80 minutes on p2, detailed routing about two hours on n1

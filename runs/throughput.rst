@@ -573,6 +573,35 @@ memory, opt_clean, equiv_make, async2sync, equiv_simple -seq 2, equiv_induct
      - 29,470
      - 4 unproven (ready_q), fails
 
+The regression test is in the project's flow-cluster unit bench
+(tests/unit/flow/tb_flow_cluster.sv, written apart from the mend): 64 runs at
+ENGINES = 2 with a 4% chance of a 300 to 1,500 cycle pause before each band
+word, seeds 1 to 64 on the default frames (80 x 32, 120 x 48, 80 x 32). Each
+run compares every flow with the reference, follows each point buffer from
+the walk step that takes it to its parameter write and fails when a batch
+context finds another grid point there or rows are written into a buffer
+that a batch still turns, and run_flow.sh fails unless some run cancels a
+rejoin at the decision on its rejoin point. make unit runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - band-pause runs
+     - cancels at the rejoin point (batch ready, batch went)
+     - at phase 1
+     - at phase 2
+   * - 36be417 (FLOW_RTL=build/rtl_before/rtl, a copy from git archive)
+     - 59 of 64 pass, exit 1
+     - 6 (4, 4)
+     - 1
+     - 9
+   * - 72b619c (make unit)
+     - 64 of 64 pass
+     - 6 (4, 0)
+     - 1
+     - 9
+
 Not run: sign-off (its bench, coverage, mutants and its own equiv check
 against the laid-out netlist), gate-level runs, and the fault's own case (an
 80 x 480 frame with changing in_valid timing), which is not in the
