@@ -168,6 +168,8 @@ export HOLD_SLACK_MARGIN = 15
 # runs/route_r.rst). The post-route hook then checks hold with its margin once more.
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/grt_post.tcl
+# Buffers that each repair on global routes may add, in percent of the instances (flow/grt_pre.tcl).
+export KMC_GRT_REPAIR_BUFFER_PERCENT = 0.5
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE
