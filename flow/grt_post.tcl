@@ -3,6 +3,9 @@
 # the nets that it changes to the estimate.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
+# A smaller buffer cap than the stock repair's (flow/grt_pre.tcl), since an endpoint that the
+# stock repair could not mend takes buffers here without gain.
+set ::env(KMC_GRT_REPAIR_BUFFER_PERCENT) 0.1
 repair_timing_helper -hold
 
 # Hold buffers crowd the SRAM pins in the 10 um channels, so the legaliser may reach as far
