@@ -196,10 +196,13 @@ export KMC_ECO_CLOCK_REACH = 40
 export KMC_ECO_CLOCK_GROUP = 20
 export KMC_ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Useful skew by delay chains (flow/eco_skew.tcl): the margin in ps kept on the need, the
-# launched paths and the hold checks, the chain's buffer and its most stages.
+# launched paths and the hold checks, the chain's buffer, its most stages and the delay in ps
+# expected of a stage before one is read back (BUFx2 at SS added 26 to 38 ps on s2's global
+# route).
 export KMC_ECO_SKEW_MARGIN = 5
 export KMC_ECO_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 export KMC_ECO_SKEW_STAGES = 6
+export KMC_ECO_SKEW_STEP = 35
 # Delay buffers ahead of register data pins that fail hold (flow/eco_hold.tcl).
 export KMC_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export KMC_ECO_HOLD_STAGES = 4

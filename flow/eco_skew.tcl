@@ -8,17 +8,25 @@
 # path of launch and capture stays as it was, so no pessimism removal is lost, which made the
 # move to another leaf in flow/useful_skew.tcl cost more hold than it gave.
 #
-# The shift of a leaf's group is the need of its worst register plus KMC_ECO_SKEW_MARGIN,
-# bounded by the setup slack of the paths that its registers launch and by the hold slack at
-# their D inputs, each less the margin. The hold at SI is left to the hold repair that
-# follows, since the scan paths are short and their setup is loose. A group with less room
-# than half its need is left alone. Stages (KMC_ECO_SKEW_BUFFER) are added until the shift
-# reaches the need, while the next one still fits the room and up to KMC_ECO_SKEW_STAGES. Each
-# is read back at SS with the new nets unwired.
+# A clock gate whose enable fails its gating check is delayed the same way at its CLK pin. On
+# s2 the aligner's config gate clone u_icg_split1 failed by 93 ps on global routes: its enable
+# is decoded from in_data, whose budget counts from the mean register arrival, and the gate's
+# clock arrives about 185 ps before that mean. Every register behind the gate moves with it.
+#
+# The shift of a leaf's group is the need of its worst member plus KMC_ECO_SKEW_MARGIN,
+# bounded by the setup slack of the paths that its registers launch (for a gate, the
+# registers behind it) and by the hold slack at their D inputs (for a gate, also at its
+# enable), each less the margin. The hold at SI is left to the hold repair that
+# follows, since the scan paths are short and their setup is loose. Stages
+# (KMC_ECO_SKEW_BUFFER) are added until the shift reaches the need, while the next one is
+# expected to fit the room and up to KMC_ECO_SKEW_STAGES, so a group with less room than one
+# stage is left alone. A stage is expected to add KMC_ECO_SKEW_STEP until one has been read
+# back, and then what the last one added. Each is read back at SS with the new nets unwired.
 
 set ::kmc_skew_margin $::env(KMC_ECO_SKEW_MARGIN)
 set ::kmc_skew_buffer $::env(KMC_ECO_SKEW_BUFFER)
 set ::kmc_skew_stages $::env(KMC_ECO_SKEW_STAGES)
+set ::kmc_skew_step $::env(KMC_ECO_SKEW_STEP)
 set ::kmc_skew_block [ord::get_db_block]
 
 proc kmc_skew_ps {paths} {
@@ -48,11 +56,66 @@ proc kmc_skew_arrival {pin} {
   return $found
 }
 
+# The pin whose setup fails: D of a register, ENA of a clock gate.
+proc kmc_skew_end {instance} {
+  set pin [$instance find_pin GCLK]
+  expr {$pin eq "NULL" || $pin eq "" ? [$instance find_pin D] : [$instance find_pin ENA]}
+}
 proc kmc_skew_in {instance} {
-  kmc_skew_ps [find_timing_paths -to [$instance find_pin D] -path_delay max -group_path_count 1]
+  kmc_skew_ps [find_timing_paths -to [kmc_skew_end $instance] -path_delay max -group_path_count 1]
+}
+
+# Registers clocked by a member: itself, or every register in the tree below a gate's GCLK.
+proc kmc_skew_clocked {instance} {
+  set gclk [$instance find_pin GCLK]
+  if {$gclk eq "NULL" || $gclk eq ""} {
+    return [list $instance]
+  }
+  set registers {}
+  set queue [list $gclk]
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set iterator [[lindex $queue $index] connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {[$pin is_top_level_port] || ![$pin is_load]} continue
+      set cell [$pin instance]
+      set next [$cell find_pin GCLK]
+      if {$next eq "NULL" || $next eq ""} {
+        set next [$cell find_pin Y]
+      }
+      if {$next ne "NULL" && $next ne ""} {
+        lappend queue $next
+      } elseif {[$pin port_name] eq "CLK"} {
+        lappend registers $cell
+      }
+    }
+    $iterator finish
+  }
+  return $registers
 }
 proc kmc_skew_out {instance} {
-  kmc_skew_ps [find_timing_paths -from $instance -path_delay max -group_path_count 1]
+  set registers [kmc_skew_clocked $instance]
+  if {![llength $registers]} {
+    return ""
+  }
+  kmc_skew_ps [find_timing_paths -from $registers -path_delay max -group_path_count 1]
+}
+proc kmc_skew_hold_d {instance} {
+  set pins {}
+  foreach register [kmc_skew_clocked $instance] {
+    set pin [$register find_pin D]
+    if {$pin ne "NULL" && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  set enable [$instance find_pin ENA]
+  if {$enable ne "NULL" && $enable ne ""} {
+    lappend pins $enable
+  }
+  if {![llength $pins]} {
+    return ""
+  }
+  kmc_skew_ps [find_timing_paths -to $pins -path_delay min -group_path_count 1]
 }
 proc kmc_skew_hold {instance {inputs {D SI}}} {
   set worst ""
@@ -74,15 +137,18 @@ proc kmc_skew_min {args} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-# FAILING REGISTERS BY LEAF
+# FAILING REGISTERS AND GATES BY LEAF
 sta::worst_slack_cmd max
 set groups [dict create]
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
   set pin [[$end path] pin]
-  if {[$pin port_name] ne "D"} continue
+  if {[$pin is_top_level_port]} continue
   set instance [$pin instance]
   set odb [$::kmc_skew_block findInst [regsub -all {([][])} [get_full_name $instance] {\\\1}]]
-  if {$odb eq "NULL" || ![string match SDF* [[$odb getMaster] getName]]} continue
+  if {$odb eq "NULL"} continue
+  set master [[$odb getMaster] getName]
+  if {!(([$pin port_name] eq "D" && [string match SDF* $master])
+        || ([$pin port_name] eq "ENA" && [string match ICG* $master]))} continue
   set leaf [[$odb findITerm CLK] getNet]
   set driver ""
   foreach iterm [$leaf getITerms] {
@@ -112,7 +178,7 @@ dict for {leaf members} $groups {
     lassign $member instance slack
     set need [expr {max($need, -$slack + $::kmc_skew_margin)}]
     set out [kmc_skew_out $instance]
-    set hold [kmc_skew_hold $instance D]
+    set hold [kmc_skew_hold_d $instance]
     set scan [kmc_skew_hold $instance SI]
     set room [kmc_skew_min $room [expr {$out eq "" ? "" : $out - $::kmc_skew_margin}] \
       [expr {$hold eq "" ? "" : $hold - $::kmc_skew_margin}]]
@@ -124,7 +190,7 @@ dict for {leaf members} $groups {
     incr sy $y
   }
   set names [lmap member $members {get_full_name [lindex $member 0]}]
-  if {$room < $need / 2.0} {
+  if {$room < $::kmc_skew_step} {
     utl::report [format "Useful skew: %s, %d registers needing %.1f ps with %.1f ps of room, left" \
       $leaf [llength $members] $need $room]
     continue
@@ -134,10 +200,9 @@ dict for {leaf members} $groups {
   set location [list [ord::dbu_to_microns [expr {$sx / [llength $members]}]] \
     [ord::dbu_to_microns [expr {$sy / [llength $members]}]]]
   set shift 0.0
-  set step ""
   set stages 0
   while {$stages < $::kmc_skew_stages} {
-    if {$step ne "" && $shift + $step > $room} break
+    if {$shift + $::kmc_skew_step > $room} break
     incr stages
     incr ::kmc_skew_count
     set name "kmc_skew_buffer_$::kmc_skew_count"
@@ -146,7 +211,7 @@ dict for {leaf members} $groups {
     sta::worst_slack_cmd max
     set last $shift
     set shift [expr {[kmc_skew_arrival [lindex $pins 0]] - $before}]
-    set step [expr {$shift - $last}]
+    set ::kmc_skew_step [expr {max($shift - $last, 1.0)}]
     if {$shift >= $target} break
   }
   lappend ::kmc_skew_moved [list $leaf $members $need $room $shift]
@@ -162,7 +227,7 @@ foreach item $::kmc_skew_moved {
     lassign $member instance slack
     utl::report [format "Useful skew: %s now in %.1f -> %s ps, out %s ps, hold at D %s ps, at SI %s ps" \
       [get_full_name $instance] $slack [kmc_skew_in $instance] [kmc_skew_out $instance] \
-      [kmc_skew_hold $instance D] [kmc_skew_hold $instance SI]]
+      [kmc_skew_hold_d $instance] [kmc_skew_hold $instance SI]]
   }
 }
 utl::report "Useful skew: [llength $::kmc_skew_moved] leaf groups delayed by $::kmc_skew_count buffers"
