@@ -359,5 +359,25 @@ mended by sizing. The pyramid's lane paths need their capture clock moved
 later or the lane registers placed nearer, and the port hold needs a delay
 cell after the port buffer.
 
-s1c was finished after this (do-finish, do-gds), and sign-off has not been
-run on it. Its extraction (eco_after.spef) is kept for make eco-next.
+s1c was finished after this (do-finish, do-gds), and its final files were
+copied to build/flow_s1c for sign-off.
+
+Sign-off's timing group on s1c
+------------------------------
+
+signoff run --only timing -j 4 -D flow=build/flow_s1c (signoff 1.6d, output
+build/so_s1c_timing) ran on s1c's final files. The figures below were read
+from its output while it ran; the machine was replaced before the clocks
+check finished, and the folder, the database and the extraction were lost
+with it.
+
+- slack: setup -57.6 ps at SS in func and mbist (20 of 61,701 endpoints,
+  0.452 ns in all), worst lane_q[7] to g_group[0].pixel_q[12], as the flow
+  SDC read. Hold -5.5 ps at FF (5 endpoints, 16.5 ps in all) and -1.3 ps at
+  TT (1 endpoint), worst in_data[13] to the aligner's config_height_q[3].
+- electrical: slew over the limit at 1 pin in every mode and corner,
+  g_band[5].u_collar/_378_/A2 at 0.3375 ns at SS against 0.32.
+- parasitics and corners pass.
+- clocks: not finished.
+
+The layout was then built again as s2 (runs/closure_s2.rst).

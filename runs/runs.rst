@@ -292,10 +292,11 @@ Runs
        (runs/closure_s1.rst)
      - 226913a, ECO with the flow of 493dfa1 at 11 threads
      - routed to no router violation (72 minutes after one DRT-1231
-       restart); sign-off not run
-     - -57.6 (flow SDC, routed and extracted)
-     - -0.45
-     - -10.8 (flow SDC, in_data[13]); 19 hold cells in the ECO
+       restart) and finished; sign-off's timing group (clocks not finished)
+     - -57.6 (flow SDC, routed and extracted, and sign-off)
+     - -0.45 (sign-off -0.452)
+     - -10.8 (flow SDC, in_data[13]); sign-off -5.5 at FF, -1.3 at TT; 19
+       hold cells in the ECO
      - 0
      - router 0
      - 83,607 (synthesis)
