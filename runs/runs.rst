@@ -300,6 +300,21 @@ Runs
      - 0
      - router 0
      - 83,607 (synthesis)
+   * - s2, built again from synthesis after the machine was replaced
+       (runs/closure_s2.rst)
+     - 36be417 (RTL, and the flow to the clock tree); global route with the
+       flow of 61f612f, ECO with that of 23b02c9; 11 threads
+     - routed to no router or antenna violation (2 hours 28 minutes); its
+       ECO round placed (useful skew, hold at the load, repair) and stopped
+       in its route; sign-off not run
+     - -93.2 on global routes after repair; -59.0 routed and extracted;
+       -51.6 estimated after the ECO's placement (flow SDC)
+     - -0.50 on global routes; -1.01 routed
+     - +15.0 on global routes (1,110 hold buffers there); -28.8 routed;
+       +5.1 estimated after the ECO's placement
+     - 0
+     - router 0, antenna 0
+     - 83,613 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
