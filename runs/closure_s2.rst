@@ -1,14 +1,16 @@
 Closure round s2
 ================
 
-s2 is the layout of the present RTL at ENGINES = 1, built again from
-synthesis because the machine was replaced and every build folder went with
-it, s1c's routed database and extraction among them. The RTL is that of
-36be417, which yosys proves equivalent at one engine to the mended RTL of
-9f997ba (runs/throughput.rst). It ran the flow of 36be417 to the clock tree
-(s1c's flow, whose ECO repairs setup by VT, size and pin swaps only), the
-global route stage with that of 61f612f and the ECO with that of 23b02c9
-(the changes below), at 11 threads throughout. Figures are flow SDC at the slow corner unless stated.
+s2 was the layout of the RTL of 36be417 at ENGINES = 1, which yosys proves
+equivalent at one engine to the mended RTL of 9f997ba (runs/throughput.rst).
+It ran the flow of 36be417 to the clock tree (s1c's flow, whose ECO repairs
+setup by VT, size and pin swaps only), the global route stage with that of
+61f612f and the ECO with that of 23b02c9 (the changes below), at 11 threads
+throughout. Its ECO was placed and its route stopped at the end of a
+session, and the machine was then replaced, so s2's database was lost before
+it was finished. s2r (at the end of this record) is the same flow run again
+from synthesis on the present RTL. Figures are flow SDC at the slow corner
+unless stated.
 
 Synthesis and placement
 -----------------------
@@ -153,14 +155,98 @@ hold is the aligner's beat_data_q[36].
 - 342 cells were added or resized and 745 nets are to be routed again
   (eco_placed.odb).
 
-The ECO's route was stopped at the end of the session, before it finished,
-so s2 has no routed ECO, extraction after it or GDS yet. eco_placed.odb and
-its checksum are kept in the build folder, so make eco FLOW_WORK=build/flow_s2
-ECO_CLOCK=0 ECO_SKEW=1 NUM_CORES=11 goes straight to the route, and
-do-finish and do-gds follow.
+The ECO's route was stopped at the end of the session, before it finished.
+Sign-off never ran on s2.
 
-Not run
--------
+s2r, the present RTL
+--------------------
 
-Sign-off has not run on s2 in any group, and no whole run with --record was
-made. A whole run took 256 minutes on n1.
+s2r is make flow FLOW_WORK=build/flow_s2 NUM_CORES=13 ECO_CLOCK=0 ECO_SKEW=1
+from a clean build folder with the RTL and flow of ac3f848, so its RTL is
+the mended RTL of 9f997ba itself and its flow is the one s2 ended with.
+
+.. list-table:: s2r against s2 up to global route
+   :header-rows: 1
+
+   * - figure
+     - s2 (RTL of 36be417)
+     - s2r (RTL of 9f997ba)
+   * - synthesis
+     - 196,534 cells, 83,612.5 um2
+     - 196,424 cells, 83,594.9 um2, 13 minutes
+   * - placement
+     - 29 minutes
+     - 38 minutes
+   * - port registers after the tree
+     - not recorded
+     - 282, mean 669.8 ps, 28 moved, 14 moved back, 53 left outside 35 ps,
+       worst +68.9 ps
+   * - hold cells after the tree
+     - not recorded
+     - 7,640 (39 minutes for the clock stage)
+   * - global route
+     - 0 overflow, 2,758,279 um
+     - 0 overflow, 2,666,796 um (60 minutes with repair)
+   * - setup on global routes after repair
+     - -93.2 ps (TNS -0.50 ns)
+     - -84.6 ps (TNS -0.97 ns), worst again the enable of
+       u_aligner/u_config_gate/u_icg_split1
+   * - hold on global routes after repair
+     - +15.0 ps
+     - +15.0 ps; the stock repair spent about 1,040 passes on the aligner's
+       beat_data_q port registers
+
+Clock-pin slew after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+scripts/check_clock_slew.tcl needs the final SPEF. A copy outside the tree
+that estimates the wires from placement instead (set_wire_rc -clock -layer
+M5, as the clock stage does) read 4_cts.odb at TT in func:
+
+.. code-block:: text
+
+   class         pins   worst ps   over  worst pin
+   buffer       15484      169.8     81  clkbuf_leaf_187_clk/A
+   gate          3536       66.1      3  u_aligner/u_write_gate/u_icg_split55/CLK
+   register     27758      200.8    332  u_aligner/beat_data_q[84]$_DFF_P_/CLK
+   sram            22      110.8      8  g_band[10].u_collar/g_sram.u_sram/u_macro/clk
+   worst 200.8 ps at u_aligner/beat_data_q[84]$_DFF_P_/CLK, 424 of 46801 tree pins over 60 ps
+
+The worst twenty are the aligner's beat_data_q registers on in_data. They
+sit at x = 12 to 46 um, y = 306 to 337 um, on clknet_9_170_0_clk_regs and
+clknet_9_172_0_clk_regs, whose BUFx12 drivers stand at (91.9, 263.5) and
+(98.7, 250.6) um, so each net is a wire of 100 to 150 um to eight or more
+registers. The tree builder put most of them there. flow/port_clock.tcl
+moved a few more onto these nets and moved five others off and back again,
+since they read later after the move. The other over-limit pins lie behind the small trees of
+split clock gates (nine registers on one BUFx12) and on some trunk and delay
+nets (clkbuf_5_31_0_clk, 20 pins; delaybuf_158_clk, 19). The tree builder
+ran with its default sink clusters (no CTS_CLUSTER_SIZE or
+CTS_CLUSTER_DIAMETER). These are estimates, and the routed wires of s2r
+have not been measured yet.
+
+A trial outside the tree ran the clock stage with CTS_CLUSTER_SIZE = 16 and
+CTS_CLUSTER_DIAMETER = 30 on the placement of a trial RTL whose aligner
+judges configuration packets from its beat register (the same flow
+otherwise). The same estimate read 309 of 45,992 tree pins over 60 ps at TT
+in func, worst 165.1 ps at the pyramid's g_group[1].pixel_q[5] behind a
+split clock gate's tree. The beat_data_q registers were no longer among the
+worst. The rest were the inputs of leaf buffers on trunk buffers with 11 to
+22 loads (clkbuf_5_31_0_clk, clkbuf_5_30_0_clk_regs) and the registers
+behind split gates, eight or nine on one BUFx12. The placements differ, so
+this is no like-for-like comparison with s2r's 424. Smaller clusters alone
+do not bring the tree under the limit.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+The stock detailed route started from 5_1_grt.odb at 13 threads. Pass 0
+left 61,246 violations after 78 minutes, at a peak of 43.7 GB (s2: 63,409
+after 45 minutes at 11 threads). Two clock-stage trials ran beside it for
+its first hour at two threads each. Pass 1 had reached 90% with 14,761
+violations after about 100 minutes when the session ended, so s2r has no
+routed database yet, and sign-off has not run on it. The router's snapshot
+after pass 0 (drt_iter0.odb) is in the build folder, and make route-more
+FLOW_WORK=build/flow_s2 ROUTE_FROM=drt_iter0.odb NUM_CORES=13 ECO_CLOCK=0
+ECO_SKEW=1 goes on from it through the ECO to the GDS.
+

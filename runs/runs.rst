@@ -306,7 +306,7 @@ Runs
        flow of 61f612f, ECO with that of 23b02c9; 11 threads
      - routed to no router or antenna violation (2 hours 28 minutes); its
        ECO round placed (useful skew, hold at the load, repair) and stopped
-       in its route; sign-off not run
+       in its route; sign-off not run; database lost with the machine
      - -93.2 on global routes after repair; -59.0 routed and extracted;
        -51.6 estimated after the ECO's placement (flow SDC)
      - -0.50 on global routes; -1.01 routed
@@ -315,6 +315,16 @@ Runs
      - 0
      - router 0, antenna 0
      - 83,613 (synthesis)
+   * - s2r, the present RTL from synthesis with s2's final flow
+       (runs/closure_s2.rst)
+     - 9f997ba (RTL); flow of ac3f848; 13 threads
+     - detailed route, stopped in pass 1; sign-off not run
+     - -84.6 on global routes after repair (flow SDC)
+     - -0.97 on global routes
+     - +15.0 on global routes
+     - 0
+     - 61,246 after pass 0; 14,761 at 90% of pass 1
+     - 83,595 (synthesis)
 
 Slack is from the slow corner with scan flops, clock gates, 5% derates and
 30 ps uncertainty, ideal clocks and placement parasitics, except where a row
